@@ -1,0 +1,77 @@
+# ==============================================================================
+# synth.mk
+# Synthesis and equivalence targets, included by the Makefile
+# ==============================================================================
+
+LANES     ?= 4
+SYNTH_DIR ?= build/synth
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+.PHONY: synth equiv
+
+synth: $(SYNTH_DIR)/chem.v
+
+# A stamp per LANES value, so that a change of the parameter synthesizes anew
+$(SYNTH_DIR)/lanes.$(LANES):
+	mkdir -p $(SYNTH_DIR)
+	rm -f $(SYNTH_DIR)/lanes.*
+	touch $@
+
+$(SYNTH_DIR)/chem.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(SYNTH_DIR)/lanes.$(LANES)
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	gatesyn tools/synth.tcl chem $(LANES) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-4]|PROOF-001" $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/cells.rpt $(SYNTH_DIR)/slack.rpt
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# NETLIST is proved equal to the RTL at the same LANES. eqcheck refuses paths
+# through links and inputs in its working folder, so it runs in the real
+# folder with its inputs one level below. scan_en is held at 0, and scan_out
+# is taken off both designs, so that a netlist with scan compares as well.
+NETLIST   ?= $(SYNTH_DIR)/chem.v
+HINTS     ?= $(SYNTH_DIR)/hints
+EQUIV_DIR  = $(abspath $(shell mkdir -p $(SYNTH_DIR)/equiv && realpath $(SYNTH_DIR)/equiv))
+LIB_DIR    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*))) \
+             $(foreach macro,fakeram_256x128 fakeregfile_32x46 fakeram7_128x64,$(LIB_DIR)/$(macro).lib)
+
+equiv: $(NETLIST)
+	rm -rf $(EQUIV_DIR)/in
+	mkdir -p $(EQUIV_DIR)/in/libs
+	for lib in $(EQUIV_LIBS); do \
+	  case $$lib in *.gz) zcat $$lib > $(EQUIV_DIR)/in/libs/$$(basename $$lib .gz) ;; *) cp $$lib $(EQUIV_DIR)/in/libs/ ;; esac; \
+	done
+	cp -r $(realpath $(HINTS)) $(EQUIV_DIR)/in/hints
+	gatesyn ref --top chem -G LANES=$(LANES) $$(for lib in $(EQUIV_DIR)/in/libs/*.lib; do echo --lib $$lib; done) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	sed -e '1,/);/{s/ scan_out,//;s/, scan_out)/)/}' \
+	    -e 's/^\( *\)output \(\[15:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
+	    $(NETLIST) > $(EQUIV_DIR)/in/netlist.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: chem"; \
+	  echo "verilog_design2_top: chem"; \
+	  echo "liberty_files: [$$(cd $(EQUIV_DIR) && ls in/libs/*.lib | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core', 'clk_cnv', 'clk_ring', 'clk_test']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml
