@@ -1,0 +1,55 @@
+# ==============================================================================
+# pdn.tcl
+# Power grid from the rails to the M8 supply pins
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M8
+
+# Rails along the rows
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# Mesh
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16  -offset 1.50
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.50
+
+# Straps to the block's supply pins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 3.00
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 5.00
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# The default via array between M6 and M7 leaves its cuts 34 nm apart, where
+# the rules want 45.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# ------------------------------------------------------------------------------
+# SRAM grids
+# ------------------------------------------------------------------------------
+
+# The SRAMs' supply pins are M4 bars across the whole macro. M5 straps cross
+# them and join the mesh on M6. The grid's halo is kept inside the rows' halo,
+# so that the core straps still reach the first rail beside the macro.
+define_pdn_grid -name sram -macro -voltage_domains CORE \
+  -cells {fakeram_256x128 fakeregfile_32x46 fakeram7_128x64} \
+  -halo {1 1 1 1}
+
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.50
+
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

@@ -1,0 +1,25 @@
+# ==============================================================================
+# picture.tcl
+# Picture of the placed L with macros, pins and cells
+# ==============================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# Display settings apply only inside the viewer, which runs this once and closes
+proc draw {} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+
+  gui::fit
+  save_image -width 1600 $::env(PICTURE_FILE)
+}
+
+gui::show draw false
