@@ -1,0 +1,161 @@
+.. =============================================================================
+.. design_review.rst
+.. Design review findings and their coverage
+.. =============================================================================
+
+=====================================
+Llanes-CHEM Design Review Findings
+=====================================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second pass over the plan added the
+accumulator case at the end of the table. Each row gives the failing case,
+its severity, the fix taken into the specification, and the bench run, script
+or make target that covers it. Bench runs are named by their plusargs
+(``test=...``), as the sign-off report names them.
+
+2 Findings
+==========
+
+The findings are listed below in the order they were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The first update law multiplied the coefficient by its own relative
+       error. A port 180 degrees off moved -1.0, -1.25, -1.60, -2.12 and
+       saturated, and a port three times too hot collapsed to zero.
+     - serious
+     - Correlate the uncorrected samples as well and use
+       c' = c + ((ref - corr) x conj(raw)) >> (step + s), which is linear in
+       the coefficient error and converges from any phase.
+     - ``make model`` (sweep over phase 0 to 360 degrees and gain 0.25 to 4,
+       and a self-test that the old law fails); bench ``test=calibration``
+   * - 2
+     - One adder resolving eight sums, eight dependent products and a swap that
+       waited for a vector boundary took 15 to 25 cycles against the limit of
+       16.
+     - serious
+     - Resolve each port as its last sample lands, one product per port on a
+       multiplier of at most three stages, and vectors taken in four
+       consecutive cycles so the swap waits at most three. The swap falls at
+       cycle 12 or earlier (Specification, section 6.4).
+     - assertion in the update unit, active in every bench run; bench
+       ``test=calibration`` (closes at every slot phase, same-vector switch of
+       all four ports, logged latency)
+   * - 3
+     - Accumulators handed to egress at the slot end held only two of the
+       seven taps, because taps read in cycles 1 to 7 accumulate five cycles
+       later.
+     - serious
+     - Hand-off in the cycle after the last tap's accumulate, and the next
+       slot's first tap loads its accumulator (cycle tables for LANES = 4
+       and 2).
+     - bench ``test=workload`` and ``test=model_case``, every output checked
+       with seven non-zero taps of distinct delays on both probes
+   * - 4
+     - After a core reset a tap with delay 200 read a history address never
+       written, so outputs were random for 2.08 us, and gate simulation from
+       random memories failed.
+     - serious
+     - A saturating fill counter masks taps whose delay is not below it, and
+       outputs are zero until the first bank swap after the core reset.
+     - bench ``test=resets`` (outputs checked from the first slot after a core
+       reset); gate simulation from random and all-ones memories in the
+       sign-off run
+   * - 5
+     - At 491.52 MHz the converter offers one vector per 8.138 core cycles, so
+       a saturated run at nominal rates reads 8.14 against the limit of 8.0,
+       and faster input overflowed a FIFO with no stated behaviour.
+     - serious
+     - The figure comes from a run with clk_cnv at 2.000 ns that also checks
+       that nothing was dropped. The ingress FIFO drops whole vectors when full
+       and counts them.
+     - bench ``test=capacity`` (prints ``FIGURE cycles_per_vector``) and
+       ``test=overflow``
+   * - 6
+     - rst_cnv_n alone cleared a Gray write pointer in one edge, and the core
+       synchronizer caught a mixed value and read about 21 stale entries.
+     - serious
+     - Each FIFO side's reset synchronizer takes both raw resets, so both sides
+       are in reset while either reset is asserted.
+     - bench ``test=resets`` (each reset alone in mid-traffic, at its minimum
+       length, in each cycle of a transfer, all together from a random start)
+   * - 7
+     - rst_core_n alone cleared the core's copy of the request toggle, so a
+       request was replayed, and after a core reset the ring node still wrote
+       bank 0 as a shadow bank.
+     - serious
+     - Both bridge sides are reset by either reset. The core returns the active
+       bank and the swap-pending state, and the ring node refuses writes to the
+       active or pending bank with an error status.
+     - bench ``test=ring`` (refused writes, polled swap completion) and
+       ``test=resets`` (core reset during a ring access)
+   * - 8
+     - OCC control registers on scan chains load chain data at 1 GHz in shift,
+       so the capture pulse count became whatever the chain left.
+     - serious
+     - The OCC's own registers are not scan flip-flops, are held clear while
+       scan_en is high or test_mode is low, and the gate enable is forced low
+       by scan_en.
+     - ``make occ-sim`` (pulse counts of each OCC with the PLL clock running
+       through shift), seen to fail with ``make occ-fault``
+   * - 9
+     - A slice reset while forwarding a write for a later slice could hand
+       downstream a zeroed or tail packet, which executed an access nobody
+       sent.
+     - serious
+     - Frame is high on every byte of a fixed-length packet, a run of any other
+       length is dropped, and after its reset a node forwards nothing until
+       frame next rises.
+     - bench ``test=ring`` (rst_ring_n asserted at each byte of a passing
+       packet, no packet created downstream)
+   * - 10
+     - An ICG and an AO22 in the OCC take 80 ps in LVT and 103 ps in RVT at
+       SS, against 40 ps budgeted, and an ICGx1 at 12 fF takes 78 ps.
+     - serious
+     - Budget 80 ps for the OCC, 60 ps for the trunk, 190 ps for the tree with
+       its clock gates and 20 ps of margin. Clock cells are LVT or SLVT and
+       clock gates are sized by fanout.
+     - the insertion and skew script on the first clock tree (open until the
+       tree is built)
+   * - 11
+     - In the mirrored orientation u_hist0's address, enable and clock pins sat
+       under a tap macro.
+     - serious
+     - u_hist0 is turned by 180 degrees, no macro is turned by 90 degrees, and
+       every macro keeps a 10 um channel in front of its pin edge.
+     - the floorplan check in CI (orientation, channels, keep-outs)
+   * - 12
+     - About 520 macro inputs need 20 to 25 ps more hold than an SDFH launches
+       at FF, which the cell estimate left out.
+     - minor
+     - 1,000 cells added to the estimate.
+     - the cell count after the clock tree (open until the tree is built)
+   * - 13
+     - With the reset bypass in test mode, one reset crossing entry fails the
+       crossings check in shift and capture.
+     - minor
+     - The reset crossing entry is limited to func, with its own entry for the
+       test modes.
+     - the crossings check of the sign-off run in all three modes
+   * - 14
+     - The plan restarted only the accumulator that the first tap selects. With
+       tap 0 on probe 0 and tap 1 on probe 1 at 100 each, probe 1 read 100,
+       200, 300 in successive slots, and after a bank swap to all-probe-0 taps
+       probe 1 repeated an old sum.
+     - serious
+     - The first tap of each slot loads the accumulator it selects and clears
+       the other one.
+     - bench ``test=workload`` and ``test=model_case`` (taps on both probes,
+       every output checked); model test of three slots with split probes
