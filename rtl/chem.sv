@@ -211,6 +211,7 @@ module chem #(
     .in_count       (in_count),
     .in_rd_en       (in_rd_en),
     .in_rd_data     (in_rd_data),
+    .in_ready       (xfer_core_rst_n),
     .slot_ready     (slot_ready),
     .vec_valid      (vec_valid),
     .vec_data       (vec_data),

@@ -9,6 +9,7 @@ module port_correct (
   input  logic [4:0]   in_count,
   output logic         in_rd_en,
   input  logic [26:0]  in_rd_data,
+  input  logic         in_ready,
   input  logic         slot_ready,
   output logic         vec_valid,
   output logic [95:0]  vec_data,
@@ -36,8 +37,9 @@ module port_correct (
   logic       read_gap;
   logic [1:0] read_port;
   logic       read_start;
+  logic       read_lost;
 
-  assign read_start = !in_rd_en && !read_gap && slot_ready && (in_count >= 5'd4);
+  assign read_start = !in_rd_en && !read_gap && slot_ready && in_ready && (in_count >= 5'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,6 +56,18 @@ module port_correct (
           in_rd_en <= 1'b0;
         end
       end
+    end
+  end
+
+  // A vector whose reads saw the FIFO read side in reset is dropped at the
+  // output, because the reset leaves stale entries in it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_lost <= 1'b0;
+    end else if (read_start) begin
+      read_lost <= 1'b0;
+    end else if (in_rd_en && !in_ready) begin
+      read_lost <= 1'b1;
     end
   end
 
@@ -260,6 +274,8 @@ module port_correct (
 
   logic [11:0] corrected_i;
   logic [11:0] corrected_q;
+  logic        vector_lost;
+  logic        sample_lost;
 
   assign corrected_i = (round_i > 18'sd2047)  ? 12'h7ff :
                        (round_i < -18'sd2048) ? 12'h800 :
@@ -267,6 +283,18 @@ module port_correct (
   assign corrected_q = (round_q > 18'sd2047)  ? 12'h7ff :
                        (round_q < -18'sd2048) ? 12'h800 :
                                                 round_q[11:0];
+
+  // Port 0 takes read_lost as it stands after the last read. Ports 1 to 3
+  // take a copy, because the next vector may clear read_lost before they leave.
+  assign sample_lost = (round_port == 2'd0) ? read_lost : vector_lost;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vector_lost <= 1'b0;
+    end else if (round_valid && (round_port == 2'd0)) begin
+      vector_lost <= read_lost;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -276,10 +304,10 @@ module port_correct (
       vec_valid <= 1'b0;
       vec_pilot <= 1'b0;
     end else begin
-      smp_valid <= round_valid;
+      smp_valid <= round_valid && !sample_lost;
       smp_port  <= round_port;
       smp_pilot <= round_pilot;
-      vec_valid <= round_valid && (round_port == 2'd3);
+      vec_valid <= round_valid && (round_port == 2'd3) && !sample_lost;
       if (round_valid && (round_port == 2'd3)) begin
         vec_pilot <= round_pilot;
       end
@@ -305,6 +333,6 @@ module port_correct (
   // Checks
   // ---------------------------------------------------------------------------
 
-  port_order: assert property (@(posedge clk) disable iff (!rst_n) !fetch_valid || (in_rd_data[25:24] == fetch_port));
+  port_order: assert property (@(posedge clk) disable iff (!rst_n) !fetch_valid || read_lost || (in_rd_data[25:24] == fetch_port));
 
 endmodule

@@ -66,23 +66,30 @@ module slot_sched #(
     end
   end
 
-  // Vector starts seen on the FIFO read, four reads per vector
+  // Vector starts seen on the FIFO read, four reads per vector. A vector
+  // leaves correction eight cycles after its first read, when its vec_valid
+  // is due, also when port_correct drops it after a FIFO reset.
   logic [1:0] read_count;
   logic       read_start;
+  logic [7:0] read_age;
+  logic       correction_end;
   logic [1:0] correcting;
   logic [1:0] correcting_next;
 
   assign read_start = vector_read && (read_count == 2'd0);
-  assign correcting_next = correcting + 2'(read_start) - 2'(vec_valid);
+  assign correction_end = read_age[7];
+  assign correcting_next = correcting + 2'(read_start) - 2'(correction_end);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
       read_count  <= 2'd0;
+      read_age    <= 8'd0;
       correcting  <= 2'd0;
       slot_ready  <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
+      read_age    <= {read_age[6:0], read_start};
       correcting  <= correcting_next;
       slot_ready  <= (3'(queue_count_next) + 3'(correcting_next)) < 3'd2;
       if (vector_read) begin
@@ -219,5 +226,11 @@ module slot_sched #(
   logic unused_pilot;
   assign unused_pilot = vec_pilot;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  vector_on_time: assert property (@(posedge clk) disable iff (!rst_n) !vec_valid || correction_end);
 
 endmodule
