@@ -61,7 +61,12 @@ set_input_delay 0.0 -clock clk_ring -max [get_ports rst_ring_n]
 # The reset ports assert asynchronously and are released through two-stage
 # synchronizers in every domain they reach, so they are bounded to one core
 # period instead of being timed to a clock. In test mode they also pass the
-# synchronizers to the register resets, under the same bound.
+# synchronizers to the register resets, under the same bound. There the tester
+# sets them during shift and holds them through capture. In capture the core
+# and converter registers run on the clock of their own reset port, so the
+# hold cut lies inside one clock, but a port that stands still starts no edge.
+# In shift their paths end on D pins, which no scan flip-flop samples, and on
+# the synchronizers' clears, which the bypass hides. None reaches an SI pin.
 set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cnv_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cnv_n rst_ring_n}]
 
@@ -71,7 +76,8 @@ set_input_delay 0.0 -clock clk_test -max [get_ports test_double_pulse]
 
 # The tester sets test_double_pulse during shift and holds it through capture,
 # and only the clock controllers read it, on their own fast clocks, so it is
-# bounded like a reset rather than timed to clk_test.
+# bounded like a reset rather than timed to clk_test. Those registers run on
+# the PLL clocks in every mode, so its hold cut never lies inside one clock.
 set_max_delay 1000.0 -ignore_clock_latency -from [get_ports test_double_pulse]
 set_false_path -hold -from [get_ports test_double_pulse]
 
@@ -79,58 +85,68 @@ set_false_path -hold -from [get_ports test_double_pulse]
 # Converter crossings, clk_cnv and clk_core
 # ------------------------------------------------------------------------------
 
+# Each crossing is bounded and its hold check cut from its launching registers
+# to the D pins of its receiving registers alone, so that the scan path into
+# SI of the same flip-flops keeps its setup and hold checks. In shift both ends
+# run on clk_test and the hold cut lies inside one clock. It removes no needed
+# check there: scan_en is held at 1 by case analysis, so every scan flip-flop
+# samples SI and never D, and a D pin check in shift times no path that can
+# change a register, while every shift path ends on SI and keeps its checks.
+
 # Ingress write pointer, Gray coded, into its two-flop synchronizer. One core
 # period keeps the skew between its bits below the shorter clock period.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_ingress_fifo.publish_gray*] -to [get_cells u_ingress_fifo.u_publish_sync.first_stage*]
-set_false_path -hold -from [get_cells u_ingress_fifo.publish_gray*] -to [get_cells u_ingress_fifo.u_publish_sync.first_stage*]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_ingress_fifo.publish_gray*] -to [get_pins u_ingress_fifo.u_publish_sync.first_stage*/D]
+set_false_path -hold -from [get_cells u_ingress_fifo.publish_gray*] -to [get_pins u_ingress_fifo.u_publish_sync.first_stage*/D]
 
 # Ingress read pointer, Gray coded, back to the converter side
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_ingress_fifo.read_gray*] -to [get_cells u_ingress_fifo.u_read_sync.first_stage*]
-set_false_path -hold -from [get_cells u_ingress_fifo.read_gray*] -to [get_cells u_ingress_fifo.u_read_sync.first_stage*]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_ingress_fifo.read_gray*] -to [get_pins u_ingress_fifo.u_read_sync.first_stage*/D]
+set_false_path -hold -from [get_cells u_ingress_fifo.read_gray*] -to [get_pins u_ingress_fifo.u_read_sync.first_stage*/D]
 
 # Ingress words are written before the pointer that publishes them, which the
 # core sees only through two synchronizer stages, so a word read is stable.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_ingress_fifo.storage*] -to [get_cells u_ingress_fifo.rd_data*]
-set_false_path -hold -from [get_cells u_ingress_fifo.storage*] -to [get_cells u_ingress_fifo.rd_data*]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_ingress_fifo.storage*] -to [get_pins u_ingress_fifo.rd_data*/D]
+set_false_path -hold -from [get_cells u_ingress_fifo.storage*] -to [get_pins u_ingress_fifo.rd_data*/D]
 
 # Egress write pointer, Gray coded, into the converter side
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_egress_fifo.publish_gray*] -to [get_cells u_egress_fifo.u_publish_sync.first_stage*]
-set_false_path -hold -from [get_cells u_egress_fifo.publish_gray*] -to [get_cells u_egress_fifo.u_publish_sync.first_stage*]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_egress_fifo.publish_gray*] -to [get_pins u_egress_fifo.u_publish_sync.first_stage*/D]
+set_false_path -hold -from [get_cells u_egress_fifo.publish_gray*] -to [get_pins u_egress_fifo.u_publish_sync.first_stage*/D]
 
 # Egress read pointer, Gray coded, back to the core side
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_egress_fifo.read_gray*] -to [get_cells u_egress_fifo.u_read_sync.first_stage*]
-set_false_path -hold -from [get_cells u_egress_fifo.read_gray*] -to [get_cells u_egress_fifo.u_read_sync.first_stage*]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_egress_fifo.read_gray*] -to [get_pins u_egress_fifo.u_read_sync.first_stage*/D]
+set_false_path -hold -from [get_cells u_egress_fifo.read_gray*] -to [get_pins u_egress_fifo.u_read_sync.first_stage*/D]
 
 # Egress words are read only under the synchronized pointer, so one period of
 # the reading clock bounds them.
-set_max_delay 2034.5 -ignore_clock_latency -from [get_cells u_egress_fifo.storage*] -to [get_cells u_egress_fifo.rd_data*]
-set_false_path -hold -from [get_cells u_egress_fifo.storage*] -to [get_cells u_egress_fifo.rd_data*]
+set_max_delay 2034.5 -ignore_clock_latency -from [get_cells u_egress_fifo.storage*] -to [get_pins u_egress_fifo.rd_data*/D]
+set_false_path -hold -from [get_cells u_egress_fifo.storage*] -to [get_pins u_egress_fifo.rd_data*/D]
 
 # Drop and tag error counts are Gray coded in the converter domain and
 # synchronized in the core registers, one bit changing at a time.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_cnv_ingress.drop_gray*] -to [get_cells u_core_regs.u_drop_sync.first_stage*]
-set_false_path -hold -from [get_cells u_cnv_ingress.drop_gray*] -to [get_cells u_core_regs.u_drop_sync.first_stage*]
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_cnv_ingress.tag_error_gray*] -to [get_cells u_core_regs.u_tag_error_sync.first_stage*]
-set_false_path -hold -from [get_cells u_cnv_ingress.tag_error_gray*] -to [get_cells u_core_regs.u_tag_error_sync.first_stage*]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_cnv_ingress.drop_gray*] -to [get_pins u_core_regs.u_drop_sync.first_stage*/D]
+set_false_path -hold -from [get_cells u_cnv_ingress.drop_gray*] -to [get_pins u_core_regs.u_drop_sync.first_stage*/D]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_cnv_ingress.tag_error_gray*] -to [get_pins u_core_regs.u_tag_error_sync.first_stage*/D]
+set_false_path -hold -from [get_cells u_cnv_ingress.tag_error_gray*] -to [get_pins u_core_regs.u_tag_error_sync.first_stage*/D]
 
 # ------------------------------------------------------------------------------
 # Register bridge crossings, ring side and clk_core
 # ------------------------------------------------------------------------------
 
+# These end on D pins too, and hold in shift for the same reason.
+
 # Request toggle into the core synchronizer
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_reg_bridge.request_toggle*] -to [get_cells u_reg_bridge.u_request_sync.first_stage*]
-set_false_path -hold -from [get_cells u_reg_bridge.request_toggle*] -to [get_cells u_reg_bridge.u_request_sync.first_stage*]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_reg_bridge.request_toggle*] -to [get_pins u_reg_bridge.u_request_sync.first_stage*/D]
+set_false_path -hold -from [get_cells u_reg_bridge.request_toggle*] -to [get_pins u_reg_bridge.u_request_sync.first_stage*/D]
 
 # The held request is stable from before the toggle flips until the response
 # returns, and the core takes it only after the synchronized toggle.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells {u_reg_bridge.request_write* u_reg_bridge.request_address* u_reg_bridge.request_wdata*}] -to [get_cells u_reg_bridge.core_request_*]
-set_false_path -hold -from [get_cells {u_reg_bridge.request_write* u_reg_bridge.request_address* u_reg_bridge.request_wdata*}] -to [get_cells u_reg_bridge.core_request_*]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells {u_reg_bridge.request_write* u_reg_bridge.request_address* u_reg_bridge.request_wdata*}] -to [get_pins u_reg_bridge.core_request_*/D]
+set_false_path -hold -from [get_cells {u_reg_bridge.request_write* u_reg_bridge.request_address* u_reg_bridge.request_wdata*}] -to [get_pins u_reg_bridge.core_request_*/D]
 
 # Response toggle into the ring side synchronizer
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_reg_bridge.response_toggle*] -to [get_cells u_reg_bridge.u_response_sync.first_stage*]
-set_false_path -hold -from [get_cells u_reg_bridge.response_toggle*] -to [get_cells u_reg_bridge.u_response_sync.first_stage*]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_reg_bridge.response_toggle*] -to [get_pins u_reg_bridge.u_response_sync.first_stage*/D]
+set_false_path -hold -from [get_cells u_reg_bridge.response_toggle*] -to [get_pins u_reg_bridge.u_response_sync.first_stage*/D]
 
 # The held response, with the bank state, is stable while the toggles differ,
 # and the ring node reads it only on the synchronized toggle.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells {u_reg_bridge.response_data* u_reg_bridge.response_status* u_reg_bridge.response_active_bank* u_reg_bridge.response_pending*}] -to [get_cells u_ring_node.*]
-set_false_path -hold -from [get_cells {u_reg_bridge.response_data* u_reg_bridge.response_status* u_reg_bridge.response_active_bank* u_reg_bridge.response_pending*}] -to [get_cells u_ring_node.*]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells {u_reg_bridge.response_data* u_reg_bridge.response_status* u_reg_bridge.response_active_bank* u_reg_bridge.response_pending*}] -to [get_pins u_ring_node.*/D]
+set_false_path -hold -from [get_cells {u_reg_bridge.response_data* u_reg_bridge.response_status* u_reg_bridge.response_active_bank* u_reg_bridge.response_pending*}] -to [get_pins u_ring_node.*/D]
