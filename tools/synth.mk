@@ -37,6 +37,9 @@ $(SYNTH_DIR)/chem.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(SYNTH_DIR)/lane
 # through links and inputs in its working folder, so it runs in the real
 # folder with its inputs one level below. scan_en is held at 0, and scan_out
 # is taken off both designs, so that a netlist with scan compares as well.
+# eqcheck has no setting that leaves an output out, so the port is cut from
+# the netlist's header and declaration, in either layout of the header.
+PYTHON    ?= python3
 NETLIST   ?= $(SYNTH_DIR)/chem.v
 HINTS     ?= $(SYNTH_DIR)/hints
 EQUIV_DIR  = $(abspath $(shell mkdir -p $(SYNTH_DIR)/equiv && realpath $(SYNTH_DIR)/equiv))
@@ -54,9 +57,7 @@ equiv: $(NETLIST)
 	gatesyn ref --top chem -G LANES=$(LANES) $$(for lib in $(EQUIV_DIR)/in/libs/*.lib; do echo --lib $$lib; done) \
 	  --remove-port scan_out -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	sed -e '1,/);/{s/ scan_out,//;s/, scan_out)/)/}' \
-	    -e 's/^\( *\)output \(\[15:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
-	    $(NETLIST) > $(EQUIV_DIR)/in/netlist.v
+	$(PYTHON) tools/remove_output.py chem scan_out $(NETLIST) $(EQUIV_DIR)/in/netlist.v
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \

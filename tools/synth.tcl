@@ -54,6 +54,11 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 
 read_sdc -read_dir /opt/signoff constraints/chem_flow.sdc
 
+# Synthesis target only, never a sign-off constraint: clk_core is built with
+# 100 ps of setup uncertainty over the 30 ps of the constraints, which leaves
+# room for the clock tree, wires and routing on the engines' lane sums.
+set_clock_uncertainty -setup 130.0 [get_clocks clk_core]
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
