@@ -1,0 +1,743 @@
+.. =============================================================================
+.. interface.rst
+.. Ports, protocols and registers of Llanes-CHEM
+.. =============================================================================
+
+=====================================
+Llanes-CHEM Interface Specification
+=====================================
+
+1 Overview
+==========
+
+Llanes-CHEM exchanges samples with the converter PHY, which sits in the notch
+of the block's L-shaped outline, and takes its configuration from a byte-wide
+register ring that passes through all slices of the chip. Each slice receives
+the four device-under-test ports as one port sample per converter clock cycle
+and returns two probe outputs, probe 0 and probe 1, in the same clock. The ring
+carries fixed-length packets addressed by hop count, so a slice needs no
+identity strap. The design behind these ports is described in the Llanes-CHEM
+Specification.
+
+Three functional clocks drive the ports, and they are asynchronous to one
+another: clk_cnv (491.52 MHz) for the converter, clk_ring (100 MHz) for the
+ring and clk_core (1.0 GHz) inside. Inputs are sampled on the rising edge of
+their clock and outputs are driven from registers on that edge.
+
+2 Ports
+=======
+
+The ports of ``chem`` are listed below. Input budgets are the external delay
+from the clock edge at the pin to the data at the pin, and output budgets the
+external delay from the pin to the next capturing edge. The parameter
+``LANES`` (4 or 2) changes no port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 11 14 35
+
+   * - Name
+     - Width
+     - Dir.
+     - Clock
+     - Edge
+     - Budget
+     - Function
+   * - clk_core
+     - 1
+     - in
+     - ..
+     - south
+     - ..
+     - core clock, 1.000 ns
+   * - clk_cnv
+     - 1
+     - in
+     - ..
+     - notch corner
+     - ..
+     - converter clock, 2.0345 ns
+   * - clk_ring
+     - 1
+     - in
+     - ..
+     - south
+     - ..
+     - ring clock, 10.0 ns
+   * - clk_test
+     - 1
+     - in
+     - ..
+     - south
+     - ..
+     - scan shift clock, 10.0 ns, and ring clock in test mode
+   * - rst_core_n
+     - 1
+     - in
+     - async
+     - south
+     - ..
+     - core reset, active low
+   * - rst_cnv_n
+     - 1
+     - in
+     - async
+     - notch corner
+     - ..
+     - converter reset, active low
+   * - rst_ring_n
+     - 1
+     - in
+     - async
+     - south
+     - ..
+     - ring reset, active low
+   * - cnv_rx_iq
+     - 24
+     - in
+     - clk_cnv
+     - notch, horizontal
+     - in 0.71 ns (35%)
+     - port sample {I[11:0], Q[11:0]}
+   * - cnv_rx_port
+     - 2
+     - in
+     - clk_cnv
+     - notch, horizontal
+     - in 0.71 ns (35%)
+     - port tag of the sample, 0 to 3
+   * - cnv_rx_valid
+     - 1
+     - in
+     - clk_cnv
+     - notch, horizontal
+     - in 0.71 ns (35%)
+     - sample valid
+   * - cnv_rx_pilot
+     - 1
+     - in
+     - clk_cnv
+     - notch, horizontal
+     - in 0.71 ns (35%)
+     - pilot-window flag, taken from the port-0 sample
+   * - cnv_tx_iq
+     - 32
+     - out
+     - clk_cnv
+     - notch, vertical
+     - out 0.81 ns (40%)
+     - output sample {I[15:0], Q[15:0]}
+   * - cnv_tx_probe
+     - 1
+     - out
+     - clk_cnv
+     - notch, vertical
+     - out 0.81 ns (40%)
+     - probe of the output sample
+   * - cnv_tx_valid
+     - 1
+     - out
+     - clk_cnv
+     - notch, vertical
+     - out 0.81 ns (40%)
+     - output sample valid
+   * - ring_in_data
+     - 8
+     - in
+     - clk_ring
+     - south
+     - in 5.0 ns
+     - ring byte from the previous slice
+   * - ring_in_frame
+     - 1
+     - in
+     - clk_ring
+     - south
+     - in 5.0 ns
+     - high on every byte of a packet
+   * - ring_out_data
+     - 8
+     - out
+     - clk_ring
+     - south
+     - out 5.0 ns
+     - ring byte to the next slice
+   * - ring_out_frame
+     - 1
+     - out
+     - clk_ring
+     - south
+     - out 5.0 ns
+     - high on every byte of a packet
+   * - test_mode
+     - 1
+     - in
+     - clk_test
+     - south
+     - in 5.0 ns
+     - 1 in shift and capture, changed only while scan_en is 1
+   * - scan_en
+     - 1
+     - in
+     - clk_test
+     - south
+     - in 5.0 ns
+     - scan enable, 0 in func
+   * - test_double_pulse
+     - 1
+     - in
+     - clk_test
+     - south
+     - in 5.0 ns
+     - 1 for two capture pulses, 0 for one, static from shift to the end of
+       capture
+   * - scan_in
+     - 16
+     - in
+     - clk_test
+     - west
+     - in 5.0 ns
+     - scan chain inputs
+   * - scan_out
+     - 16
+     - out
+     - clk_test
+     - south
+     - out 5.0 ns
+     - scan chain outputs
+
+In shift all data ports are timed to clk_test with 5.0 ns budgets, and in
+capture so are the ring ports, since the ring domain runs on clk_test there. In
+func and capture ``scan_in`` and ``scan_out`` are held at 0, and ``test_mode``
+and ``scan_en`` are constant in every mode. The reset ports and
+``test_double_pulse`` are bounded inside the block to 1000 ps instead of a
+budget. The converter outputs carry a 4 fF load, the ring outputs 15 fF and
+other outputs 10 fF. Clock inputs are driven by a BUFx4 and other inputs by a
+BUFx2 in the timing constraints.
+
+3 Pin order
+===========
+
+The pins stand on four edges of the L: the south and west edges of the die
+and the notch's two inner edges. The notch's horizontal inner edge faces north
+and its vertical inner edge faces east. No pin lies on the north or east
+edges. Pins on vertical edges use M4 and pins on horizontal edges M5, placed
+on the tracks. A place is a share of the edge's length from its west or
+south end, a span over which the ports are spread evenly, the notch's inner
+corner, or the point below the centroid of the L. Ports are listed in order of
+rising coordinate, and a bus runs from bit 0 up.
+
+The order is listed below with the positions in the trial outline of the
+Llanes-CHEM Specification, section 11.1, in which the notch's horizontal edge
+lies at y = 95.04 um and its vertical edge at x = 102.71 um.
+
+=================  ==========  ============================  =====  ===================
+Edge               Place       Ports                         Layer  Position (um)
+=================  ==========  ============================  =====  ===================
+notch horizontal   corner      clk_cnv                       M5     x 103.69
+notch horizontal   0.06-0.45   cnv_rx_valid, cnv_rx_pilot,   M5     x 105.95 to 127.07
+                               cnv_rx_port[0:1],
+                               cnv_rx_iq[0:23]
+notch vertical     corner      rst_cnv_n                     M4     y 96.06
+notch vertical     0.06-0.60   cnv_tx_valid, cnv_tx_probe,   M4     y 98.75 to 132.16
+                               cnv_tx_iq[0:31]
+south              0.02-0.12   scan_out[0:15]                M5     x 3.13 to 18.83
+south              0.14-0.18   clk_test, test_mode,          M5     x 21.95 to 28.24
+                               scan_en, test_double_pulse
+south              0.21-0.37   rst_ring_n, clk_ring,         M5     x 32.94 to 58.04
+                               ring_in_frame,
+                               ring_in_data[0:7],
+                               ring_out_data[0:7],
+                               ring_out_frame
+south              0.41        rst_core_n                    M5     x 64.28
+south              centroid    clk_core                      M5     x 70.33
+west               0.01-0.13   scan_in[0:15]                 M4     y 1.55 to 20.41
+=================  ==========  ============================  =====  ===================
+
+The supply pins are the full M8 straps of VDD and VSS across the block, fed by
+the chip's M9 grid.
+
+4 Converter protocols
+=====================
+
+4.1 Receive
+-----------
+
+The PHY sends one port sample per clk_cnv cycle in which ``cnv_rx_valid`` is 1.
+A vector is four valid samples with ``cnv_rx_port`` = 0, 1, 2, 3 in that order,
+and cycles with ``cnv_rx_valid`` = 0 may fall between them. ``cnv_rx_pilot`` of
+the port-0 sample is the pilot-window flag of the vector, and the flag of the
+other samples is ignored. ``cnv_rx_iq`` and the tag are ignored while
+``cnv_rx_valid`` is 0.
+
+The block applies the rules below.
+
+1. A port-0 sample always starts a new vector.
+2. A sample whose tag is not the next expected port discards the partial vector
+   and counts one tag error. A port-0 sample that breaks a partial vector is
+   counted and starts the next vector.
+3. A sample with a tag of 1 to 3 while no vector is open is discarded without a
+   count.
+4. A vector is accepted only whole. If fewer than 4 entries of the ingress
+   FIFO are free when its port-0 sample arrives, or the FIFO is held in reset
+   by rst_core_n, the vector is dropped and counted once. While rst_cnv_n is
+   asserted, samples are ignored and not counted (section 7).
+
+The counts are read in the DROPS register (section 6.2). At the nominal rate
+the block takes every vector, and the PHY needs no flow control.
+
+The example below shows a vector with a gap, a vector broken by an early
+port-0 sample, and a stray sample. Cycles are clk_cnv cycles at the pins.
+
+=====  =====  ====  =====  ========================================
+Cycle  valid  port  pilot  Result
+=====  =====  ====  =====  ========================================
+0      1      0     1      vector A opens, flag 1
+1      1      1     x      A port 1
+2      0      x     x      gap
+3      1      2     x      A port 2
+4      1      3     x      A port 3, vector A accepted
+5      1      0     0      vector B opens, flag 0
+6      1      1     x      B port 1
+7      1      0     0      tag error, B discarded, vector C opens
+8      1      2     x      tag error, C discarded
+9      1      3     x      no vector open, discarded without count
+10     1      0     0      vector D opens
+=====  =====  ====  =====  ========================================
+
+4.2 Transmit
+------------
+
+The block sends each output sample for one clk_cnv cycle with
+``cnv_tx_valid`` = 1, ``cnv_tx_iq`` = {I[15:0], Q[15:0]} and ``cnv_tx_probe``
+= probe. Each slot gives two samples, probe 0 and then probe 1, normally in
+consecutive cycles. All transmit outputs are registered. ``cnv_tx_iq`` and
+``cnv_tx_probe`` hold their last value while ``cnv_tx_valid`` is 0, and all
+three are 0 in reset. Samples leave at the slot rate, one pair per 8 core
+cycles on average, so about one clk_cnv cycle in two carries a sample.
+
+The outputs of a vector leave the block about 50 ns after its port-3 sample is
+on the pins, and up to 8 ns later when slots run back to back. This figure is
+an estimate from the cycle tables, so a testbench should match outputs by
+order. The example below shows two slots.
+
+=====  =====  =====  ===================
+Cycle  valid  probe  iq
+=====  =====  =====  ===================
+0      1      0      slot n, probe 0
+1      1      1      slot n, probe 1
+2      0      1      held
+3      0      1      held
+4      1      0      slot n+1, probe 0
+5      1      1      slot n+1, probe 1
+=====  =====  =====  ===================
+
+Before the first bank swap after a core reset both probes send 0 (section
+6.2, BANK).
+
+5 Ring
+======
+
+5.1 Packet
+----------
+
+A packet is exactly 9 bytes with ``ring_in_frame`` high on every byte, and at
+least one byte with frame low separates two packets. The bytes are listed
+below.
+
+====  ===========  ===============================================================
+Byte  Field        Content
+====  ===========  ===============================================================
+0     hop          a node executes the packet when it arrives with hop 0, and
+                   every node forwards hop - 1 (mod 256)
+1     command      0x01 read, 0x02 write, any other value gives status 0x04
+2     address      word address bits [15:8]
+3     address      word address bits [7:0]
+4..7  data         bits [31:24] to [7:0], write data, or read data on return
+8     status       0x00 from the sender, written by the executing node
+====  ===========  ===============================================================
+
+The executing node writes one of the status codes below. It replaces the data
+bytes only for a read with status 0x01, and forwards them unchanged otherwise.
+
+======  =====================================================================
+Status  Meaning
+======  =====================================================================
+0x01    done
+0x02    refused (tap write to the active or pending bank, or a bank swap
+        refused by the core, section 8)
+0x03    core in reset, or the core access could not complete in time
+0x04    bad command, unknown address, read of a write-only or write of a
+        read-only register
+======  =====================================================================
+
+5.2 Forwarding latency
+----------------------
+
+Every byte leaves the node exactly 12 clk_ring cycles after it arrived. The
+byte path holds 12 registers, the input register, ten stages and the output
+register. The table below counts clk_ring cycles from cycle p, in which byte 0
+of a packet is on ``ring_in_data``, and follows a packet with hop 0.
+
+=========  =================================================================
+Cycle      Node
+=========  =================================================================
+p to p+8   bytes 0 to 8 arrive
+p+4        header decoded from bytes 0 to 3, an access slot allocated, a bad
+           command or address marked for status 0x04
+p+6        a core or calibration SRAM read is launched to the bridge, once the
+           run is 6 bytes long
+p+7, p+8   a read held by a busy bridge may still be launched
+p+10       frame low after byte 8, length checked, ring-local register read or
+           written, TAP_WRITE checked, core write launched
+p+11       tap write to the tap macros
+p+12       byte 0 leaves with hop - 1
+p+14       last cycle in which read data from the core is taken
+p+16       byte 4 leaves, read data inserted
+p+18       last cycle in which a write response from the core is taken
+p+20       byte 8 leaves, status inserted
+=========  =================================================================
+
+The latency is set by the length check. The frame-low byte after byte 8 is
+sampled at the end of p+9, the check in p+10 marks the packet's bytes to be
+kept, and byte 0 reaches the output register at the end of p+11 and leaves in
+p+12. A node therefore never forwards a byte of a packet whose length is
+wrong. A write is launched only after the check, in p+10, and read data is
+needed at byte 4, so a read is launched early, in p+6.
+
+The core access must fit inside this latency. A read launched at the end of
+p+6 must be taken by the end of p+14, and a write launched at the end of p+10
+by the end of p+18, 8 clk_ring cycles (80 ns) in both cases. The worst
+core-side access is a read or write of the calibration SRAM, derived below from
+the clk_ring edge T that flips the request toggle.
+
+========================================================================  ==================
+Event                                                                     Time
+========================================================================  ==================
+request toggle flips                                                      T
+first core synchronizer stage holds it, at the first or second core edge  t1, at most T + 2 ns
+second stage                                                              t1 + 1 ns
+bridge registers the request                                              t1 + 2 ns
+core registers pass it to the arbiter, or answer a core register          t1 + 3 ns
+arbiter acknowledge, W cycles later, W at most 7                          t1 + 3 + W ns
+response toggle flips                                                     at most T + 13 ns
+first clk_ring synchronizer stage holds it                                T + 20 ns
+second stage, response seen in the next cycle                             T + 30 ns
+access slot takes the result                                              T + 40 ns
+========================================================================  ==================
+
+The result is therefore taken 4 clk_ring cycles after the launch, at the end
+of p+10 for a read and p+14 for a write, 4 cycles (40 ns) before each deadline.
+A core register is answered with W = 0 and also taken within 4 cycles. The
+deadlines allow an arbiter wait of up to 44 core cycles, against the 7 of the
+calibration SRAM's arbiter (Llanes-CHEM Specification, section 8.3).
+
+The bridge is always free when a packet launches. The previous packet starts at
+least 10 cycles earlier, so its write is answered by p+4 and its read by p,
+before the launch in p+6. A read of a run that later proves too short holds the
+bridge for at most 4 cycles, and such runs come at most every 7 cycles. If the
+bridge were still busy, a read not launched by the end of p+8 and a write not
+launched in p+10 would get status 0x03 without an access, and a response that
+came after its packet's deadline would be discarded.
+
+5.3 Drop rules
+--------------
+
+A run of frame-high bytes that is not exactly 9 long is dropped whole, not
+forwarded and not executed, and counted in NODE_STATUS. A node forwards every
+packet of the right length, whatever its hop, and drives ``ring_out_data`` to 0
+outside a packet. A read of a run that turns out 6 to 8 bytes long has already
+been sent to the core, but reads have no side effects and its result is
+discarded. Writes are launched only after the length check.
+
+5.4 Reset
+---------
+
+While rst_ring_n is asserted the node forwards nothing, drives
+``ring_out_frame`` and ``ring_out_data`` to 0, and clears its access slots,
+staged tap word, counters and bank view. A reset in the middle of forwarding
+cuts the packet, so the downstream node sees a short run and drops it. An
+access in flight may or may not complete in the core. After the reset the node
+takes nothing until it has seen frame low, so a run already going when the
+reset ends is dropped, and a slice reset can cut a packet but never create one.
+
+6 Registers
+===========
+
+6.1 Address map
+---------------
+
+Addresses are word addresses of 32 bits. The map is listed below. Any other
+address gives status 0x04.
+
+===============  ===========================================================
+Address          Target
+===============  ===========================================================
+0x0000..0x00FF   core registers through the bridge (section 6.2), status 0x03
+                 while the core or the bridge is in reset
+0x0100..0x01FF   calibration SRAM through the bridge (section 6.4)
+0x0200..0x0204   ring-local registers (section 6.3)
+===============  ===========================================================
+
+6.2 Core registers
+------------------
+
+The core registers are listed below. Unlisted addresses in 0x00 to 0xFF give
+status 0x04, as does a write of a read-only register. Bits not listed read 0
+and are ignored on write.
+
+=====  ==========  ======  =======  ===========  ===============================
+Addr   Name        Access  Bits     Reset        Field
+=====  ==========  ======  =======  ===========  ===============================
+0x00   ID          R       [31:16]  0x4348       block code
+..     ..          ..      [15:8]   0x00         ..
+..     ..          ..      [7:0]    LANES        lanes per engine, 4 or 2
+0x01   CONTROL     RW      [0]      0            cal_enable
+..     ..          ..      [7:4]    4            cal_step, 0 to 15 accepted,
+                                                 at least 3 for convergence
+0x02   BANK        RW      [1:0]    0            active bank on read, bank to
+                                                 swap to on write
+..     ..          R       [5:4]    0            pending bank
+..     ..          R       [8]      0            swap pending
+..     ..          R       [9]      0            banks valid, a swap has
+                                                 completed since the core reset
+..     ..          R       [31:16]  0            completed swaps, wraps
+0x03   CAL_STATUS  R       [15:0]   0            completed windows, wraps
+..     ..          R       [31:16]  0            aborted windows, wraps
+0x04   DROPS       R       [7:0]    0            ingress dropped vectors, wraps
+..     ..          R       [15:8]   0            receive tag errors, wraps
+..     ..          R       [23:16]  0            egress dropped pairs, wraps
+0x08   COEF0       RW      [31:16]  0x1000       port 0 correction I, Q3.12
+..     ..          ..      [15:0]   0x0000       port 0 correction Q, Q3.12
+0x09   COEF1       RW      [31:0]   0x10000000   port 1, as COEF0
+0x0A   COEF2       RW      [31:0]   0x10000000   port 2, as COEF0
+0x0B   COEF3       RW      [31:0]   0x10000000   port 3, as COEF0
+=====  ==========  ======  =======  ===========  ===============================
+
+A write of BANK requests a swap to bank [1:0] of both engines. It is refused
+with status 0x02 if a swap is pending or the bank is the active one, and the
+pending swap is then unchanged, and the response of an accepted write already
+shows the swap pending. The swap takes effect at the next point at which a slot
+can be decided, in the cycle after the request when no vectors flow, and each
+slot decided from then on uses the new bank in both engines. Swap completion is
+polled in BANK [8] or [31:16]. After a core reset the active bank is 0 and no
+bank is valid, and both probe outputs are 0 until the first completed swap, so
+taps must first be written to bank 1, 2 or 3.
+
+A read of COEFp returns the active coefficient of port p, including the
+calibration updates. A write applies at the next vector boundary, within 4
+clk_core cycles of reaching the core, so a read that follows it on the ring
+returns the new value. The ingress counts in DROPS [15:0] are kept in the
+converter domain in Gray code and read through synchronizers. They are cleared
+by rst_cnv_n and survive rst_core_n, and a read in the cycle after a converter
+reset can return a mixed value once. All other counts are cleared by
+rst_core_n.
+
+6.3 Ring-local registers
+------------------------
+
+The ring-local registers are in the ring node and are reached without the
+bridge. They are listed below.
+
+======  ===========  ======  =======  =====  ==================================
+Addr    Name         Access  Bits     Reset  Field
+======  ===========  ======  =======  =====  ==================================
+0x0200  TAP_DATA0    RW      [31:0]   0      staged tap word bits [31:0]
+0x0201  TAP_DATA1    RW      [31:0]   0      staged tap word bits [63:32]
+0x0202  TAP_DATA2    RW      [27:0]   0      staged tap word bits [91:64]
+0x0203  TAP_WRITE    W       [2:0]    ..     tap, 0 to 7 (7 is not read)
+..      ..           ..      [4:3]    ..     bank
+..      ..           ..      [8]      ..     engine
+0x0204  NODE_STATUS  R       [1:0]    0      active bank in the node view
+..      ..           ..      [5:4]    0      pending bank in the node view
+..      ..           ..      [8]      0      swap pending in the node view
+..      ..           ..      [9]      0      view valid
+..      ..           ..      [23:16]  0      dropped packets, wraps
+..      ..           ..      [31:24]  0      refused writes (status 0x02 given
+                                             by this node), wraps
+======  ===========  ======  =======  =====  ==================================
+
+A write of TAP_WRITE writes the staged 92-bit word into entry {bank, tap} of
+the two tap macros of the engine, macro a taking bits [45:0] and macro b bits
+[91:46] (tap word layout in the Llanes-CHEM Specification, section 3.2). The
+write is done in the cycle after the packet's length check (p+11). It is
+refused with status 0x02, and nothing is written, if the bank is the active
+bank or the pending bank in the node view, or if the view is not valid.
+
+The view is taken from the bank state that the core returns with every bridge
+response, and it is cleared while the bridge is in reset. It can only show a
+bank busy that the core has already freed, never the reverse. After a reset of
+the ring or the core, tap writes are refused until one bridge access has
+completed, so a tap load should start by reading BANK.
+
+A tap load is therefore: read BANK, write TAP_DATA0, TAP_DATA1 and TAP_DATA2,
+write TAP_WRITE for each tap and engine, then write BANK with the loaded bank
+and poll BANK until the swap count has risen.
+
+6.4 Calibration SRAM from the ring
+----------------------------------
+
+The calibration SRAM's 128 words of 64 bits are seen as 256 halves. Address
+0x0100 + 2w is the low half (bits [31:0]) of word w and 0x0101 + 2w its high
+half (bits [63:32]). Accesses behave as listed below.
+
+==========  ==============================================================
+Access      Effect
+==========  ==============================================================
+read        returns the addressed half of the word
+write low   loads a staging register, the SRAM is not written
+write high  writes {high half, staged low half} to the word
+==========  ==============================================================
+
+The low half must be written first, and the staging register is not reset. The
+contents are listed below.
+
+=======  ==========  ===================================================
+Words    Addresses   Content
+=======  ==========  ===================================================
+0..15    0x0100..    pilot, chip k in bits [2(k mod 32)+1 : 2(k mod 32)]
+         0x011F      of word k/32, bit 0 the sign of I, bit 1 the sign of
+                     Q, 1 meaning -1
+16..19   0x0120..    reference of port w - 16, I in [31:16], Q in [15:0]
+         0x0127      of the low half, high half ignored
+20..127  0x0128..    correction log, four words per update, circular
+         0x01FF
+=======  ==========  ===================================================
+
+A reference for a corrected target level g (in sample LSB, per chip) is
+written as 16 g. The log word holds, from the top: the completed update count
+[63:48], the close-to-swap latency in clk_core cycles [47:40], the port's
+normalization shift [39:36], 0 [35:34], the port [33:32] and the new
+coefficient {I, Q} [31:0]. The first log word after a core reset is word 20.
+The SRAM is not reset.
+
+7 Resets at the ports
+=====================
+
+Each reset port is active low and asynchronous. It must be held for the
+minimum length below, which is derived in the Llanes-CHEM Specification,
+section 9.4. In ``test_mode`` each reset is held for at least 21 ns.
+
+==========  =======  ======================================================
+Port        Minimum  Refused or dropped while asserted
+==========  =======  ======================================================
+rst_core_n  21 ns    vectors dropped and counted, no transmit, ring
+                     accesses to addresses below 0x0200 answered 0x03, tap
+                     writes refused
+rst_cnv_n   5.1 ns   samples ignored and not counted, transmit outputs 0,
+                     output pairs dropped and counted
+rst_ring_n  21 ns    nothing forwarded, packets lost
+==========  =======  ======================================================
+
+Each reset is released in each domain by a two-stage synchronizer at the
+second rising edge of the domain's clock after the port rises, so the logic
+runs from the third edge, or the fourth if the first edge comes too soon after
+the rise. The first accesses after a reset behave as listed below.
+
+==========  ===================================================================
+Reset       First access after the reset
+==========  ===================================================================
+rst_cnv_n   The first sample taken is the one sampled at the third rising
+            clk_cnv edge after the port rises, or the fourth. The FIFO's free
+            count becomes 16 at the same edge, so a vector starting on that
+            sample is accepted. If the FIFO side is released one edge after
+            the receive logic, that vector is dropped and counted.
+rst_core_n  Vectors are accepted once the FIFO sides are out of reset, from the
+            third or fourth clk_cnv edge. A ring access to the core is answered
+            0x03 until the bridge's ring side is out of reset, at most four
+            clk_ring cycles after the port rises, and then executes. The first
+            tap write after the reset is refused unless a bridge access has
+            completed since.
+rst_ring_n  A packet is taken if frame was seen low at the first edge at which
+            the node runs, so a packet whose byte 0 arrives in the first cycle
+            after the release is ignored. The first bridge access is answered
+            as for rst_core_n, and tap writes are refused until one has
+            completed.
+==========  ===================================================================
+
+8 Contention
+============
+
+The places where two requests can meet on one address or resource are listed
+below with their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Calibration SRAM, four requesters
+     - One access per cycle in the fixed order pilot prefetch, reference
+       fetch, log write, ring access, with no requester granted two cycles in
+       a row. The ring access is acknowledged within 7 clk_core cycles of
+       reaching the arbiter.
+   * - Ring write of a pilot word during a window
+     - The window uses each word as read at its prefetch (word n+1 at
+       k = 32n). A write before the prefetch is used in the current window,
+       a write after it from the next. Word 0 is reread after every ring
+       write of it and is used by windows that open about 5 clk_core cycles
+       after the write's acknowledge. The order is free.
+   * - Ring write of a reference during a window
+     - References are read at k = 16. A later write applies from the next
+       window.
+   * - Ring access to the log words
+     - A ring write may be overwritten by the next update's log. A ring read
+       during a log write returns the word before or after it. The order is
+       free.
+   * - Ring tap write against an engine read of the same entry
+     - Cannot occur. The engines read only the active bank, which changes
+       only by a swap that the ring requested, and the node refuses writes to
+       the active and the pending bank. The response of an accepted BANK
+       write sets the node's pending bank by p+14, before the next packet
+       executes at p+20 or later, and the view can only lag by still showing
+       a finished swap as pending. A tap write to a bank is done at p+11 of
+       its packet, at least 10 clk_ring cycles before a later BANK write to
+       that bank leaves the node.
+   * - Tap write to the active or pending bank
+     - Refused with status 0x02, nothing written, counted in NODE_STATUS
+       [31:24].
+   * - BANK write while a swap is pending, or to the active bank
+     - Refused with status 0x02. The pending swap is unchanged and the
+       refusal is counted in NODE_STATUS [31:24].
+   * - COEF write against a calibration update
+     - Both apply at a vector boundary. In the same cycle the ring write wins
+       for its port and the other ports take the update. The update of port
+       p starts from the coefficient active p + 3 clk_core cycles after the
+       window closes. A ring write applied by then is the start of the
+       update, and one applied later, before the swap, is overwritten by the
+       swap. A ring write inside a window mixes two sets in the correlation
+       and the update goes ahead. Write COEF with cal_enable 0 or outside
+       pilot windows to avoid both.
+   * - CONTROL write during a window or an update
+     - cal_enable is looked at only when a window opens. cal_step is applied
+       per port at the last update stage, so a write during an update can
+       give the ports different steps. The order is free.
+   * - Ring packet while the node is in reset
+     - Not forwarded, not executed and not counted.
+   * - Ring packet while the core or bridge is in reset
+     - Core and calibration SRAM accesses are answered 0x03 without effect.
+       Ring-local accesses execute, and tap writes are refused with 0x02
+       because the bank view is cleared.
+   * - Core or bridge reset during an outstanding access
+     - Status 0x03. A write may or may not have been done, and no request is
+       replayed after the reset. A calibration SRAM access that the core has
+       started finishes, its response is discarded, and the next access
+       waits for it.
+   * - Second packet while an access is outstanding
+     - Each packet with hop 0 gets one of two access slots, and the earlier
+       access is always answered before the later one is launched (section
+       5.2). Packets with other hops pass unaffected.
+   * - Second COEF write while one is pending
+     - Cannot occur. A COEF write is applied within 4 clk_core cycles, and
+       ring writes are at least 10 clk_ring cycles apart.
+   * - Ring read of a register that is changing
+     - Returns the value before or after the change (COEF during a swap,
+       BANK during a swap, counters). The order is free.
+   * - History write against an engine read
+     - Cannot occur. The write has a slot cycle of its own.
+   * - FIFO read side reset during a vector read
+     - The vector is discarded inside the block without a count, and no
+       read starts until the read side is out of reset.
+   * - Ingress or egress FIFO full
+     - The vector or output pair is dropped whole and counted.

@@ -1,0 +1,1503 @@
+.. =============================================================================
+.. specification.rst
+.. Llanes-CHEM block specification, floorplan and clocking
+.. =============================================================================
+
+===========================
+Llanes-CHEM Specification
+===========================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+Llanes-CHEM is one MIMO channel convolver slice of the over-the-air test
+emulator chip. The chip places eight slices. Each slice takes all four
+device-under-test ports from the converter PHY, corrects the gain and phase of
+each port, keeps a 2.08 us history of the corrected four-port vectors, and
+convolves that history with up to 14 cluster-taps (6 with LANES = 2) into two
+probe outputs that go back to the PHY. A pilot correlator and a shared update
+unit keep the port corrections calibrated. Configuration arrives over a
+byte-wide register ring.
+
+The block is hardened flat in ASAP7 as one level, top module ``chem``. It runs
+at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) and holds seven SRAM macros.
+
+A vector is one sample of each of the four ports, 12-bit I and Q each, 96 bits.
+The converter delivers 122.88 M vectors/s. The core takes one vector per slot
+of 8 core cycles (125 M vectors/s), so it runs idle slots about 1.7% of the
+time. In each slot each engine retires its cluster-taps and the history takes
+one write.
+
+1.2 Units
+---------
+
+The units are listed below with their clock domain, function and cell count
+from the trial synthesis of the whole block at the slow corner, before scan,
+clock tree and repair. Logic shared by several units is counted in equal
+shares, so the unit figures do not quite add up to the total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 11 43 12 12
+
+   * - Unit
+     - Domain
+     - Function
+     - Cells, LANES = 4
+     - Cells, LANES = 2
+   * - cnv_ingress
+     - cnv
+     - receive register, port tag order check, whole-vector FIFO writes
+     - 212
+     - 213
+   * - ingress FIFO
+     - cnv to core
+     - 16 x 27 bits, Gray pointers, committed writes
+     - 1,751
+     - 1,750
+   * - port_correct
+     - core
+     - one shared complex multiplier (12 x 16 bits), active coefficient set
+     - 3,269
+     - 3,202
+   * - pilot_corr
+     - core
+     - window control, pilot words, carry-save correlation of raw and
+       corrected samples
+     - 2,640
+     - 2,541
+   * - cal_update
+     - core
+     - normalization, update law, shadow set, swap request, log words
+     - 5,514
+     - 5,544
+   * - cal_mem
+     - core
+     - arbiter and ring access for the calibration SRAM
+     - 618
+     - 570
+   * - slot_sched
+     - core
+     - vector queue, slot sequencer, history write pointer, fill counter,
+       bank control
+     - 958
+     - 944
+   * - tap_engine x 2
+     - core
+     - tap fetch, history address, LANES complex MAC lanes, lane sum, two
+       probe accumulators
+     - 7,856 + 7,841
+     - 4,937 + 4,928
+   * - egress
+     - core
+     - engine sum per probe, rounding, saturation, egress FIFO writes
+     - 725
+     - 728
+   * - egress FIFO
+     - core to cnv
+     - 16 x 33 bits, Gray pointers
+     - 2,373
+     - 2,359
+   * - cnv_transmit
+     - cnv
+     - transmit register from the egress FIFO
+     - 140
+     - 139
+   * - ring_node
+     - ring
+     - frame forwarding, hop decode, tap staging and writes
+     - 1,255
+     - 1,232
+   * - reg_bridge
+     - ring and core
+     - toggle handshake to the core registers
+     - 570
+     - 576
+   * - core_regs
+     - core
+     - control, status and error counters, bank control
+     - 655
+     - 635
+   * - occ x 2, ring clock select, reset synchronizers
+     - each
+     - clocking and resets
+     - 64
+     - 63
+   * - seven macros with their pin logic, top level
+     - ..
+     - ..
+     - 397
+     - 397
+   * - total
+     - ..
+     - ..
+     - 36,841
+     - 30,761
+
+The total has 8,474 registers with LANES = 4 (7,523 with LANES = 2). The
+physical figures of section 11 rest on this netlist. The current RTL, which
+adds the vector drop of section 4.3, synthesizes with 100 ps of extra setup
+margin on clk_core to 37,363 cells and 8,484 registers with LANES = 4. Hold
+buffers come later with the repair. The plan counted about 1,000 for the 520
+macro inputs that need 20 to 25 ps more at FF, and the routed trial layout took
+2,557 after the clock tree, so the final count stands only with the frozen
+design. The whole block comes out at 77% of the
+planned 48,000 cells, mostly because each engine takes about 7,850 cells
+against 12,000 planned. cal_update is above its plan of 2,500 cells because of
+the eight 16 x 8 products of its first multiplier stage and their registers.
+
+1.3 LANES parameter
+-------------------
+
+``LANES`` is the number of complex MAC lanes per engine, a parameter of the top
+module. It is 4 (planned and highest) or 2 (lowest accepted). With four lanes
+an engine retires one cluster-tap (all four ports of one tap) per cycle and 7
+cluster-taps per slot. With two lanes a cluster-tap takes two cycles and the
+taps per slot fall to 3. The default is the value whose cell count comes
+nearest 48,000 in the trial synthesis, which is 4 (36,841 cells against 30,761
+with LANES = 2). The ID register reports the value (Llanes-CHEM Interface
+Specification, section 6.2).
+
+2 Clocks and modes
+==================
+
+2.1 Clocks
+----------
+
+The block has four clocks, each on a port of the same name, listed below. The
+three functional clocks are asynchronous to one another.
+
+=========  ===============  ==========  ====================================
+Clock      Source           Period      Reaches
+=========  ===============  ==========  ====================================
+clk_core   core PLL         1.000 ns    all core logic, every SRAM port except
+                                        the tap write ports
+clk_cnv    PHY PLL          2.0345 ns   converter receive and transmit, the
+                                        converter sides of both FIFOs
+clk_ring   control block    10.0 ns     ring node, reg_bridge ring side, tap
+                                        write ports
+clk_test   tester           10.0 ns     all scan registers in shift, the ring
+                                        domain in capture
+=========  ===============  ==========  ====================================
+
+clk_cnv is 491.52 MHz, four port samples at 122.88 MSps in turn. Each domain
+has a root of its own, made at its pin by a clocking cell. clk_core and clk_cnv
+each pass through an on-chip clock controller (OCC), and clk_ring passes
+through a test clock select that takes clk_test while ``test_mode`` is 1.
+
+2.2 Modes
+---------
+
+The sign-off modes are fixed by ``test_mode`` and ``scan_en`` as listed below.
+
+========  =========  =======  ==================================  ==============
+Mode      test_mode  scan_en  Core and converter registers        Ring registers
+========  =========  =======  ==================================  ==============
+func      0          0        clk_core, clk_cnv                   clk_ring
+shift     1          1        clk_test                            clk_test
+capture   1          0        one or two pulses of clk_core and   clk_test
+                              clk_cnv from each OCC
+========  =========  =======  ==================================  ==============
+
+Capture is timed as func in both fast domains. The only capture
+exceptions are the crossings, which keep their func bounds.
+
+2.3 On-chip clock controller
+----------------------------
+
+Each OCC gates its PLL clock with an integrated clock gate and selects between
+the gated clock and clk_test with a clock multiplexer (an AO22 cell with an
+inverter on the select, since ASAP7 has no clock mux cell). The multiplexer
+takes clk_test while ``test_mode`` and ``scan_en`` are both 1.
+
+The OCC has five flip-flops of its own on the ungated PLL clock: a two-stage
+synchronizer of the capture trigger (``test_mode`` and not ``scan_en``), a
+two-bit pulse counter and the gate enable. The counter and the enable are
+cleared while the synchronized trigger is low, so all five are clear within two
+PLL cycles of ``scan_en`` rising or ``test_mode`` falling. They have no reset
+port and are not scan registers, because a chain would load them at the PLL
+rate during shift. ``test_double_pulse`` is read without a register. The clock
+path holds only the clock gate (ICGx1, test enable tied low) and the AO22.
+
+The protocol is as follows:
+
+1. In func (``test_mode`` = 0, ``scan_en`` = 0) the gate is open and the output
+   is the PLL clock.
+2. In shift (``scan_en`` = 1) the gate enable is forced low and the output is
+   clk_test. The PLL keeps running.
+3. When ``scan_en`` falls with ``test_mode`` = 1, the trigger passes the
+   two-stage synchronizer in the PLL domain. The gate enable then rises for
+   exactly one PLL cycle (``test_double_pulse`` = 0) or two
+   (``test_double_pulse`` = 1), and the gate passes one or two whole PLL high
+   phases.
+4. The gate stays closed until ``scan_en`` rises and falls again.
+
+The cycle table below counts the PLL edges E1, E2 and so on after the fall of
+``scan_en``.
+
+====  =============  =============  ===========  ===========  ====================
+Edge  Trigger,       Trigger,       Pulse count  Gate enable  Output at this edge
+      first stage    second stage
+====  =============  =============  ===========  ===========  ====================
+E1    1              0              0            0            low
+E2    1              1              0            0            low
+E3    1              1              1            1            low
+E4    1              1              1 or 2       0 or 1       pulse 1
+E5    1              1              1 or 2       0            pulse 2 (double only)
+E6    1              1              held         0            low
+====  =============  =============  ===========  ===========  ====================
+
+The first pulse therefore comes 3 to 4 PLL periods after ``scan_en`` falls,
+one more if the first stage misses E1. The gate latch takes the enable in the
+low phase, so each pulse is a whole PLL high phase and two pulses are separated
+by one whole low phase.
+
+The tester must keep the rules below:
+
+* clk_test is held low for at least 8 of its periods before and after every
+  ``scan_en`` edge, so both multiplexer inputs are quiet while its select
+  changes.
+* ``test_mode`` changes only while ``scan_en`` is high, since a rise of
+  ``test_mode`` with ``scan_en`` low starts a capture.
+* ``test_double_pulse`` is static from shift to the end of capture.
+* ``scan_en`` is held low in func, because it closes both gates in every mode.
+
+3 Data formats
+==============
+
+3.1 Samples and coefficients
+----------------------------
+
+All numbers are two's complement. The formats below are packed with I in the
+upper half of the word.
+
+==========================  =======  =======  ================================
+Quantity                    Bits     Format   Packing
+==========================  =======  =======  ================================
+port sample x               12 + 12  integer  {I[11:0], Q[11:0]}
+correction coefficient c_p  16 + 16  Q3.12    {I[15:0], Q[15:0]}, reset 1.0
+                                              (I = 16'h1000, Q = 0)
+corrected sample y          12 + 12  integer  {I[11:0], Q[11:0]}
+tap coefficient             10 + 10  Q0.9     see section 3.2
+output sample               16 + 16  integer  {I[15:0], Q[15:0]}
+==========================  =======  =======  ================================
+
+The corrected sample is y = sat12((c x + 2^11) >>> 12), computed as a full
+precision complex product (yI = cI xI - cQ xQ, yQ = cI xQ + cQ xI, 29 bits),
+rounded half up by the added constant, shifted arithmetically and saturated to
+[-2048, 2047].
+
+3.2 Vector and tap words
+------------------------
+
+The history vector word and the tap word are laid out as listed below.
+
+================  ================  ==========================================
+Word              Bits              Field
+================  ================  ==========================================
+vector, 96 bits   [24p+23:24p]      corrected sample of port p (0 to 3), {I, Q}
+tap, 92 bits      [20p+19:20p+10]   coefficient I of port p
+..                [20p+9:20p]       coefficient Q of port p
+..                [87:80]           delay in vectors, 0 to 255
+..                [88]              probe, 0 or 1
+..                [91:89]           reserved, stored as written, ignored
+================  ================  ==========================================
+
+Each engine keeps its tap words in two macros. Macro a holds bits [45:0] and
+macro b holds bits [91:46]. An entry address is {bank[1:0], tap[2:0]}. Each of
+the four banks holds 8 entries, of which taps 0 to 6 are used (0 to 2 with
+LANES = 2). Entry 7 is not read.
+
+3.3 Products and sums
+---------------------
+
+The engine arithmetic uses the widths listed below.
+
+=====================  =========  =============================================
+Quantity               Bits       Definition
+=====================  =========  =============================================
+lane product p         23 + 23    pI = xI cI - xQ cQ, pQ = xI cQ + xQ cI,
+                                  12 x 10 bits, full precision
+lane sum               25 + 25    sum of the four port products of one tap
+tap contribution       24 + 24    lane sum >>> 1 (floor)
+accumulator            26 + 26    per probe, per engine
+egress sum             27 + 27    accumulator of engine 0 plus engine 1
+=====================  =========  =============================================
+
+With LANES = 2 the two halves of a cluster-tap (ports 0 and 1, then ports 2 and
+3) are added at full width before the single shift, so the tap contribution is
+identical to that of four lanes.
+
+3.4 Product scaling
+-------------------
+
+A sample component lies in [-2048, 2047] and a tap coefficient component in
+[-512, 511], so each of the two terms of a lane product is at most 2^20 in
+magnitude and the lane product is at most 2^21. Four lanes give at most 2^23,
+which the 25-bit lane sum holds, and the shift by one gives a tap contribution
+of at most 2^22. Seven cluster-taps then give at most 7 x 2^22 = 29,360,128,
+which is below 2^25 = 33,554,432, so the 26-bit accumulator cannot overflow.
+Both engines together give at most 14 x 2^22 < 2^26, which the 27-bit egress
+sum holds.
+
+The scaling keeps the LSB of the sample at the output. A single tap whose
+coefficient on one port has the integer value 511 (1 - 2^-9) gives a lane
+product of 511 x, a tap contribution of 511 x / 2 and an output of
+511 x / 512, so the output reproduces the sample within one LSB. The 16-bit
+output therefore has 4 bits of headroom over a 12-bit sample for the sum of
+taps, ports and engines, and saturates beyond it.
+
+3.5 Egress rounding
+-------------------
+
+Per probe and component, s = acc0 + acc1 (27 bits) and
+out = sat16((s + 2^7) >>> 8), rounded half up and saturated to
+[-32768, 32767]. The output word is {I[15:0], Q[15:0]}.
+
+4 Ingress
+=========
+
+4.1 Receive rules
+-----------------
+
+The converter delivers one port sample per clk_cnv cycle in which
+``cnv_rx_valid`` is 1. A vector is four valid samples with ``cnv_rx_port`` = 0,
+1, 2, 3 in that order. Cycles without valid may fall between them. The pilot
+flag of the vector is ``cnv_rx_pilot`` of its port-0 sample.
+
+The receive logic applies the rules below.
+
+1. A port-0 sample always starts a new vector.
+2. A sample whose tag is not the next expected port discards the partial vector
+   and counts one tag error. A port-0 sample that breaks a partial vector is
+   counted as a tag error and starts the next vector.
+3. A sample with a tag of 1 to 3 while no vector is open is discarded without a
+   count. The remaining samples of a broken vector are therefore discarded
+   silently.
+4. A vector is written to the ingress FIFO only whole. If fewer than 4 entries
+   are free when its port-0 sample arrives, or the FIFO's write side is in
+   reset, the whole vector is dropped and counted once.
+
+An accepted sample is written at once into the FIFO under a private write
+pointer, and the fourth sample commits the vector. A tag error aborts the
+entries written since the last commit. The counters are 8 bits wide and wrap.
+They are kept in the converter domain in Gray code and read through the DROPS
+register (Llanes-CHEM Interface Specification, section 6.2).
+
+4.2 Ingress FIFO
+----------------
+
+The ingress FIFO holds 16 entries of 27 bits, {pilot, port[1:0], I[11:0],
+Q[11:0]}, in flip-flops. Each entry carries the pilot flag of its vector. The
+write side keeps a private write pointer, a committed pointer and a published
+pointer. In one cycle an abort is applied first, then the write, then the
+commit. Only the published pointer crosses, Gray coded, through a two-stage
+synchronizer. A Gray code carries one step per edge, so the published pointer
+counts in whole vectors (four entries) and a vector is published at the edge
+that commits it. The write side reports its free entries counted against the
+private pointer, and the read side its published entries. Both report 0 in
+reset and in the first cycle after it. A change reaches the other side's count
+3 edges of that side's clock later, or 4 if the first synchronizer stage misses
+it.
+
+The depth is four vectors. The entries of a vector must be seen free by the
+write side before the port-0 sample of the vector four later is checked, and
+the loop is tightest in the capacity run, where clk_cnv is 2.000 ns and a
+vector arrives every 8.0 ns. The loop is listed below, with times from the
+cycle in which the port-0 sample of the vector is on the pins.
+
+=====================================================================  =========
+Step                                                                   Time (ns)
+=====================================================================  =========
+port 3 on the pins in cycle 3, registered, written, vector published   10
+read side synchronizer and count, 3 or 4 core edges                    14
+wait for the reader's slot and the start, at most 8 core cycles        22
+four reads, last read pointer registered                               26
+write side synchronizer and free count, 3 or 4 clk_cnv edges           32 or 34
+port-0 sample of the vector four later checked (on the pins at 32 ns)  34
+=====================================================================  =========
+
+The loop closes with no margin, so port_correct must start its four reads
+within 4 core cycles of the slot in which it first sees at least 4 published
+entries, and three vectors would not suffice. A simulation of the receive
+logic, the FIFO and a reader with a delay of 0 to 4 cycles showed no drop over
+56 phase and slot alignments at 2.000 ns and at 2.0345 ns. Publishing one
+entry per edge instead dropped vectors in 7 of the runs at 2.000 ns with a
+reader one cycle late, and in every run at 2.0345 ns with a reader two cycles
+late.
+
+4.3 Port correction
+-------------------
+
+port_correct starts a vector when the FIFO shows at least 4 published entries
+and the slot scheduler is ready, and it then reads the four entries in four
+consecutive cycles, so a vector is never half corrected. One idle cycle follows
+every vector, so that the entry count has seen all four reads, and vector
+starts are at least 6 cycles apart. The slot scheduler is ready while fewer
+than two vectors are queued or in correction, because a vector leaves
+port_correct 8 cycles after its first read and must be queued 4 cycles before
+its slot.
+
+The table below counts core cycles from the first read, cycle s. Port p passes
+the same stages p cycles after port 0.
+
+======  =================================================================
+Cycle   Port 0
+======  =================================================================
+s       FIFO read enable
+s+1     FIFO data, sample and coefficient registered
+s+2     eight 12 x 8 partial products (the 16-bit coefficient split into
+        a signed high byte and an unsigned low byte)
+s+3     sum with the rounding constant, shift by 12
+s+4     saturation, sample registered for the correlator and the vector
+s+5     port 0 on the per-sample stream, next start decision possible
+s+8     port 3 on the stream, corrected vector complete (one-cycle valid)
+======  =================================================================
+
+The coefficient of a sample is taken from the active set when its FIFO data is
+registered, in cycles s+1 to s+4. The set changes for all four ports at one
+edge, and only at an edge after which the next coefficient taken belongs to a
+port-0 sample or to no sample. The edges that end cycles s+1, s+2 and s+3 are
+therefore blocked, and a change waits at most three cycles. Two sources can
+change the set:
+
+* The calibration swap loads all four coefficients from the shadow set. A
+  request raised in cycle q is loaded at the end of cycle q to q+3, and the new
+  set and the acknowledge show in the following cycle.
+* A ring write of a COEF register is held pending and loads the coefficient of
+  one port under the same rule.
+
+If both load at the same edge, the ring write wins for its port and the other
+three ports take the swap. All coefficients reset to 1.0.
+
+A converter reset alone clears the FIFO read side while port_correct keeps
+running. port_correct therefore starts no vector while that side is in reset,
+and a vector whose reads meet the reset is dropped whole, as listed below.
+"Seen in cycle c" means that port_correct first samples the read side in reset
+at the edge that ends cycle c.
+
+================================  ==========================================
+Reset seen in                     Vector read in cycles s to s+3
+================================  ==========================================
+s-1 or earlier, still asserted    not started
+s, s+1, s+2 or s+3                dropped whole, no sample reaches the
+                                  correlator and no vector the scheduler
+s+4 or later                      delivered whole and correct
+================================  ==========================================
+
+The reads and the pipeline still take their cycles, so every other timing
+stays as above, and the scheduler ends the vector's time in correction 8 cycles
+after its first read whether it was delivered or dropped.
+
+5 Slot schedule and engines
+===========================
+
+5.1 Slot schedule, four lanes
+-----------------------------
+
+A slot starts only when a corrected vector is queued. Slot cycle 0 is the cycle
+in which the vector of the slot is on the pins of both history macros with the
+write enable. The slot is decided four cycles earlier, in cycle -4, and the
+scheduler can decide the next slot in cycle 4, so slots run back to back every
+8 cycles. Without a queued vector the scheduler waits, and a slot is decided in
+the first cycle in which one is queued.
+
+The table below follows one slot with LANES = 4 through the stages of section
+5.3. Entries t0 to t6 are the taps of the slot and n0 to n2 those of the next
+slot. Tap t is read from the history in cycle t + 1.
+
+=====  =====  ==  ==  ======  ==  ==  ==  ==  ==========  ===========================
+Cycle  T0     T1  T2  H1      H2  M1  M2  S1  A           Hand-off and egress
+=====  =====  ==  ==  ======  ==  ==  ==  ==  ==========  ===========================
+-4     ..     ..  ..  ..      ..  ..  ..  ..  ..          slot decided, bank chosen
+-2     t0     ..  ..  ..      ..  ..  ..  ..  ..          ..
+-1     t1     t0  ..  ..      ..  ..  ..  ..  ..          ..
+0      t2     t1  t0  write   ..  ..  ..  ..  ..          ..
+1      t3     t2  t1  t0      ..  ..  ..  ..  ..          ..
+2      t4     t3  t2  t1      t0  ..  ..  ..  ..          ..
+3      t5     t4  t3  t2      t1  t0  ..  ..  ..          ..
+4      t6     t5  t4  t3      t2  t1  t0  ..  ..          next slot decided
+5      ..     t6  t5  t4      t3  t2  t1  t0  ..          ..
+6      n0     ..  t6  t5      t4  t3  t2  t1  t0 load     ..
+7      n1     n0  ..  t6      t5  t4  t3  t2  t1          ..
+8      n2     n1  n0  write   t6  t5  t4  t3  t2          ..
+9      ..     ..  ..  ..      ..  t6  t5  t4  t3          ..
+10     ..     ..  ..  ..      ..  ..  t6  t5  t4          ..
+11     ..     ..  ..  ..      ..  ..  ..  t6  t5          ..
+12     ..     ..  ..  ..      ..  ..  ..  ..  t6          ..
+13     ..     ..  ..  ..      ..  ..  ..  ..  ..          accumulators copied
+14     ..     ..  ..  ..      ..  ..  ..  ..  n0 load     sums valid, add and round
+15     ..     ..  ..  ..      ..  ..  ..  ..  ..          saturate, free space check
+16     ..     ..  ..  ..      ..  ..  ..  ..  ..          FIFO write, probe 0
+17     ..     ..  ..  ..      ..  ..  ..  ..  ..          FIFO write, probe 1
+=====  =====  ==  ==  ======  ==  ==  ==  ==  ==========  ===========================
+
+The history macro is written in cycle 0 and read in cycles 1 to 7 at address
+(write pointer - delay) mod 256, so delay 0 reads the vector written in cycle 0
+of the same slot and delay 255 is 2.08 us old. No cycle holds a write and a
+read. The tap words of a slot are read from the tap macros in cycles -2 to 4,
+overlapping the previous slot.
+
+5.2 Slot schedule, two lanes
+----------------------------
+
+With LANES = 2 a cluster-tap takes two beats, a for ports 0 and 1, then b for
+ports 2 and 3. Each beat reads the same tap word and the same history word, and
+the engine selects the coefficient half in T2 and the sample half in H2. S1 of
+beat a holds p0 + p1 as a 24-bit partial sum, and S1 of beat b adds p2 + p3 and
+halves the full sum, so a tap gives the same value as with four lanes. Tap t
+is read from the history in cycles 2t + 1 and 2t + 2, and cycle 7 has no read.
+The table below follows one slot.
+
+=====  ===  ===  ===  ======  ===  ===  ===  ===  =======  ===========================
+Cycle  T0   T1   T2   H1      H2   M1   M2   S1   A        Hand-off and egress
+=====  ===  ===  ===  ======  ===  ===  ===  ===  =======  ===========================
+-4     ..   ..   ..   ..      ..   ..   ..   ..   ..       slot decided, bank chosen
+-2     t0a  ..   ..   ..      ..   ..   ..   ..   ..       ..
+-1     t0b  t0a  ..   ..      ..   ..   ..   ..   ..       ..
+0      t1a  t0b  t0a  write   ..   ..   ..   ..   ..       ..
+1      t1b  t1a  t0b  t0a     ..   ..   ..   ..   ..       ..
+2      t2a  t1b  t1a  t0b     t0a  ..   ..   ..   ..       ..
+3      t2b  t2a  t1b  t1a     t0b  t0a  ..   ..   ..       ..
+4      ..   t2b  t2a  t1b     t1a  t0b  t0a  ..   ..       next slot decided
+5      ..   ..   t2b  t2a     t1b  t1a  t0b  t0a  ..       ..
+6      n0a  ..   ..   t2b     t2a  t1b  t1a  t0b  ..       ..
+7      n0b  n0a  ..   ..      t2b  t2a  t1b  t1a  t0 load  ..
+8      n1a  n0b  n0a  write   ..   t2b  t2a  t1b  ..       ..
+9      ..   ..   ..   ..      ..   ..   t2b  t2a  t1       ..
+10     ..   ..   ..   ..      ..   ..   ..   t2b  ..       ..
+11     ..   ..   ..   ..      ..   ..   ..   ..   t2       ..
+12     ..   ..   ..   ..      ..   ..   ..   ..   ..       accumulators copied
+13     ..   ..   ..   ..      ..   ..   ..   ..   ..       sums valid, add and round
+14     ..   ..   ..   ..      ..   ..   ..   ..   ..       saturate, free space check
+15     ..   ..   ..   ..      ..   ..   ..   ..   n0 load  FIFO write, probe 0
+16     ..   ..   ..   ..      ..   ..   ..   ..   ..       FIFO write, probe 1
+=====  ===  ===  ===  ======  ===  ===  ===  ===  =======  ===========================
+
+5.3 Engine pipeline
+-------------------
+
+All stages of the engine are registered. The stages are listed below with the
+cycle of a beat that is read from the history in cycle k. Delay, probe and
+mask travel with the control bits, and the coefficients in a register of
+20 x LANES bits in each stage from T1 to M1.
+
+=====  =====  =================================================================
+Stage  Cycle  Work
+=====  =====  =================================================================
+T0     k-3    tap address {bank, tap} on the tap macro pins, read
+T1     k-2    tap macro data (218 ps) registered
+T2     k-1    history address = slot pointer - delay, mask = live and delay
+              below the fill count, coefficient select
+H1     k      history address on the macro pins, read
+H2     k+1    history data (240 ps with the 10% derate of typical-only
+              macros) registered next to the pins
+M1     k+2    eight 12 x 5 partial products per lane, the 10-bit coefficient
+              split into a signed c[9:5] and an unsigned c[4:0]
+M2     k+3    lane product, 23-bit I and Q
+S1     k+4    lane sum, arithmetic shift right by one, mask
+A      k+5    26-bit accumulate, first tap loads and clears, one-cycle loop
+=====  =====  =================================================================
+
+The tap data leaves the tap macro two cycles before the history read of its
+beat. Both macro outputs are registered before any logic.
+
+5.4 Accumulate and hand-off
+---------------------------
+
+Each engine has two 26-bit accumulators per component, one per probe. The first
+tap of each slot loads the accumulator that its probe bit selects and clears
+the other one. Later taps add into the accumulator that their probe bit
+selects, so each slot gives only its sum, whatever probes its taps use. A
+masked tap contributes zero with its probe bit forced to 0, so a masked first
+tap still loads and clears.
+
+In the cycle after the last tap's accumulate (cycle 13 with LANES = 4, 12 with
+LANES = 2) both accumulators are copied into the hand-off registers, and the
+engine's valid to egress is high for one cycle in the next cycle. The next
+slot's first accumulate comes one cycle (LANES = 4) or three cycles (LANES = 2)
+after the copy. The accumulators and the datapath pipeline registers have no
+reset, while all valid, control and state registers have one.
+
+5.5 Fill counter and first bank swap
+------------------------------------
+
+History and tap memories are not cleared by reset. A fill counter counts the
+vectors written since the core reset and saturates at 256. The count of a slot
+includes the vector of the slot itself, so slot n after the reset (counting
+from 0) has a count of min(n + 1, 256). A tap whose delay is not below the
+count contributes zero, so delay 0 contributes from the first vector after the
+reset and delay d from vector d on.
+
+The tap banks hold random words until the ring has written one, so all taps
+are also masked until the first bank swap after the core reset, and both probe
+outputs are 0 until then. A slot is live if a swap had completed, or was
+pending, when the slot was decided.
+
+5.6 Bank swaps
+--------------
+
+Each engine has four tap banks. After a core reset the active bank is 0 and no
+bank is valid. A ring write of the BANK register requests a swap of both
+engines to another bank, and the core refuses the request if a swap is pending
+or the bank is already active. A pending swap takes effect in the first cycle
+in which the scheduler could decide a slot (slot cycle 4 of a running slot, or
+any cycle while idle). In that cycle the old bank's last tap address is on the
+tap macro pins and the next slot's first tap address is chosen from the new
+bank, so no slot mixes two banks. Without traffic a swap completes in the cycle
+after the request. The active bank, the pending flag and the completed swap
+count change together at that edge and are read in the BANK register.
+
+6 Calibration
+=============
+
+6.1 Window
+----------
+
+The correlator decides on the port-0 sample of each vector and holds the
+decision for ports 1 to 3. The events are listed below.
+
+========  ===============================================  ====================
+Event     Condition                                        Result
+========  ===============================================  ====================
+open      flag 1, flag of the previous vector 0 (or no     chip index k = 0,
+          vector since reset), cal_enable 1, pilot word 0  accumulators load
+          loaded
+continue  flag 1, window open                              chip index k,
+                                                           accumulators add
+close     the vector with k = 511 has been added           update follows
+abort     flag 0 while the window is open (k < 512)        no update, one
+                                                           aborted window
+                                                           counted
+ignore    flag 1 after a close, until the flag falls       nothing
+========  ===============================================  ====================
+
+cal_enable is looked at only when a window opens. A window that has opened
+runs to its close or its abort even if cal_enable falls. Enabling while the
+flag is already high opens no window until the flag has fallen and risen
+again. A vector whose flag 0 aborts a window belongs to no window. After a core
+reset the previous flag counts as 0. Pilot word 0 is read right after reset, a
+few cycles before any vector can arrive.
+
+6.2 Correlation
+---------------
+
+Chip k is bits [2(k mod 32) + 1 : 2(k mod 32)] of pilot word k/32 (calibration
+SRAM words 0 to 15). Bit 0 is sI and bit 1 is sQ, 0 meaning +1 and 1 meaning
+-1, and chip = sI + j sQ. For each port p and window vector k the correlator
+adds
+
+  R_p += x_p conj(chip_k),  C_p += y_p conj(chip_k),
+
+where x_p is the uncorrected and y_p the corrected sample, and
+(a + jb) conj(sI + j sQ) = (a sI + b sQ) + j (b sI - a sQ). Only sign changes
+and swaps are needed. Each component is kept as a 23-bit carry-save pair (512
+terms of at most 4096 reach 2^21), and a negation puts its +1 into the free
+bit 0 of the carry word. The four ports are held in a ring of four positions
+that turns once per sample, so the port being added is always in position 0.
+Port p is resolved in the cycle after its last sample, p cycles after port 0.
+
+Word 0 of the pilot is kept in its own register, read after reset and again
+after every ring write of word 0, so a window can open on any vector. Word n+1
+is prefetched at k = 32n and used at k = 32(n+1). The four references are read
+at k = 16.
+
+6.3 Update law
+--------------
+
+For each port the update computes, with ref_p from calibration SRAM word
+16 + p (bits [31:16] I, [15:0] Q):
+
+1. E_p = (ref_p << 6) - C_p (24 bits).
+2. L is the bit index of the leading one of max(\|R_pI\|, \|R_pQ\|), 0 if
+   both are 0, and k = max(0, L - 14).
+3. R' = R_p >>> k (fits 16 bits) and E' = sat16(E_p >>> k), floor shifts.
+4. P = E' conj(R') = (E'I R'I + E'Q R'Q) + j (E'Q R'I - E'I R'Q), 33 bits.
+5. Delta = P >>> (16 + step), a floor shift, with step = cal_step.
+6. c_p' = sat16(c_p + Delta), I and Q separately.
+
+c_p is the coefficient active in the port's M3 cycle, cycle p + 3 after the
+close (section 6.4). Because C_p = c_p R_p / 4096 for a corrected signal,
+apart from rounding, the target c* satisfies
+c* R_p / 4096 = ref_p << 6, and one window gives
+
+  c' - c* = (1 - mu) (c - c*),  mu = \|R'\|^2 / 2^(28 + step).
+
+The normalization puts the larger component of R' in [2^14, 2^15) whenever
+max(\|R_I\|, \|R_Q\|) >= 2^14, so \|R'\|^2 lies in [2^28, 2^31) and mu lies in
+[2^-step, 8 x 2^-step). At step 3 mu is below 1 and at least 1/8, so the error
+shrinks monotonically from any starting phase. At step 2 mu can approach 2,
+where the error barely shrinks, so step must be at least 3. The reset value is
+4. R is about 1024 times the raw amplitude per component, so the bound holds
+for ports above 16 LSB per component, and below that mu falls with the square
+of the level. Saturation of E' keeps the sign of each component, so it
+shortens the step without turning it away from the target. The floor in Delta
+leaves a dead band of up to 2^step LSB per component.
+
+A corrected signal g chip gives C = 1024 g, so the reference to write for a
+target level g is ref = 16 g.
+
+6.4 Update cycle table
+----------------------
+
+One port enters the update pipeline per cycle, and all stages are registered.
+The stages are listed below.
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+U1     R and C resolved from the carry-save words (four 23-bit adds)
+U2     normalization shift from bits 22 to 15 of \|R_I\| and \|R_Q\|, E computed
+U3     R' and E' shifted and saturated
+M1     eight 16 x 8 products of E' with the bytes of R'
+M2     pair sums of the real and imaginary parts
+M3     high and low parts joined, P[32:16] kept, c_p taken
+U4     Delta and c_p', written into the shadow set
+=====  ========================================================================
+
+The table below counts core cycles from the close, cycle 0, in which port 3's
+last window sample is accumulated. Entries name the port in each stage.
+
+=====  ===============  ==  ==  ==  ==  ==  ==  ==  ============================
+Cycle  Correlator       U1  U2  U3  M1  M2  M3  U4  Swap and log
+=====  ===============  ==  ==  ==  ==  ==  ==  ==  ============================
+-3     port 0 last add  ..  ..  ..  ..  ..  ..  ..  ..
+-2     port 1 last add  0   ..  ..  ..  ..  ..  ..  ..
+-1     port 2 last add  1   0   ..  ..  ..  ..  ..  ..
+0      port 3 last add  2   1   0   ..  ..  ..  ..  ..
+1      ..               3   2   1   0   ..  ..  ..  ..
+2      ..               ..  3   2   1   0   ..  ..  ..
+3      ..               ..  ..  3   2   1   0   ..  ..
+4      ..               ..  ..  ..  3   2   1   0   ..
+5      ..               ..  ..  ..  ..  3   2   1   ..
+6      ..               ..  ..  ..  ..  ..  3   2   last product leaves
+7      ..               ..  ..  ..  ..  ..  ..  3   shadow set complete
+8      ..               ..  ..  ..  ..  ..  ..  ..  swap request, earliest swap
+11     ..               ..  ..  ..  ..  ..  ..  ..  latest swap
+=====  ===============  ==  ==  ==  ==  ==  ==  ==  ============================
+
+port_correct loads the shadow set into the active set under the rule of
+section 4.3, at the end of cycle 8 at the earliest and cycle 11 at the latest,
+so all four new coefficients are active together from cycle 9 to 12. The
+requirement is cycle 16, and a concurrent assertion in the update unit fails
+if the new set is not active by then. The references are fetched at k = 16 of
+the window, well before the close. After the swap the four log words are
+written (section 6.5).
+
+The close is one cycle after port_correct presents port 3's last sample,
+because the correlator registers its inputs. Counted from that sample the new
+set is active from cycle 10 to 13.
+
+6.5 Log words
+-------------
+
+After each swap four words are written to the calibration SRAM, ports 0 to 3,
+at consecutive addresses of a circular log from word 20 to word 127. The log
+holds 27 updates before it wraps, and its write pointer resets to word 20. The
+fields of a log word are listed below.
+
+=======  ======================================================================
+Bits     Field
+=======  ======================================================================
+[63:48]  window count, completed updates since reset including this one, wraps
+[47:40]  close-to-swap latency, the cycle number of section 6.4 in which the
+         new set first is active (9 to 12 in normal operation)
+[39:36]  normalization shift k of this port
+[35:34]  0
+[33:32]  port
+[31:0]   c_p' as swapped in, {I[15:0], Q[15:0]}
+=======  ======================================================================
+
+6.6 Convergence sweep
+---------------------
+
+The reference model drives one port through the correction and the update law,
+window by window. The port response is h = gain e^(j phase). Raw samples are
+round(256 h chip + noise) with 2 LSB rms of noise per component, saturated to
+12 bits. The reference is 4096 (16 x 256), so the ideal coefficient is 1/h. A
+point has converged when \|c - 1/h\| stays within max(1% of \|1/h\|,
+sqrt(2) 2^step / 4096) for 16 consecutive windows, with a limit of 200
+windows. The second term is the dead band of the floor in the step and binds
+only at gain 4.
+
+The tables below give the windows until the final run began, starting from
++1.0 and from -1.0. An entry of 0 means the start was already within the
+bound. All points converged. At step 3 the slowest point took 25 windows and
+the largest residual at the end was 0.22% of \|1/h\|.
+
+=====  =========  =====  =====  =====  =====
+Phase  Gain 0.25  0.5    1      2      4
+=====  =========  =====  =====  =====  =====
+0      14/22      10/12  0/11   9/17   12/15
+15     9/13       6/10   5/9    7/9    8/10
+30     10/13      7/10   6/9    7/9    8/10
+45     10/13      7/10   7/9    8/9    9/9
+60     10/12      7/9    7/8    8/9    9/9
+75     11/12      8/9    7/8    8/8    9/9
+90     25/13      13/16  16/15  15/18  10/18
+105    12/11      9/8    8/7    8/8    9/9
+120    12/10      9/7    8/7    8/8    9/9
+135    13/10      10/7   9/7    9/8    9/9
+150    13/10      10/7   9/6    9/8    9/9
+165    13/9       10/6   9/5    9/7    9/9
+180    18/11      21/14  15/0   14/13  18/14
+195    13/9       10/6   9/5    9/7    9/9
+210    13/10      10/7   9/6    9/8    9/9
+225    13/10      10/7   9/7    9/8    9/9
+240    12/10      9/7    8/7    8/8    9/9
+255    12/11      9/8    8/7    8/8    9/9
+270    15/16      14/14  9/13   12/12  15/15
+285    11/12      8/9    7/8    8/9    9/9
+300    10/12      7/9    7/8    8/9    9/9
+315    10/13      7/10   7/9    8/9    9/10
+330    10/13      7/10   6/9    7/9    9/10
+345    9/13       6/10   5/9    7/9    8/10
+360    15/17      11/17  0/14   13/17  16/17
+=====  =========  =====  =====  =====  =====
+
+At step 4, the reset value, the slowest point took 45 windows and the largest
+residual was 0.59% of \|1/h\|.
+
+=====  =========  =====  =====  =====  =====
+Phase  Gain 0.25  0.5    1      2      4
+=====  =========  =====  =====  =====  =====
+0      30/38      25/38  0/35   30/32  27/33
+15     20/28      14/22  12/20  16/21  17/20
+30     20/27      15/22  14/20  17/21  17/20
+45     21/27      16/21  15/20  17/20  18/20
+60     22/26      16/20  16/19  18/20  18/19
+75     23/25      17/19  17/18  18/20  18/19
+90     34/37      28/30  34/30  29/27  25/29
+105    25/23      19/17  18/17  19/19  18/19
+120    26/22      20/16  19/16  19/18  19/18
+135    26/21      21/16  19/16  20/17  19/18
+150    27/20      21/15  20/14  20/17  19/18
+165    28/20      22/14  20/12  20/17  19/18
+180    45/26      34/23  31/0   30/25  30/38
+195    28/20      22/14  20/12  20/17  19/18
+210    27/20      22/15  20/14  20/17  19/18
+225    26/21      21/16  19/16  20/18  19/19
+240    26/22      20/17  19/17  19/19  19/19
+255    25/23      19/18  18/17  19/19  19/19
+270    34/35      32/25  31/34  34/37  29/29
+285    23/25      17/19  17/18  18/20  18/19
+300    22/25      17/20  17/19  18/20  18/19
+315    21/27      16/21  16/20  17/20  18/20
+330    20/27      15/22  14/20  17/21  18/20
+345    20/28      14/22  12/21  16/21  17/20
+360    34/42      25/34  0/34   21/38  27/29
+=====  =========  =====  =====  =====  =====
+
+The rows at 0, 90, 180 and 270 degrees are the slowest, because there one
+component of R is a power of two times the gain, which puts mu at its
+minimum of 2^-step. The earlier law, which multiplied the coefficient by its
+own relative error, fails at 30 points of the same sweep (every start exactly
+180 degrees from the ideal), and the sweep runs that case as a self-test that
+must fail.
+
+7 Egress
+========
+
+Egress adds the two engines' accumulators per probe and component with the
+rounding constant in one 28-bit sum, registers the sum shifted by 8 (20 bits),
+and saturates it to 16 bits in the next cycle (section 3.5). In that cycle it
+checks the egress FIFO for 2 free entries. If they are free, probe 0 ({0, I,
+Q}) is written in the next cycle and probe 1 ({1, I, Q}) in the one after, slot
+cycles 16 and 17 with LANES = 4. Otherwise the pair is dropped whole and the
+egress drop counter (8 bits, wrapping) counts one.
+
+The egress FIFO holds 16 entries of 33 bits, {probe, I[15:0], Q[15:0]}, built
+as in section 4.2 with one entry published per edge, since every write is
+committed at once. The converter side reads one entry per clk_cnv cycle while
+any is published and drives it on the transmit port two edges after the read.
+A pair arrives every 8 core cycles and leaves in 2 of about 4 clk_cnv cycles,
+so the FIFO holds at most a few entries, and pairs are dropped only while its
+converter side is in reset.
+
+8 Memories
+==========
+
+8.1 Macros
+----------
+
+The seven macros are ASAP7 platform macros, listed below by the name of their
+wrapper instance. Each sits behind a wrapper module, and the project keeps its
+own simulation model of each, in which a write replaces the word and read data
+holds until the next read.
+
+=======  =================  =============  ===========================  ===================
+Name     Macro              Size (um)      Clocks                       Use
+=======  =================  =============  ===========================  ===================
+u_hist0  fakeram_256x128    16.72 x 84.0   clk_core                     history, engine 0
+u_hist1  fakeram_256x128    16.72 x 84.0   clk_core                     history, engine 1
+u_tap0a  fakeregfile_32x46  6.08 x 16.8    write clk_ring, read         taps, engine 0,
+                                           clk_core                     bits [45:0]
+u_tap0b  fakeregfile_32x46  6.08 x 16.8    write clk_ring, read         taps, engine 0,
+                                           clk_core                     bits [91:46]
+u_tap1a  fakeregfile_32x46  6.08 x 16.8    write clk_ring, read         taps, engine 1,
+                                           clk_core                     bits [45:0]
+u_tap1b  fakeregfile_32x46  6.08 x 16.8    write clk_ring, read         taps, engine 1,
+                                           clk_core                     bits [91:46]
+u_cal    fakeram7_128x64    16.72 x 21.6   clk_core                     pilot, references,
+                                                                        log
+=======  =================  =============  ===========================  ===================
+
+Each history copy uses 96 of its 128 bits (bits 127:96 are written as zero) and
+takes one write and seven reads per slot. Each tap macro holds four banks of
+eight entries. Read data appears after the clock edge that takes the enable,
+218 ps later in the timing view, and is registered next to the pins before any
+logic. Setup and hold are 50 ps on all inputs. The timing views of the macros
+are typical only, so their delays carry a 10% derate (240 ps clock to output)
+and the figures that rest on them are estimates.
+
+8.2 Calibration SRAM contents
+-----------------------------
+
+The calibration SRAM holds 128 words of 64 bits, mapped as listed below.
+
+=======  ==================================================================
+Words    Content
+=======  ==================================================================
+0..15    pilot, 32 chips per word, chip k in bits [2(k mod 32)+1:2(k mod 32)]
+         of word k/32
+16..19   reference ref_p of port p = word - 16, I in [31:16], Q in [15:0],
+         bits [63:32] ignored
+20..127  correction log, circular, four words per update (section 6.5)
+=======  ==================================================================
+
+The SRAM is not reset, so the pilot, references and log survive all resets.
+
+8.3 Arbiter
+-----------
+
+The calibration SRAM has one port and four requesters, served in the fixed
+priority order below, one access per cycle.
+
+========  ================  =============  ===================================
+Priority  Requester         Kind           Rate
+========  ================  =============  ===================================
+1         pilot prefetch    read           one per 32 window vectors, and a
+                                           word-0 refresh after each ring
+                                           write of word 0
+2         reference fetch   read           four per window, at k = 16
+3         log write         write          four per update, after the swap
+4         ring access       read or write  one outstanding
+========  ================  =============  ===================================
+
+A granted requester is masked in the cycle after its grant, so no requester
+holds the SRAM two cycles in a row. The SRAM pins are registered, the macro
+reads at the next edge and its data is registered one cycle later.
+
+The ring waits a bounded time. Reference reads and log writes do not overlap,
+because k = 16 of the next window falls at least 68 cycles after a close.
+Either burst alone leaves the ring every second cycle, and the pilot requester
+can take at most one of those in any four cycles. The longest denial is
+therefore three cycles (log or reference, pilot, log or reference), and the
+ring access is acknowledged at most 7 core cycles after its request reaches the
+arbiter, 4 without contention and 2 for a low-half write, which only loads a
+staging register. A unit testbench measured no more than 7 over about 14,000
+ring accesses with dense traffic around closes and log writes.
+
+9 Crossings and resets
+======================
+
+9.1 Crossings
+-------------
+
+The crossings between clock domains are listed below. Each is bounded in the
+constraints by a maximum delay that ignores clock latency, with hold removed,
+and has a crossing entry in the sign-off configuration. The bound is 1000 ps,
+one clk_core period, which keeps the skew between the bits of a Gray pointer
+below the shorter clock period. The egress FIFO entries are bounded to one
+clk_cnv period, 2034.5 ps, since only the converter side reads them. The reset
+ports and ``test_double_pulse`` are bounded to 1000 ps in the same way. Each
+crossing exception runs from the launching registers to the data pins of the
+receiving registers only, so the scan paths into those registers keep their
+checks.
+
+=========  =========  ======================================  ================
+From       To         Signals                                 Scheme
+=========  =========  ======================================  ================
+clk_cnv    clk_core   ingress published pointer (Gray)        synchronizer
+..         ..         ingress FIFO entries                    qualified by the
+                                                              pointer
+..         ..         ingress drop and tag error counts       synchronizer
+                      (Gray)
+clk_core   clk_cnv    ingress read pointer, egress published  synchronizer
+                      pointer (Gray)
+..         ..         egress FIFO entries                     qualified by the
+                                                              pointer
+clk_ring   clk_core   register request toggle                 synchronizer
+..         ..         held request (address, data, write)     qualified by the
+                                                              toggle
+clk_core   clk_ring   register response toggle                synchronizer
+..         ..         held response, bank state               qualified by the
+                                                              toggle
+clk_ring   clk_core   tap macro write port against its read   separate macro
+                      port                                    ports, entries
+                                                              apart by the
+                                                              bank rule
+scan_en    OCC fast   capture trigger, test_mode and not      synchronizer
+           domains    scan_en
+resets     each       rst_core_n, rst_cnv_n, rst_ring_n       reset
+           domain                                             synchronizer
+=========  =========  ======================================  ================
+
+9.2 Reset nets
+--------------
+
+Each domain has its own active-low reset port. Each reset net is made by a
+reset synchronizer that asserts asynchronously and releases through two stages
+in its clock. All other registers use synchronous reset, because no ASAP7
+scan flip-flop has an asynchronous reset. The nets below are made from the
+three ports.
+
+==================  ========  =========================  ==========================
+Net                 Clock     Asserted by                Resets
+==================  ========  =========================  ==========================
+core_rst_n          clk_core  rst_core_n                 all core units
+cnv_rst_n           clk_cnv   rst_cnv_n                  receive and transmit logic
+ring_rst_n          clk_ring  rst_ring_n                 ring node
+xfer_core_rst_n     clk_core  rst_core_n or rst_cnv_n    core sides of both FIFOs
+xfer_cnv_rst_n      clk_cnv   rst_core_n or rst_cnv_n    converter sides of both
+                                                         FIFOs
+bridge_core_rst_n   clk_core  rst_core_n or rst_ring_n   core side of reg_bridge
+bridge_ring_rst_n   clk_ring  rst_core_n or rst_ring_n   ring side of reg_bridge
+==================  ========  =========================  ==========================
+
+Both sides of each FIFO and both sides of the bridge are held in reset while
+either of their domains' resets is asserted, so no side reads a pointer or
+toggle that the other side is clearing. In ``test_mode`` each synchronizer is
+bypassed by the AND of its raw reset ports. Memories and the FIFO storage are
+not reset.
+
+9.3 Reset of one domain
+-----------------------
+
+The effect of each reset asserted alone is listed below. No port accepts a
+transfer while the logic behind it is in reset.
+
+==========  ==================================================================
+Reset       Effect
+==========  ==================================================================
+rst_core_n  The core stops and clears its state. Both FIFOs and the bridge are
+            held in reset, and the entries in the FIFOs are lost. The receive
+            logic keeps running and drops and counts every arriving vector,
+            since the FIFO write side shows no free entries. The transmit port
+            sends nothing. Ring accesses to the core registers and the
+            calibration SRAM are answered with status 0x03, and the ring node
+            refuses tap writes until the first bridge response after the
+            reset. No request is replayed after it. After the release the
+            active bank is 0, no bank is valid, the coefficients are 1.0,
+            cal_enable is 0 and the fill count is 0, so both outputs are 0
+            until the next bank swap. A window in progress is dropped without
+            an abort count, and an update between close and swap is lost. The
+            memories keep their contents.
+rst_cnv_n   The receive and transmit logic, its counters and both FIFOs are
+            cleared, and the entries in the FIFOs are lost without a count.
+            Arriving samples are ignored and not counted. The transmit outputs
+            are 0. Output pairs from the core are dropped and counted in the
+            egress drop counter. The core keeps its state and resumes with the
+            next whole vector. port_correct starts no read while the FIFO read
+            side is in reset, and a vector whose reads saw that side in reset
+            is discarded without a count, so neither the correlator nor the
+            engines take it.
+rst_ring_n  The ring node stops forwarding and clears its staged tap word,
+            counters and bank view, and the bridge is held in reset. The core
+            keeps its state. A calibration SRAM access already started
+            finishes in the core, its response is discarded, and the next
+            request waits until it has finished. After the release the node
+            takes nothing until it has seen frame low.
+==========  ==================================================================
+
+9.4 Minimum reset lengths
+-------------------------
+
+A reset port clears its synchronizers asynchronously, and each synchronizer
+releases its net at the second edge of its clock after the port rises. Every
+other register has a synchronous reset and needs one clean clock edge while its
+net is low. The net reaches the registers through the reset tree, taken as at
+most 1 ns with setup, so the first edge after the port falls may reset some
+registers and miss others, and the next edge, one period later, is clean.
+
+Both sides of each FIFO and of the bridge must be cleared before either side
+is released, or the side released first reads a pointer or toggle that the
+other has not yet cleared. A side is released just over one period of the
+fastest clock after the port rises at the earliest, so the clean edge of the
+slowest clock that the reset reaches must come before the port rises. Every
+register of both sides, the synchronizer stages included, is cleared by the
+same port, so no handshake has to finish inside the reset. The minimum length
+is therefore
+
+  L_min = 2 T_slowest + 1 ns,
+
+where T_slowest is the longest period among the clocks that the reset reaches.
+The lengths are listed below.
+
+==========  ======================================  =========  =======
+Port        Clocks reached                          T_slowest  Minimum
+==========  ======================================  =========  =======
+rst_core_n  clk_core, clk_cnv (FIFOs), clk_ring     10 ns      21 ns
+            (bridge)
+rst_cnv_n   clk_cnv, clk_core (FIFOs)               2.0345 ns  5.1 ns
+rst_ring_n  clk_ring, clk_core (bridge)             10 ns      21 ns
+==========  ======================================  =========  =======
+
+The clocks must run during a reset. In ``test_mode`` the synchronizers are
+bypassed and every domain runs on clk_test, so every reset is at least 21 ns
+there.
+
+10 Test
+=======
+
+All registers except the reset synchronizers and the OCC's own registers are
+scan flip-flops. Synthesis maps to plain DFFHQN flip-flops, and after the
+floorplan each is replaced by the SDFH of the same drive, whose QN output
+inverts the chain. There are 16 chains, ``scan_in[15:0]`` to
+``scan_out[15:0]``, each inside one clock domain, so no lockup latches are
+needed. No chain is longer than 1.1 times the mean chain length. The scan ports
+stand in the RTL with the outputs tied low, and the chains are stitched after
+global placement. Each register's domain is found by tracing its clock back to
+its OCC or to the ring clock select. Every domain gets one chain, and each
+further chain goes to the domain whose chains are longest. Each domain is cut
+into vertical stripes of equal count, and a chain runs up one half of its
+stripe and down the other, so both ends lie in the south near the scan ports.
+No chain ends on the first stage of a synchronizer.
+
+The trial netlist (LANES = 4) has 8,450 scan flip-flops, since the 14 reset
+synchronizer and 10 OCC flip-flops stay plain. Its chains are listed below.
+
+======  ======  ================================================
+Domain  Chains  Lengths
+======  ======  ================================================
+core    13      575 (12 chains), 566
+cnv     2       296, 295
+ring    1       393
+all     16      mean 528.1, longest 575 (1.089 times the mean)
+======  ======  ================================================
+
+The OCC's five registers run on the ungated PLL clock and stay plain
+flip-flops, off the chains (section 2.3). The reset synchronizers have an
+asynchronous clear, which no scan flip-flop has, and are also off the chains.
+Synthesis infers a clock gate for each group of at least 4 register bits that
+share a load enable (1,013 gates for 5,934 bits with LANES = 4). In the layout
+flow the test enable of each inferred gate is joined to ``scan_en``, so shift
+reaches all chain registers.
+
+In func and capture the scan ports are held at 0 by case analysis, and in shift
+every port is timed to clk_test with 5.0 ns of external delay, half the
+clk_test period, as for the ring.
+
+11 Physical plan
+================
+
+11.1 Outline
+------------
+
+The outline is an L, a square box with the north-east notch removed. The notch
+is 35% of the box width and 40% of its height and holds the converter PHY. It
+is blocked on every routing and cut layer and for placement, so it holds no
+cells, wires or supply. The blockage stands 0.080 um off the notch's inner
+edges, so that the pins there keep their spacing to wide metal and no wire fits
+into the gap. The core area is sized for 52% utilization as follows:
+
+1. Take the standard cell area of the synthesized netlist, and add the growth
+   from replacing every flip-flop by its scan twin.
+2. Multiply by 1.12 for the clock tree, hold buffers and repair.
+3. Add the macro area, 3,578.7 um2 (2 x 16.72 x 84.0, 4 x 6.08 x 16.8 and
+   16.72 x 21.6).
+4. Divide by 0.52 for the core area of the L.
+5. The box side is the square root of the core area divided by
+   1 - 0.35 x 0.40 = 0.86. The box is snapped up to whole sites (0.054 um) and
+   rows (0.27 um), and the notch to the nearest.
+
+The plan's first estimate and the same calculation on the trial synthesis
+netlist (LANES = 4) are listed below. The outline joins the limits at RTL
+freeze, so these figures stand until then.
+
+==================================  ================  ======================
+Item                                Plan estimate     Trial synthesis
+==================================  ================  ======================
+standard cells                      ..                5,737.5 um2
+scan flip-flop growth (8,450)       ..                616.7 um2
+cells after tree and repair, x1.12  7,800 um2         7,116.7 um2
+macros                              3,579 um2         3,578.7 um2
+core area at 52%                    21,883 um2        20,568 um2
+box                                 160 x 160 um      154.656 x 154.710 um
+notch                               56 x 64 um        54.108 x 61.830 um
+L core area                         22,016 um2        20,581 um2
+==================================  ================  ======================
+
+The die adds a margin of 1.08 um around the core, 156.816 x 156.870 um with the
+notch's inner corner at (102.708, 95.040). The trial netlist measured 49.6%
+utilization over the L after detailed placement (42,526 cells) and 51.2% after
+the clock tree and its repair (46,387 cells), so the hold repair still to come
+brings it to about 52%. The plan's estimate was 7% larger than the netlist
+needs.
+
+11.2 Regions and macro placement
+--------------------------------
+
+The regions follow the data flow, as sketched below on the plan's outline.
+
+::
+
+     y=160 +--------------------------------+
+           |H |T0a T0b                      |   notch 56 x 64
+           |I |    engine 0 lanes           |   (PHY)
+           |S |                      egress |
+           |T |           port_correct  ..cnv_tx pins
+     y=96  |0 |   pilot_corr   FIFOs  +-----+-------------------+
+           |  |   cal_update          | cnv_rx pins       |     |
+           +--+                       |   engine 1 lanes  |HIST1|
+           |                          |                   |     |
+           |  core_regs     u_cal     |                   |     |
+           | ring_node                |       T1a T1b     |     |
+     y=0   +--------------------------+-------------------+-----+
+          x=0         ring pins    x=104                   x=160
+
+Engine 0 with u_hist0 fills the upper part of the west column and the
+north-west arm. Engine 1 with u_hist1 fills the south-east arm. The inner
+corner of the notch holds both FIFOs, port_correct and egress between the two
+engines, so each engine's 96-bit history path and 92-bit tap path stay local
+and only the accumulator buses cross to the corner.
+
+All signal pins of the macros are M4 stubs on one long edge, so a macro is only
+mirrored or turned by 180 degrees, never by 90. The macros are found by master
+and wrapper instance and placed from the core's corners, so they follow the
+outline. The placement in the trial outline is listed below.
+
+=========  ===========  ==================  =====  ======================================
+Macro      Orientation  Lower left (um)     Pins   Place
+=========  ===========  ==================  =====  ======================================
+u_hist0    R180         1.080, 71.784       east   west column, flush with the west and
+                                                   north edges
+u_tap0a    MY           27.800, 138.960     east   north edge, beside the u_hist0 channel
+u_tap0b    MY           43.880, 138.960     east   north edge, beside the u_tap0a channel
+u_hist1    R0           139.016, 1.104      west   south-east corner, flush with the east
+                                                   and south edges
+u_tap1a    R0           122.936, 1.104      west   south edge, beside the u_hist1 channel
+u_tap1b    R0           106.856, 1.104      west   south edge, beside the u_tap1a channel
+u_cal      MY           1.080, 25.680       east   west edge, centred below u_hist0
+=========  ===========  ==================  =====  ======================================
+
+u_hist0 is turned by 180 degrees so that its read data leaves at its north end
+beside the lanes and its address and clock pins sit at its south end toward
+the centroid. Each macro keeps a 10 um channel in front of its pin edge, which
+no other macro enters, so each tap macro stands 10 um beyond the macro whose
+pins face it. A soft blockage keeps cells out of each channel during global
+placement and lets legalization use it at no more than 50% density, to leave
+room for the wires at the channel's mouth. Macros are flush with the core edge
+(the north ones one M4 pitch lower, so that their pins sit on track) and keep
+a 2 um halo for the rows.
+
+11.3 Pins
+---------
+
+The pins are placed by interface. The converter pins sit on the two inner edges
+of the notch beside the FIFOs, clk_cnv at the inner corner. The ring, its clock
+and resets, the test controls and ``scan_out`` are on the south edge, clk_core
+on the south edge below the centroid of the L, and ``scan_in`` on the west edge
+below the calibration SRAM. No pin lies on the north or east edges, which the
+macros fill. Pins on vertical edges use M4 and pins on horizontal edges M5,
+on the tracks. The full order is given in the Llanes-CHEM Interface
+Specification, section 3.
+
+11.4 Clock trees
+----------------
+
+The clk_core pin is on the south edge below the centroid of the L, with its OCC
+beside the pin and a trunk to the centroid. The clk_cnv pin is at the notch's
+inner corner, with its OCC there, since its registers all lie near that corner.
+Skew is at most 80 ps within clk_core and within clk_cnv. Insertion delay from
+each pin to the registers, OCC included, is at most 350 ps at the slow corner,
+budgeted as listed below.
+
+===========================================  ========
+Part                                         Budget
+===========================================  ========
+OCC (clock gate and AO22 in LVT at SS)       80 ps
+trunk from the pin to the centroid           60 ps
+tree with the clock gates                    190 ps
+margin                                       20 ps
+total                                        350 ps
+===========================================  ========
+
+The tree is built from SLVT buffers (BUFx4 to BUFx12f, root BUFx16f) for a
+60 ps slew, with double spacing on every level but the leaves, on M5 to M7.
+Each SRAM clock pin has a buffer of its own 2 um in front of it, fed from the
+net above the nearest register leaf of its clock, so the macros are clocked
+with the registers. The OCC's own registers sit on the net of its clock gate,
+at about 24 ps, so the enable path to the gate has no skew.
+
+The clock arrivals at the register clock pins of the routed trial layout,
+from extracted wires and midway between early and late, are listed below. They
+are estimates until the frozen design is measured.
+
+=========  ======  =========  =============  ==========  ============  ===========
+Clock      Corner  Registers  Earliest (ps)  Mean (ps)   Latest (ps)   Spread (ps)
+=========  ======  =========  =============  ==========  ============  ===========
+clk_core   SS      7,489      207.4          220.6       259.6         52.2
+clk_core   FF      7,489      125.9          136.5       161.9         36.0
+clk_cnv    SS      595        131.1          137.9       139.7         8.6
+clk_cnv    FF      595        82.6           84.6        86.1          3.4
+clk_ring   SS      397        112.4          114.4       118.3         5.9
+clk_ring   FF      397        68.7           71.0        74.6          5.8
+=========  ======  =========  =============  ==========  ============  ===========
+
+The longest insertion at SS, late side, is 281 ps at the read clock of u_tap1a,
+and registers reach 272 ps at most, both under the 350 ps budget.
+
+Clock buffers and the OCC cells are SLVT or LVT, a few hundred cells against
+the SLVT limit. The OCC's clock gate drives one multiplexer input and is an
+ICGx1. Every other clock gate is an LVT gate sized by the clock pins it drives
+(ICGx1 up to 8, ICGx2 up to 32, ICGx3 up to 64, ICGx4 above). Synthesis infers
+them as ICGx1, and the layout flow resizes them after the floorplan. In the
+trial layout all 1,013 inferred gates drive 8 registers or fewer and are ICGx1.
+
+11.5 Power grid
+---------------
+
+The grid has the layers listed below. Signals use M1 to M7.
+
+=====  =========================================  ==================
+Layer  Use                                        Width, pitch (um)
+=====  =========================================  ==================
+M1     rails along the rows                       0.018
+M2     rails along the rows                       0.018
+M4     SRAM supply bars                           macro pins
+M5     mesh, and straps over each SRAM            0.120 at 2.16
+M6     mesh                                       0.288 at 4.32
+M7     straps                                     0.544 at 10.80
+M8     straps and the block's supply pins         1.600 at 21.60
+=====  =========================================  ==================
+
+The M1 and M2 rails follow the rows at a pitch of 0.54 um. The M5 mesh runs
+vertically and M6 horizontally, and the M7 and M8 straps run vertically and
+horizontally. Each SRAM has its own M5 grid over its M4 supply bars, joined to
+the M6 mesh, with a 1 um halo inside the rows' 2 um halo so that the core
+straps still reach the first rail beside each macro. The vias from M6 to M7
+use a cut pitch of 0.34 um by 0.08 um, which meets the 45 nm cut spacing. The
+supply pins are the full M8 straps of VDD and VSS, fed by the chip's M9 grid,
+and the grid stays out of the notch.
+
+The static drop is at most 3% per rail (21 mV of the 0.7 V supply) at the power
+of the sustained workload, with 12 mW added for each history macro, 2 mW for
+each tap macro and 1 mW for the calibration macro, 33 mW in all. The drop has
+not yet been analysed and is to be measured on the routed design.
+
+11.6 Cells and timing
+---------------------
+
+Synthesis maps for delay to LVT and RVT. SLVT is used only where a path needs
+it and stays at or below 25% of the cells, for the emulator card's thermal
+budget. The trial synthesis uses SLVT for 1,838 of 36,841 cells (5.0%), the
+first placement for 4.9% of 42,526, and the routed trial layout for 5.9%.
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
+in all three modes, with the margins listed below.
+
+=================================  ==========================================
+Margin                             Value
+=================================  ==========================================
+setup uncertainty                  3% of the period (30 ps for clk_core,
+                                   61.1 ps for clk_cnv, 300 ps for clk_ring
+                                   and clk_test)
+hold uncertainty                   8 ps
+on-chip variation                  5% on cells and nets, late and early
+typical-only macros                10% on macro cell delays
+=================================  ==========================================
+
+The logic budget per core stage follows from these margins, as listed below.
+The derate costs 5% of the unshared clock tree on each side of a path (about
+190 ps) and 5% of the data path.
+
+==========================================================  ===========
+Item                                                        ps
+==========================================================  ===========
+period                                                      1000
+setup uncertainty, 3%                                       -30
+skew                                                        -80
+setup time of an SDFH at SS                                 -30
+derate of the unshared clock tree, 5% of 190 ps per side    -19
+clock to output and logic, derated                          841
+clock to output and logic, nominal (841 / 1.05)             801
+clock to output of an SDFH at SS                            -60
+logic budget per stage, nominal                             about 740
+==========================================================  ===========
+
+About 740 ps is 12 to 15 gate levels at SS. A 16-bit adder and a multiplexer
+fit one stage, and a 12 x 10 multiplier needs two.
+
+The first placement of the trial netlist meets setup at SS in all clocks,
+with ideal clocks, as listed below.
+
+=========  ========  =========
+Clock      WNS (ps)  Endpoints
+=========  ========  =========
+clk_core   +6.4      17,183
+clk_cnv    +563.5    1,389
+clk_ring   +568.0    1,271
+clk_test   +511.9    27,105
+=========  ========  =========
+
+The clk_core margin is small. Its worst paths are the engines' lane sums
+(stage S1), which synthesis maps to a ripple of 24 full adders with 920 ps of
+arrival, so the clock tree and the hold repair must not lengthen them.
+
+The routed trial layout, with extracted wires at each corner, passed the
+sign-off timing checks in all three modes with a setup slack of +27.9 ps and a
+hold slack of +8.5 ps, after a hold repair of 46 buffers on the routed
+database. That repair covers ring_in_* in shift, where the ring registers are
+clocked through the ring clock select about 46 ps after the mean clk_test
+arrival.
+
+12 Verification
+===============
+
+The reference model is a bit-exact,
+vector-level model of the core, written before the RTL. It covers the
+correction, pilot chips, correlation, window, update law, coefficient swap,
+history and fill count, tap words and banks, engines and egress rounding. It
+leaves out cycles and latencies, the converter framing and drops, the ring
+and the calibration log. ``make model`` runs its unit tests, the convergence
+sweep of section 6.6 and a check that the workload case files match the model.
+
+The self-checking top-level testbench is written from this specification and
+the interface specification. Its runs are listed below.
+
+==============  ==============================================================
+Run             Checks
+==============  ==============================================================
+workload        300 vectors through seven taps of distinct delays on both
+                probes, every output against the model, both LANES values,
+                activity for power
+model_case      the model's case files, every output
+capacity        clk_cnv at 2.000 ns, prints the core cycles per vector (at most
+                8.0) and checks that no vector was dropped
+overflow        input faster than the core, whole vectors dropped and counted
+calibration     closes at every slot phase, a port starting 180 degrees off,
+                all four coefficients changing in one cycle at most 16 cycles
+                after the close, the logged latency
+resets          each reset alone in mid-traffic, at its minimum length, in each
+                cycle of a transfer between clocks, all together from a random
+                start, and an access in the first cycle after each reset
+ring            refused tap writes, polled swap completion, status codes,
+                rst_ring_n at each byte of a passing packet
+==============  ==============================================================
+
+``make occ-sim`` simulates each OCC with the PLL clock running through shift,
+at 1000 ps and 2034.5 ps, and counts the pulses at its output. It checks that
+capture gives exactly the programmed one or two pulses at full width, and that
+no pulse comes during shift or at any ``scan_en`` change. ``make occ-fault``
+applies a fault that lets a third pulse through and passes only when the
+testbench reports the failure.
+
+Each synthesized netlist is proven equivalent to the RTL with the scan enable
+held at 0. Scripts of the project measure what the sign-off command does
+not:
+utilization over the L, insertion delay, skew, the SLVT share, clock pin slew,
+chain lengths, a scan flush through every chain, and a four-state reset
+simulation in which no control output is unknown after reset.
