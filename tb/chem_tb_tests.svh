@@ -1,0 +1,836 @@
+// =============================================================================
+// chem_tb_tests.svh
+// Test sequences of the chem testbench
+// =============================================================================
+
+  // ---------------------------------------------------------------------------
+  // Shared settings
+  // ---------------------------------------------------------------------------
+
+  // Port amplitudes of the pilot signal and the references they are corrected to
+  logic [31:0] pilot_amplitude[4] = '{32'h01f4_012c, 32'h02bc_ff38, 32'hfe70_0258, 32'h00fa_00fa};
+  logic [31:0] pilot_reference[4] = '{32'h1f40_12c0, 32'h2328_fa24, 32'he890_2328, 32'h1770_1770};
+
+  localparam logic [31:0] COEF_MINUS_ONE = 32'hf000_0000;
+
+  task automatic wait_vectors(int count);
+    #(count * 4 * cnv_period);
+  endtask
+
+  // Taps that show the corrected samples: probe 0 gives y0 + y1 and probe 1 gives y2 + y3
+  task automatic write_bank_exposing(int bank);
+    logic [79:0] ports01;
+    logic [79:0] ports23;
+    ports01 = {40'h0, 10'd256, 10'd0, 10'd256, 10'd0};
+    ports23 = {10'd256, 10'd0, 10'd256, 10'd0, 40'h0};
+    for (int tap = 0; tap < sb.ntaps; tap++) begin
+      post_tap(0, bank, tap, tap_word(tap < 2 ? ports01 : 80'h0, tap < 2 ? 0 : 10 * tap, 1'b0, 3'h0));
+      post_tap(1, bank, tap, tap_word(tap < 2 ? ports23 : 80'h0, tap < 2 ? 0 : 10 * tap + 1, 1'b1, 3'h0));
+    end
+    ring_flush();
+  endtask
+
+  // Every tap at delay 0 with the largest coefficients: probe 0 gives -7 times the port sum of I and Q,
+  // probe 1 about 7 times, so a sweep of the port sum crosses both ends of the 16-bit output range
+  task automatic write_bank_saturating(int bank);
+    for (int tap = 0; tap < sb.ntaps; tap++) begin
+      post_tap(0, bank, tap, tap_word({4{10'h200, 10'h000}}, 0, 1'b0, 3'h0));
+      post_tap(1, bank, tap, tap_word({4{10'h1ff, 10'h000}}, 0, 1'b1, 3'h0));
+    end
+    ring_flush();
+  endtask
+
+  // I of the four ports adds up to sum, Q to -sum
+  function automatic logic [95:0] sweep_vector(int sum);
+    logic [95:0] raw;
+    int share;
+    share = sum / 4;
+    for (int port = 0; port < 4; port++)
+      raw[24*port +: 24] = pair12(port == 0 ? sum - 3 * share : share, port == 0 ? 3 * share - sum : -share);
+    return raw;
+  endfunction
+
+  task automatic show_latencies();
+    string text;
+    text = "";
+    foreach (latency_seen[latency])
+      text = {text, $sformatf(" %0d", latency)};
+    note($sformatf("close-to-swap latencies seen in the log:%s cycles", text));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload at line rate
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    chem_world world;
+    watchdog_ns = 60_000.0;
+    power_up();
+    read_id();
+
+    // taps while traffic runs, so the zero outputs before the first swap are checked too
+    traffic_on = 1'b1;
+    write_bank_random(1);
+    swap_bank(1);
+    write_pilot(pilot_reference);
+    ring_write(REG_CONTROL, 32'h0000_0041);
+
+    // one pilot window and its update, then traffic through the new coefficients
+    traffic_stop();
+    send_window(WINDOW_LENGTH, pilot_amplitude, 15);
+    traffic_on = 1'b1;
+    wait_vectors(40);
+    check_calibration();
+    check_log(1);
+    wait_vectors(100);
+    traffic_stop();
+    drain_outputs();
+
+    world = sb.settled();
+    if (world.windows_done != 1)
+      fail($sformatf("%0d windows completed in the model, expected 1", world.windows_done));
+    check_counters(0, 0, 0);
+    show_latencies();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Capacity: one vector per 8 core cycles
+  // ---------------------------------------------------------------------------
+
+  task automatic test_capacity();
+    real cycles_per_vector;
+    watchdog_ns = 40_000.0;
+    cnv_period  = 2.000;
+    power_up();
+    read_id();
+    write_bank_random(1);
+    swap_bank(1);
+
+    send_vectors(800);
+    drain_outputs();
+    if (sb.outputs != 800)
+      fail($sformatf("%0d output pairs for 800 vectors", sb.outputs));
+    cycles_per_vector = (sb.last_output_time - sb.first_output_time) / core_period / (sb.outputs - 1);
+    $display("FIGURE cycles_per_vector %0.3f", cycles_per_vector);
+    if (cycles_per_vector > 8.0005)
+      fail($sformatf("%0.4f core cycles per vector", cycles_per_vector));
+
+    // outputs swept across both saturation limits, one step of the port sum at a time, with both signs so
+    // that every probe and component meets both limits
+    write_bank_saturating(2);
+    swap_bank(2);
+    for (int sum = 4520; sum < 4720; sum++) begin
+      send_vector(sweep_vector(sum), 1'b0);
+      send_vector(sweep_vector(-sum), 1'b0);
+    end
+    drain_outputs();
+    check_counters(0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Overflow: input faster than the core, and broken tag order
+  // ---------------------------------------------------------------------------
+
+  task automatic test_overflow();
+    chem_world world;
+    watchdog_ns = 40_000.0;
+    cnv_period  = 1.6;
+    power_up();
+    read_id();
+    write_bank_random(2);
+    swap_bank(2);
+    write_pilot(pilot_reference);
+    ring_write(REG_CONTROL, 32'h0000_0031);
+
+    // tag order while the FIFO is empty: a stray sample with no vector open is only discarded, a partial
+    // vector cut by port 3 or by a new port 0 counts one tag error, and a new port 0 starts its vector
+    send_vector(random_vector(), 1'b0, 12);
+    send_stray(2'd2, 1'b0);
+    send_idle(12);
+    send_vector(random_vector(), 1'b0, 12);
+    send_partial(2);
+    send_stray(2'd3, 1'b0);
+    send_idle(12);
+    send_vector(random_vector(), 1'b0, 3);
+    send_partial(3);
+    send_vector(random_vector(), 1'b0, 12);
+    send_partial(1);
+    send_vector(random_vector(), 1'b0, 12);
+    wait_vectors(10);
+
+    // saturated input, with a window whose vectors are partly dropped
+    sb.open_skip(SKIP_DROP);
+    send_vectors(100);
+    send_window(680, pilot_amplitude, 15);
+    send_vectors(60);
+    rx_drain();
+    sb.close_skip();
+    drain_outputs();
+
+    world = sb.settled();
+    note($sformatf("overflow: %0d of %0d vectors dropped", world.drops, sb.sent_x.size()));
+    if (world.drops == 0)
+      fail("no vector was dropped with the input faster than the core");
+    check_counters(world.drops, tag_errors_sent, 0);
+    check_calibration();
+    check_log(1);
+    if (world.windows_done != 1)
+      fail($sformatf("%0d windows completed in the model, expected 1", world.windows_done));
+    show_latencies();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Calibration: convergence from 180 degrees, closes at every phase
+  // ---------------------------------------------------------------------------
+
+  task automatic test_calibration();
+    chem_world world;
+    longint    error_i;
+    longint    error_q;
+    watchdog_ns = 120_000.0;
+    power_up();
+    read_id();
+    traffic_on = 1'b1;
+    write_bank_exposing(1);
+    swap_bank(1);
+    write_pilot(pilot_reference);
+
+    // port 0 starts 180 degrees off, the others elsewhere
+    ring_write(REG_COEF0, COEF_MINUS_ONE);
+    ring_write(REG_COEF0 + 1, 32'h0c00_fc00);
+    ring_write(REG_COEF0 + 3, 32'h1800_0400);
+    ring_write(REG_CONTROL, 32'h0000_0031);
+    wait_vectors(20);
+
+    // twelve windows, the last vector and the one after the close each held back by a few cnv cycles, so
+    // that the swap meets port_correct at each point of its four reads
+    for (int window = 0; window < 12; window++) begin
+      traffic_stop();
+      send_window(WINDOW_LENGTH, pilot_amplitude, 7, window / 4);
+      send_idle(window % 4);
+      send_vectors(4);
+      traffic_on = 1'b1;
+      wait_vectors(30);
+      check_calibration();
+      check_log(window + 1);
+      world = sb.settled();
+      note($sformatf("window %0d, swap %0d cycles and %0d vectors after the close: COEF0 %s COEF1 %s COEF2 %s COEF3 %s",
+                     window, latency_last, world.swap_vec[$] - world.close_vec[$], complex16(world.coef[31:0]),
+                     complex16(world.coef[63:32]), complex16(world.coef[95:64]), complex16(world.coef[127:96])));
+    end
+
+    // a window cut short, then one that runs past 512 vectors
+    traffic_stop();
+    send_window(300, pilot_amplitude, 7);
+    traffic_on = 1'b1;
+    wait_vectors(20);
+    traffic_stop();
+    send_window(530, pilot_amplitude, 7);
+    traffic_on = 1'b1;
+    wait_vectors(30);
+    check_calibration();
+    check_log(13);
+    traffic_stop();
+    drain_outputs();
+
+    world = sb.settled();
+    if (world.windows_done != 13 || world.windows_aborted != 1)
+      fail($sformatf("model counts %0d windows and %0d aborts, expected 13 and 1", world.windows_done,
+                     world.windows_aborted));
+
+    // port 0 has come round to 1.0
+    error_i = sext(world.coef[31:16], 16) - 4096;
+    error_q = sext(world.coef[15:0], 16);
+    if (error_i > 82 || error_i < -82 || error_q > 82 || error_q < -82)
+      fail($sformatf("port 0 ends at %s, not within 2%% of 1.0", complex16(world.coef[31:0])));
+    check_counters(0, 0, 0);
+    show_latencies();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ring: register map, taps, swaps, refusals, packets
+  // ---------------------------------------------------------------------------
+
+  task automatic test_ring();
+    logic [31:0] data;
+    logic [7:0]  status;
+    int          active;
+    bit          pending;
+    int          pending_bank;
+    bit          valid;
+    int          swaps;
+    int          refused;
+    int          dropped;
+    int          ticket;
+    int          target;
+    packet_t     response;
+    bit          cut;
+    logic [7:0]  bad_commands[3];
+    logic [15:0] bad_addresses[7];
+    logic [15:0] read_only[4];
+    logic [7:0]  hops[4];
+    watchdog_ns = 80_000.0;
+    power_up();
+    read_id();
+
+    // reset values
+    ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0040, "CONTROL after reset");
+    read_bank(active, pending, pending_bank, valid, swaps);
+    if (pending || valid || swaps != 0)
+      fail($sformatf("BANK after reset: pending %0d valid %0d swaps %0d", pending, valid, swaps));
+    ring_expect_read(REG_CAL_STATUS, 32'hffff_ffff, 32'h0, "CAL_STATUS after reset");
+    ring_expect_read(REG_DROPS, 32'h00ff_ffff, 32'h0, "DROPS after reset");
+    for (int port = 0; port < 4; port++)
+      ring_expect_read(REG_COEF0 + port, 32'hffff_ffff, COEF_UNITY, "COEF after reset");
+    ring_expect_read(REG_NODE_STATUS, 32'hffff_0333, {16'h0000, 6'h0, 1'b1, pending, 2'b00, pending_bank[1:0],
+                     2'b00, active[1:0]}, "NODE_STATUS after reset");
+
+    // read and write
+    ring_write(REG_CONTROL, 32'h0000_0070);
+    ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0070, "CONTROL");
+    ring_write(REG_CONTROL, 32'h0000_0040);
+    ring_write(REG_COEF0 + 2, 32'h0800_f800);
+    ring_expect_read(REG_COEF0 + 2, 32'hffff_ffff, 32'h0800_f800, "COEF2");
+    ring_write(REG_TAP_DATA0, 32'h1234_5678);
+    ring_write(REG_TAP_DATA1, 32'h9abc_def0);
+    ring_write(REG_TAP_DATA2, 32'hffff_ffff);
+    ring_expect_read(REG_TAP_DATA0, 32'hffff_ffff, 32'h1234_5678, "TAP_DATA0");
+    ring_expect_read(REG_TAP_DATA1, 32'hffff_ffff, 32'h9abc_def0, "TAP_DATA1");
+    ring_expect_read(REG_TAP_DATA2, 32'hffff_ffff, 32'h0fff_ffff, "TAP_DATA2");
+
+    // bad commands and addresses, writes to read-only registers
+    bad_commands  = '{8'h00, 8'h03, 8'h81};
+    bad_addresses = '{16'h0005, 16'h0006, 16'h0007, 16'h000c, 16'h00ff, 16'h0205, 16'hffff};
+    read_only     = '{REG_ID, REG_CAL_STATUS, REG_DROPS, REG_NODE_STATUS};
+    foreach (bad_commands[index]) begin
+      ring_access(bad_commands[index], REG_ID, 32'h0, data, status);
+      if (status !== STATUS_BAD)
+        fail($sformatf("command %h: status %h, expected 04", bad_commands[index], status));
+    end
+    foreach (bad_addresses[index]) begin
+      ring_access(CMD_READ, bad_addresses[index], 32'h0, data, status);
+      if (status !== STATUS_BAD)
+        fail($sformatf("read of %h: status %h, expected 04", bad_addresses[index], status));
+      ring_access(CMD_WRITE, bad_addresses[index], 32'h0, data, status);
+      if (status !== STATUS_BAD)
+        fail($sformatf("write of %h: status %h, expected 04", bad_addresses[index], status));
+    end
+    foreach (read_only[index]) begin
+      ring_access(CMD_WRITE, read_only[index], 32'hffff_ffff, data, status);
+      if (status !== STATUS_BAD)
+        fail($sformatf("write of read-only %h: status %h, expected 04", read_only[index], status));
+    end
+    ring_access(CMD_READ, REG_TAP_WRITE, 32'h0, data, status);
+    if (status !== STATUS_BAD)
+      fail($sformatf("read of TAP_WRITE: status %h, expected 04", status));
+    read_id();
+
+    // taps and a swap under traffic, with its completion polled
+    traffic_on = 1'b1;
+    read_bank(active, pending, pending_bank, valid, swaps);
+    target = (active + 2) % 4;
+    write_bank_random((active + 1) % 4);
+    swap_bank((active + 1) % 4);
+    write_bank_random(target);
+    wait_vectors(40);
+
+    // refused: tap writes to the active bank, a swap to the active bank
+    read_bank(active, pending, pending_bank, valid, swaps);
+    refused = 0;
+    post_tap(0, active, 3, tap_word(random_coefs(), 9, 1'b0, 3'h0), STATUS_REFUSED);
+    post_tap(1, active, 0, tap_word(random_coefs(), 9, 1'b1, 3'h0), STATUS_REFUSED);
+    ring_flush();
+    ring_write(REG_BANK, active, STATUS_REFUSED);
+    refused += 3;
+
+    // refused: a tap write to the bank that the node last saw pending
+    ring_write(REG_BANK, target);
+    post_tap(0, target, 2, tap_word(random_coefs(), 9, 1'b0, 3'h0), STATUS_REFUSED);
+    ring_flush();
+    refused++;
+    ring_read(REG_NODE_STATUS, data);
+    if (int'(data[31:24]) != refused)
+      fail($sformatf("NODE_STATUS counts %0d refused writes, expected %0d", data[31:24], refused));
+    read_bank(active, pending, pending_bank, valid, swaps);
+    if (pending || active != target || swaps != 2)
+      fail($sformatf("BANK after the second swap: active %0d pending %0d swaps %0d", active, pending, swaps));
+    ring_read(REG_NODE_STATUS, data);
+    if (data[8] !== 1'b0 || int'(data[1:0]) != active || data[9] !== 1'b1)
+      fail($sformatf("NODE_STATUS %h with bank %0d active and no swap pending", data, active));
+    wait_vectors(40);
+
+    // calibration SRAM over the ring while a window prefetches its pilot
+    write_pilot(pilot_reference);
+    ring_write(REG_CONTROL, 32'h0000_0041);
+    traffic_stop();
+    fork
+      send_window(WINDOW_LENGTH, pilot_amplitude, 15);
+      begin
+        for (int index = 0; index < 12; index++) begin
+          ring_write(CAL_SRAM_BASE + 2 * (100 + index), {16'h5a00, 16'(index)});
+          ring_write(CAL_SRAM_BASE + 2 * (100 + index) + 1, {16'ha500, 16'(index)});
+          ring_expect_read(CAL_SRAM_BASE + 2 * (100 + index), 32'hffff_ffff, {16'h5a00, 16'(index)}, "cal SRAM low");
+          ring_expect_read(CAL_SRAM_BASE + 2 * (100 + index) + 1, 32'hffff_ffff, {16'ha500, 16'(index)},
+                           "cal SRAM high");
+          ring_expect_read(CAL_SRAM_BASE + 2 * index, 32'hffff_ffff, sb.cal_mem[index][31:0], "pilot word");
+        end
+      end
+    join
+    traffic_on = 1'b1;
+    wait_vectors(30);
+    check_calibration();
+    check_log(1);
+
+    // packets for other nodes pass unchanged, and a write for another node does nothing here
+    hops = '{8'h01, 8'h02, 8'h80, 8'hff};
+    foreach (hops[index]) begin
+      ring_access(CMD_WRITE, REG_CONTROL, 32'h0000_00f1, data, status, hops[index]);
+      if (status !== STATUS_NONE)
+        fail($sformatf("packet with hop %h came back with status %h", hops[index], status));
+    end
+    ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0041, "CONTROL after writes for other nodes");
+
+    // runs that are not 9 bytes are dropped whole and counted, and a write in one is never done
+    ring_read(REG_NODE_STATUS, data);
+    dropped = int'(data[23:16]);
+    ring_send_run(5, 8'h00);
+    ring_send_run(8, 8'h00);
+    ring_send_run(1, 8'h00);
+    ring_send_run(10, 8'h00);
+    ring_send_run(17, 8'h01);
+    #(30 * ring_period);
+    ring_read(REG_NODE_STATUS, data);
+    if (int'(data[23:16]) != dropped + 5)
+      fail($sformatf("NODE_STATUS counts %0d dropped packets, expected %0d", data[23:16], dropped + 5));
+    ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0041, "CONTROL after short packets");
+
+    // back-to-back packets with one idle byte
+    for (int index = 0; index < 8; index++)
+      ring_post(REG_TAP_DATA0, random32());
+    ring_flush();
+
+    // rst_ring_n at each cycle of a passing packet: downstream must never see a packet nobody sent
+    for (int offset = 0; offset < 22; offset++) begin
+      fork
+        ring_send(make_packet(8'h01, CMD_WRITE, REG_CONTROL, 32'h0000_00a1), ticket);
+        begin
+          @(negedge clk_ring);
+          repeat (offset)
+            @(negedge clk_ring);
+          #(ring_period / 4.0);
+          reset_pulse(1'b0, 1'b0, 1'b1);
+        end
+      join
+      ring_wait(ticket, response, cut);
+      #(3 * ring_period);
+
+      // the node starts afresh: the tail of the cut packet is neither forwarded nor counted
+      ring_read(REG_NODE_STATUS, data);
+      if (data[31:16] !== 16'h0)
+        fail($sformatf("NODE_STATUS %h after a ring reset %0d cycles into a packet", data, offset));
+      ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0041, "CONTROL after a ring reset");
+    end
+
+    // a packet whose first byte comes in the first cycle after the release is ignored, the next one is not
+    for (int round = 0; round < 3; round++) begin
+      @(negedge clk_ring);
+      #(round * 3.0);
+      reset_pulse(1'b0, 1'b0, 1'b1);
+      after_release_ring();
+      ring_send(make_packet(8'h00, CMD_WRITE, REG_CONTROL, 32'h0000_00b1), ticket, 1'b1);
+      ring_wait(ticket, response, cut);
+      ring_access(CMD_READ, REG_CONTROL, 32'h0, data, status);
+      if (status !== STATUS_DONE || data[7:0] !== 8'h41)
+        fail($sformatf("access after the ignored one: status %h CONTROL %h", status, data));
+    end
+
+    // after a ring reset the node refuses tap writes until a core access has told it the banks
+    reset_pulse(1'b0, 1'b0, 1'b1);
+    after_release_ring();
+    #(3 * ring_period);
+    post_tap(0, (active + 1) % 4, 1, tap_word(random_coefs(), 9, 1'b0, 3'h0), STATUS_REFUSED);
+    ring_flush();
+    read_bank(active, pending, pending_bank, valid, swaps);
+    post_tap(0, (active + 1) % 4, 1, tap_word(random_coefs(), 9, 1'b0, 3'h0));
+    ring_flush();
+
+    traffic_stop();
+    drain_outputs();
+    check_counters(0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets: each alone in traffic, together, and the first access after each
+  // ---------------------------------------------------------------------------
+
+  // Restart the data path after a core reset: a fresh swap to a bank whose taps the model knows
+  task automatic restart_banks();
+    int active;
+    bit pending;
+    int pending_bank;
+    bit valid;
+    int swaps;
+    read_bank(active, pending, pending_bank, valid, swaps);
+    if (pending || valid || swaps != 0)
+      fail($sformatf("BANK after a core reset: pending %0d valid %0d swaps %0d", pending, valid, swaps));
+    for (int bank = 0; bank < 4; bank++)
+      if (bank != active && sb.bank_known(bank)) begin
+        swap_bank(bank);
+        return;
+      end
+    fail("no written bank to swap to after a core reset");
+  endtask
+
+  task automatic check_core_reset_values();
+    logic [15:0] addresses[$];
+    logic [31:0] values[$];
+    addresses = '{REG_CONTROL, REG_CAL_STATUS, REG_COEF0, REG_COEF0 + 1, REG_COEF0 + 2, REG_COEF0 + 3};
+    ring_read_batch(addresses, values);
+    if (values[0][7:0] !== 8'h40 || values[1] !== 32'h0)
+      fail($sformatf("after a core reset CONTROL reads %h and CAL_STATUS %h", values[0], values[1]));
+    for (int port = 0; port < 4; port++)
+      if (values[port + 2] !== COEF_UNITY)
+        fail($sformatf("after a core reset COEF%0d reads %h", port, values[port + 2]));
+  endtask
+
+  // Core reset alone: vectors whose port-0 sample comes during it are dropped and counted
+  task automatic core_reset_alone(realtime length);
+    logic [31:0] data;
+    int          drops_before;
+    int          port0_before;
+    int          port0_during;
+    int          delta;
+    traffic_on = 1'b1;
+    wait_vectors(2);
+    ring_read(REG_DROPS, data);
+    drops_before = int'(data[7:0]);
+    wait_vectors(4 + random_below(8));
+    #(random_below(100) / 10.0);
+    port0_before = rx_port0_driven;
+    reset_in_traffic(1'b1, 1'b0, 1'b0, length);
+    port0_during = rx_port0_driven - port0_before;
+    wait_vectors(10);
+    ring_read(REG_DROPS, data);
+    delta = (int'(data[7:0]) - drops_before) & 255;
+    if (delta < port0_during - 1 || delta > port0_during + 1)
+      fail($sformatf("a core reset of %0.1f ns met %0d vectors, DROPS counted %0d", length, port0_during, delta));
+    check_core_reset_values();
+    restart_banks();
+    wait_vectors(30);
+  endtask
+
+  // cnv reset alone: vectors in flight may be lost, none may be half taken, and the counters restart
+  task automatic cnv_reset_alone(realtime length);
+    traffic_on = 1'b1;
+    wait_vectors(4 + random_below(8));
+    #(random_below(100) / 10.0);
+    reset_in_traffic(1'b0, 1'b1, 1'b0, CORE_RESET_NS, length);
+    wait_vectors(40);
+    check_counters(0, 0, -1);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [7:0]  status;
+    int          ticket;
+    int          second;
+    packet_t     response;
+    bit          cut;
+    watchdog_ns = 100_000.0;
+    power_up();
+    read_id();
+    traffic_on = 1'b1;
+    write_bank_random(1);
+    write_bank_random(2);
+    swap_bank(1);
+    ring_write(REG_CONTROL, 32'h0000_0050);
+    wait_vectors(20);
+
+    // ring reset alone, cutting a packet; the data path and the core registers carry on, and a packet in the
+    // first ring cycle after the reset is ignored
+    fork
+      ring_send(make_packet(8'h00, CMD_READ, REG_BANK, 32'h0), ticket);
+      begin
+        #(4 * ring_period);
+        reset_pulse(1'b0, 1'b0, 1'b1, CORE_RESET_NS, CNV_RESET_NS, 8 * ring_period);
+        after_release_ring();
+        ring_send(make_packet(8'h00, CMD_WRITE, REG_CONTROL, 32'h0000_0071), second, 1'b1);
+      end
+    join
+    ring_wait(ticket, response, cut);
+    ring_wait(second, response, cut);
+    ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0050, "CONTROL after a ring reset");
+    wait_vectors(20);
+
+    // cnv reset alone, at minimum length and longer
+    cnv_reset_alone(CNV_RESET_NS);
+    cnv_reset_alone(CNV_RESET_NS + 37.0);
+
+    // core reset alone, at minimum length and longer
+    core_reset_alone(CORE_RESET_NS);
+    core_reset_alone(CORE_RESET_NS + 53.0);
+
+    // ring accesses while the core is in reset
+    fork
+      begin
+        traffic_on = 1'b1;
+        reset_in_traffic(1'b1, 1'b0, 1'b0, 600.0);
+      end
+      begin
+        #(20.0);
+        ring_access(CMD_READ, REG_ID, 32'h0, data, status);
+        if (status !== STATUS_RESET)
+          fail($sformatf("ID read during a core reset: status %h, expected 03", status));
+        ring_access(CMD_WRITE, REG_COEF0, 32'h0400_0000, data, status);
+        if (status !== STATUS_RESET)
+          fail($sformatf("COEF0 write during a core reset: status %h, expected 03", status));
+        ring_access(CMD_READ, CAL_SRAM_BASE + 2, 32'h0, data, status);
+        if (status !== STATUS_RESET)
+          fail($sformatf("cal SRAM read during a core reset: status %h, expected 03", status));
+        post_tap(0, 3, 0, tap_word(random_coefs(), 9, 1'b0, 3'h0), STATUS_REFUSED);
+        ring_flush();
+        ring_expect_read(REG_TAP_DATA0, 32'hffff_ffff, tap_stage[31:0], "TAP_DATA0 during a core reset");
+      end
+    join
+    wait_vectors(10);
+    check_core_reset_values();
+    restart_banks();
+
+    // a ring access in the first ring cycle after a core reset ends is served
+    traffic_on = 1'b1;
+    wait_vectors(10);
+    fork
+      reset_in_traffic(1'b1, 1'b0, 1'b0);
+      begin
+        @(posedge rst_core_n);
+        after_release_ring();
+        ring_access(CMD_READ, REG_ID, 32'h0, data, status);
+        if (status !== STATUS_DONE)
+          fail($sformatf("ID read in the first ring cycle after a core reset: status %h", status));
+      end
+    join
+    restart_banks();
+    wait_vectors(20);
+
+    // all three together, at minimum lengths, at random points
+    for (int round = 0; round < 3; round++) begin
+      traffic_on = 1'b1;
+      wait_vectors(10 + random_below(20));
+      #(random_below(100) / 10.0);
+      reset_in_traffic(1'b1, 1'b1, 1'b1);
+      after_release_ring();
+      #(ring_period);
+      read_id();
+
+      // the receive side comes out first, and counts the vectors that find the FIFO still in reset
+      check_counters(-1, -1, 0);
+      check_core_reset_values();
+      restart_banks();
+      wait_vectors(30);
+    end
+
+    traffic_stop();
+    drain_outputs();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets in each cycle of a transfer between clocks
+  // ---------------------------------------------------------------------------
+
+  task automatic test_resets_transfers();
+    logic [31:0] control_now;
+    logic [31:0] value;
+    int          ticket;
+    packet_t     response;
+    bit          cut;
+    watchdog_ns = 120_000.0;
+    power_up();
+    read_id();
+    traffic_on = 1'b1;
+    write_bank_random(1);
+    write_bank_random(2);
+    swap_bank(1);
+    wait_vectors(20);
+
+    // ingress and egress FIFOs: rst_cnv_n and rst_core_n at each cnv cycle of a vector's passage
+    for (int offset = 0; offset < 16; offset++) begin
+      traffic_on = 1'b1;
+      wait_vectors(8);
+      @(negedge clk_cnv);
+      while (!(rx_port_queue.size() > 0 && rx_port_queue[0] == 2'd0 && rx_valid_queue[0]))
+        @(negedge clk_cnv);
+      repeat (offset / 2)
+        @(negedge clk_cnv);
+      #(cnv_period / 4.0);
+      if (offset % 2 == 0) begin
+        reset_in_traffic(1'b0, 1'b1, 1'b0);
+      end else begin
+        reset_in_traffic(1'b1, 1'b0, 1'b0);
+        restart_banks();
+      end
+    end
+
+    // register bridge: rst_core_n or rst_ring_n at each ring cycle of a write's crossing
+    for (int offset = 0; offset < 24; offset++) begin
+      traffic_on = 1'b1;
+      value = {24'h0, 4'(offset % 8 + 8), 4'h0};
+      fork
+        ring_send(make_packet(8'h00, CMD_WRITE, REG_CONTROL, value), ticket);
+        begin
+          repeat (6 + offset / 2)
+            @(negedge clk_ring);
+          #(ring_period / 3.0);
+          if (offset % 2 == 0)
+            reset_in_traffic(1'b1, 1'b0, 1'b0);
+          else
+            reset_in_traffic(1'b0, 1'b0, 1'b1);
+        end
+      join
+      ring_wait(ticket, response, cut);
+      after_release_ring();
+      #(3 * ring_period);
+
+      // the write took effect once or not at all, and is never replayed later
+      ring_read(REG_CONTROL, control_now);
+      if (!cut && response[8] == STATUS_DONE) begin
+        if (control_now[7:0] !== value[7:0] && control_now[7:0] !== 8'h40)
+          fail($sformatf("CONTROL %h after a write of %h met a reset", control_now, value));
+      end else if (!cut && response[8] == STATUS_RESET) begin
+        if (control_now[7:0] !== 8'h40)
+          fail($sformatf("CONTROL %h after a write answered 03 in a core reset", control_now));
+      end else if (!cut) begin
+        fail($sformatf("write met by a reset came back with status %h", response[8]));
+      end
+      ring_write(REG_CONTROL, 32'h0000_0050);
+      #(20 * ring_period);
+      ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0050, "CONTROL after a fresh write");
+      if (offset % 2 == 0)
+        restart_banks();
+    end
+
+    traffic_stop();
+    drain_outputs();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Capture: the fast clocks stopped with vectors in flight, then stepped
+  // ---------------------------------------------------------------------------
+
+  // clk_test stays low, so the design sees only the capture pulses; each scan_en fall must give the
+  // converter side one or two clocks, the data must come out whole once func resumes
+  task automatic test_capture();
+    int  entries;
+    int  total;
+    bit  double_pulse;
+    watchdog_ns = 40_000.0;
+    clk_test_low = 1'b1;
+    power_up();
+    read_id();
+    tx_by_change = 1'b1;
+    traffic_on = 1'b1;
+    write_bank_random(1);
+    swap_bank(1);
+    wait_vectors(40);
+
+    for (int round = 0; round < 4; round++) begin
+      // stop the fast clocks a few ns after the last sample
+      traffic_stop();
+      rx_drain();
+      #(random_below(40) * 0.5);
+      scan_en = 1'b1;
+      #(30.0);
+      @(negedge clk_ring);
+      test_mode = 1'b1;
+      #(30.0);
+
+      // captures
+      total = 0;
+      for (int capture = 0; capture < 20; capture++) begin
+        double_pulse      = random_bit();
+        test_double_pulse = double_pulse;
+        #(10.0);
+        entries = tx_entries;
+        scan_en = 1'b0;
+        #(40.0);
+        if (tx_entries - entries > int'(double_pulse) + 1)
+          fail($sformatf("%0d transmit entries in one capture with double_pulse %0d", tx_entries - entries,
+                         double_pulse));
+        total += tx_entries - entries;
+        scan_en = 1'b1;
+        #(10.0);
+      end
+      if (total == 0)
+        fail("no transmit entry in 20 captures with outputs pending");
+      note($sformatf("round %0d: %0d transmit entries in 20 captures", round, total));
+
+      // back to func: test_mode falls while scan_en is high
+      @(negedge clk_ring);
+      test_mode = 1'b0;
+      #(30.0);
+      scan_en = 1'b0;
+      traffic_on = 1'b1;
+      wait_vectors(30);
+      ring_expect_read(REG_ID, 32'hffff_ff00, 32'h4348_0000, "ID after a capture");
+    end
+
+    traffic_stop();
+    drain_outputs();
+    check_counters(0, 0, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reference model case from tests/cases
+  // ---------------------------------------------------------------------------
+
+  logic [23:0]  case_input[0:1199];
+  logic [31:0]  case_coefs[0:3];
+  logic [103:0] case_taps[0:27];
+  logic [32:0]  case_expected[0:599];
+  int           case_checked = 0;
+  bit           case_active  = 1'b0;
+
+  // The case's own expected outputs, beside the scoreboard
+  always @(negedge clk_cnv)
+    if (case_active && tx_checking && cnv_tx_valid === 1'b1 && case_checked < 600) begin
+      if ({cnv_tx_probe, cnv_tx_iq} !== case_expected[case_checked])
+        fail($sformatf("case output %0d: %h, the model case gives %h", case_checked, {cnv_tx_probe, cnv_tx_iq},
+                       case_expected[case_checked]));
+      case_checked++;
+    end
+
+  task automatic test_model_case();
+    logic [95:0] raw;
+    watchdog_ns = 30_000.0;
+    for (int index = 0; index < 600; index++)
+      case_expected[index] = 'x;
+    $readmemh("tests/cases/workload_input.hex", case_input);
+    $readmemh("tests/cases/workload_coefficients.hex", case_coefs);
+    $readmemh("tests/cases/workload_taps.hex", case_taps);
+    power_up();
+    read_id();
+    if (lanes == 4)
+      $readmemh("tests/cases/workload_expected_lanes4.hex", case_expected);
+    else
+      $readmemh("tests/cases/workload_expected_lanes2.hex", case_expected);
+    if ($isunknown(case_expected[599]) || $isunknown(case_input[1199]) || $isunknown(case_taps[27]))
+      fail("the model case files are missing or short");
+
+    // taps, coefficients and the swap, all landed before the first vector
+    foreach (case_taps[index])
+      post_tap(int'(case_taps[index][103:100]), int'(case_taps[index][99:96]), int'(case_taps[index][95:92]),
+               case_taps[index][91:0]);
+    ring_flush();
+    for (int port = 0; port < 4; port++)
+      ring_write(REG_COEF0 + port, case_coefs[port]);
+    swap_bank(1);
+
+    case_active = 1'b1;
+    for (int index = 0; index < 300; index++) begin
+      for (int port = 0; port < 4; port++)
+        raw[24*port +: 24] = case_input[4 * index + port];
+      send_vector(raw, 1'b0, random_below(3));
+    end
+    drain_outputs();
+    if (case_checked != 600)
+      fail($sformatf("%0d of the case's 600 outputs seen", case_checked));
+  endtask
