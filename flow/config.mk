@@ -26,6 +26,9 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
+# Platform wire values, with clock wires priced on M5
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
@@ -66,13 +69,26 @@ export TNS_END_PERCENT        = 100
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 15
 
-# Scan chains are stitched by location once the cells have places
+# Scan chains are stitched by location once the cells have places, and each
+# clock controller is moved next to its clock pin
 export SCAN_CHAINS            = 16
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place_post.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
+
+# SRAM clock pins leave the clock nets for the tree and join its leaves after
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+
+# SLVT buffers and a double spacing rule on every level above the leaves. The
+# place-and-route tool adds its own limits (CTS_TOOL_ARGS, tools/flow.mk):
+# leaves at 60 ps of slew at SS, about 40 at typical against a limit of 60,
+# and skew held to 50 ps against the 80 allowed.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                  -root_buf BUFx16f_ASAP7_75t_SL \
+                  -apply_ndr full \
+                  $(CTS_TOOL_ARGS)
 
 # Port budgets count from the built tree, so timing repair waits for the
 # constraints to be read again behind it
@@ -83,8 +99,22 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 # Routing
 # ------------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Signals and clocks on M7 at most, the supply pins alone on M8. Clock wires
+# from M5 up, where the resistance is a third of the lower layers'.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_pre.tcl
+
+# ASAP7's technology has no antenna rules
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -1,7 +1,11 @@
 # ==============================================================================
 # cts_repair.tcl
-# Timing repair behind the built clock tree
+# SRAM clocks on the tree, then timing repair behind it
 # ==============================================================================
+
+source [file join [file dirname [info script]] cts_macro_clocks.tcl]
+detailed_placement
+source [file join [file dirname [info script]] clock_report.tcl]
 
 # Port delays count from the mean clock arrival at the registers, which the
 # constraints take from the tree once it is built. The flow has dropped the
@@ -9,6 +13,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
+clock_tree_report $::env(REPORTS_DIR)/4_clock_tree.rpt
 
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min

@@ -39,3 +39,4 @@ puts "Notch keep-out: [dict get $die nx] [dict get $die ny] [dict get $die ux] [
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] clock_gates.tcl]

@@ -25,9 +25,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16  -offset 1.50
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.50
 
-# Straps to the block's supply pins
+# Straps to the block's supply pins. Nine pairs on M8, the first 1.4 um from
+# the south edge of the core and the last 1.6 um from the north edge: with
+# seven pairs at 21.6 um the top 15 um had no M8, and VSS dropped 3.08% at
+# the north tap macros, fed along M7 alone.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 3.00
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 5.00
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 18.36 -offset 1.42
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,6 +1,6 @@
 # ==============================================================================
 # picture.tcl
-# Picture of the placed L with macros, pins and cells
+# Picture of the placed or routed L
 # ==============================================================================
 
 read_lef $::env(TECH_LEF)
@@ -18,8 +18,18 @@ proc draw {} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
 
+  # The routed picture shows wires and no cell names
+  if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+  }
+
+  set width 1600
+  if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+  }
   gui::fit
-  save_image -width 1600 $::env(PICTURE_FILE)
+  save_image -width $width $::env(PICTURE_FILE)
 }
 
 gui::show draw false

@@ -6,7 +6,14 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-set scan_enable [[$block findBTerm scan_en] getNet]
+# Outside test mode scan_en must leave the registers alone, as it leaves the
+# clock controllers, so the flops and clock gates shift on scan_en and
+# test_mode together. The scan ports stay as they are.
+set scan_enable [odb::dbNet_create $block scan_shift_enable]
+set scan_gate   [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] scan_shift_gate]
+[$scan_gate findITerm A] connect [[$block findBTerm scan_en] getNet]
+[$scan_gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+[$scan_gate findITerm Y] connect $scan_enable
 
 # Scan inputs are tied low until the chains are stitched
 lassign $::env(TIELO_CELL_AND_PORT) tie_cell tie_port
