@@ -6,6 +6,7 @@
 LAYPNR    := $(shell command -v laypnr)
 OPENROAD  := $(shell command -v openroad)
 PYTHON    ?= python3
+KLAYOUT_PY = $(or $(PYTHON_EXE),python3)
 
 FLOW_WORK := $(abspath $(BUILD)/flow)
 FLOW_OUT  := $(FLOW_WORK)/results/asap7/$(TOP)/base
@@ -19,6 +20,10 @@ NUM_CORES := 4
 # Given on the command line, since the platform's settings overwrite the design's.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# laypnr's own limits on the clock tree, appended to CTS_ARGS of flow/config.mk:
+# its tree builder otherwise spends skew on timing
+CTS_TOOL_ARGS := -max_slew 60 -max_skew 50
+
 # The flow with its settings and work folder as arguments. The netlist and
 # constraints are copied in by the rules below and marked old (-o), so that the
 # flow starts at the floorplan and never runs its own synthesis.
@@ -31,6 +36,7 @@ orfs = $(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(abspath $(SDC)) \
   TIMING_SDC=$(abspath $(SDC)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)' \
   -o $(2)/results/asap7/$(TOP)/base/1_2_yosys.v -o $(2)/results/asap7/$(TOP)/base/1_2_yosys.sdc
 
 ORFS = $(call orfs,$(abspath flow/config.mk),$(FLOW_WORK))
@@ -62,22 +68,34 @@ $(FLOW_OUT)/1_2_yosys.sdc: $(SDC) $(wildcard $(dir $(SDC))*.sdc) flow-inputs-cha
 
 # The flow does not follow these hooks, so a change removes the stage's
 # database and the flow goes on from there.
-FLOORPLAN_HOOKS := $(addprefix flow/,outline.tcl geometry.tcl floorplan.tcl scan_swap.tcl pins.tcl pin_order.txt)
+FLOORPLAN_HOOKS := $(addprefix flow/,outline.tcl geometry.tcl floorplan.tcl scan_swap.tcl clock_gates.tcl \
+  pins.tcl pin_order.txt)
 
 $(FLOW_OUT)/.floorplan_hooks: $(FLOORPLAN_HOOKS) | $(FLOW_OUT)
 	rm -f $(FLOW_OUT)/2_1_floorplan.odb
 	touch $@
 
-$(FLOW_OUT)/.grid_hooks: flow/pdn_check.tcl | $(FLOW_OUT)
+$(FLOW_OUT)/.grid_hooks: flow/pdn.tcl flow/pdn_check.tcl | $(FLOW_OUT)
 	rm -f $(FLOW_OUT)/2_4_floorplan_pdn.odb
 	touch $@
 
-$(FLOW_OUT)/.place_hooks: flow/scan_stitch.tcl | $(FLOW_OUT)
+$(FLOW_OUT)/.place_hooks: $(addprefix flow/,global_place_post.tcl scan_stitch.tcl occ_place.tcl \
+  notch_clear.tcl) | $(FLOW_OUT)
 	rm -f $(FLOW_OUT)/3_3_place_gp.odb
 	touch $@
 
-$(FLOW_OUT)/.cts_hooks: flow/cts_repair.tcl | $(FLOW_OUT)
+$(FLOW_OUT)/.cts_hooks: $(addprefix flow/,cts_prepare.tcl cts_macro_clocks.tcl clock_report.tcl \
+  cts_repair.tcl) \
+  | $(FLOW_OUT)
 	rm -f $(FLOW_OUT)/4_1_cts.odb
+	touch $@
+
+$(FLOW_OUT)/.route_hooks: $(addprefix flow/,global_route_pre.tcl) | $(FLOW_OUT)
+	rm -f $(FLOW_OUT)/5_1_grt.odb
+	touch $@
+
+$(FLOW_OUT)/.finish_hooks: $(addprefix flow/,final_timing.tcl clock_report.tcl) | $(FLOW_OUT)
+	rm -f $(FLOW_LOG)/6_report.log
 	touch $@
 
 FLOW_INPUTS := $(FLOW_OUT)/1_2_yosys.v $(FLOW_OUT)/1_2_yosys.sdc \
@@ -87,7 +105,7 @@ FLOW_INPUTS := $(FLOW_OUT)/1_2_yosys.v $(FLOW_OUT)/1_2_yosys.sdc \
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: floorplan place place-global cts
+.PHONY: floorplan place place-global cts route-global route finish
 
 floorplan: $(FLOW_INPUTS)
 	$(ORFS) floorplan
@@ -100,6 +118,19 @@ place: $(FLOW_INPUTS)
 
 cts: $(FLOW_INPUTS) $(FLOW_OUT)/.cts_hooks
 	$(ORFS) cts
+
+# Global routing with its repair, to be judged before the detailed route
+route-global: $(FLOW_INPUTS) $(FLOW_OUT)/.cts_hooks $(FLOW_OUT)/.route_hooks
+	$(ORFS) $(FLOW_OUT)/5_1_grt.odb
+
+route: $(FLOW_INPUTS) $(FLOW_OUT)/.cts_hooks $(FLOW_OUT)/.route_hooks
+	$(ORFS) route
+
+# Fill, final report with a timing report per corner, DEF and GDS. The GDS
+# gets its pin shapes on the drawing layers too (flow/gds_pins.py).
+finish: $(FLOW_INPUTS) $(FLOW_OUT)/.cts_hooks $(FLOW_OUT)/.route_hooks $(FLOW_OUT)/.finish_hooks
+	$(ORFS) finish
+	$(KLAYOUT_PY) flow/gds_pins.py $(FLOW_OUT)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Reports, DEF and picture
@@ -124,6 +155,41 @@ place-picture:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(OPENROAD) OPENROAD_ARGS= \
 	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=$(STAGE)_picture \
 	  DEF_FILE=$(PLACED) PICTURE_FILE=$(FLOW_WORK)/$(TOP)_$(STAGE).png
+
+# ECO on the routed layout: the final report's database is kept as 6_pre_eco,
+# and every ECO starts from it. ECO_SDC is the sign-off mode that fails,
+# ECO_PARASITICS the folder of sign-off's SS.spef and FF.spef.
+ECO_SDC        ?= constraints/$(TOP)_shift.sdc
+ECO_PARASITICS ?= $(BUILD)/layout/so_timing/parasitics
+ECO_HOLD_MARGIN ?= 10
+
+# laypnr pads ends that already meet the hold margin unless told not to: 915
+# buffers for 38 ends without it, 46 with it
+ECO_REPAIR_ARGS := -hold_missed_only
+
+.PHONY: eco
+eco:
+	if [ ! -f $(FLOW_OUT)/6_pre_eco.odb ] || [ $(FLOW_LOG)/6_report.log -nt $(FLOW_OUT)/6_pre_eco.odb ]; then \
+	  cp $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_pre_eco.odb; \
+	fi
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco ECO_FROM=6_pre_eco \
+	  ECO_SDC=$(abspath $(ECO_SDC)) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)'
+	$(ORFS) do-gds
+	$(KLAYOUT_PY) flow/gds_pins.py $(FLOW_OUT)/6_final.gds
+
+# The routed L for the documents, drawn from the final DEF, in 48 colours to
+# stay small enough to commit
+LAYOUT_PICTURE := doc/$(TOP)_layout.png
+
+.PHONY: layout-picture
+layout-picture:
+	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(OPENROAD) OPENROAD_ARGS= \
+	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=6_final_picture \
+	  DEF_FILE=$(FLOW_OUT)/6_final.def PICTURE_FILE=$(abspath $(LAYOUT_PICTURE)) PICTURE_WIDTH=900 PICTURE_ROUTED=1
+	magick $(LAYOUT_PICTURE) -colors 48 PNG8:$(LAYOUT_PICTURE)
+	@size=$$(stat -c %s $(LAYOUT_PICTURE)); echo "layout-picture: $(LAYOUT_PICTURE), $$size bytes"; \
+	  if [ $$size -gt 300000 ]; then echo "layout-picture: over 300 kB"; exit 1; fi
 
 floorplan-check:
 	$(PYTHON) flow/check_floorplan.py --def $(PLACED) --config flow/config.mk --pin-order flow/pin_order.txt \
