@@ -41,3 +41,12 @@ set_input_delay  {*}$test -max 5000.0 [get_ports {test_mode scan_en scan_in*}]
 set_input_delay  {*}$test -min    0.0 [get_ports {test_mode scan_en scan_in*}]
 set_output_delay {*}$test -max 5000.0 [get_ports scan_out*]
 set_output_delay {*}$test -min    0.0 [get_ports scan_out*]
+
+# Functional ports in shift, where their registers run on clk_test. The ring
+# registers sit behind the ring clock select, later than the mean clk_test
+# arrival, so without these the repair never sees the shift hold paths that
+# the shift mode then judges.
+set_input_delay  {*}$test -max 5000.0 -add_delay [get_ports {cnv_rx_* ring_in_*}]
+set_input_delay  {*}$test -min    0.0 -add_delay [get_ports {cnv_rx_* ring_in_*}]
+set_output_delay {*}$test -max 5000.0 -add_delay [get_ports {cnv_tx_* ring_out_*}]
+set_output_delay {*}$test -min    0.0 -add_delay [get_ports {cnv_tx_* ring_out_*}]
