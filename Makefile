@@ -59,11 +59,15 @@ model:
 # ------------------------------------------------------------------------------
 
 # From a clean checkout to GDS, the ECO on the routed layout, the whole
-# sign-off run, then the own checks, which read sign-off's parasitics
+# sign-off run, then the own checks, which read sign-off's parasitics. The ECO
+# repairs from sign-off's own extraction, so a timing run on the routed layout
+# comes first; its verdict is not the judgement (the whole run after the ECO
+# is), so a miss there does not stop the build.
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
 	$(MAKE) finish
+	signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/layout/so_timing || true
 	$(MAKE) eco
 	signoff run signoff/$(TOP).toml
 	$(MAKE) own-checks
