@@ -1184,8 +1184,10 @@ flip-flops, off the chains (section 2.3). The reset synchronizers have an
 asynchronous clear, which no scan flip-flop has, and are also off the chains.
 Synthesis infers a clock gate for each group of at least 4 register bits that
 share a load enable (1,013 gates for 5,934 bits with LANES = 4). In the layout
-flow the test enable of each inferred gate is joined to ``scan_en``, so shift
-reaches all chain registers.
+flow the scan enable of every scan flip-flop and the test enable of every
+inferred gate are driven by ``scan_en`` and ``test_mode`` together (one AND2
+cell), so shift reaches all chain registers and a ``scan_en`` rise in func
+shifts nothing.
 
 In func and capture the scan ports are held at 0 by case analysis, and in shift
 every port is timed to clk_test with 5.0 ns of external delay, half the
