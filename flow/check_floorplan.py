@@ -137,8 +137,8 @@ class Design:
             self.pins[name] = {"use": use.group(1) if use else "SIGNAL",
                                "layer": layer.group(1) if layer else None, "box": box}
 
-        self.special = self.wires(section(text, "SPECIALNETS"))
-        self.signal = self.wires(section(text, "NETS"))
+        self.special = self.wires(section(text, "SPECIALNETS"), extend=False)
+        self.signal = self.wires(section(text, "NETS"), extend=True)
         self.connections = {}
         for statement in statements(section(text, "NETS")):
             match = re.match(r"-\s+(\S+)", statement)
@@ -146,7 +146,7 @@ class Design:
                 body = statement.split("+")[0]
                 self.connections[match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
 
-    def wires(self, text):
+    def wires(self, text, extend):
         """Segments of routed wires: net, layer and box in microns."""
         found = []
         for statement in statements(text):
@@ -173,12 +173,17 @@ class Design:
                     x = x if px == "*" else int(px) / self.dbu
                     y = y if py == "*" else int(py) / self.dbu
                     trail.append((x, y))
+                # A regular wire extends half its width past each point, a
+                # special wire ends at its points (the DEF rule), so a supply
+                # strap that stops at the notch's edge stays out of it.
                 half = width / 2.0
                 if len(trail) == 1:
                     trail.append(trail[0])
                 for (x0, y0), (x1, y1) in zip(trail, trail[1:]):
-                    found.append((net, layer, (min(x0, x1) - half, min(y0, y1) - half,
-                                               max(x0, x1) + half, max(y0, y1) + half)))
+                    along_x = half if extend or x0 == x1 else 0.0
+                    along_y = half if extend or y0 == y1 else 0.0
+                    found.append((net, layer, (min(x0, x1) - along_x, min(y0, y1) - along_y,
+                                               max(x0, x1) + along_x, max(y0, y1) + along_y)))
         return found
 
 
