@@ -97,7 +97,8 @@
       "+test=resets_transfers +seed=7",
       "+test=resets_transfers +seed=12",
       "+test=model_case +seed=8",
-      "+test=capture +seed=9"
+      "+test=capture +seed=9",
+      "+test=test_mode +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -136,6 +136,7 @@ module chem_tb;
   bit          traffic_on      = 1'b0;
   bit          traffic_busy    = 1'b0;
   bit          rx_hold         = 1'b0;
+  bit          rx_manual       = 1'b0;
   int          rx_port0_driven = 0;
   int          tag_errors_sent = 0;
 
@@ -376,9 +377,11 @@ module chem_tb;
   // Converter receive driver
   // ===========================================================================
 
-  // One entry per cnv cycle; a vector is recorded when its port-3 sample is driven
+  // One entry per cnv cycle; a vector is recorded when its port-3 sample is driven. In capture a test drives
+  // the pins itself, one sample per capture pulse.
   always @(negedge clk_cnv) begin
-    if (rx_iq_queue.size() > 0 && !rx_hold) begin
+    if (rx_manual) begin
+    end else if (rx_iq_queue.size() > 0 && !rx_hold) begin
       if (rx_valid_queue[0] && rx_port_queue[0] == 2'd0)
         rx_port0_driven++;
       cnv_rx_iq    <= rx_iq_queue.pop_front();
@@ -1169,6 +1172,7 @@ module chem_tb;
       "resets_transfers": test_resets_transfers();
       "model_case":       test_model_case();
       "capture":          test_capture();
+      "test_mode":        test_test_mode();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -276,6 +276,7 @@ package chem_tb_pkg;
     int           drops;
     int           lost;
     bit           dropping;
+    int           first_drop;
 
     function new();
       fill            = 0;
@@ -294,6 +295,7 @@ package chem_tb_pkg;
       drops           = 0;
       lost            = 0;
       dropping        = 0;
+      first_drop      = -1;
       for (int port = 0; port < 4; port++) begin
         raw_re[port] = 0;
         raw_im[port] = 0;
@@ -336,6 +338,7 @@ package chem_tb_pkg;
       twin.drops           = drops;
       twin.lost            = lost;
       twin.dropping        = dropping;
+      twin.first_drop      = first_drop;
       return twin;
     endfunction
 
@@ -775,6 +778,8 @@ package chem_tb_pkg;
       dropped.next_vec = vec + 1;
       dropped.drops++;
       dropped.dropping = 1;
+      if (dropped.first_drop < 0)
+        dropped.first_drop = vec;
       extend(dropped, probe0, probe1, depth + 1, target, found);
       if (kind == SKIP_LOST && !world.dropping) begin
         process_variants(world, vec, variants);

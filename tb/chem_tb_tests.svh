@@ -75,13 +75,15 @@
     write_pilot(pilot_reference);
     ring_write(REG_CONTROL, 32'h0000_0041);
 
-    // one pilot window and its update, then traffic through the new coefficients
+    // one pilot window and its update, then traffic through the new coefficients. The window has no noise,
+    // so port 0's corrected correlation equals its reference exactly and its update must be zero.
     traffic_stop();
-    send_window(WINDOW_LENGTH, pilot_amplitude, 15);
+    send_window(WINDOW_LENGTH, pilot_amplitude, 0);
     traffic_on = 1'b1;
     wait_vectors(40);
     check_calibration();
     check_log(1);
+    ring_expect_read(REG_COEF0, 32'hffff_ffff, COEF_UNITY, "COEF0 after a window that meets its reference");
     wait_vectors(100);
     traffic_stop();
     drain_outputs();
@@ -133,6 +135,7 @@
 
   task automatic test_overflow();
     chem_world world;
+    int        burst_first;
     watchdog_ns = 40_000.0;
     cnv_period  = 1.6;
     power_up();
@@ -156,9 +159,15 @@
     send_vector(random_vector(), 1'b0, 12);
     send_partial(1);
     send_vector(random_vector(), 1'b0, 12);
-    wait_vectors(10);
+
+    // 256 more, each a port-0 sample cut by the next, so that the 8-bit count wraps
+    repeat (256)
+      send_partial(1);
+    send_vector(random_vector(), 1'b0, 12);
+    drain_outputs();
 
     // saturated input, with a window whose vectors are partly dropped
+    burst_first = sb.sent_x.size();
     sb.open_skip(SKIP_DROP);
     send_vectors(100);
     send_window(680, pilot_amplitude, 15);
@@ -169,6 +178,14 @@
 
     world = sb.settled();
     note($sformatf("overflow: %0d of %0d vectors dropped", world.drops, sb.sent_x.size()));
+    // From an idle block, the rules for the FIFO (four vectors), the correction start (fewer than two vectors
+    // queued or in correction), the slots (8 cycles) and the crossings (3 or 4 edges) put the first drop of a
+    // back-to-back burst at 1.6 ns on vector 13, 14 or 15 of the burst. One more vector held in the core
+    // would move it to 18 or later.
+    note($sformatf("overflow: first drop at burst vector %0d", world.first_drop - burst_first));
+    if (world.first_drop - burst_first < 11 || world.first_drop - burst_first > 16)
+      fail($sformatf("first drop at vector %0d of a burst from an idle block, expected 13 to 15",
+                     world.first_drop - burst_first));
     if (world.drops == 0)
       fail("no vector was dropped with the input faster than the core");
     check_counters(world.drops, tag_errors_sent, 0);
@@ -404,6 +421,34 @@
       fail($sformatf("NODE_STATUS counts %0d dropped packets, expected %0d", data[23:16], dropped + 5));
     ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0041, "CONTROL after short packets");
 
+    // an 8-byte write run with frame low after it, once in each access slot
+    ring_read(REG_NODE_STATUS, data);
+    dropped = int'(data[23:16]);
+    repeat (2) begin
+      ring_send_run(8, 8'h00);
+      #(20 * ring_period);
+    end
+    ring_read(REG_NODE_STATUS, data);
+    if (int'(data[23:16]) != dropped + 2)
+      fail($sformatf("NODE_STATUS counts %0d dropped packets, expected %0d", data[23:16], dropped + 2));
+    ring_expect_read(REG_CONTROL, 32'hffff_ffff, 32'h0000_0041, "CONTROL after lone 8-byte runs");
+
+    // A write answered late must still be taken. With clk_core at 8 ns the core answers a register access
+    // 24 to 40 ns after the launch, so the result arrives in p+15 or p+16, before the deadline of p+18.
+    traffic_stop();
+    drain_outputs();
+    core_period = 8.0;
+    #(100.0);
+    for (int index = 0; index < 4; index++) begin
+      ring_write(REG_CONTROL, {24'h0, 4'(index + 4), 4'h1});
+      ring_expect_read(REG_CONTROL, 32'hffff_ffff, {24'h0, 4'(index + 4), 4'h1}, "CONTROL with a slow clk_core");
+    end
+    ring_write(REG_CONTROL, 32'h0000_0041);
+    core_period = 1.0;
+    #(100.0);
+    traffic_on = 1'b1;
+    wait_vectors(10);
+
     // back-to-back packets with one idle byte
     for (int index = 0; index < 8; index++)
       ring_post(REG_TAP_DATA0, random32());
@@ -529,6 +574,24 @@
     check_counters(0, 0, -1);
   endtask
 
+  // The rest of a vector cut by a cnv reset arrives after the release, where no vector is open, so its samples
+  // are discarded without a tag error
+  task automatic cnv_reset_cutting_vector();
+    traffic_stop();
+    rx_drain();
+    rx_push(random_sample(), 2'd0, 1'b0, 1'b1);
+    rx_push(random_sample(), 2'd1, random_bit(), 1'b1);
+    rx_drain();
+    reset_pulse(1'b0, 1'b1, 1'b0);
+    after_release_cnv();
+    sb.close_skip();
+    rx_push(random_sample(), 2'd2, random_bit(), 1'b1);
+    rx_push(random_sample(), 2'd3, random_bit(), 1'b1);
+    traffic_on = 1'b1;
+    wait_vectors(20);
+    check_counters(0, 0, -1);
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [7:0]  status;
@@ -562,9 +625,10 @@
     ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0050, "CONTROL after a ring reset");
     wait_vectors(20);
 
-    // cnv reset alone, at minimum length and longer
+    // cnv reset alone, at minimum length and longer, and one that cuts a vector
     cnv_reset_alone(CNV_RESET_NS);
     cnv_reset_alone(CNV_RESET_NS + 37.0);
+    cnv_reset_cutting_vector();
 
     // core reset alone, at minimum length and longer
     core_reset_alone(CORE_RESET_NS);
@@ -833,4 +897,215 @@
     drain_outputs();
     if (case_checked != 600)
       fail($sformatf("%0d of the case's 600 outputs seen", case_checked));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test mode: capture pulses, resets over one pulse, the ring on clk_test, shift
+  // ---------------------------------------------------------------------------
+
+  // Fast clocks stopped by scan_en, then test_mode raised while both ring clocks are low
+  task automatic enter_test_mode();
+    scan_en = 1'b1;
+    #(30.0);
+    @(negedge clk_ring);
+    test_mode = 1'b1;
+    #(30.0);
+  endtask
+
+  task automatic leave_test_mode();
+    @(negedge clk_ring);
+    test_mode = 1'b0;
+    #(30.0);
+    scan_en = 1'b0;
+  endtask
+
+  // One capture with clk_test held low: one or two pulses of each fast clock
+  task automatic capture(bit double_pulse);
+    test_double_pulse = double_pulse;
+    #(10.0);
+    scan_en = 1'b0;
+    #(40.0);
+    scan_en = 1'b1;
+    #(10.0);
+  endtask
+
+  // clk_test in phase with clk_ring, so that the ring agents serve the node in test mode too
+  task automatic clk_test_start();
+    @(negedge clk_ring);
+    #(1.0);
+    clk_test_low = 1'b0;
+  endtask
+
+  task automatic clk_test_stop();
+    @(negedge clk_ring);
+    #(1.0);
+    clk_test_low = 1'b1;
+  endtask
+
+  // The tester keeps clk_test low for 8 of its periods on each side of a scan_en edge
+  localparam realtime TEST_QUIET_NS = 85.0;
+
+  task automatic test_test_mode();
+    int          entries;
+    int          changes;
+    int          ticket;
+    logic [95:0] raw;
+    logic [33:0] tx_before;
+    logic [31:0] data;
+    logic [7:0]  status;
+    watchdog_ns  = 40_000.0;
+    clk_test_low = 1'b1;
+    power_up();
+    read_id();
+    tx_by_change = 1'b1;
+    traffic_on = 1'b1;
+    write_bank_random(1);
+    swap_bank(1);
+    wait_vectors(20);
+
+    // A vector needs more than 30 core cycles from the FIFO to the transmit port, so with the egress FIFO
+    // empty, 16 single-pulse captures cannot bring out an entry
+    traffic_stop();
+    drain_outputs();
+    send_vector(random_vector(), 1'b0);
+    rx_drain();
+    enter_test_mode();
+    entries = tx_entries;
+    repeat (16)
+      capture(1'b0);
+    if (tx_entries != entries)
+      fail($sformatf("%0d transmit entries in 16 single-pulse captures with one vector at the FIFO",
+                     tx_entries - entries));
+    leave_test_mode();
+    drain_outputs();
+
+    // rst_cnv_n over one capture pulse. The synchronizers are bypassed, so the converter side leaves reset
+    // when the port rises, and a vector whose port-0 sample comes at the first pulse after the release is taken.
+    enter_test_mode();
+    cnv_reset_assert();
+    capture(1'b0);
+    cnv_reset_release();
+    sb.close_skip();
+    rx_manual = 1'b1;
+    raw = random_vector();
+    for (int pulse = 1; pulse <= 12; pulse++) begin
+      cnv_rx_valid = 1'b0;
+      cnv_rx_iq    = random_sample();
+      cnv_rx_port  = 2'(random_below(4));
+      cnv_rx_pilot = 1'b0;
+      if (pulse <= 4) begin
+        cnv_rx_valid = 1'b1;
+        cnv_rx_port  = 2'(pulse - 1);
+        cnv_rx_iq    = raw[24 * (pulse - 1) +: 24];
+        if (pulse == 4)
+          sb.add_vector(raw, 1'b0);
+      end
+      capture(1'b0);
+    end
+    cnv_rx_valid = 1'b0;
+    rx_manual = 1'b0;
+    leave_test_mode();
+    drain_outputs();
+    check_counters(0, 0, 0);
+
+    // The ring runs on clk_test in capture: a packet for another node passes, a ring-local register
+    // is written and read. A ring reset comes first, so that the bridge's request toggle starts from 0
+    // and the core access below raises it.
+    reset_pulse(1'b0, 1'b0, 1'b1);
+    after_release_ring();
+    #(3 * ring_period);
+    tap_stage = '0;
+    enter_test_mode();
+    scan_en = 1'b0;
+    #(TEST_QUIET_NS);
+    clk_test_start();
+    ring_access(CMD_WRITE, REG_CONTROL, 32'h0000_00f1, data, status, 8'h01);
+    if (status !== STATUS_NONE)
+      fail($sformatf("packet for another node came back with status %h in test mode", status));
+    ring_write(REG_TAP_DATA0, 32'h5a5a_0f0f);
+    ring_expect_read(REG_TAP_DATA0, 32'hffff_ffff, 32'h5a5a_0f0f, "TAP_DATA0 in test mode");
+
+    // A CONTROL write launched to the bridge, whose request then gets one core pulse and so reaches only the
+    // first synchronizer stage. rst_ring_n then holds the bridge over one more core pulse, which must clear
+    // the request on both sides: it must never be carried out.
+    fork
+      ring_send(make_packet(8'h00, CMD_WRITE, REG_CONTROL, 32'h0000_00e1), ticket);
+      begin
+        @(posedge ring_in_frame);
+        repeat (14)
+          @(negedge clk_ring);
+        ring_cut_all();
+      end
+    join
+    clk_test_stop();
+    #(TEST_QUIET_NS);
+    scan_en = 1'b1;
+    #(TEST_QUIET_NS);
+    scan_en = 1'b0;
+    #(TEST_QUIET_NS);
+    ring_reset_assert();
+    tap_stage = '0;
+    clk_test_start();
+    repeat (3)
+      @(negedge clk_ring);
+    clk_test_stop();
+    #(TEST_QUIET_NS);
+    scan_en = 1'b1;
+    capture(1'b0);
+    ring_reset_release();
+    capture(1'b0);
+    capture(1'b1);
+    leave_test_mode();
+    after_release_ring();
+    #(3 * ring_period);
+    ring_access(CMD_READ, REG_CONTROL, 32'h0, data, status);
+    if (status !== STATUS_DONE || data[7:0] !== 8'h40)
+      fail($sformatf("after a bridge reset over one core pulse: CONTROL read status %h data %h, expected 01 and 40",
+                     status, data));
+    ring_expect_read(REG_TAP_DATA0, 32'hffff_ffff, 32'h0, "TAP_DATA0 after a ring reset in test mode");
+    traffic_on = 1'b1;
+    wait_vectors(20);
+
+    // Shift: every domain runs on clk_test, so the transmit outputs move with it. The state is the
+    // chains' afterwards, so all resets follow and the data path starts again from a fresh bank.
+    traffic_stop();
+    rx_drain();
+    enter_test_mode();
+    tx_checking   = 1'b0;
+    ring_checking = 1'b0;
+    #(TEST_QUIET_NS);
+    changes   = 0;
+    tx_before = {cnv_tx_valid, cnv_tx_probe, cnv_tx_iq};
+    clk_test_start();
+    repeat (100) begin
+      @(negedge clk_test);
+      if ({cnv_tx_valid, cnv_tx_probe, cnv_tx_iq} !== tx_before)
+        changes++;
+      tx_before = {cnv_tx_valid, cnv_tx_probe, cnv_tx_iq};
+    end
+    clk_test_stop();
+    if (changes == 0)
+      fail("the transmit outputs did not move in 100 cycles of clk_test in shift");
+    #(TEST_QUIET_NS);
+    leave_test_mode();
+    #(TEST_QUIET_NS);
+    reset_pulse(1'b1, 1'b1, 1'b1);
+    after_release_ring();
+    sb.close_skip();
+    for (int engine = 0; engine < 2; engine++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int tap = 0; tap < 8; tap++)
+          sb.tap_known[engine][bank][tap] = 0;
+    #(50.0);
+    tx_checking   = 1'b1;
+    ring_checking = 1'b1;
+    read_id();
+    check_core_reset_values();
+    traffic_on = 1'b1;
+    write_bank_random(2);
+    swap_bank(2);
+    wait_vectors(30);
+    traffic_stop();
+    drain_outputs();
+    check_counters(0, 0, 0);
   endtask
