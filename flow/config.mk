@@ -41,6 +41,10 @@ export OUTLINE_NOTCH_WIDTH  = 0.35
 export OUTLINE_NOTCH_HEIGHT = 0.40
 export OUTLINE_DIE_MARGIN   = 1.08
 
+# Outline frozen with the RTL: box width and height, notch width and height
+# (um), as the netlist of the freeze gave them
+export OUTLINE_FROZEN       = 155.358 155.520 54.378 62.100
+
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
