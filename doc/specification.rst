@@ -1470,25 +1470,42 @@ sweep of section 6.6 and a check that the workload case files match the model.
 The self-checking top-level testbench is written from this specification and
 the interface specification. Its runs are listed below.
 
-==============  ==============================================================
-Run             Checks
-==============  ==============================================================
-workload        300 vectors through seven taps of distinct delays on both
-                probes, every output against the model, both LANES values,
-                activity for power
-model_case      the model's case files, every output
-capacity        clk_cnv at 2.000 ns, prints the core cycles per vector (at most
-                8.0) and checks that no vector was dropped
-overflow        input faster than the core, whole vectors dropped and counted
-calibration     closes at every slot phase, a port starting 180 degrees off,
-                all four coefficients changing in one cycle at most 16 cycles
-                after the close, the logged latency
-resets          each reset alone in mid-traffic, at its minimum length, in each
-                cycle of a transfer between clocks, all together from a random
-                start, and an access in the first cycle after each reset
-ring            refused tap writes, polled swap completion, status codes,
-                rst_ring_n at each byte of a passing packet
-==============  ==============================================================
+================  ============================================================
+Run               Checks
+================  ============================================================
+workload          about 2,200 vectors at line rate with nominal clocks, seven
+                  taps of distinct delays in each engine on both probes, one
+                  noise-free pilot window and its update, every output against
+                  the bench's reference, activity for power
+model_case        the model's 300-vector case files, every output bit-exact,
+                  with the expected file of the LANES value read from ID
+capacity          clk_cnv at 2.000 ns, prints the core cycles per vector (at
+                  most 8.0), checks that no vector was dropped, and drives both
+                  probes across both saturation limits
+overflow          input faster than the core, whole vectors dropped and
+                  counted, the first drop of a burst, tag errors and the wrap
+                  of their 8-bit count
+calibration       a port starting 180 degrees off, closes at every slot phase,
+                  all four coefficients changing at one vector, the logged
+                  latency at most 16 cycles, aborted and over-long windows
+ring              register map, tap writes, refusals, polled swap completion,
+                  short and long runs, hop forwarding, calibration SRAM access
+                  during prefetch, rst_ring_n at each byte of a passing packet
+resets            two seeds: each reset alone in mid-traffic at its minimum
+                  length, all together, an access in the first cycle after
+                  each reset, outputs from the first slot after a core reset
+resets_transfers  two seeds: rst_cnv_n and rst_core_n at each half converter
+                  cycle of a vector's passage, rst_core_n and rst_ring_n at
+                  each ring cycle of a bridge write
+capture           fast clocks stopped mid-flight, one or two new transmit
+                  entries per capture, nothing lost after return to func
+test_mode         single-pulse captures, the reset bypass in test mode, the
+                  ring in capture, a bridge reset during a request, a shift
+================  ============================================================
+
+Only the default ``LANES`` value is simulated at the top level, since the
+bench does not override parameters. The second value is covered by the
+model's expected files and its unit tests only.
 
 ``make occ-sim`` simulates each OCC with the PLL clock running through shift,
 at 1000 ps and 2034.5 ps, and counts the pulses at its output. It checks that
