@@ -151,6 +151,11 @@ module chem_tb;
   bit          tx_prev_valid   = 1'b0;
   int          tx_entries      = 0;
 
+  // output pairs kept for a directed check while tx_log_on is set
+  bit          tx_log_on       = 1'b0;
+  logic [31:0] tx_log_probe0[$];
+  logic [31:0] tx_log_probe1[$];
+
   // packets sent and not yet seen at ring_out
   int          ring_exp_ticket[$];
   packet_t     ring_exp_packet[$];
@@ -528,8 +533,13 @@ module chem_tb;
       end else begin
         if (!tx_have_probe0)
           fail("probe 1 entry without its probe 0 entry at the transmit port");
-        else
+        else begin
           sb.output_pair(tx_probe0, cnv_tx_iq);
+          if (tx_log_on) begin
+            tx_log_probe0.push_back(tx_probe0);
+            tx_log_probe1.push_back(cnv_tx_iq);
+          end
+        end
         tx_have_probe0 = 1'b0;
       end
       tx_last_iq    = cnv_tx_iq;
@@ -938,11 +948,20 @@ module chem_tb;
     swaps        = int'(data[31:16]);
   endtask
 
-  task automatic post_tap(int engine, int bank, int tap, logic [91:0] word, logic [7:0] expected = STATUS_DONE);
+  task automatic stage_tap(logic [91:0] word);
     ring_post(REG_TAP_DATA0, word[31:0]);
     ring_post(REG_TAP_DATA1, word[63:32]);
     ring_post(REG_TAP_DATA2, {4'h0, word[91:64]});
+  endtask
+
+  // The staged word is kept, so one staging can serve several TAP_WRITEs
+  task automatic post_tap_write(int engine, int bank, int tap, logic [7:0] expected = STATUS_DONE);
     ring_post(REG_TAP_WRITE, {23'h0, engine[0], 3'h0, bank[1:0], tap[2:0]}, expected);
+  endtask
+
+  task automatic post_tap(int engine, int bank, int tap, logic [91:0] word, logic [7:0] expected = STATUS_DONE);
+    stage_tap(word);
+    post_tap_write(engine, bank, tap, expected);
   endtask
 
   // Seven taps of distinct delays per engine, both probes, random coefficients and reserved bits

@@ -59,6 +59,108 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Accumulator restart at every slot
+  // ---------------------------------------------------------------------------
+
+  // Port 0 at (200,100) through a coefficient of 256 (0.5), so that every live tap adds (100,50) to its probe
+  localparam logic [79:0] COEFS_HALF = {60'h0, 10'd256, 10'd0};
+
+  // Taps 0 and 1 of both engines carry COEFS_HALF at delay 0, tap 0 on probe 0 and tap 1 on tap1_probe. The
+  // other taps have zero coefficients on probe 0.
+  task automatic write_bank_two_taps(int bank, bit tap1_probe);
+    stage_tap(tap_word(COEFS_HALF, 0, 1'b0, 3'h0));
+    post_tap_write(0, bank, 0);
+    post_tap_write(1, bank, 0);
+    if (tap1_probe)
+      stage_tap(tap_word(COEFS_HALF, 0, 1'b1, 3'h0));
+    post_tap_write(0, bank, 1);
+    post_tap_write(1, bank, 1);
+    stage_tap(tap_word(80'h0, 0, 1'b0, 3'h0));
+    for (int engine = 0; engine < 2; engine++)
+      for (int tap = 2; tap < sb.ntaps; tap++)
+        post_tap_write(engine, bank, tap);
+    ring_flush();
+  endtask
+
+  // The first tap of a slot loads its probe's accumulator and clears the other one. With a constant input
+  // the split bank must then give the same pair in every slot, and the bank with every tap on probe 0 must
+  // give probe 1 zero from its first slot on, never the last sum of the split bank. The split bank is
+  // swapped in with no traffic, so it is taken by the first steady vector. COEF0 must be 1.0.
+  task automatic check_accumulator_restart(int split_bank, int single_bank);
+    logic [95:0] steady;
+    logic [31:0] split_pair;
+    logic [31:0] single_pair;
+    chem_world   world;
+    int          sent;
+    int          last;
+    int          first_single;
+    int          wrong_split;
+    int          wrong_single;
+    bit          done;
+
+    steady      = {pair12(-1500, 900), pair12(777, -2048), pair12(2047, -3), pair12(200, 100)};
+    split_pair  = pair16(200, 100);
+    single_pair = pair16(400, 200);
+
+    swap_bank(split_bank);
+    tx_log_probe0.delete();
+    tx_log_probe1.delete();
+    tx_log_on = 1'b1;
+    sent      = 0;
+    done      = 1'b0;
+    fork
+      while (!done) begin
+        send_vector(steady, 1'b0);
+        sent++;
+      end
+      begin
+        write_bank_two_taps(single_bank, 1'b0);
+        swap_bank(single_bank);
+        wait_vectors(32);
+        done = 1'b1;
+      end
+    join
+    drain_outputs();
+    tx_log_on = 1'b0;
+
+    // probe 0 tells the banks apart, and each output must be one slot's sum of its bank
+    last = tx_log_probe0.size() - 1;
+    first_single = 0;
+    while (first_single <= last && tx_log_probe0[first_single] === split_pair)
+      first_single++;
+    wrong_split  = 0;
+    wrong_single = 0;
+    for (int index = 0; index <= last; index++)
+      if (index < first_single && tx_log_probe1[index] !== split_pair) begin
+        if (wrong_split < 3)
+          fail($sformatf("accumulator restart, steady vector %0d, split bank: probe 1 %s, one slot gives %s", index,
+                         complex16(tx_log_probe1[index]), complex16(split_pair)));
+        wrong_split++;
+      end else if (index >= first_single && (tx_log_probe0[index] !== single_pair || tx_log_probe1[index] !== 32'h0)) begin
+        if (wrong_single < 3)
+          fail($sformatf("accumulator restart, steady vector %0d, all taps on probe 0: seen %s %s, one slot gives %s %s",
+                         index, complex16(tx_log_probe0[index]), complex16(tx_log_probe1[index]),
+                         complex16(single_pair), complex16(32'h0)));
+        wrong_single++;
+      end
+    if (first_single > 0 && first_single <= last)
+      note($sformatf("accumulator restart: %0d split-bank pairs, probe 1 %s to %s, then %0d with probe 1 %s to %s",
+                     first_single, complex16(tx_log_probe1[0]), complex16(tx_log_probe1[first_single - 1]),
+                     last + 1 - first_single, complex16(tx_log_probe1[first_single]), complex16(tx_log_probe1[last])));
+    if (wrong_split + wrong_single > 0)
+      fail($sformatf("accumulator restart: %0d of %0d split-bank pairs and %0d of %0d later pairs wrong", wrong_split,
+                     first_single, wrong_single, last + 1 - first_single));
+    if (last + 1 != sent)
+      fail($sformatf("accumulator restart: %0d output pairs for %0d steady vectors", last + 1, sent));
+    if (first_single < 100 || last + 1 - first_single < 24)
+      fail($sformatf("accumulator restart: %0d split-bank pairs and %0d after the swap, expected at least 100 and 24",
+                     first_single, last + 1 - first_single));
+    world = sb.settled();
+    if (sb.mismatches == 0 && world.bank != single_bank)
+      fail($sformatf("accumulator restart: the model ends on bank %0d, not %0d", world.bank, single_bank));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sustained workload at line rate
   // ---------------------------------------------------------------------------
 
@@ -84,9 +186,12 @@
     check_calibration();
     check_log(1);
     ring_expect_read(REG_COEF0, 32'hffff_ffff, COEF_UNITY, "COEF0 after a window that meets its reference");
-    wait_vectors(100);
+
+    // the split bank is written while traffic runs through the new coefficients (about 250 vectors)
+    write_bank_two_taps(2, 1'b1);
     traffic_stop();
     drain_outputs();
+    check_accumulator_restart(2, 3);
 
     world = sb.settled();
     if (world.windows_done != 1)
