@@ -109,7 +109,9 @@ The findings are listed below in the order they were raised.
        scan_en is high or test_mode is low, and the gate enable is forced low
        by scan_en.
      - ``make occ-sim`` (pulse counts of each OCC with the PLL clock running
-       through shift), seen to fail with ``make occ-fault``
+       through shift), seen to fail with ``make occ-fault``; ``make
+       occ-netlist`` on the scan-inserted final netlist; bench
+       ``test=test_mode``
    * - 9
      - A slice reset while forwarding a write for a later slice could hand
        downstream a zeroed or tail packet, which executed an access nobody
@@ -127,8 +129,9 @@ The findings are listed below in the order they were raised.
      - Budget 80 ps for the OCC, 60 ps for the trunk, 190 ps for the tree with
        its clock gates and 20 ps of margin. Clock cells are LVT or SLVT and
        clock gates are sized by fanout.
-     - the insertion and skew script on the first clock tree (open until the
-       tree is built)
+     - ``make clock-check`` (insertion and skew at every corner and mode on
+       the final layout, run 05: 319 ps longest insertion at SS, 40 ps skew
+       within clk_core, 7 ps within clk_cnv)
    * - 11
      - In the mirrored orientation u_hist0's address, enable and clock pins sat
        under a tap macro.
@@ -141,7 +144,9 @@ The findings are listed below in the order they were raised.
        at FF, which the cell estimate left out.
      - minor
      - 1,000 cells added to the estimate.
-     - the cell count after the clock tree (open until the tree is built)
+     - the cell count after the clock tree and routing (run 03: about 2,500
+       hold buffers at the tree and 700 more at global route, more than the
+       estimate, inside the 52% outline)
    * - 13
      - With the reset bypass in test mode, one reset crossing entry fails the
        crossings check in shift and capture.
@@ -157,5 +162,7 @@ The findings are listed below in the order they were raised.
      - serious
      - The first tap of each slot loads the accumulator it selects and clears
        the other one.
-     - bench ``test=workload`` and ``test=model_case`` (taps on both probes,
-       every output checked); model test of three slots with split probes
+     - bench ``test=workload`` (a directed check: a split bank must give one
+       slot's sum in every slot, and a bank with every tap on probe 0 must give
+       0 on probe 1 from its first slot); model test of three slots with split
+       probes

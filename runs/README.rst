@@ -8,7 +8,8 @@ Llanes-CHEM Runs
 =====================
 
 Each run that decided something has a record in this folder. The table below
-lists every run with the stage it reached. Slack is at SS for setup and at FF
+lists every run with the stage it reached and the commit whose
+scripts built it. Slack is at SS for setup and at FF
 for hold, in ps, on the worst clock. Area is the standard-cell area in um2.
 
 .. list-table::
@@ -47,3 +48,36 @@ for hold, in ps, on the worst clock. Area is the standard-cell area in um2.
      - 42,526
      - 6,354
      - 02_first_placement.rst
+   * - 03
+     - scripts before de4d8da
+     - whole sign-off
+     - +27.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 42,473
+     - 6,865
+     - 03_first_route_and_signoff.rst
+   * - 04
+     - de4d8da
+     - whole sign-off
+     - +25.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 42,501
+     - 6,900
+     - 04_grid_and_shift_hold.rst
+   * - 05
+     - 67756d0
+     - whole sign-off, pass
+     - +22.2
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 42,807
+     - 6,931
+     - 05_signoff_pass_and_freeze.rst
