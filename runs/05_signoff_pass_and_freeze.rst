@@ -99,5 +99,7 @@ markers in 15 rules that stock blocks also break were not judged. The SRAMs
 are taken as their LEF pins in DRC and LVS, and their timing and power rest on
 typical-only views, so figures that involve them are estimates. Setup and hold
 margins are small (+22 ps and +13 ps). The testbench simulates only the default
-LANES value. The bench's directed accumulator restart check landed after this
-run and was signed off by a run of the function groups alone.
+LANES value. The bench's directed accumulator restart check (commit e062f0a)
+landed after this run. Sign-off's design, bench, coverage, mutants and gatesim
+checks were run again on it and all pass; the layout checks were not run
+again, since the bench change moves no layout.
