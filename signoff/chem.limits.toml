@@ -107,3 +107,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_vector"
 max    = 8.0
+
+# Die of the L outline that 52% utilization gives, frozen with the RTL
+# (157.518 x 157.680 um bounding box)
+[[goal]]
+figure = "die_area_um2"
+max    = 24840.0
