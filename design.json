@@ -6,6 +6,8 @@
     "rtl/models/fakeregfile_32x46.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_pipe.sv",
+    "rtl/link_reset.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/occ.sv",

@@ -616,12 +616,13 @@ The SRAM is not reset.
 
 Each reset port is active low and asynchronous. It must be held for the
 minimum length below, which is derived in the Llanes-CHEM Specification,
-section 9.4. In ``test_mode`` each reset is held for at least 21 ns.
+section 9.4. At power-up each reset is held for at least 200 ns with the clocks
+running, and in ``test_mode`` for at least 21 ns.
 
 ==========  =======  ======================================================
-Port        Minimum  Refused or dropped while asserted
+Port        Minimum  Refused or dropped while in effect
 ==========  =======  ======================================================
-rst_core_n  21 ns    vectors dropped and counted, no transmit, ring
+rst_core_n  3 ns     vectors dropped and counted, no transmit, ring
                      accesses to addresses below 0x0200 answered 0x03, tap
                      writes refused
 rst_cnv_n   5.1 ns   samples ignored and not counted, transmit outputs 0,
@@ -629,30 +630,36 @@ rst_cnv_n   5.1 ns   samples ignored and not counted, transmit outputs 0,
 rst_ring_n  21 ns    nothing forwarded, packets lost
 ==========  =======  ======================================================
 
-Each reset is released in each domain by a two-stage synchronizer at the
-second rising edge of the domain's clock after the port rises, so the logic
-runs from the third edge, or the fourth if the first edge comes too soon after
-the rise. The first accesses after a reset behave as listed below.
+Every reset passes synchronizers before it acts, so it is in effect from
+about the fifth rising edge of a domain's clock after the port falls, and a
+short reset acts entirely after the port has risen again. The logic of a domain
+stops at the fourth or fifth edge after the port falls, clears one edge later
+and runs again from the sixth or seventh edge after the port rises. The FIFO
+and bridge sides follow their link resets (Llanes-CHEM Specification, section
+9.2). The first accesses after a reset behave as listed below.
 
 ==========  ===================================================================
 Reset       First access after the reset
 ==========  ===================================================================
-rst_cnv_n   The first sample taken is the one sampled at the third rising
-            clk_cnv edge after the port rises, or the fourth. The FIFO's free
-            count becomes 16 at the same edge, so a vector starting on that
-            sample is accepted. If the FIFO side is released one edge after
-            the receive logic, that vector is dropped and counted.
-rst_core_n  Vectors are accepted once the FIFO sides are out of reset, from the
-            third or fourth clk_cnv edge. A ring access to the core is answered
-            0x03 until the bridge's ring side is out of reset, at most four
-            clk_ring cycles after the port rises, and then executes. The first
-            tap write after the reset is refused unless a bridge access has
+rst_cnv_n   The first sample taken is the one sampled at the sixth rising
+            clk_cnv edge after the port rises, or the seventh. The converter
+            side of the ingress FIFO shows its 16 free entries 8.1 to 15.2 ns
+            after the port rises, so a vector whose port-0 sample is taken
+            before then is dropped and counted. A vector whose port-0 sample
+            comes 16 ns or more after the rise is accepted.
+rst_core_n  Vectors are accepted from 16 ns after the port rises, when the
+            converter side of the ingress FIFO shows its free entries again,
+            and an earlier one is dropped and counted. A ring access to the
+            core is answered 0x03 until the bridge's ring side is ready, at
+            most 55 ns after the port rises, and then executes. The first tap
+            write after the reset is refused unless a bridge access has
             completed since.
-rst_ring_n  A packet is taken if frame was seen low at the first edge at which
-            the node runs, so a packet whose byte 0 arrives in the first cycle
-            after the release is ignored. The first bridge access is answered
-            as for rst_core_n, and tap writes are refused until one has
-            completed.
+rst_ring_n  The node runs from the sixth or seventh clk_ring edge after the
+            port rises. A packet is taken if frame was seen low at the first
+            edge at which the node runs, so a packet whose byte 0 arrives in
+            that cycle is ignored. The bridge's ring side is ready at most
+            55 ns after the rise. A bridge access before then is answered
+            0x03, and tap writes are refused until one has completed.
 ==========  ===================================================================
 
 8 Contention

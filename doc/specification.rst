@@ -378,8 +378,8 @@ The receive logic applies the rules below.
    count. The remaining samples of a broken vector are therefore discarded
    silently.
 4. A vector is written to the ingress FIFO only whole. If fewer than 4 entries
-   are free when its port-0 sample arrives, or the FIFO's write side is in
-   reset, the whole vector is dropped and counted once.
+   are free when its port-0 sample arrives, or the FIFO's write side is
+   stopped or in reset, the whole vector is dropped and counted once.
 
 An accepted sample is written at once into the FIFO under a private write
 pointer, and the fourth sample commits the vector. A tag error aborts the
@@ -473,16 +473,18 @@ change the set:
 If both load at the same edge, the ring write wins for its port and the other
 three ports take the swap. All coefficients reset to 1.0.
 
-A converter reset alone clears the FIFO read side while port_correct keeps
-running. port_correct therefore starts no vector while that side is in reset,
-and a vector whose reads meet the reset is dropped whole, as listed below.
-"Seen in cycle c" means that port_correct first samples the read side in reset
-at the edge that ends cycle c.
+A converter reset alone stops and clears the FIFO read side while
+port_correct keeps running. port_correct takes the stop of the FIFO link
+(section 9.2) as its ready input. It starts no vector while the link is
+stopped, and a vector whose reads meet the stop is dropped whole, as listed
+below, because a stopped read side refuses the pops and its entries are
+cleared afterwards. "Seen in cycle c" means that the stop is low in cycle c, so
+port_correct first samples it at the edge that ends cycle c.
 
 ================================  ==========================================
-Reset seen in                     Vector read in cycles s to s+3
+Stop seen in                      Vector read in cycles s to s+3
 ================================  ==========================================
-s-1 or earlier, still asserted    not started
+s-1 or earlier, still low         not started
 s, s+1, s+2 or s+3                dropped whole, no sample reaches the
                                   correlator and no vector the scheduler
 s+4 or later                      delivered whole and correct
@@ -672,6 +674,9 @@ close     the vector with k = 511 has been added           update follows
 abort     flag 0 while the window is open (k < 512)        no update, one
                                                            aborted window
                                                            counted
+stop      the ingress link stops while the window is open  no update, one
+                                                           aborted window
+                                                           counted
 ignore    flag 1 after a close, until the flag falls       nothing
 ========  ===============================================  ====================
 
@@ -681,6 +686,14 @@ flag is already high opens no window until the flag has fallen and risen
 again. A vector whose flag 0 aborts a window belongs to no window. After a core
 reset the previous flag counts as 0. Pilot word 0 is read right after reset, a
 few cycles before any vector can arrive.
+
+The ingress link stops on a converter or a core reset (section 9.2). The
+correlator sees the stop one cycle later and aborts an open window, with the
+abort pulse of any other abort. While the link is stopped no window opens, and
+after it runs again the previous flag counts as 1, so a window opens only after
+a vector with flag 0. A release inside a window therefore never joins the
+vectors after it to the window that was open before the stop. On a core reset
+the abort count is cleared with the other core registers a few edges later.
 
 6.2 Correlation
 ---------------
@@ -1042,119 +1055,221 @@ clk_ring   clk_core   tap macro write port against its read   separate macro
                                                               bank rule
 scan_en    OCC fast   capture trigger, test_mode and not      synchronizer
            domains    scan_en
-resets     each       rst_core_n, rst_cnv_n, rst_ring_n       reset
-           domain                                             synchronizer
+resets     own        rst_core_n into the core generator and  reset, two
+           domain,    both link leads, rst_cnv_n into the     plain flops
+           clk_core   converter generator and the FIFO link
+                      lead, rst_ring_n into the ring
+                      generator and the bridge link lead
+clk_core   clk_cnv,   link reset request                      synchronizer
+           clk_ring
+clk_cnv,   clk_core   link reset acknowledge                  synchronizer
+clk_ring
 =========  =========  ======================================  ================
 
 9.2 Reset nets
 --------------
 
-Each domain has its own active-low reset port. Each reset net is made by a
-reset synchronizer that asserts asynchronously and releases through two stages
-in its clock. All other registers use synchronous reset, because no ASAP7
-scan flip-flop has an asynchronous reset. The nets below are made from the
-three ports.
+Each domain has its own active-low reset port. No register has an
+asynchronous clear, because no ASAP7 scan flip-flop has one, and no register
+takes a reset port or reset net as data other than the first stage of a
+synchronizer. A reset acts in two steps. The stop ends every memory write and
+every FIFO or bridge transfer, and one edge later the synchronous clear resets
+the registers behind it. Memories and the FIFO storage are not reset.
 
-==================  ========  =========================  ==========================
-Net                 Clock     Asserted by                Resets
-==================  ========  =========================  ==========================
-core_rst_n          clk_core  rst_core_n                 all core units
-cnv_rst_n           clk_cnv   rst_cnv_n                  receive and transmit logic
-ring_rst_n          clk_ring  rst_ring_n                 ring node
-xfer_core_rst_n     clk_core  rst_core_n or rst_cnv_n    core sides of both FIFOs
-xfer_cnv_rst_n      clk_cnv   rst_core_n or rst_cnv_n    converter sides of both
+A domain generator (reset_sync) samples its port through two plain flip-flops,
+``first_stage`` and ``second_stage``, and drives ``stop_stage`` and
+``clear_stage`` from them. Its stop is low while either of the two is low, so
+stop and clear rise together and a clear of one cycle is always covered by the
+stop. Every unit takes its own registered copy of the stop and clear
+(reset_pipe), placed with its loads, so the reset tree of a unit is one timed
+register-to-register path and the stop still leads the clear by one edge.
+
+A link reset (link_reset) serves the two sides of a crossing. Its lead side
+runs on clk_core and samples both ports of its pair through two plain
+flip-flops each. When either port is low, the lead stops and raises
+``request``, once the acknowledge of the previous round has been seen low. The
+follow side takes the request through the synchronizer ``u_request_sync``,
+stops, clears one edge later and raises ``acknowledge`` at the edge that
+applies the clear. The lead takes the acknowledge through
+``u_acknowledge_sync`` and then clears. It holds the request until both ports
+are high, then drops it and releases its stop and clear together, and the
+follow side releases when it sees the request fall. A side therefore clears
+only once both sides have stopped, and neither side runs before both have
+cleared. A round, once begun, completes however short the port pulse was. The
+lead may run while the follow side is still cleared, which is the state it
+would see just after the follow side released. Neither synchronizer has a
+reset.
+
+The lead also counts the cycles in a row with a port low. After ``SETTLE`` of
+them it raises the request without waiting for the acknowledge, which takes a
+start from unknown registers to a known state while the ports are low.
+``SETTLE`` is longer than the acknowledge can take to be seen low after a
+release, at most 4 periods of the follow clock, 3 of clk_core and 2 ns of
+crossing delay, so the count never acts in operation. It is 16 for the FIFO
+link (13.1 ns needed) and 48 for the bridge link (45 ns needed). No round
+starts in ``test_mode``.
+
+The generators and link sides are listed below with the nets they drive.
+
+=====================  ========  ======================  ==========================
+Instance               Clock     Ports read              Stops and clears
+=====================  ========  ======================  ==========================
+u_rst_core             clk_core  rst_core_n              every core unit, history
+                                                         and calibration SRAM
+                                                         writes
+u_rst_cnv              clk_cnv   rst_cnv_n               receive and transmit logic
+u_rst_ring             clk_ring  rst_ring_n              ring node, tap macro
+                                                         writes
+u_link_fifo, lead      clk_core  rst_core_n, rst_cnv_n   core sides of both FIFOs,
+                                                         port_correct reads,
+                                                         pilot_corr windows
+u_link_fifo, follow    clk_cnv   none                    converter sides of both
                                                          FIFOs
-bridge_core_rst_n   clk_core  rst_core_n or rst_ring_n   core side of reg_bridge
-bridge_ring_rst_n   clk_ring  rst_core_n or rst_ring_n   ring side of reg_bridge
-==================  ========  =========================  ==========================
+u_link_bridge, lead    clk_core  rst_core_n, rst_ring_n  core side of reg_bridge
+u_link_bridge, follow  clk_ring  none                    ring side of reg_bridge
+=====================  ========  ======================  ==========================
 
-Both sides of each FIFO and both sides of the bridge are held in reset while
-either of their domains' resets is asserted, so no side reads a pointer or
-toggle that the other side is clearing. In ``test_mode`` each synchronizer is
-bypassed by the AND of its raw reset ports. Memories and the FIFO storage are
-not reset.
+A stopped FIFO side accepts no write or read, holds its pointers and reports 0
+free entries or 0 entries. A stopped bridge side takes no new request and
+flips no toggle, and its ring side shows not ready. The history and
+calibration SRAM wrappers gate their chip and write enables with the stop of
+their unit's copy, and the tap macros gate their write enable with the ring
+node's copy of the ring stop. In ``test_mode`` every generator, link side and
+unit copy passes the AND of its raw ports.
+
+The edges at which the nets change are listed below. Each is counted in the
+net's own clock, edge 1 being the first rising edge after the event, and is one
+later if the first synchronizer stage misses the event. A stop or clear net is
+low from the edge given, so a write is blocked from the next edge and a
+register clears at the next edge.
+
+==================  ===============  ===============  ===========================
+Net                 Stop             Clear            Release
+==================  ===============  ===============  ===========================
+generator           edge 3 after     edge 4 after     stop and clear at edge 4
+                    the port falls   the port falls   after the port rises
+unit copy           edge 4           edge 5           edge 5, the unit runs from
+                                                      edge 6
+link lead           edge 3 after     edge 3 after     stop and clear at edge 3
+                    the port falls   the acknowledge  after both ports are high
+                                     rises
+link follow         edge 3 after     edge 4 after     stop and clear at edge 3
+                    the request      the request      after the request falls
+                    rises            rises
+==================  ===============  ===============  ===========================
+
+The request rises at the fourth core edge after the port falls. The lead of
+the FIFO link therefore clears 14 to 23 core edges after the port falls, and
+the lead of the bridge link 45 to 70. The converter side of the FIFOs is
+released 6.1 to 13.1 ns after the last port of the FIFO link rises, and the
+ring side of the bridge 22 to 45 ns after the last port of the bridge link
+rises.
 
 9.3 Reset of one domain
 -----------------------
 
-The effect of each reset asserted alone is listed below. No port accepts a
-transfer while the logic behind it is in reset.
+The effect of each reset asserted alone is listed below. In every case the
+stop comes first, so memory writes and FIFO and bridge transfers end before
+the registers that control them clear. No port accepts a transfer while the
+logic behind it is stopped.
 
 ==========  ==================================================================
 Reset       Effect
 ==========  ==================================================================
-rst_core_n  The core stops and clears its state. Both FIFOs and the bridge are
-            held in reset, and the entries in the FIFOs are lost. The receive
-            logic keeps running and drops and counts every arriving vector,
-            since the FIFO write side shows no free entries. The transmit port
-            sends nothing. Ring accesses to the core registers and the
-            calibration SRAM are answered with status 0x03, and the ring node
-            refuses tap writes until the first bridge response after the
-            reset. No request is replayed after it. After the release the
-            active bank is 0, no bank is valid, the coefficients are 1.0,
-            cal_enable is 0 and the fill count is 0, so both outputs are 0
-            until the next bank swap. A window in progress is dropped without
-            an abort count, and an update between close and swap is lost. The
-            memories keep their contents.
-rst_cnv_n   The receive and transmit logic, its counters and both FIFOs are
-            cleared, and the entries in the FIFOs are lost without a count.
-            Arriving samples are ignored and not counted. The transmit outputs
-            are 0. Output pairs from the core are dropped and counted in the
-            egress drop counter. The core keeps its state and resumes with the
-            next whole vector. port_correct starts no read while the FIFO read
-            side is in reset, and a vector whose reads saw that side in reset
-            is discarded without a count, so neither the correlator nor the
-            engines take it.
-rst_ring_n  The ring node stops forwarding and clears its staged tap word,
-            counters and bank view, and the bridge is held in reset. The core
-            keeps its state. A calibration SRAM access already started
-            finishes in the core, its response is discarded, and the next
-            request waits until it has finished. After the release the node
-            takes nothing until it has seen frame low.
+rst_core_n  The core units stop, with the history and calibration SRAM
+            writes, and clear one edge later. The FIFO link and the bridge
+            link stop and clear both sides of both FIFOs and of the bridge, and
+            the entries in the FIFOs are lost. The receive logic keeps running
+            and drops and counts every arriving vector, since the FIFO write
+            side shows no free entries. The transmit port sends nothing. Ring
+            accesses to the core registers and the calibration SRAM are
+            answered with status 0x03, and the ring node refuses tap writes
+            until the first bridge response after the reset. No request is
+            replayed after it. After the release the active bank is 0, no bank
+            is valid, the coefficients are 1.0, cal_enable is 0 and the fill
+            count is 0, so both outputs are 0 until the next bank swap. A
+            window in progress is dropped. Its abort pulse may come before the
+            clear, but the abort count is cleared with the core registers. An
+            update between close and swap is lost. The memories keep their
+            contents.
+rst_cnv_n   The receive and transmit logic and its counters stop and clear,
+            and the FIFO link stops and clears both sides of both FIFOs, so the
+            entries in the FIFOs are lost without a count. Arriving samples are
+            ignored and not counted. The transmit outputs are 0. Output pairs
+            from the core are dropped and counted in the egress drop counter
+            while the core side of the egress FIFO is stopped, and a pair whose
+            writes meet the stop is lost with the FIFO entries. The core keeps
+            its state and resumes with the next whole vector. port_correct
+            starts no read while the FIFO link is stopped, and a vector whose
+            reads meet the stop is discarded without a count, so neither the
+            correlator nor the engines take it (section 4.3). An open
+            calibration window is aborted at the stop, without an update, and
+            counted as aborted. After the release a window opens only after a
+            vector with pilot flag 0 (section 6.1).
+rst_ring_n  The ring node stops its tap writes and clears its staged tap word,
+            counters and bank view one edge later, and the bridge link stops
+            and clears both sides of the bridge. The core keeps its state. A
+            calibration SRAM access already started finishes in the core, its
+            response is discarded, and the next request waits until it has
+            finished. After the release the node takes nothing until it has
+            seen frame low.
 ==========  ==================================================================
+
+The transmit logic and the converter side of the egress FIFO clear in the same
+converter reset, because rst_cnv_n reaches both u_rst_cnv and the lead of
+u_link_fifo. The transmit logic clears at the 6th or 7th clk_cnv edge after the
+port falls (10.2 to 14.2 ns). The FIFO side stops at most 13.1 ns after the
+fall, before the transmit logic checks the count again (17.3 ns or later at
+the minimum length), and runs again only when the round completes, 18.2 ns or
+more after the fall. A read taken before the transmit clear is therefore
+always followed by the FIFO clear, and none falls between the two clears, so a
+pair cut by the reset leaves no odd read pointer and every later pair leaves
+whole.
 
 9.4 Minimum reset lengths
 -------------------------
 
-A reset port clears its synchronizers asynchronously, and each synchronizer
-releases its net at the second edge of its clock after the port rises. Every
-other register has a synchronous reset and needs one clean clock edge while its
-net is low. The net reaches the registers through the reset tree, taken as at
-most 1 ns with setup, so the first edge after the port falls may reset some
-registers and miss others, and the next edge, one period later, is clean.
-
-Both sides of each FIFO and of the bridge must be cleared before either side
-is released, or the side released first reads a pointer or toggle that the
-other has not yet cleared. A side is released just over one period of the
-fastest clock after the port rises at the earliest, so the clean edge of the
-slowest clock that the reset reaches must come before the port rises. Every
-register of both sides, the synchronizer stages included, is cleared by the
-same port, so no handshake has to finish inside the reset. The minimum length
-is therefore
+A clear needs no length of its own. Every stop and clear net is a register
+output in its own clock and stays low for at least one cycle, so every
+register behind it sees it at a timed edge. A port must only be seen low by
+the first stage of every synchronizer that reads it, or one generator or link
+would act and another would not. The port reaches each first stage within
+1000 ps (section 9.1), so the pulse at a first stage may be up to 1 ns shorter
+than at the pin. A pulse that lasts one period plus the setup and hold window
+contains an edge at which the first stage samples it cleanly, and the length
+takes two periods, which leaves a full period for jitter, duty cycle and that
+window. Once a link lead has seen the port, the round completes by itself, so
+the handshake needs no length. The minimum length is therefore
 
   L_min = 2 T_slowest + 1 ns,
 
-where T_slowest is the longest period among the clocks that the reset reaches.
-The lengths are listed below.
+where T_slowest is the longest period among the clocks of the synchronizers
+that read the port. The lengths are listed below.
 
-==========  ======================================  =========  =======
-Port        Clocks reached                          T_slowest  Minimum
-==========  ======================================  =========  =======
-rst_core_n  clk_core, clk_cnv (FIFOs), clk_ring     10 ns      21 ns
-            (bridge)
-rst_cnv_n   clk_cnv, clk_core (FIFOs)               2.0345 ns  5.1 ns
-rst_ring_n  clk_ring, clk_core (bridge)             10 ns      21 ns
-==========  ======================================  =========  =======
+==========  ===========================================  =========  =======
+Port        Synchronizers that read it                   T_slowest  Minimum
+==========  ===========================================  =========  =======
+rst_core_n  u_rst_core, u_link_fifo and u_link_bridge    1 ns       3 ns
+            leads, all on clk_core
+rst_cnv_n   u_rst_cnv on clk_cnv, u_link_fifo lead on    2.0345 ns  5.1 ns
+            clk_core
+rst_ring_n  u_rst_ring on clk_ring, u_link_bridge lead   10 ns      21 ns
+            on clk_core
+==========  ===========================================  =========  =======
 
-The clocks must run during a reset. In ``test_mode`` the synchronizers are
-bypassed and every domain runs on clk_test, so every reset is at least 21 ns
-there.
+The clocks must run during a reset. At power-up the registers hold unknown
+values, and every port must be held low for at least 200 ns with the clocks
+running. The bridge link needs about 115 ns of that to count its 48 cycles and
+complete one round on the 10 ns ring clock, after which every generator, link
+side and unit copy holds a known value, also in a simulation from unknown
+registers. In ``test_mode`` the generators and links are bypassed and every
+domain runs on clk_test, so every reset is at least 21 ns there.
 
 10 Test
 =======
 
-All registers except the reset synchronizers and the OCC's own registers are
-scan flip-flops. Synthesis maps to plain DFFHQN flip-flops, and after the
+All registers except the OCC's own registers are scan flip-flops, the reset
+generators, link resets and unit copies of section 9.2 included. Synthesis maps to plain DFFHQN flip-flops, and after the
 floorplan each is replaced by the SDFH of the same drive, whose QN output
 inverts the chain. There are 16 chains, ``scan_in[15:0]`` to
 ``scan_out[15:0]``, each inside one clock domain, so no lockup latches are
@@ -1167,8 +1282,11 @@ into vertical stripes of equal count, and a chain runs up one half of its
 stripe and down the other, so both ends lie in the south near the scan ports.
 No chain ends on the first stage of a synchronizer.
 
-The trial netlist (LANES = 4) has 8,450 scan flip-flops, since the 14 reset
-synchronizer and 10 OCC flip-flops stay plain. Its chains are listed below.
+The trial netlist (LANES = 4), which still had asynchronous reset
+synchronizers, has 8,450 scan flip-flops, since its 14 reset synchronizer and
+10 OCC flip-flops stay plain. Its chains are listed below. The reset
+generators, link resets and unit copies add 120 scan flip-flops in place
+of those 14, which the chain lengths below do not yet count.
 
 ======  ======  ================================================
 Domain  Chains  Lengths
@@ -1180,9 +1298,8 @@ all     16      mean 528.1, longest 575 (1.089 times the mean)
 ======  ======  ================================================
 
 The OCC's five registers run on the ungated PLL clock and stay plain
-flip-flops, off the chains (section 2.3). The reset synchronizers have an
-asynchronous clear, which no scan flip-flop has, and are also off the chains.
-Synthesis infers a clock gate for each group of at least 4 register bits that
+flip-flops, off the chains (section 2.3). The reset synchronizers have no
+reset of any kind and are on the chains like every other register. Synthesis infers a clock gate for each group of at least 4 register bits that
 share a load enable (1,013 gates for 5,934 bits with LANES = 4). In the layout
 flow the scan enable of every scan flip-flop and the test enable of every
 inferred gate are driven by ``scan_en`` and ``test_mode`` together (one AND2

@@ -286,6 +286,14 @@ class ChemModel:
         if self.chip_index == WINDOW_LENGTH:
             self.close_window()
 
+    def link_stop(self):
+        # a converter or core reset stops the ingress link: an open window is
+        # aborted, and the flag must be seen 0 before the next one opens
+        if self.window_state == "active":
+            self.window_state = "idle"
+            self.aborted_windows += 1
+        self.previous_pilot = 1
+
     def close_window(self):
         self.window_state = "closed"
         self.completed_windows += 1

@@ -147,6 +147,31 @@ class Calibration(unittest.TestCase):
         self.assertEqual(model.coefficients, [(4096, 0)] * 4)
         self.assertEqual(model.pending_coefficients, [])
 
+    def test_window_abort_on_link_stop(self):
+        # a converter reset 200 vectors into window A, released 100 vectors into window B
+        model, chips = calibration_model()
+        for index in range(200):
+            model.process(pilot_vector(chips[index]), pilot=1)
+        model.link_stop()
+        self.assertEqual((model.aborted_windows, model.completed_windows), (1, 0))
+        for index in range(100, 512):
+            model.process(pilot_vector(chips[index]), pilot=1)
+        self.assertEqual(model.window_state, "idle")
+
+        # a reset in the gap before window C, released inside C, opens nothing
+        model.process(pilot_vector(chips[0]), pilot=0)
+        model.link_stop()
+        for index in range(50, 512):
+            model.process(pilot_vector(chips[index]), pilot=1)
+        self.assertEqual(model.window_state, "idle")
+        self.assertEqual(model.pending_coefficients, [])
+
+        # window D opens after the flag has fallen and closes as usual
+        model.process(pilot_vector(chips[0]), pilot=0)
+        for index in range(512):
+            model.process(pilot_vector(chips[index]), pilot=1)
+        self.assertEqual((model.aborted_windows, model.completed_windows), (1, 1))
+
     def test_window_close_and_swap(self):
         model, chips = calibration_model()
         model.process(pilot_vector(chips[0]), pilot=1)

@@ -9,6 +9,7 @@ module async_fifo #(
   parameter int GROUP = 1
 ) (
   input  logic                   wr_clk,
+  input  logic                   wr_stop_n,
   input  logic                   wr_rst_n,
   input  logic                   wr_en,
   input  logic [WIDTH-1:0]       wr_data,
@@ -16,6 +17,7 @@ module async_fifo #(
   input  logic                   wr_abort,
   output logic [$clog2(DEPTH):0] wr_free,
   input  logic                   rd_clk,
+  input  logic                   rd_stop_n,
   input  logic                   rd_rst_n,
   input  logic                   rd_en,
   output logic [WIDTH-1:0]       rd_data,
@@ -47,6 +49,10 @@ module async_fifo #(
   logic               publish_step;
   logic [POINTER-1:0] publish_next;
   logic [COUNTER-1:0] publish_group;
+  logic [POINTER-1:0] free_count;
+
+  // A stopped side shows no room and holds its pointers
+  assign wr_free = wr_stop_n ? free_count : '0;
 
   // Abort first, then the write, then the commit
   assign write_accept = wr_en & (wr_free != '0);
@@ -98,15 +104,15 @@ module async_fifo #(
       commit_pointer  <= '0;
       publish_pointer <= '0;
       publish_gray    <= '0;
-      wr_free         <= '0;
-    end else begin
+      free_count      <= '0;
+    end else if (wr_stop_n) begin
       write_pointer   <= write_next;
       if (wr_commit) begin
         commit_pointer <= write_next;
       end
       publish_pointer <= publish_next;
       publish_gray    <= publish_group ^ (publish_group >> 1);
-      wr_free         <= write_accept ? room - POINTER'(1) : room;
+      free_count      <= write_accept ? room - POINTER'(1) : room;
     end
   end
 
@@ -120,6 +126,9 @@ module async_fifo #(
   logic               read_accept;
   logic [POINTER-1:0] read_next;
   logic [POINTER-1:0] available;
+  logic [POINTER-1:0] entry_count;
+
+  assign rd_count = rd_stop_n ? entry_count : '0;
 
   assign read_accept = rd_en & (rd_count != '0);
 
@@ -148,15 +157,16 @@ module async_fifo #(
     if (!rd_rst_n) begin
       read_pointer <= '0;
       read_gray    <= '0;
-      rd_count     <= '0;
-    end else begin
+      entry_count  <= '0;
+    end else if (rd_stop_n) begin
       read_pointer <= read_next;
       read_gray    <= read_next ^ (read_next >> 1);
-      rd_count     <= read_accept ? available - POINTER'(1) : available;
+      entry_count  <= read_accept ? available - POINTER'(1) : available;
     end
   end
 
-  // A pop in the cycle that a reset asserts still delivers its head entry.
+  // A pop refused by a stop still loads the head entry, which the reader
+  // then discards.
   always_ff @(posedge rd_clk) begin
     if (rd_en) begin
       rd_data <= storage[read_pointer[ADDRESS-1:0]];

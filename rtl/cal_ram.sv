@@ -5,6 +5,7 @@
 
 module cal_ram (
   input  logic        clk,
+  input  logic        stop_n,
   input  logic        ce,
   input  logic        we,
   input  logic [6:0]  addr,
@@ -14,8 +15,8 @@ module cal_ram (
 
   fakeram7_128x64 u_macro (
     .clk     (clk),
-    .ce_in   (ce),
-    .we_in   (we),
+    .ce_in   (ce & stop_n),
+    .we_in   (we & stop_n),
     .addr_in (addr),
     .wd_in   (wdata),
     .rd_out  (rdata)

@@ -400,7 +400,7 @@ module cal_update (
 
   // Swap deadline, latency holds the cycle number counted from the close
   property swap_deadline;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     swap_wait |-> latency <= 8'd16;
   endproperty
 

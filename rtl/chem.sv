@@ -68,68 +68,189 @@ module chem #(
   // Resets
   // ---------------------------------------------------------------------------
 
+  // Domain generators
+  logic core_stop_n;
   logic core_rst_n;
   logic cnv_rst_n;
+  logic ring_stop_n;
   logic ring_rst_n;
-  logic xfer_core_rst_n;
-  logic xfer_cnv_rst_n;
-  logic bridge_core_rst_n;
-  logic bridge_ring_rst_n;
+
+  // No converter unit holds a macro, so the converter stop has no load
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic cnv_stop_n;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   reset_sync u_rst_core (
+    .raw_n     (rst_core_n),
     .clk       (core_clk),
-    .rst_a_n   (rst_core_n),
-    .rst_b_n   (1'b1),
     .test_mode (test_mode),
+    .stop_n    (core_stop_n),
     .rst_n     (core_rst_n)
   );
 
   reset_sync u_rst_cnv (
+    .raw_n     (rst_cnv_n),
     .clk       (cnv_clk),
-    .rst_a_n   (rst_cnv_n),
-    .rst_b_n   (1'b1),
     .test_mode (test_mode),
+    .stop_n    (cnv_stop_n),
     .rst_n     (cnv_rst_n)
   );
 
   reset_sync u_rst_ring (
+    .raw_n     (rst_ring_n),
     .clk       (ring_clk),
-    .rst_a_n   (rst_ring_n),
-    .rst_b_n   (1'b1),
     .test_mode (test_mode),
+    .stop_n    (ring_stop_n),
     .rst_n     (ring_rst_n)
   );
 
-  reset_sync u_rst_xfer_core (
-    .clk       (core_clk),
-    .rst_a_n   (rst_core_n),
-    .rst_b_n   (rst_cnv_n),
-    .test_mode (test_mode),
-    .rst_n     (xfer_core_rst_n)
+  // Link resets, core side leading. SETTLE covers the longest fall of the
+  // acknowledge after a release, in core cycles (Specification, section 9.2).
+  logic fifo_core_stop_n;
+  logic fifo_core_rst_n;
+  logic fifo_cnv_stop_n;
+  logic fifo_cnv_rst_n;
+  logic bridge_core_stop_n;
+  logic bridge_core_rst_n;
+  logic bridge_ring_stop_n;
+  logic bridge_ring_rst_n;
+
+  link_reset #(
+    .SETTLE (16)
+  ) u_link_fifo (
+    .lead_clk      (core_clk),
+    .follow_clk    (cnv_clk),
+    .lead_raw_n    (rst_core_n),
+    .follow_raw_n  (rst_cnv_n),
+    .test_mode     (test_mode),
+    .lead_stop_n   (fifo_core_stop_n),
+    .lead_rst_n    (fifo_core_rst_n),
+    .follow_stop_n (fifo_cnv_stop_n),
+    .follow_rst_n  (fifo_cnv_rst_n)
   );
 
-  reset_sync u_rst_xfer_cnv (
+  link_reset #(
+    .SETTLE (48)
+  ) u_link_bridge (
+    .lead_clk      (core_clk),
+    .follow_clk    (ring_clk),
+    .lead_raw_n    (rst_core_n),
+    .follow_raw_n  (rst_ring_n),
+    .test_mode     (test_mode),
+    .lead_stop_n   (bridge_core_stop_n),
+    .lead_rst_n    (bridge_core_rst_n),
+    .follow_stop_n (bridge_ring_stop_n),
+    .follow_rst_n  (bridge_ring_rst_n)
+  );
+
+  // Per-unit copies, placed with their loads
+  logic port_correct_rst_n;
+  logic pilot_corr_rst_n;
+  logic cal_update_rst_n;
+  logic cal_mem_rst_n;
+  logic cal_mem_stop_n;
+  logic slot_sched_rst_n;
+  logic engine0_rst_n;
+  logic engine0_stop_n;
+  logic engine1_rst_n;
+  logic engine1_stop_n;
+  logic egress_rst_n;
+  logic core_regs_rst_n;
+  logic cnv_ingress_rst_n;
+  logic cnv_transmit_rst_n;
+  logic ring_node_rst_n;
+  logic ring_node_stop_n;
+
+  reset_pipe u_rst_pipe_port_correct (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .d         (core_rst_n),
+    .q         (port_correct_rst_n)
+  );
+
+  reset_pipe u_rst_pipe_pilot_corr (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .d         (core_rst_n),
+    .q         (pilot_corr_rst_n)
+  );
+
+  reset_pipe u_rst_pipe_cal_update (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .d         (core_rst_n),
+    .q         (cal_update_rst_n)
+  );
+
+  reset_pipe #(
+    .WIDTH (2)
+  ) u_rst_pipe_cal_mem (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .d         ({core_stop_n, core_rst_n}),
+    .q         ({cal_mem_stop_n, cal_mem_rst_n})
+  );
+
+  reset_pipe u_rst_pipe_slot_sched (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .d         (core_rst_n),
+    .q         (slot_sched_rst_n)
+  );
+
+  reset_pipe #(
+    .WIDTH (2)
+  ) u_rst_pipe_engine0 (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .d         ({core_stop_n, core_rst_n}),
+    .q         ({engine0_stop_n, engine0_rst_n})
+  );
+
+  reset_pipe #(
+    .WIDTH (2)
+  ) u_rst_pipe_engine1 (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .d         ({core_stop_n, core_rst_n}),
+    .q         ({engine1_stop_n, engine1_rst_n})
+  );
+
+  reset_pipe u_rst_pipe_egress (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .d         (core_rst_n),
+    .q         (egress_rst_n)
+  );
+
+  reset_pipe u_rst_pipe_core_regs (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .d         (core_rst_n),
+    .q         (core_regs_rst_n)
+  );
+
+  reset_pipe u_rst_pipe_cnv_ingress (
     .clk       (cnv_clk),
-    .rst_a_n   (rst_core_n),
-    .rst_b_n   (rst_cnv_n),
     .test_mode (test_mode),
-    .rst_n     (xfer_cnv_rst_n)
+    .d         (cnv_rst_n),
+    .q         (cnv_ingress_rst_n)
   );
 
-  reset_sync u_rst_bridge_core (
-    .clk       (core_clk),
-    .rst_a_n   (rst_core_n),
-    .rst_b_n   (rst_ring_n),
+  reset_pipe u_rst_pipe_cnv_transmit (
+    .clk       (cnv_clk),
     .test_mode (test_mode),
-    .rst_n     (bridge_core_rst_n)
+    .d         (cnv_rst_n),
+    .q         (cnv_transmit_rst_n)
   );
 
-  reset_sync u_rst_bridge_ring (
+  reset_pipe #(
+    .WIDTH (2)
+  ) u_rst_pipe_ring_node (
     .clk       (ring_clk),
-    .rst_a_n   (rst_core_n),
-    .rst_b_n   (rst_ring_n),
     .test_mode (test_mode),
-    .rst_n     (bridge_ring_rst_n)
+    .d         ({ring_stop_n, ring_rst_n}),
+    .q         ({ring_node_stop_n, ring_node_rst_n})
   );
 
   // Scan chains are stitched after placement
@@ -152,7 +273,7 @@ module chem #(
 
   cnv_ingress u_cnv_ingress (
     .clk             (cnv_clk),
-    .rst_n           (cnv_rst_n),
+    .rst_n           (cnv_ingress_rst_n),
     .rx_iq           (cnv_rx_iq),
     .rx_port         (cnv_rx_port),
     .rx_valid        (cnv_rx_valid),
@@ -172,14 +293,16 @@ module chem #(
     .GROUP (4)
   ) u_ingress_fifo (
     .wr_clk    (cnv_clk),
-    .wr_rst_n  (xfer_cnv_rst_n),
+    .wr_stop_n (fifo_cnv_stop_n),
+    .wr_rst_n  (fifo_cnv_rst_n),
     .wr_en     (in_wr_en),
     .wr_data   (in_wr_data),
     .wr_commit (in_wr_commit),
     .wr_abort  (in_wr_abort),
     .wr_free   (in_wr_free),
     .rd_clk    (core_clk),
-    .rd_rst_n  (xfer_core_rst_n),
+    .rd_stop_n (fifo_core_stop_n),
+    .rd_rst_n  (fifo_core_rst_n),
     .rd_en     (in_rd_en),
     .rd_data   (in_rd_data),
     .rd_count  (in_count)
@@ -207,11 +330,11 @@ module chem #(
 
   port_correct u_port_correct (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (port_correct_rst_n),
     .in_count       (in_count),
     .in_rd_en       (in_rd_en),
     .in_rd_data     (in_rd_data),
-    .in_ready       (xfer_core_rst_n),
+    .in_ready       (fifo_core_stop_n),
     .slot_ready     (slot_ready),
     .vec_valid      (vec_valid),
     .vec_data       (vec_data),
@@ -270,7 +393,8 @@ module chem #(
 
   pilot_corr u_pilot_corr (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (pilot_corr_rst_n),
+    .link_stop_n   (fifo_core_stop_n),
     .cal_enable    (cal_enable),
     .smp_valid     (smp_valid),
     .smp_port      (smp_port),
@@ -292,7 +416,7 @@ module chem #(
 
   cal_update u_cal_update (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (cal_update_rst_n),
     .cal_step     (cal_step),
     .coef_active  (coef_active),
     .cal_coef     (cal_coef),
@@ -316,7 +440,7 @@ module chem #(
 
   cal_mem u_cal_mem (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (cal_mem_rst_n),
     .pilot_req     (cal_pilot_req),
     .pilot_addr    (cal_pilot_addr),
     .pilot_grant   (cal_pilot_grant),
@@ -345,12 +469,13 @@ module chem #(
   );
 
   cal_ram u_cal (
-    .clk   (core_clk),
-    .ce    (cal_ram_ce),
-    .we    (cal_ram_we),
-    .addr  (cal_ram_addr),
-    .wdata (cal_ram_wdata),
-    .rdata (cal_ram_rdata)
+    .clk    (core_clk),
+    .stop_n (cal_mem_stop_n),
+    .ce     (cal_ram_ce),
+    .we     (cal_ram_we),
+    .addr   (cal_ram_addr),
+    .wdata  (cal_ram_wdata),
+    .rdata  (cal_ram_rdata)
   );
 
   // ---------------------------------------------------------------------------
@@ -390,7 +515,7 @@ module chem #(
     .LANES (LANES)
   ) u_slot_sched (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (slot_sched_rst_n),
     .vec_valid    (vec_valid),
     .vec_data     (vec_data),
     .vec_pilot    (vec_pilot),
@@ -430,34 +555,37 @@ module chem #(
   logic [51:0]  engine0_sum_probe1;
 
   hist_ram u_hist0 (
-    .clk   (core_clk),
-    .ce    (engine0_history_enable),
-    .we    (engine0_history_write),
-    .addr  (engine0_history_address),
-    .wdata (engine0_history_write_data),
-    .rdata (engine0_history_read_data)
+    .clk    (core_clk),
+    .stop_n (engine0_stop_n),
+    .ce     (engine0_history_enable),
+    .we     (engine0_history_write),
+    .addr   (engine0_history_address),
+    .wdata  (engine0_history_write_data),
+    .rdata  (engine0_history_read_data)
   );
 
   tap_ram u_tap0a (
-    .wclk  (ring_clk),
-    .wen   (tap_wr_en[0]),
-    .waddr (tap_wr_addr),
-    .wdata (tap_wr_data[45:0]),
-    .rclk  (core_clk),
-    .ren   (engine0_tap_read),
-    .raddr (engine0_tap_address),
-    .rdata (engine0_tap_low)
+    .wclk    (ring_clk),
+    .wstop_n (ring_node_stop_n),
+    .wen     (tap_wr_en[0]),
+    .waddr   (tap_wr_addr),
+    .wdata   (tap_wr_data[45:0]),
+    .rclk    (core_clk),
+    .ren     (engine0_tap_read),
+    .raddr   (engine0_tap_address),
+    .rdata   (engine0_tap_low)
   );
 
   tap_ram u_tap0b (
-    .wclk  (ring_clk),
-    .wen   (tap_wr_en[1]),
-    .waddr (tap_wr_addr),
-    .wdata (tap_wr_data[91:46]),
-    .rclk  (core_clk),
-    .ren   (engine0_tap_read),
-    .raddr (engine0_tap_address),
-    .rdata (engine0_tap_high)
+    .wclk    (ring_clk),
+    .wstop_n (ring_node_stop_n),
+    .wen     (tap_wr_en[1]),
+    .waddr   (tap_wr_addr),
+    .wdata   (tap_wr_data[91:46]),
+    .rclk    (core_clk),
+    .ren     (engine0_tap_read),
+    .raddr   (engine0_tap_address),
+    .rdata   (engine0_tap_high)
   );
 
   tap_engine #(
@@ -465,7 +593,7 @@ module chem #(
     .ENGINE (0)
   ) u_engine0 (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (engine0_rst_n),
     .tap_read           (tap_read),
     .tap_address        (tap_address),
     .tap_half           (tap_half),
@@ -505,34 +633,37 @@ module chem #(
   logic [51:0]  engine1_sum_probe1;
 
   hist_ram u_hist1 (
-    .clk   (core_clk),
-    .ce    (engine1_history_enable),
-    .we    (engine1_history_write),
-    .addr  (engine1_history_address),
-    .wdata (engine1_history_write_data),
-    .rdata (engine1_history_read_data)
+    .clk    (core_clk),
+    .stop_n (engine1_stop_n),
+    .ce     (engine1_history_enable),
+    .we     (engine1_history_write),
+    .addr   (engine1_history_address),
+    .wdata  (engine1_history_write_data),
+    .rdata  (engine1_history_read_data)
   );
 
   tap_ram u_tap1a (
-    .wclk  (ring_clk),
-    .wen   (tap_wr_en[2]),
-    .waddr (tap_wr_addr),
-    .wdata (tap_wr_data[45:0]),
-    .rclk  (core_clk),
-    .ren   (engine1_tap_read),
-    .raddr (engine1_tap_address),
-    .rdata (engine1_tap_low)
+    .wclk    (ring_clk),
+    .wstop_n (ring_node_stop_n),
+    .wen     (tap_wr_en[2]),
+    .waddr   (tap_wr_addr),
+    .wdata   (tap_wr_data[45:0]),
+    .rclk    (core_clk),
+    .ren     (engine1_tap_read),
+    .raddr   (engine1_tap_address),
+    .rdata   (engine1_tap_low)
   );
 
   tap_ram u_tap1b (
-    .wclk  (ring_clk),
-    .wen   (tap_wr_en[3]),
-    .waddr (tap_wr_addr),
-    .wdata (tap_wr_data[91:46]),
-    .rclk  (core_clk),
-    .ren   (engine1_tap_read),
-    .raddr (engine1_tap_address),
-    .rdata (engine1_tap_high)
+    .wclk    (ring_clk),
+    .wstop_n (ring_node_stop_n),
+    .wen     (tap_wr_en[3]),
+    .waddr   (tap_wr_addr),
+    .wdata   (tap_wr_data[91:46]),
+    .rclk    (core_clk),
+    .ren     (engine1_tap_read),
+    .raddr   (engine1_tap_address),
+    .rdata   (engine1_tap_high)
   );
 
   tap_engine #(
@@ -540,7 +671,7 @@ module chem #(
     .ENGINE (1)
   ) u_engine1 (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (engine1_rst_n),
     .tap_read           (tap_read),
     .tap_address        (tap_address),
     .tap_half           (tap_half),
@@ -568,7 +699,7 @@ module chem #(
   // Probe sums to the egress FIFO
   egress u_egress (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (egress_rst_n),
     .engine0_valid  (engine0_sum_valid),
     .engine0_probe0 (engine0_sum_probe0),
     .engine0_probe1 (engine0_sum_probe1),
@@ -594,14 +725,16 @@ module chem #(
     .DEPTH (16)
   ) u_egress_fifo (
     .wr_clk    (core_clk),
-    .wr_rst_n  (xfer_core_rst_n),
+    .wr_stop_n (fifo_core_stop_n),
+    .wr_rst_n  (fifo_core_rst_n),
     .wr_en     (out_wr_en),
     .wr_data   (out_wr_data),
     .wr_commit (out_wr_en),
     .wr_abort  (1'b0),
     .wr_free   (out_free),
     .rd_clk    (cnv_clk),
-    .rd_rst_n  (xfer_cnv_rst_n),
+    .rd_stop_n (fifo_cnv_stop_n),
+    .rd_rst_n  (fifo_cnv_rst_n),
     .rd_en     (out_rd_en),
     .rd_data   (out_rd_data),
     .rd_count  (out_count)
@@ -609,7 +742,7 @@ module chem #(
 
   cnv_transmit u_cnv_transmit (
     .clk          (cnv_clk),
-    .rst_n        (cnv_rst_n),
+    .rst_n        (cnv_transmit_rst_n),
     .fifo_rd_en   (out_rd_en),
     .fifo_rd_data (out_rd_data),
     .fifo_count   (out_count),
@@ -654,7 +787,7 @@ module chem #(
 
   ring_node u_ring_node (
     .clk                   (ring_clk),
-    .rst_n                 (ring_rst_n),
+    .rst_n                 (ring_node_rst_n),
     .in_data               (ring_in_data),
     .in_frame              (ring_in_frame),
     .out_data              (ring_out_data),
@@ -678,8 +811,10 @@ module chem #(
 
   reg_bridge u_reg_bridge (
     .ring_clk              (ring_clk),
+    .ring_stop_n           (bridge_ring_stop_n),
     .ring_rst_n            (bridge_ring_rst_n),
     .core_clk              (core_clk),
+    .core_stop_n           (bridge_core_stop_n),
     .core_rst_n            (bridge_core_rst_n),
     .ring_ready            (bridge_ready),
     .ring_busy             (bridge_busy),
@@ -710,7 +845,7 @@ module chem #(
     .LANES (LANES)
   ) u_core_regs (
     .clk                   (core_clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (core_regs_rst_n),
     .request_valid         (regs_request_valid),
     .request_write         (regs_request_write),
     .request_address       (regs_request_address),

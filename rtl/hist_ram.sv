@@ -5,6 +5,7 @@
 
 module hist_ram (
   input  logic        clk,
+  input  logic        stop_n,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -16,8 +17,8 @@ module hist_ram (
 
   fakeram_256x128 u_macro (
     .clk     (clk),
-    .ce_in   (ce),
-    .we_in   (we),
+    .ce_in   (ce & stop_n),
+    .we_in   (we & stop_n),
     .addr_in (addr),
     .wd_in   ({32'd0, wdata}),
     .rd_out  (read_word)

@@ -6,6 +6,7 @@
 module pilot_corr (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         link_stop_n,
   input  logic         cal_enable,
   input  logic         smp_valid,
   input  logic [1:0]   smp_port,
@@ -77,13 +78,38 @@ module pilot_corr (
   logic window_open;
   logic window_continue;
   logic window_fall;
+  logic window_halt;
   logic word_boundary;
   logic last_index;
 
+  // Ingress link stop. link_run is cleared by the core reset, so only a stop
+  // seen while the correlator runs marks it halted.
+  logic link_run;
+  logic link_halted;
+  logic link_stopping;
+
+  assign link_stopping = link_run && !link_stop_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_run    <= 1'b0;
+      link_halted <= 1'b0;
+    end else begin
+      link_run <= link_stop_n;
+      if (link_stopping) begin
+        link_halted <= 1'b1;
+      end else if (link_stop_n) begin
+        link_halted <= 1'b0;
+      end
+    end
+  end
+
+  // A stop aborts the open window, and while halted nothing opens or continues
+  assign window_halt     = link_stopping || link_halted;
   assign vector_start    = sample_valid && sample_port == 2'd0;
-  assign window_open     = vector_start && sample_pilot && !previous_flag && enable && first_valid;
-  assign window_continue = vector_start && sample_pilot && window_active;
-  assign window_fall     = vector_start && !sample_pilot && window_active;
+  assign window_open     = vector_start && sample_pilot && !previous_flag && enable && first_valid && !window_halt;
+  assign window_continue = vector_start && sample_pilot && window_active && !window_halt;
+  assign window_fall     = window_active && ((vector_start && !sample_pilot) || window_halt);
   assign word_boundary   = vector_index[4:0] == 5'd0;
   assign last_index      = vector_index == 9'd511;
 
@@ -134,6 +160,11 @@ module pilot_corr (
         vector_chip      <= chip;
         vector_first     <= first;
         vector_last      <= last;
+      end
+
+      // After a stop the flag must be seen 0 before a window opens
+      if (window_halt) begin
+        previous_flag <= 1'b1;
       end
 
       if (window_open) begin

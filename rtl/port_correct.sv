@@ -59,8 +59,9 @@ module port_correct (
     end
   end
 
-  // A vector whose reads saw the FIFO read side in reset is dropped at the
-  // output, because the reset leaves stale entries in it.
+  // A vector whose reads meet the stop of the FIFO link is dropped at the
+  // output, because a stopped read side refuses the pops and the entries are
+  // then cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_lost <= 1'b0;
@@ -333,6 +334,6 @@ module port_correct (
   // Checks
   // ---------------------------------------------------------------------------
 
-  port_order: assert property (@(posedge clk) disable iff (!rst_n) !fetch_valid || read_lost || (in_rd_data[25:24] == fetch_port));
+  port_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !fetch_valid || read_lost || (in_rd_data[25:24] == fetch_port));
 
 endmodule

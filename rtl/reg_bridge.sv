@@ -5,8 +5,10 @@
 
 module reg_bridge (
   input  logic        ring_clk,
+  input  logic        ring_stop_n,
   input  logic        ring_rst_n,
   input  logic        core_clk,
+  input  logic        core_stop_n,
   input  logic        core_rst_n,
 
   output logic        ring_ready,
@@ -46,6 +48,7 @@ module reg_bridge (
   logic        response_toggle;
   logic        response_sync;
   logic        response_seen;
+  logic        ring_started;
 
   synchronizer #(
     .WIDTH (1)
@@ -58,17 +61,20 @@ module reg_bridge (
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      ring_ready     <= 1'b0;
+      ring_started   <= 1'b0;
       request_toggle <= 1'b0;
       response_seen  <= 1'b0;
     end else begin
-      ring_ready    <= 1'b1;
+      ring_started  <= 1'b1;
       response_seen <= response_sync;
-      if (ring_request_valid) begin
+      if (ring_request_valid && ring_stop_n) begin
         request_toggle <= !request_toggle;
       end
     end
   end
+
+  // A stopped side is not ready, and a response arriving then is lost
+  assign ring_ready = ring_started && ring_stop_n;
 
   // Held request, stable while the toggles differ
   always_ff @(posedge ring_clk) begin
@@ -80,7 +86,7 @@ module reg_bridge (
   end
 
   assign ring_busy           = request_toggle != response_sync;
-  assign ring_response_valid = response_sync != response_seen;
+  assign ring_response_valid = (response_sync != response_seen) && ring_stop_n;
 
   // ---------------------------------------------------------------------------
   // Core side
@@ -107,7 +113,7 @@ module reg_bridge (
 
   // A request waits while the registers still finish an access from before a
   // bridge reset, and only a response to a forwarded request is returned.
-  assign take = (request_sync != request_seen) && !outstanding && !core_busy;
+  assign take = (request_sync != request_seen) && !outstanding && !core_busy && core_stop_n;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -123,7 +129,7 @@ module reg_bridge (
       end else if (core_response_valid) begin
         outstanding <= 1'b0;
       end
-      if (core_response_valid && outstanding) begin
+      if (core_response_valid && outstanding && core_stop_n) begin
         response_toggle <= !response_toggle;
       end
     end
@@ -139,7 +145,7 @@ module reg_bridge (
 
   // Held response, stable while the toggles differ
   always_ff @(posedge core_clk) begin
-    if (core_response_valid && outstanding) begin
+    if (core_response_valid && outstanding && core_stop_n) begin
       response_data         <= core_response_data;
       response_status       <= core_response_status;
       response_active_bank  <= core_active_bank;

@@ -1,36 +1,32 @@
 // =============================================================================
 // reset_sync.sv
-// Reset synchronizer, asynchronous assertion, two-stage release
+// Domain reset generator, stop then synchronous clear
 // =============================================================================
 
 module reset_sync (
+  input  logic raw_n,
   input  logic clk,
-  input  logic rst_a_n,
-  input  logic rst_b_n,
   input  logic test_mode,
+  output logic stop_n,
   output logic rst_n
 );
 
-  logic raw_n;
   logic first_stage;
   logic second_stage;
+  logic stop_stage;
+  logic clear_stage;
 
-  // Either raw reset asserts
-  assign raw_n = rst_a_n & rst_b_n;
-
-  // These two registers are the only ones with an asynchronous clear, and they
-  // stay off the scan chains.
-  always_ff @(posedge clk or negedge raw_n) begin
-    if (!raw_n) begin
-      first_stage  <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage  <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // Plain flip-flops without any reset, so the port is sampled only as data
+  always_ff @(posedge clk) begin
+    first_stage  <= raw_n;
+    second_stage <= first_stage;
+    stop_stage   <= second_stage;
+    clear_stage  <= stop_stage;
   end
 
-  // Raw reset in test mode
-  assign rst_n = test_mode ? raw_n : second_stage;
+  // Stop is held until the clear has been applied, so both release together
+  // and a one-cycle clear is always covered by the stop.
+  assign stop_n = test_mode ? raw_n : stop_stage & clear_stage;
+  assign rst_n  = test_mode ? raw_n : clear_stage;
 
 endmodule

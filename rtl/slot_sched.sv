@@ -231,6 +231,6 @@ module slot_sched #(
   // Checks
   // ---------------------------------------------------------------------------
 
-  vector_on_time: assert property (@(posedge clk) disable iff (!rst_n) !vec_valid || correction_end);
+  vector_on_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !vec_valid || correction_end);
 
 endmodule

@@ -437,7 +437,7 @@ module tap_engine #(
   // Checks
   // ---------------------------------------------------------------------------
 
-  write_read_apart: assert property (@(posedge clk) disable iff (!rst_n) !(slot_write && t2_valid));
+  write_read_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(slot_write && t2_valid));
 
   // ENGINE names the instance only, both engines are the same logic. The
   // reserved tap bits and the masked tap data are not used.

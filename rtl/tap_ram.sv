@@ -5,6 +5,7 @@
 
 module tap_ram (
   input  logic        wclk,
+  input  logic        wstop_n,
   input  logic        wen,
   input  logic [4:0]  waddr,
   input  logic [45:0] wdata,
@@ -17,7 +18,7 @@ module tap_ram (
   fakeregfile_32x46 u_macro (
     .wclk      (wclk),
     .rclk      (rclk),
-    .wen_in    (wen),
+    .wen_in    (wen & wstop_n),
     .ren_in    (ren),
     .waddr_in  (waddr),
     .raddr_in  (raddr),

@@ -10,10 +10,8 @@ module reset_tb;
   localparam realtime RING_HALF = 5000.0;
   localparam realtime TEST_HALF = 5000.0;
 
-  // Minimum reset lengths of the specification
-  localparam realtime CORE_RESET = 21000.0;
-  localparam realtime CNV_RESET  = 5100.0;
-  localparam realtime RING_RESET = 21000.0;
+  // Power-up reset length of the specification
+  localparam realtime POWER_UP = 200000.0;
 
   localparam realtime RUN = 2000000.0;
 
@@ -109,12 +107,11 @@ module reset_tb;
       shift_cycles = 1000;
     end
 
-    // Functional mode: every reset at its minimum length, from an unknown state
-    fork
-      #(CORE_RESET) rst_core_n = 1'b1;
-      #(CNV_RESET)  rst_cnv_n  = 1'b1;
-      #(RING_RESET) rst_ring_n = 1'b1;
-    join
+    // Functional mode: every reset at the power-up length, from an unknown state
+    #(POWER_UP);
+    rst_core_n = 1'b1;
+    rst_cnv_n  = 1'b1;
+    rst_ring_n = 1'b1;
     check_control = 1'b1;
     #(RUN);
 
