@@ -310,27 +310,80 @@ Cycle  valid  port  pilot  Result
 
 The block sends each output sample for one clk_cnv cycle with
 ``cnv_tx_valid`` = 1, ``cnv_tx_iq`` = {I[15:0], Q[15:0]} and ``cnv_tx_probe``
-= probe. Each slot gives two samples, probe 0 and then probe 1, normally in
-consecutive cycles. All transmit outputs are registered. ``cnv_tx_iq`` and
+= probe. All transmit outputs are registered. ``cnv_tx_iq`` and
 ``cnv_tx_probe`` hold their last value while ``cnv_tx_valid`` is 0, and all
-three are 0 in reset. Samples leave at the slot rate, one pair per 8 core
-cycles on average, so about one clk_cnv cycle in two carries a sample.
+three are 0 in reset.
 
-The outputs of a vector leave the block about 50 ns after its port-3 sample is
-on the pins, and up to 8 ns later when slots run back to back. This figure is
-an estimate from the cycle tables, so a testbench should match outputs by
-order. The example below shows two slots.
+Output pairs leave on a fixed frame of four clk_cnv cycles, which is the
+converter's vector period. Cycle 0 is the first cycle in which the transmit
+logic runs after a converter reset (section 7), and cycle c is in frame
+position c mod 4. A pair is probe 0 in position 0 and probe 1 in position 1 of
+one frame, and positions 2 and 3 never carry a sample. While the block runs,
+pairs are therefore exactly four cycles apart, and the PHY needs no ready
+signal.
 
-=====  =====  =====  ===================
-Cycle  valid  probe  iq
-=====  =====  =====  ===================
-0      1      0      slot n, probe 0
-1      1      1      slot n, probe 1
-2      0      1      held
-3      0      1      held
-4      1      0      slot n+1, probe 0
-5      1      1      slot n+1, probe 1
-=====  =====  =====  ===================
+Each frame is decided in position 1 of the frame before, three cycles ahead of
+its probe 0, from the number of entries published in the egress FIFO. The
+rules below apply.
+
+1. After a converter reset the block primes. It sends nothing until the count
+   shows at least 6 entries (three whole pairs) in a position 1, then sends the
+   oldest pair in the next frame and runs.
+2. While it runs, it sends the oldest pair in every frame whose count showed
+   at least 2 entries (one whole pair).
+3. A frame whose count showed fewer than 2 entries stays empty. This is an
+   underflow, and the block primes again as in rule 1 on the same frame
+   positions. An underflow loses no pair and is not counted.
+4. A core reset clears the FIFO while the transmit logic keeps running. A
+   pair whose reads meet the clear is not sent, its frame stays empty, and the
+   block primes again.
+5. A converter reset sets the outputs to 0 at once, which can cut a pair after
+   its probe 0, and frame positions start again from cycle 0 after the
+   release.
+
+The block reads pairs only whole, so it never sends half a pair, even while
+the count includes probe 0 of a pair whose probe 1 is not yet published. One
+or two pairs left after a reset or an underflow wait for a third. The start on
+three pairs covers the core's timing with a margin that is derived in the
+Llanes-CHEM Specification, section 7.2. The example below shows a start, an
+underflow when the core pauses, and the restart. Pairs 0 to 3 are first
+counted whole in cycles 6, 10, 14 and 18, and pairs 4 to 6 in cycles 40, 44
+and 48. Counts are given in position 1, in entries.
+
+=====  ========  =====  =====  =====  =======================================
+Cycle  Position  Count  valid  probe  Result
+=====  ========  =====  =====  =====  =======================================
+0      0         0      0      0      first cycle after the reset, priming
+9      1         2      0      0      one whole pair, priming
+13     1         4      0      0      two whole pairs, priming
+17     1         6      0      0      three whole pairs, pair 0 due, running
+20     0         ..     1      0      pair 0, probe 0
+21     1         6      1      1      pair 0, probe 1, pair 1 due
+22     2         ..     0      1      held
+23     3         ..     0      1      held
+24     0         ..     1      0      pair 1, probe 0
+32     0         ..     1      0      pair 3, probe 0
+33     1         0      1      1      pair 3, probe 1, underflow, priming
+36     0         ..     0      1      empty frame
+41     1         2      0      1      one whole pair, priming
+45     1         4      0      1      two whole pairs, priming
+49     1         6      0      1      three whole pairs, pair 4 due, running
+52     0         ..     1      0      pair 4, probe 0
+56     0         ..     1      0      pair 5, probe 0
+60     0         ..     1      0      pair 6, probe 0
+=====  ========  =====  =====  =====  =======================================
+
+If a run starts with the check in cycle d, probe 0 of its pair m leaves in
+cycle d + 3 + 4m. Vectors also arrive every four cycles, so the delay from a
+vector to its outputs is constant from a start to the next underflow or reset.
+The check d falls 0 to 3 cycles after pair 2 of the run is first counted
+whole, and that cycle moves with the core's timing by up to the spread D of
+the Llanes-CHEM Specification, section 7.2. The delay can therefore differ by
+up to D + 3 cycles from one start to the next, 5 cycles (10.2 ns) with the
+block's slot scheduler. The outputs of a vector leave the block about 66 to
+76 ns after its port-3 sample is on the pins. This is an estimate from the
+cycle tables and the reference model, so a testbench should match outputs by
+order.
 
 Before the first bank swap after a core reset both probes send 0 (section
 6.2, BANK).

@@ -924,11 +924,130 @@ egress drop counter (8 bits, wrapping) counts one.
 
 The egress FIFO holds 16 entries of 33 bits, {probe, I[15:0], Q[15:0]}, built
 as in section 4.2 with one entry published per edge, since every write is
-committed at once. The converter side reads one entry per clk_cnv cycle while
-any is published and drives it on the transmit port two edges after the read.
-A pair arrives every 8 core cycles and leaves in 2 of about 4 clk_cnv cycles,
-so the FIFO holds at most a few entries, and pairs are dropped only while its
-converter side is in reset.
+committed at once. Its converter side, cnv_transmit, sends one pair per frame
+of four clk_cnv cycles at fixed positions, with the rules of the Llanes-CHEM
+Interface Specification, section 4.2.
+
+7.1 Transmit frame
+------------------
+
+A two-bit position counter leaves the transmit logic's reset at 3, so the
+first cycle after the release is position 0, and then counts freely. The
+published entry count is checked in position 1 of every frame, against 6
+entries while cnv_transmit primes and 2 while it runs, and decides the pair of
+the next frame. The steps of one pair are listed below.
+
+==============  ==============================================================
+Position        cnv_transmit
+==============  ==============================================================
+1               count checked, read enable registered
+2               first read (probe 0)
+3               second read (probe 1), issued only if the first was taken,
+                probe 0 registered on the outputs if both were taken
+0 (next frame)  probe 0 on the pins, probe 1 registered on the outputs
+1 (next frame)  probe 1 on the pins, next check
+==============  ==============================================================
+
+A check that fails while cnv_transmit runs is an underflow. The frame stays
+empty and cnv_transmit primes again, so the next pair leaves once three whole
+pairs are counted, on the same frame positions. One or two pairs that arrive
+after an underflow are held until a third is counted. Underflows are not counted,
+because they lose no pair and the transmit logic has no register port.
+
+Egress writes probe 0 and probe 1 in consecutive core cycles, and each word
+reaches the count 3 or 4 clk_cnv edges after its write, so for one clk_cnv
+cycle the count can hold probe 0 of a pair without its probe 1. cnv_transmit
+always reads two entries, so its read pointer is even at every check, and the
+entries after it are published in order. A count of 2 therefore always holds
+the head pair whole and a count of 6 three whole pairs, and a half pair can
+only be the last one.
+
+The FIFO takes a pop only while its count is not 0, but loads the head entry
+in either case, and a core reset can clear the count between a check and its
+reads. cnv_transmit therefore issues the second read only if the first was
+taken and sends the pair only if both were, as listed below. A converter reset
+clears the transmit logic and the FIFO read side together, so a pair cut by it
+leaves no odd read pointer behind. Any reset of the transmit logic must also
+clear the FIFO read side, or every later pair would leave with its probes
+swapped.
+
+===========================  ============================================
+Count in the read cycles     Pair
+===========================  ============================================
+0 in position 2              not read, frame empty, priming
+0 in position 3 only         first entry read and discarded, frame empty,
+                             priming
+not 0 in positions 2 and 3   sent whole
+===========================  ============================================
+
+7.2 FIFO level
+--------------
+
+The converter clock runs at four times the sample rate, so a vector arrives
+every four clk_cnv cycles and the frame never drifts against the vectors. The
+core only moves the write times of the pairs. Let C_n be the cycle in which
+pair n of a run is first counted whole, so that C_n = 4n + a + e_n with
+0 <= e_n <= D, where D is the spread of the count cycles. The run starts at the
+first check d with C_2 <= d, so C_2 > d - 4, and pair m is checked at d + 4m.
+The slack of pair m at its check is then
+
+  d + 4m - C_m = (d - C_2) + 8 - (e_m - e_2) >= 8 - D,
+
+so every pair is counted by its check while D is at most 8 cycles, two frames.
+The start gives a slack of 8 + (0 to 3) cycles, against a worst spread of 6
+cycles at nominal clocks and 5 at capacity (table below), which leaves at
+least 2 cycles. A start on two pairs would leave 4 + (0 to 3) - D, and
+underflows at nominal clocks. A vector whose ingress synchronizer takes one
+core edge late can miss its slot and be written up to 9 ns late against the
+frame, 1 ns more than after an idle slot, and one late publish edge for the
+same pair then takes the slack below 0.
+
+In the same way C_j >= 4j + a >= 4j + C_2 - 8 - D > 4j + d - 12 - D, so at the
+check of pair m at most pairs m to m + 4 are counted, with one half pair at
+most. The reference model gives 1 to 4 whole pairs at a check and at most 12
+entries in the FIFO, one pair more than with a start on two pairs. The write
+side sees the reads 3 or 4 core edges late, which hides at most 2 more
+entries, so egress finds at least 16 - 12 - 2 = 2 entries free where it needs
+2 and drops no pair.
+
+A slot starts in the cycle in which its vector is queued, or 8 cycles after
+the previous slot (section 5.1). The write times therefore move only by the
+core cycle, the extra synchronizer edge of the ingress FIFO and the wait for
+the previous slot, about 3 ns in all. In the capacity run the phase between
+the clocks is fixed, and only the extra synchronizer edge remains. Slots tied
+to a fixed 8 ns grid, which leaves one slot idle about every 59 slots at
+nominal clocks, would move them by up to 8 ns, and a late ingress edge by 1 ns
+more. The rule is sized for this grid. The figures for both clock settings are
+listed below.
+
+==============================================  ==============  ==============
+Figure                                          Nominal         Capacity
+==============================================  ==============  ==============
+clk_cnv period                                  2.0345 ns       2.000 ns
+frame and vector period                         8.138 ns        8.000 ns
+start slack, cycles                             8 to 11         8 to 11
+D, slot scheduler                               2               1
+D, fixed grid with late synchronizer edges      6               5
+slack at a check, fixed grid, least             2               3
+whole pairs at a check, fixed grid              1 to 4          1 to 3
+entries in the FIFO, bound                      12              12
+free entries at the egress check, bound         2               2
+==============================================  ==============  ==============
+
+The reference model runs the rule with slots on the fixed grid at both
+settings, over 16 slot phases, 4 clock phases and 4 frame phases, with 5
+patterns of ingress vectors seen 1 or 2 ns late and 4 patterns of late publish
+edges. It gives pairs exactly 4 cycles apart and the figures of the table, and
+it keeps a case at nominal clocks in which one late ingress edge and one late
+publish edge underflow a start on two pairs. A simulation of egress, the FIFO
+and cnv_transmit with slots on the fixed grid and synchronizers that take half
+of the changes inside the last 1 ns before an edge one edge late covered 320
+phase settings of 1,200 vectors at each clock setting. With a start on three
+pairs it showed no underflow and no drop at either setting, 3 to 10 entries at
+the checks, at most 12 entries in the FIFO and at least 5 entries free at the
+egress check. With a start on two pairs the same
+runs at nominal clocks underflowed in 3 of 320 steady runs and in 7 of 320
+restarts after a pause.
 
 8 Memories
 ==========

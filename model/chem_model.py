@@ -352,3 +352,48 @@ class ChemModel:
         self.write_pointer = (self.write_pointer + 1) % HISTORY_DEPTH
         self.vector_index += 1
         return outputs
+
+
+# =============================================================================
+# Transmit cadence
+# =============================================================================
+
+FRAME = 4
+DECISION_POSITION = 1
+START_PAIRS = 3
+
+
+def published_cycles(second_word_times, release, period, late=()):
+    # The first synchronizer stage takes the first clk_cnv edge after the write
+    # of the second word, and the count shows the pair two edges later. A pair
+    # listed in late misses that first edge.
+    cycles = []
+    for pair, time in enumerate(second_word_times):
+        first_edge = int((time - release) // period) + 1
+        cycles.append(first_edge + 2 + (1 if pair in late else 0))
+    return cycles
+
+
+def transmit_cycles(published, origin=0, start_pairs=START_PAIRS):
+    # Pin cycle of probe 0 for each pair (probe 1 follows one cycle later), or
+    # None for a pair that is still waiting. published[n] is the cycle in which
+    # the read-side count first holds pair n whole, and origin is position 0
+    # of a frame. start_pairs other than START_PAIRS is for comparison only.
+    assert all(first <= second for first, second in zip(published, published[1:]))
+    pins = [None] * len(published)
+    running = False
+    seen = 0
+    sent = 0
+    decision = origin + DECISION_POSITION
+    last = max(published, default=origin)
+    while sent < len(published) and (running or decision <= last + FRAME):
+        while seen < len(published) and published[seen] <= decision:
+            seen += 1
+        if seen - sent >= (1 if running else start_pairs):
+            pins[sent] = decision + FRAME - DECISION_POSITION
+            sent += 1
+            running = True
+        else:
+            running = False
+        decision += FRAME
+    return pins

@@ -7,6 +7,7 @@ import unittest
 
 from chem_model import (ChemModel, correct_sample, egress_round, pack_pair, pack_tap, pack_vector,
                         pilot_words_from_chips, update_coefficient)
+from chem_model import FRAME, published_cycles, transmit_cycles
 
 HALF = (256, 0)
 HALF_J = (0, 256)
@@ -200,6 +201,190 @@ class Calibration(unittest.TestCase):
 
         # R = C = 2^18, E = -2^17, shift 4, P = -2^13 * 2^14 = -2^27, delta = -2^27 >> 20
         self.assertEqual(model.coefficients, [(4096 - 128, 0)] * 4)
+
+
+# =============================================================================
+# Transmit cadence
+# =============================================================================
+
+NOMINAL_CNV = 2.0345
+CAPACITY_CNV = 2.0
+SLOT = 8.0
+VECTORS = 600
+
+
+def slot_writes(vectors, vector_period, offset, pause_start=None, pause_length=0, late=(), late_by=1.0):
+    # Second-word write times with slots on a fixed grid. A vector takes the
+    # first free slot after it is ready, so a slot stays idle when none is. A
+    # vector listed in late is seen late_by ns later, as after a missed edge
+    # of the ingress synchronizer.
+    times = []
+    start = None
+    for vector in range(vectors):
+        delay = pause_length if pause_start is not None and vector >= pause_start else 0
+        ready = offset + vector_period * (vector + delay) + (late_by if vector in late else 0.0)
+        earliest = -(-ready // SLOT) * SLOT
+        start = earliest if start is None else max(earliest, start + SLOT)
+        times.append(start + 17.0)
+    return times
+
+
+def near_slot_edge(vectors, vector_period, offset, window, first=0):
+    # vectors ready less than window ns before a slot edge
+    near = set()
+    for vector in range(first, vectors):
+        ready = offset + vector_period * vector
+        if -(-ready // SLOT) * SLOT - ready < window:
+            near.add(vector)
+    return near
+
+
+def fifo_peak(writes, pins, release, period):
+    # the two pops of a pair are taken at the edges that end positions 2 and 3
+    pops = sorted(release + (pin + offset) * period for pin in pins for offset in (-1, 0))
+    peak = 0
+    popped = 0
+    for pair, time in enumerate(writes):
+        while popped < len(pops) and pops[popped] <= time:
+            popped += 1
+        peak = max(peak, 2 * (pair + 1) - popped)
+    return peak
+
+
+def decision_levels(published, pins):
+    levels = []
+    seen = 0
+    for pair, pin in enumerate(pins):
+        while seen < len(published) and published[seen] <= pin - 3:
+            seen += 1
+        levels.append(seen - pair)
+    return levels
+
+
+def count_slack(published, pins):
+    return min(pin - 3 - cycle for pin, cycle in zip(pins, published))
+
+
+class TransmitCadence(unittest.TestCase):
+    def check_steady(self, cnv_period, vector_period):
+        egress_patterns = (set(), set(range(0, VECTORS, 3)), set(range(VECTORS)) - {1},
+                           set(range(VECTORS // 2 + 1, VECTORS)))
+        worst = {"spread": 0, "levels": set(), "peak": 0, "slack": None}
+        for offset in [step * 0.5 for step in range(16)]:
+            ingress_patterns = ((set(), 0.0), (set(range(0, VECTORS, 3)), 1.0),
+                                (near_slot_edge(VECTORS, vector_period, offset, 1.0), 1.0),
+                                ({VECTORS // 2}, 1.0),
+                                (near_slot_edge(VECTORS, vector_period, offset, 2.0, VECTORS // 2), 2.0))
+            for ingress, late_by in ingress_patterns:
+                writes = slot_writes(VECTORS, vector_period, offset, late=ingress, late_by=late_by)
+                for release in (0.0, 0.37, 1.1, 1.9):
+                    for late in egress_patterns:
+                        published = published_cycles(writes, release, cnv_period, late)
+                        excess = [cycle - FRAME * pair for pair, cycle in enumerate(published)]
+                        worst["spread"] = max(worst["spread"], max(excess) - min(excess))
+                        for origin in range(FRAME):
+                            pins = transmit_cycles(published, origin)
+                            self.assertNotIn(None, pins)
+                            self.assertEqual({second - first for first, second in zip(pins, pins[1:])}, {FRAME})
+                            self.assertEqual({pin % FRAME for pin in pins}, {origin})
+                            worst["levels"] |= set(decision_levels(published, pins))
+                            worst["peak"] = max(worst["peak"], fifo_peak(writes, pins, release, cnv_period))
+                            slack = count_slack(published, pins)
+                            worst["slack"] = slack if worst["slack"] is None else min(worst["slack"], slack)
+        return worst
+
+    def test_steady_state_nominal(self):
+        worst = self.check_steady(NOMINAL_CNV, FRAME * NOMINAL_CNV)
+        self.assertEqual(worst["spread"], 6)
+        self.assertEqual(worst["levels"], {1, 2, 3, 4})
+        self.assertEqual(worst["peak"], 12)
+        self.assertEqual(worst["slack"], 2)
+
+        # about one idle slot in 59 at 8.138 ns per vector
+        writes = slot_writes(VECTORS, FRAME * NOMINAL_CNV, 7.5)
+        gaps = [second - first for first, second in zip(writes, writes[1:])]
+        self.assertEqual(set(gaps), {SLOT, 2 * SLOT})
+        self.assertIn(gaps.count(2 * SLOT), (10, 11))
+
+    def test_capacity(self):
+        worst = self.check_steady(CAPACITY_CNV, FRAME * CAPACITY_CNV)
+        self.assertEqual(worst["spread"], 5)
+        self.assertEqual(worst["levels"], {1, 2, 3})
+        self.assertEqual(worst["peak"], 10)
+        self.assertEqual(worst["slack"], 3)
+
+        writes = slot_writes(VECTORS, FRAME * CAPACITY_CNV, 3.0)
+        self.assertEqual({second - first for first, second in zip(writes, writes[1:])}, {SLOT})
+
+    def test_two_pair_start_underflows(self):
+        # Vector 14 is seen one core edge late and misses its slot, and pair 14
+        # is published one clk_cnv edge late. A start on two pairs then
+        # underflows, while either miss alone or a start on three pairs does not.
+        writes = slot_writes(40, FRAME * NOMINAL_CNV, 5.1, late={14})
+        self.assertEqual(writes[14] - writes[13], 2 * SLOT)
+        published = published_cycles(writes, 0.5, NOMINAL_CNV, late={14})
+        two_pair = transmit_cycles(published, origin=1, start_pairs=2)
+        self.assertEqual(published[1], two_pair[0] - 3)
+        self.assertEqual(published[14], two_pair[13] + 2)
+        self.assertGreater(two_pair[14] - two_pair[13], FRAME)
+
+        pins = transmit_cycles(published, origin=1)
+        self.assertEqual({second - first for first, second in zip(pins, pins[1:])}, {FRAME})
+        self.assertEqual(count_slack(published, pins), 3)
+
+        for ingress, egress in (({14}, set()), (set(), {14})):
+            writes = slot_writes(40, FRAME * NOMINAL_CNV, 5.1, late=ingress)
+            published = published_cycles(writes, 0.5, NOMINAL_CNV, late=egress)
+            two_pair = transmit_cycles(published, origin=1, start_pairs=2)
+            self.assertEqual({second - first for first, second in zip(two_pair, two_pair[1:])}, {FRAME})
+
+    def test_start_after_reset(self):
+        self.assertEqual(transmit_cycles([6, 10, 14, 18]), [20, 24, 28, 32])
+        self.assertEqual(transmit_cycles([5, 9, 13]), [16, 20, 24])
+        self.assertEqual(transmit_cycles([6, 10, 14], origin=2), [18, 22, 26])
+
+        # one or two pairs alone wait for a third
+        self.assertEqual(transmit_cycles([6]), [None])
+        self.assertEqual(transmit_cycles([6, 10]), [None, None])
+        self.assertEqual(transmit_cycles([6, 10, 30]), [36, 40, 44])
+
+    def test_underflow_and_restart(self):
+        self.assertEqual(transmit_cycles([6, 10, 14, 18, 40, 44, 48]), [20, 24, 28, 32, 52, 56, 60])
+        self.assertEqual(transmit_cycles([6, 10, 14, 18, 40, 44]), [20, 24, 28, 32, None, None])
+
+        # a pause of 5 vectors exceeds the largest start slack of 11 cycles
+        writes = slot_writes(VECTORS, FRAME * NOMINAL_CNV, 3.0, pause_start=200, pause_length=5)
+        published = published_cycles(writes, 0.9, NOMINAL_CNV)
+        pins = transmit_cycles(published)
+        self.assertNotIn(None, pins)
+        spacing = [second - first for first, second in zip(pins, pins[1:])]
+        self.assertEqual(set(spacing[:199] + spacing[200:]), {FRAME})
+        self.assertGreater(spacing[199], FRAME)
+        self.assertEqual({pin % FRAME for pin in pins}, {0})
+
+        # the restart takes the first decision that sees three whole pairs
+        restart = pins[200] - 3
+        self.assertLessEqual(published[202], restart)
+        self.assertGreater(published[202], restart - FRAME)
+
+    def test_latency_between_starts(self):
+        # The delay from a vector to its probe 0 is fixed within a run and
+        # moves only at a restart, by at most the spread plus 3 cycles.
+        delays = set()
+        for pause_start in range(100, 220, 3):
+            writes = slot_writes(300, FRAME * NOMINAL_CNV, 3.0, pause_start=pause_start, pause_length=5,
+                                 late=set(range(1, 300, 3)))
+            published = published_cycles(writes, 0.9, NOMINAL_CNV, late=set(range(0, 300, 5)))
+            pins = transmit_cycles(published)
+            runs = {pin - FRAME * (pair + (5 if pair >= pause_start else 0)) for pair, pin in enumerate(pins)}
+            self.assertLessEqual(len(runs), 2)
+            delays |= runs
+        self.assertLessEqual(max(delays) - min(delays), 6 + 3)
+        self.assertGreater(max(delays) - min(delays), 3)
+
+    def test_published_cycles(self):
+        self.assertEqual(published_cycles([3.0, 4.0, 6.0], 0.0, 2.0), [4, 5, 6])
+        self.assertEqual(published_cycles([3.0, 4.0], 0.5, 2.0, late={0}), [5, 4])
 
 
 if __name__ == "__main__":
