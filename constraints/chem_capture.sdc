@@ -8,10 +8,14 @@
 # ------------------------------------------------------------------------------
 
 # Capture: the clock controllers pass one or two PLL pulses to the core and
-# converter registers, the ring registers run on clk_test, and the reset
-# ports bypass the reset synchronizers.
+# converter registers and the ring registers run on clk_test.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+
+# The reset ports bypass the synchronizers in test mode. The tester holds them
+# high from before the first shift through every capture, so they are
+# constants here as in shift.
+set_case_analysis 1 [get_ports {rst_core_n rst_cnv_n rst_ring_n}]
 
 # The scan chains carry data only in shift. Outside it the tester holds
 # scan_in low and does not strobe scan_out, so both are held as constants.

@@ -47,37 +47,16 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
 
 # ------------------------------------------------------------------------------
-# Asynchronous inputs
+# Pulse count
 # ------------------------------------------------------------------------------
 
-# Resets
-set_input_delay 0.0 -clock clk_core -min [get_ports rst_core_n]
-set_input_delay 0.0 -clock clk_core -max [get_ports rst_core_n]
-set_input_delay 0.0 -clock clk_cnv  -min [get_ports rst_cnv_n]
-set_input_delay 0.0 -clock clk_cnv  -max [get_ports rst_cnv_n]
-set_input_delay 0.0 -clock clk_ring -min [get_ports rst_ring_n]
-set_input_delay 0.0 -clock clk_ring -max [get_ports rst_ring_n]
-
-# The reset ports assert asynchronously and are released through two-stage
-# synchronizers in every domain they reach, so they are bounded to one core
-# period instead of being timed to a clock. In test mode they also pass the
-# synchronizers to the register resets, under the same bound. There the tester
-# sets them during shift and holds them through capture. In capture the core
-# and converter registers run on the clock of their own reset port, so the
-# hold cut lies inside one clock, but a port that stands still starts no edge.
-# In shift their paths end on D pins, which no scan flip-flop samples, and on
-# the synchronizers' clears, which the bypass hides. None reaches an SI pin.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cnv_n rst_ring_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_cnv_n rst_ring_n}]
-
-# Pulse count
 set_input_delay 0.0 -clock clk_test -min [get_ports test_double_pulse]
 set_input_delay 0.0 -clock clk_test -max [get_ports test_double_pulse]
 
 # The tester sets test_double_pulse during shift and holds it through capture,
 # and only the clock controllers read it, on their own fast clocks, so it is
-# bounded like a reset rather than timed to clk_test. Those registers run on
-# the PLL clocks in every mode, so its hold cut never lies inside one clock.
+# bounded to one core period rather than timed to clk_test. Those registers run
+# on the PLL clocks in every mode, so its hold cut never lies inside one clock.
 set_max_delay 1000.0 -ignore_clock_latency -from [get_ports test_double_pulse]
 set_false_path -hold -from [get_ports test_double_pulse]
 
@@ -127,6 +106,15 @@ set_false_path -hold -from [get_cells u_cnv_ingress.drop_gray*] -to [get_pins u_
 set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_cnv_ingress.tag_error_gray*] -to [get_pins u_core_regs.u_tag_error_sync.first_stage*/D]
 set_false_path -hold -from [get_cells u_cnv_ingress.tag_error_gray*] -to [get_pins u_core_regs.u_tag_error_sync.first_stage*/D]
 
+# FIFO link reset handshake. The request, raised on the core side, and the
+# acknowledge, raised on the converter side, each stay high until the other
+# side has seen them, and each reaches the other side through a two-flop
+# synchronizer.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_link_fifo.request*] -to [get_pins u_link_fifo.u_request_sync.first_stage*/D]
+set_false_path -hold -from [get_cells u_link_fifo.request*] -to [get_pins u_link_fifo.u_request_sync.first_stage*/D]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_link_fifo.acknowledge*] -to [get_pins u_link_fifo.u_acknowledge_sync.first_stage*/D]
+set_false_path -hold -from [get_cells u_link_fifo.acknowledge*] -to [get_pins u_link_fifo.u_acknowledge_sync.first_stage*/D]
+
 # ------------------------------------------------------------------------------
 # Register bridge crossings, ring side and clk_core
 # ------------------------------------------------------------------------------
@@ -150,3 +138,10 @@ set_false_path -hold -from [get_cells u_reg_bridge.response_toggle*] -to [get_pi
 # and the ring node reads it only on the synchronized toggle.
 set_max_delay 1000.0 -ignore_clock_latency -from [get_cells {u_reg_bridge.response_data* u_reg_bridge.response_status* u_reg_bridge.response_active_bank* u_reg_bridge.response_pending*}] -to [get_pins u_ring_node.*/D]
 set_false_path -hold -from [get_cells {u_reg_bridge.response_data* u_reg_bridge.response_status* u_reg_bridge.response_active_bank* u_reg_bridge.response_pending*}] -to [get_pins u_ring_node.*/D]
+
+# Bridge link reset handshake, the same scheme between the core side and the
+# ring side
+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_link_bridge.request*] -to [get_pins u_link_bridge.u_request_sync.first_stage*/D]
+set_false_path -hold -from [get_cells u_link_bridge.request*] -to [get_pins u_link_bridge.u_request_sync.first_stage*/D]
+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_link_bridge.acknowledge*] -to [get_pins u_link_bridge.u_acknowledge_sync.first_stage*/D]
+set_false_path -hold -from [get_cells u_link_bridge.acknowledge*] -to [get_pins u_link_bridge.u_acknowledge_sync.first_stage*/D]

@@ -50,3 +50,23 @@ set_input_delay  {*}$test -max 5000.0 -add_delay [get_ports {cnv_rx_* ring_in_*}
 set_input_delay  {*}$test -min    0.0 -add_delay [get_ports {cnv_rx_* ring_in_*}]
 set_output_delay {*}$test -max 5000.0 -add_delay [get_ports {cnv_tx_* ring_out_*}]
 set_output_delay {*}$test -min    0.0 -add_delay [get_ports {cnv_tx_* ring_out_*}]
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+set_input_delay 0.0 -clock clk_core -min [get_ports rst_core_n]
+set_input_delay 0.0 -clock clk_core -max [get_ports rst_core_n]
+set_input_delay 0.0 -clock clk_cnv  -min [get_ports rst_cnv_n]
+set_input_delay 0.0 -clock clk_cnv  -max [get_ports rst_cnv_n]
+set_input_delay 0.0 -clock clk_ring -min [get_ports rst_ring_n]
+set_input_delay 0.0 -clock clk_ring -max [get_ports rst_ring_n]
+
+# With test_mode free the reset ports reach, besides the synchronizer first
+# stages that func bounds, every reset net through the test bypass, which the
+# test modes hold at 1. Timed to the ports' clocks, the converter port would
+# meet clk_core edges 0.5 ps apart and hold would be padded where no mode
+# times it, so every path from the ports is bounded to one core period here,
+# as func bounds the first stages, and none keeps a hold check.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cnv_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_cnv_n rst_ring_n}]

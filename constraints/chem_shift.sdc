@@ -12,6 +12,12 @@
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# In test mode the reset ports bypass the synchronizers and drive the reset
+# nets directly. The tester pulses them only on entry to test mode, before the
+# chains are loaded, and holds them high through every shift and capture, so
+# they are constants here like test_mode and scan_en.
+set_case_analysis 1 [get_ports {rst_core_n rst_cnv_n rst_ring_n}]
+
 source [file join [file dirname [info script]] chem_common.sdc]
 
 # ------------------------------------------------------------------------------

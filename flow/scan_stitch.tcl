@@ -130,7 +130,8 @@ dict for {domain members} $flops {
     set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
     set order [lmap member [concat $up $down] {lindex $member 2}]
 
-    # A chain must not end on a synchronizer's first stage
+    # A chain must not end on a synchronizer's first stage: those of the
+    # reset generators and link resets, and of every two-flop synchronizer
     set last [expr {[llength $order] - 1}]
     for {set j $last} {$j > 0 && [string match *first_stage* [[lindex $order $last] getName]]} {incr j -1} {
       if {![string match *first_stage* [[lindex $order $j] getName]]} {
@@ -138,6 +139,9 @@ dict for {domain members} $flops {
         lset order $j [lindex $order $last]
         lset order $last $swap
       }
+    }
+    if {[string match *first_stage* [[lindex $order $last] getName]]} {
+      utl::error FLW 913 "Scan chain of $domain ends on synchronizer stage [[lindex $order $last] getName]."
     }
 
     set mean_x [expr {[tcl::mathop::+ {*}[lmap member $stripe {lindex $member 0}]] / double([llength $stripe])}]

@@ -27,9 +27,9 @@ set tie_inst [odb::dbInst_create $block [$db findMaster $tie_cell] scan_in_tie]
 
 # SDFH has the same D, CLK and QN pins as DFFHQN plus SE and SI, but the
 # database swaps only masters with equal pins, so each flop is made anew under
-# its own name. The asynchronous flops of the reset synchronizers are of
-# another class and stay. The OCC's registers run on the free-running PLL
-# clock in shift and stay plain.
+# its own name. The reset synchronizers are plain flops and are swapped like
+# the rest. The OCC's registers run on the free-running PLL clock in shift and
+# stay plain.
 set swapped 0
 set kept    0
 foreach inst [$block getInsts] {
@@ -61,9 +61,12 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Any other flop, one with an asynchronous set or clear included, would stay
+# off the chains, since no scan flop has such pins
 foreach inst [$block getInsts] {
-  if {[string match DFFHQ* [[$inst getMaster] getName]] && ![regexp {^u_occ_(core|cnv)[./]} [$inst getName]]} {
-    utl::error FLW 902 "Flop [$inst getName] ([[$inst getMaster] getName]) has no scan twin."
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(ASYNC_)?DFF} $master] && !([string match DFFHQN* $master] && [regexp {^u_occ_(core|cnv)[./]} [$inst getName]])} {
+    utl::error FLW 902 "Flop [$inst getName] ($master) has no scan twin."
   }
 }
 puts "Scan flops: $swapped swapped to SDFH, $kept OCC registers kept plain"

@@ -23,8 +23,10 @@ foreach name {CHECK_DEF CHECK_SDC} {
 set mode   $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 
-# Limits in ps
+# Limits in ps. Insertion is judged with the late on-chip variation derate
+# that timing at SS applies, which the constraints must set to at least 5%.
 set insertion_limit 350.0
+set late_derate     1.05
 set skew_limit      80.0
 set skew_clocks     {clk_core clk_cnv}
 
@@ -268,8 +270,8 @@ foreach pin $registers {
   }
 }
 
-# The insertion limit is a delay of the tree, so it is judged without the
-# on-chip variation derates; the derated arrival is printed beside it.
+# Plain arrivals, without the on-chip variation derates, for the spread and
+# skew of the tree and beside the derated insertion
 unset_timing_derate
 lassign [sinks] nominal
 
@@ -314,7 +316,7 @@ proc line {text} {
 }
 
 line [format "corner %s, mode %s, parasitics %s" $corner $mode $::env(CHECK_RC)]
-line [format "%-9s %6s %9s %9s %9s %9s %9s  %s" clock sinks "min ps" "max ps" "derated" "skew ps" "slew ps" "worst sink"]
+line [format "%-9s %6s %9s %9s %9s %9s %9s  %s" clock sinks "min ps" "plain ps" "derated" "skew ps" "slew ps" "worst derated sink"]
 
 foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   set arrivals {}
@@ -342,9 +344,11 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     }
   }
   set derated_max 0.0
+  set derated_pin ""
   foreach sink $derated {
-    if {[lindex $sink 0] eq $clock && [lindex $sink 2] > $derated_max} {
+    if {[lindex $sink 0] eq $clock && [lindex $sink 2] >= $derated_max} {
       set derated_max [lindex $sink 2]
+      set derated_pin [lindex $sink 1]
     }
   }
   if {[llength $arrivals] == 0} {
@@ -358,10 +362,18 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     set skew [format "%.1f" [expr {[tcl::mathfunc::max {*}$tree] - [tcl::mathfunc::min {*}$tree]}]]
   }
   set slew [expr {[dict exists $worst_slew $clock] ? [format "%.1f" [dict get $worst_slew $clock]] : "-"}]
-  line [format "%-9s %6d %9.1f %9.1f %9.1f %9s %9s  %s" $clock [llength $arrivals] $low $high $derated_max $skew $slew $worst_pin]
+  line [format "%-9s %6d %9.1f %9.1f %9.1f %9s %9s  %s" $clock [llength $arrivals] $low $high $derated_max $skew $slew $derated_pin]
 
-  if {$high > $insertion_limit} {
-    lappend faults [format "%s insertion %.1f ps at %s over %.1f ps" $clock $high $worst_pin $insertion_limit]
+  # A derated figure short of the plain one times the derate means that the
+  # constraints left the derate out, and the limit would be judged too kindly.
+  # Half a percent is left for the port drivers' own delays.
+  if {$derated_max < $high * ($late_derate - 0.005)} {
+    lappend faults [format "%s derated insertion %.1f ps is not %.2f x the plain %.1f ps" \
+      $clock $derated_max $late_derate $high]
+  }
+  if {$derated_max > $insertion_limit} {
+    lappend faults [format "%s insertion %.1f ps derated (%.1f ps plain) at %s over %.1f ps" \
+      $clock $derated_max $high $derated_pin $insertion_limit]
   }
   if {$clock in $skew_clocks && $skew ne "-" && $skew > $skew_limit} {
     lappend faults [format "%s skew %s ps over %.1f ps" $clock $skew $skew_limit]

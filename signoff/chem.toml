@@ -60,10 +60,11 @@ name      = ["scan_out*"]
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
 
-# Test controls, driven by the tester on clk_test. test_double_pulse has none:
-# it is static through capture and bounded like a reset.
+# Test controls, driven by the tester on clk_test. The reset ports count among
+# them in test mode. test_double_pulse has none: it is static through capture
+# and bounded to one core period.
 [[timing.port]]
-name      = ["test_mode", "scan_en"]
+name      = ["test_mode", "scan_en", "rst_core_n", "rst_cnv_n", "rst_ring_n"]
 modes     = ["shift", "capture"]
 input_ns  = [0.0, 5.0]
 
@@ -94,8 +95,9 @@ reason = "scan chains are stitched, and the clock gates' test enables joined to 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ingress_fifo.publish_gray*", "u_ingress_fifo.read_gray*", "u_egress_fifo.publish_gray*", "u_egress_fifo.read_gray*"]
-reason = "FIFO pointers are Gray coded and move one entry per clock, so one bit changes at a time into each two-flop synchronizer"
+from     = ["u_ingress_fifo.publish_gray*", "u_ingress_fifo.read_gray*", "u_egress_fifo.publish_gray*", "u_egress_fifo.read_gray*"]
+gated_by = ["u_link_fifo.lead_clear_n", "u_link_fifo.follow_clear_n"]
+reason   = "FIFO pointers are Gray coded and move one entry per clock, so one bit changes at a time into each two-flop synchronizer, which its side's link clear resets once both sides have stopped"
 
 [[crossing]]
 scheme = "qualified"
@@ -109,8 +111,9 @@ reason = "the converter drop and tag error counts are Gray coded and read in the
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_bridge.request_toggle*", "u_reg_bridge.response_toggle*"]
-reason = "the register bridge hands each request and response over by a toggle into a two-flop synchronizer"
+from     = ["u_reg_bridge.request_toggle*", "u_reg_bridge.response_toggle*"]
+gated_by = ["u_link_bridge.lead_clear_n", "u_link_bridge.follow_clear_n"]
+reason   = "the register bridge hands each request and response over by a toggle into a two-flop synchronizer, which its side's link clear resets once both sides have stopped"
 
 [[crossing]]
 scheme = "qualified"
@@ -120,16 +123,19 @@ from   = ["u_reg_bridge.request_write*", "u_reg_bridge.request_address*", "u_reg
 reason = "the bridge holds request and response words stable while the toggles differ and takes them on the synchronized toggle"
 
 [[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_cnv_n", "rst_ring_n"]
-modes  = ["func"]
-reason = "each raw reset asserts asynchronously and is released through a two-stage synchronizer in every domain it reaches"
+scheme = "synchroniser"
+from   = ["u_link_fifo.request*", "u_link_fifo.acknowledge*", "u_link_bridge.request*", "u_link_bridge.acknowledge*"]
+to     = ["u_link_fifo.u_request_sync.first_stage*", "u_link_fifo.u_acknowledge_sync.first_stage*",
+          "u_link_bridge.u_request_sync.first_stage*", "u_link_bridge.u_acknowledge_sync.first_stage*"]
+reason = "each link reset hands its stop over by a request held until acknowledged and an acknowledge held until the request falls, each one bit into a two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from   = ["rst_core_n", "rst_cnv_n", "rst_ring_n"]
-modes  = ["shift", "capture"]
-reason = "in test mode the reset ports bypass the synchronizers and the tester holds them still through shift and capture"
+to     = ["u_rst_core.first_stage*", "u_rst_cnv.first_stage*", "u_rst_ring.first_stage*",
+          "u_link_fifo.first_stage*", "u_link_bridge.first_stage*"]
+modes  = ["func"]
+reason = "each raw reset reaches only the first stages of plain two-flop synchronizers, in its domain's generator and in the lead side of each link reset that serves its domain"
 
 [[crossing]]
 scheme = "static"
