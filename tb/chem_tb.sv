@@ -48,13 +48,32 @@ module chem_tb;
   // Design
   // ===========================================================================
 
-  // Minimum reset lengths: two periods of the slowest clock each reset reaches, plus 1 ns
-  localparam realtime CORE_RESET_NS = 21.0;
-  localparam realtime CNV_RESET_NS  = 5.1;
-  localparam realtime RING_RESET_NS = 21.0;
+  // Minimum reset lengths at the pins, and at power-up with the clocks running
+  localparam realtime CORE_RESET_NS     = 3.0;
+  localparam realtime CNV_RESET_NS      = 5.1;
+  localparam realtime RING_RESET_NS     = 21.0;
+  localparam realtime POWER_UP_RESET_NS = 200.0;
 
   // Ring latency in ring cycles, input pins to output pins
   localparam int RING_LATENCY = 12;
+
+  // A unit's registers clear at the edge after its copy of the clear falls, which is edge 5 after the port
+  // falls, or 6 when the first synchronizer stage misses. Outputs are therefore free up to edge 7 and 0 after it.
+  localparam int UNIT_CLEAR_EDGES = 7;
+
+  // A unit runs again from the 6th or 7th edge of its clock after the port rises
+  localparam int UNIT_RUN_EDGES = 7;
+
+  // A link lead clears at most 23 core edges after the fall on the FIFO link and 70 on the bridge link, and
+  // releases only after its clear. The accept and ready times below are counted from the rise of a pulse that
+  // outlasts that clear, so a shorter pulse is counted as if it rose at the clear.
+  localparam int      FIFO_LEAD_CLEAR_EDGES   = 23;
+  localparam int      BRIDGE_LEAD_CLEAR_EDGES = 70;
+  localparam realtime FIFO_ACCEPT_NS          = 16.0;
+  localparam realtime BRIDGE_READY_NS         = 55.0;
+
+  // A read is launched to the bridge at the end of ring cycle p+6 of its packet
+  localparam int READ_LAUNCH_CYCLES = 6;
 
   logic        rst_core_n = 1'b1;
   logic        rst_cnv_n  = 1'b1;
@@ -116,12 +135,21 @@ module chem_tb;
   logic [31:0] random_state = 32'h1234_5678;
 
   // resets
-  bit          core_in_reset   = 1'b1;
-  bit          cnv_in_reset    = 1'b1;
-  bit          ring_in_reset   = 1'b1;
-  realtime     tx_ignore_until = 0;
-  realtime     cnv_reset_time  = 0;
+  bit          core_in_reset    = 1'b1;
+  bit          cnv_in_reset     = 1'b1;
+  bit          ring_in_reset    = 1'b1;
+  realtime     tx_ignore_until  = 0;
+  realtime     core_fall_time   = 0;
+  realtime     core_rise_time   = 0;
+  realtime     cnv_reset_time   = 0;
   realtime     cnv_release_time = 0;
+  realtime     ring_fall_time   = 0;
+  realtime     ring_rise_time   = 0;
+  int          cnv_fall_edge    = 0;
+  int          cnv_rise_edge    = 0;
+  bit          cnv_reset_bypass = 1'b0;
+  int          ring_edge        = 0;
+  int          ring_rise_edge   = 0;
   int          ring_reset_lo[$];
   int          ring_reset_hi[$];
 
@@ -150,6 +178,16 @@ module chem_tb;
   bit          tx_by_change    = 1'b0;
   bit          tx_prev_valid   = 1'b0;
   int          tx_entries      = 0;
+
+  // transmit cadence, in clk_cnv cycles
+  bit          cadence_on       = 1'b0;
+  int          cnv_cycle        = 0;
+  int          cadence_origin   = -1;
+  int          cadence_last     = -1;
+  int          cadence_pairs    = 0;
+  int          cadence_restarts = 0;
+  int          cadence_reports  = 0;
+  int          rx_gap_cycle     = -1_000_000;
 
   // output pairs kept for a directed check while tx_log_on is set
   bit          tx_log_on       = 1'b0;
@@ -250,51 +288,95 @@ module chem_tb;
     return $rtoi($realtime / ring_period);
   endfunction
 
+  always @(posedge clk_ring)
+    ring_edge++;
+
+  // The FIFO link requests at core edge 5 after the fall at the latest, the converter side stops at the 4th
+  // clk_cnv edge after the request, and a pair whose reads came before the stop is on the pins up to the 7th.
+  // Pairs of the old state may leave until then.
   task automatic core_reset_assert();
-    rst_core_n    = 1'b0;
-    core_in_reset = 1'b1;
+    rst_core_n      = 1'b0;
+    core_in_reset   = 1'b1;
+    core_fall_time  = $realtime;
     sb.core_reset(sb.sent_x.size());
-    tx_ignore_until = $realtime + 4 * cnv_period;
+    tx_ignore_until = $realtime + 5 * core_period + 7 * cnv_period;
   endtask
 
-  // A cnv reset clears the transmit registers too
+  // With test_mode high the generators pass the raw port, so the transmit side clears at its next clock pulse
   task automatic cnv_reset_assert();
-    rst_cnv_n      = 1'b0;
-    cnv_in_reset   = 1'b1;
-    cnv_reset_time = $realtime;
-    tx_last_iq     = '0;
-    tx_last_probe  = 1'b0;
+    rst_cnv_n        = 1'b0;
+    cnv_in_reset     = 1'b1;
+    cnv_reset_time   = $realtime;
+    cnv_fall_edge    = cnv_cycle;
+    cnv_reset_bypass = test_mode;
     sb.open_skip(SKIP_LOST);
+    sb.link_stop(sb.sent_x.size());
   endtask
 
   task automatic ring_reset_assert();
-    rst_ring_n    = 1'b0;
-    ring_in_reset = 1'b1;
+    rst_ring_n     = 1'b0;
+    ring_in_reset  = 1'b1;
+    ring_fall_time = $realtime;
+    tap_stage      = '0;
     ring_cut_all();
     ring_reset_lo.push_back(ring_now());
     ring_reset_hi.push_back(32'h7fff_ffff);
-    ring_quiet_from  = ring_now() + 2;
+    ring_quiet_from  = ring_now() + UNIT_CLEAR_EDGES + 1;
     ring_quiet_until = 32'h7fff_ffff;
   endtask
 
   task automatic core_reset_release();
-    rst_core_n = 1'b1;
-    core_in_reset = 1'b0;
+    rst_core_n     = 1'b1;
+    core_in_reset  = 1'b0;
+    core_rise_time = $realtime;
   endtask
 
   task automatic cnv_reset_release();
     rst_cnv_n        = 1'b1;
     cnv_in_reset     = 1'b0;
     cnv_release_time = $realtime;
-    tx_last_iq       = '0;
-    tx_last_probe    = 1'b0;
+    cnv_rise_edge    = cnv_cycle;
+    if (cnv_reset_bypass) begin
+      tx_last_iq    = '0;
+      tx_last_probe = 1'b0;
+    end
   endtask
 
   task automatic ring_reset_release();
-    rst_ring_n = 1'b1;
-    ring_in_reset = 1'b0;
-    ring_reset_hi[ring_reset_hi.size() - 1] = ring_now() + 3;
+    rst_ring_n     = 1'b1;
+    ring_in_reset  = 1'b0;
+    ring_rise_time = $realtime;
+    ring_rise_edge = ring_edge;
+    ring_reset_hi[ring_reset_hi.size() - 1] = ring_now() + UNIT_RUN_EDGES + 1;
   endtask
+
+  // Rise of a link's last port, moved to the lead's clear where the pulse was shorter
+  function automatic realtime link_rise(realtime fall_a, realtime rise_a, realtime fall_b, realtime rise_b,
+                                        int clear_edges);
+    realtime fall;
+    realtime rise;
+    fall = fall_a > fall_b ? fall_a : fall_b;
+    rise = rise_a > rise_b ? rise_a : rise_b;
+    if (rise < fall + clear_edges * core_period)
+      rise = fall + clear_edges * core_period;
+    return rise;
+  endfunction
+
+  // From this time a port-0 sample is accepted, after rst_core_n and rst_cnv_n
+  function automatic realtime fifo_accept_time();
+    realtime accept;
+    accept = link_rise(core_fall_time, core_rise_time, cnv_reset_time, cnv_release_time, FIFO_LEAD_CLEAR_EDGES)
+             + FIFO_ACCEPT_NS;
+    if (accept < cnv_release_time + UNIT_RUN_EDGES * cnv_period)
+      accept = cnv_release_time + UNIT_RUN_EDGES * cnv_period;
+    return accept;
+  endfunction
+
+  // From this time the ring side of the bridge is ready, after rst_core_n and rst_ring_n
+  function automatic realtime bridge_ready_time();
+    return link_rise(core_fall_time, core_rise_time, ring_fall_time, ring_rise_time, BRIDGE_LEAD_CLEAR_EDGES)
+           + BRIDGE_READY_NS;
+  endfunction
 
   // Assert the chosen resets together, each for its own length
   task automatic reset_pulse(bit core, bit cnv, bit ring, realtime core_ns = CORE_RESET_NS,
@@ -322,7 +404,7 @@ module chem_tb;
   endtask
 
   // Resets met by traffic. The receive side holds its samples from the last data path release until the
-  // synchronizers let go, so that the next vector starts in the first cycle in which the design can take it.
+  // FIFO accepts again, so that the next vector starts at the first time the design must take it.
   task automatic reset_in_traffic(bit core, bit cnv, bit ring, realtime core_ns = CORE_RESET_NS,
                                   realtime cnv_ns = CNV_RESET_NS, realtime ring_ns = RING_RESET_NS);
     realtime last_ns;
@@ -364,18 +446,44 @@ module chem_tb;
         sb.close_skip();
       if (core)
         sb.set_next_vec(sb.sent_x.size());
+      sb.resume_vec.push_back(sb.sent_x.size());
       rx_hold = 1'b0;
-      note($sformatf("traffic resumes at vector %0d", sb.sent_x.size()));
+      note($sformatf("traffic resumes at vector %0d, %0.1f ns after the release", sb.sent_x.size(),
+                     $realtime - (core_rise_time > cnv_release_time ? core_rise_time : cnv_release_time)));
     end
   endtask
 
-  // Wait until a reset released just now has passed its two synchronizer stages
+  // The driver changes the pins at the falling clk_cnv edge, so the next sample is taken at the rising edge after
+  // the return, at or after the accept time
   task automatic after_release_cnv();
-    repeat (2) @(posedge clk_cnv);
+    realtime accept;
+    accept = fifo_accept_time();
+    if ($realtime < accept)
+      #(accept - $realtime);
+    @(posedge clk_cnv);
   endtask
 
+  // The ring driver puts byte 0 on the pins at the falling edge after the return, so it is taken at the 8th
+  // ring edge after the rise or later. Frame was low at the 6th and 7th, so the node takes the packet whichever
+  // of them it runs from. The count is read at falling edges, away from its own update.
   task automatic after_release_ring();
-    repeat (2) @(posedge clk_ring);
+    while (ring_edge < ring_rise_edge + UNIT_RUN_EDGES - 1)
+      @(negedge clk_ring);
+  endtask
+
+  // Byte 0 of the next packet is taken at the 6th ring edge after the rise, the first the node can run from,
+  // so frame is high at the node's first edge and the packet must be ignored
+  task automatic ring_first_run_cycle();
+    while (ring_edge < ring_rise_edge + UNIT_RUN_EDGES - 3)
+      @(negedge clk_ring);
+  endtask
+
+  // The next core access leaves the node after the bridge is ready
+  task automatic wait_bridge_ready();
+    realtime ready;
+    ready = bridge_ready_time() - READ_LAUNCH_CYCLES * ring_period;
+    if ($realtime < ready)
+      #(ready - $realtime);
   endtask
 
   // ===========================================================================
@@ -514,9 +622,28 @@ module chem_tb;
     if (tx_by_change && tx_prev_valid && cnv_tx_valid === 1'b1 && cnv_tx_iq === tx_last_iq
         && cnv_tx_probe === tx_last_probe) begin
       tx_prev_valid = 1'b1;
-    end else if (!tx_checking || cnv_in_reset || $realtime < tx_ignore_until || $realtime < cnv_release_time + 3 * cnv_period) begin
+    end else if (!tx_checking || tx_cut()) begin
       tx_have_probe0 = 1'b0;
-      if (cnv_tx_valid === 1'b1 && !cnv_in_reset) begin
+      if (!tx_cut() && tx_cleared()) begin
+        tx_last_iq    = '0;
+        tx_last_probe = 1'b0;
+      end else if (cnv_tx_valid === 1'b1) begin
+        tx_last_iq    = cnv_tx_iq;
+        tx_last_probe = cnv_tx_probe;
+      end
+    end else if (tx_cleared()) begin
+      tx_have_probe0 = 1'b0;
+      tx_last_iq     = '0;
+      tx_last_probe  = 1'b0;
+      if (cnv_tx_valid !== 1'b0 || cnv_tx_iq !== 32'h0 || cnv_tx_probe !== 1'b0) begin
+        if (tx_idle_mode < MOST_REPORTS)
+          fail($sformatf("transmit outputs %b %h %b, not 0, %0d clk_cnv edges after rst_cnv_n fell", cnv_tx_valid,
+                         cnv_tx_iq, cnv_tx_probe, cnv_cycle - cnv_fall_edge));
+        tx_idle_mode++;
+      end
+    end else if ($realtime < tx_ignore_until) begin
+      tx_have_probe0 = 1'b0;
+      if (cnv_tx_valid === 1'b1) begin
         tx_last_iq    = cnv_tx_iq;
         tx_last_probe = cnv_tx_probe;
       end
@@ -552,6 +679,20 @@ module chem_tb;
     end
   end
 
+  // After a fall of rst_cnv_n the outputs may still carry a pair up to the clear, and are 0 from then on until
+  // the transmit logic runs again. In test_mode the port reaches the registers directly.
+  function automatic bit tx_cut();
+    if (cnv_reset_bypass)
+      return cnv_in_reset;
+    return cnv_cycle < cnv_fall_edge + UNIT_CLEAR_EDGES;
+  endfunction
+
+  function automatic bit tx_cleared();
+    if (cnv_reset_bypass)
+      return 1'b0;
+    return cnv_in_reset || cnv_cycle < cnv_rise_edge + UNIT_RUN_EDGES - 1;
+  endfunction
+
   // Idle outputs hold the last entry sent, which is zero after a cnv reset
   task automatic check_tx_idle();
     if (cnv_tx_iq !== tx_last_iq || cnv_tx_probe !== tx_last_probe) begin
@@ -564,10 +705,57 @@ module chem_tb;
     end
   endtask
 
-  // The transmit side in reset sends nothing
-  always @(negedge clk_cnv)
-    if (cnv_in_reset && tx_checking && $realtime > cnv_reset_time + 2 * cnv_period && cnv_tx_valid !== 1'b0)
-      fail("cnv_tx_valid is not low while rst_cnv_n is asserted");
+  // ===========================================================================
+  // Transmit cadence
+  // ===========================================================================
+
+  // A pair is probe 0 then probe 1 in positions 0 and 1 of a four-cycle frame, and frames are fixed between
+  // converter resets, a core reset included. A pair more than one frame after the last one is an underflow, which only a gap in the
+  // input may cause: the gap must lie within CADENCE_GAP_CYCLES before the last pair or after it.
+  localparam int CADENCE_GAP_CYCLES = 64;
+
+  always @(posedge clk_cnv)
+    cnv_cycle++;
+
+  function automatic void cadence_fail(string text);
+    if (cadence_reports < MOST_REPORTS)
+      fail($sformatf("transmit cadence, cycle %0d: %s", cnv_cycle, text));
+    else
+      errors++;
+    cadence_reports++;
+  endfunction
+
+  always @(negedge clk_cnv) begin
+    if (cnv_rx_valid !== 1'b1)
+      rx_gap_cycle = cnv_cycle;
+    if (!cadence_on || cnv_in_reset || tx_cut() || tx_cleared()) begin
+      cadence_origin = -1;
+      cadence_last   = -1;
+    end else if (core_in_reset) begin
+      cadence_last = -1;
+    end else if (cnv_tx_valid === 1'b1 && cnv_tx_probe === 1'b0) begin
+      if (cadence_origin < 0)
+        cadence_origin = cnv_cycle;
+      else if ((cnv_cycle - cadence_origin) % 4 != 0)
+        cadence_fail($sformatf("probe 0 in frame position %0d, the first pair since the converter reset set 0",
+                               (cnv_cycle - cadence_origin) % 4));
+      if (cadence_last >= 0 && cnv_cycle - cadence_last != 4) begin
+        if (cnv_cycle - cadence_last < 4)
+          cadence_fail($sformatf("pair %0d cycles after the last one, not 4", cnv_cycle - cadence_last));
+        else if (rx_gap_cycle < cadence_last - CADENCE_GAP_CYCLES)
+          cadence_fail($sformatf("pair %0d cycles after the last one, not 4, with no gap in the input since cycle %0d",
+                                 cnv_cycle - cadence_last, rx_gap_cycle));
+        else
+          cadence_restarts++;
+      end
+      cadence_last = cnv_cycle;
+    end else if (cnv_tx_valid === 1'b1 && cnv_tx_probe === 1'b1) begin
+      if (cadence_last != cnv_cycle - 1)
+        cadence_fail($sformatf("probe 1 %0d cycles after its probe 0, not 1", cnv_cycle - cadence_last));
+      else
+        cadence_pairs++;
+    end
+  end
 
 
   // ===========================================================================
@@ -922,6 +1110,8 @@ module chem_tb;
     if (data[31:8] !== 24'h4348_00)
       fail($sformatf("ID reads %h, expected 434800 in bits 31:8", data));
     if (data[7:0] == 8'd4 || data[7:0] == 8'd2) begin
+      if (lanes != int'(data[7:0]))
+        note($sformatf("ID gives LANES = %0d", data[7:0]));
       lanes    = int'(data[7:0]);
       sb.ntaps = lanes == 4 ? 7 : 3;
     end else begin
@@ -1044,13 +1234,47 @@ module chem_tb;
     end
   endtask
 
-  // Let every vector sent come out, then settle the vectors that may have been skipped
+  // Whole pairs that the transmit port must count before it starts, after a converter reset or an underflow
+  localparam int PRIME_PAIRS = 3;
+
+  // Vectors without an output that no skip region covers
+  function automatic int pending_pairs();
+    int count;
+    count = 0;
+    for (int vec = sb.worlds[0].next_vec; vec < sb.sent_x.size(); vec++)
+      if (sb.skip_of(vec) == SKIP_NONE)
+        count++;
+    return count;
+  endfunction
+
+  // Let every vector sent come out, then settle the vectors that may have been skipped. Once the outputs have
+  // stopped, fewer than PRIME_PAIRS pairs may be waiting for the priming count, and more vectors are sent until
+  // the port runs and sends them.
   task automatic drain_outputs(realtime limit_ns = 2000.0);
     realtime start;
+    realtime quiet_from;
+    int      outputs_seen;
+    int      flushed;
     start = $realtime;
     rx_drain();
-    while (!sb.drained() && $realtime - start < limit_ns)
+    outputs_seen = sb.outputs;
+    quiet_from   = $realtime;
+    flushed      = 0;
+    while (!sb.drained() && $realtime - start < limit_ns) begin
       @(negedge clk_cnv);
+      if (sb.outputs != outputs_seen) begin
+        outputs_seen = sb.outputs;
+        quiet_from   = $realtime;
+      end else if ($realtime - quiet_from > 300.0 && flushed < PRIME_PAIRS) begin
+        if (pending_pairs() >= PRIME_PAIRS && sb.mismatches < MOST_REPORTS)
+          fail($sformatf("%0d pairs wait at the transmit port, priming holds back at most %0d", pending_pairs(),
+                         PRIME_PAIRS - 1));
+        send_vector(random_vector(), 1'b0);
+        rx_drain();
+        flushed++;
+        quiet_from = $realtime;
+      end
+    end
     if (!sb.drained())
       sb.settle_tail();
   endtask
@@ -1122,8 +1346,8 @@ module chem_tb;
     end
   endtask
 
-  // Power-up: every reset asserted before the first clock edge and held for its minimum length, from
-  // whatever state the design starts in. The falling edge clears the reset synchronizers at once.
+  // Power-up: every reset held from the first clock edge for the power-up length, from whatever state the
+  // design starts in, and checking from the time the FIFOs accept and the bridge is ready
   task automatic power_up();
     ring_reset_lo.push_back(0);
     ring_reset_hi.push_back(32'h7fff_ffff);
@@ -1131,21 +1355,17 @@ module chem_tb;
     rst_core_n = 1'b0;
     rst_cnv_n  = 1'b0;
     rst_ring_n = 1'b0;
-    fork
-      begin
-        #(CORE_RESET_NS);
-        core_reset_release();
-      end
-      begin
-        #(CNV_RESET_NS);
-        cnv_reset_release();
-      end
-      begin
-        #(RING_RESET_NS);
-        ring_reset_release();
-      end
-    join
-    #(50.0);
+    core_fall_time = $realtime;
+    cnv_reset_time = $realtime;
+    ring_fall_time = $realtime;
+    cnv_fall_edge  = cnv_cycle;
+    #(POWER_UP_RESET_NS);
+    core_reset_release();
+    cnv_reset_release();
+    ring_reset_release();
+    after_release_cnv();
+    after_release_ring();
+    wait_bridge_ready();
     tx_checking   = 1'b1;
     ring_checking = 1'b1;
   endtask
@@ -1163,6 +1383,12 @@ module chem_tb;
   task automatic finish_run();
     if (!sb.drained() && errors == 0 && sb.errors == 0)
       note("vectors remain without outputs at the end");
+    if (cadence_on) begin
+      note($sformatf("transmit cadence: %0d pairs checked, %0d restarts after input gaps", cadence_pairs,
+                     cadence_restarts));
+      if (cadence_pairs < 100)
+        fail($sformatf("transmit cadence checked on %0d pairs only", cadence_pairs));
+    end
     $display("chem_tb: %0d vectors sent, %0d output pairs, %0d ring packets back", sb.sent_x.size(), sb.outputs,
              ring_packets_out);
     if (errors == 0 && sb.errors == 0)

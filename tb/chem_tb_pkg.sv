@@ -50,6 +50,9 @@ package chem_tb_pkg;
   localparam int SKIP_DROP = 1;
   localparam int SKIP_LOST = 2;
 
+  // Vectors sent whole while the receive side was surely in reset, which never reach the core
+  localparam int SKIP_IGNORED = 3;
+
   // A swap or coefficient event waits at most this many vectors of the pending window
   localparam int CAL_SWAP_VECTORS = 4;
   localparam int MOST_WORLDS      = 64;
@@ -278,6 +281,9 @@ package chem_tb_pkg;
     bit           dropping;
     int           first_drop;
 
+    // last vector taken into the history
+    int           last_vec;
+
     function new();
       fill            = 0;
       next_vec        = 0;
@@ -296,6 +302,7 @@ package chem_tb_pkg;
       lost            = 0;
       dropping        = 0;
       first_drop      = -1;
+      last_vec        = -1;
       for (int port = 0; port < 4; port++) begin
         raw_re[port] = 0;
         raw_im[port] = 0;
@@ -339,6 +346,7 @@ package chem_tb_pkg;
       twin.lost            = lost;
       twin.dropping        = dropping;
       twin.first_drop      = first_drop;
+      twin.last_vec        = last_vec;
       return twin;
     endfunction
 
@@ -394,6 +402,12 @@ package chem_tb_pkg;
     // bank swap requested and not yet seen in every hypothesis
     int          swap_bank;
     int          swap_outputs_left;
+
+    // first vector after each stop of the ingress link by rst_cnv_n
+    int          link_stop_vec[$];
+
+    // first vector sent after each reset in traffic, which the design takes whatever it did before
+    int          resume_vec[$];
 
     chem_world   worlds[$];
 
@@ -451,10 +465,22 @@ package chem_tb_pkg;
     endfunction
 
     function int skip_of(int vec);
+      int kind;
+      kind = SKIP_NONE;
       for (int index = 0; index < skip_lo.size(); index++)
-        if (vec >= skip_lo[index] && vec <= skip_hi[index])
-          return skip_kind[index];
-      return SKIP_NONE;
+        if (vec >= skip_lo[index] && vec <= skip_hi[index]) begin
+          if (skip_kind[index] == SKIP_IGNORED)
+            return SKIP_IGNORED;
+          if (kind == SKIP_NONE)
+            kind = skip_kind[index];
+        end
+      return kind;
+    endfunction
+
+    function void ignore_range(int lo, int hi);
+      skip_lo.push_back(lo);
+      skip_hi.push_back(hi);
+      skip_kind.push_back(SKIP_IGNORED);
     endfunction
 
     // Open a region from the oldest vector without an output; close_skip ends it at the last vector sent
@@ -532,12 +558,19 @@ package chem_tb_pkg;
       chem_world fresh;
       fresh          = new();
       fresh.next_vec = first_vec;
+      fresh.last_vec = first_vec - 1;
       worlds.delete();
       worlds.push_back(fresh);
       cal_enable        = 0;
       cal_step          = STEP_RESET;
       swap_bank         = -1;
       swap_outputs_left = 0;
+    endfunction
+
+    // rst_cnv_n stops the ingress link with the core running. Vectors before first_vec reached the core
+    // before the stop or were lost, and those from first_vec on come after it.
+    function void link_stop(int first_vec);
+      link_stop_vec.push_back(first_vec);
     endfunction
 
     function void set_next_vec(int first_vec);
@@ -655,8 +688,20 @@ package chem_tb_pkg;
       return 1;
     endfunction
 
+    // A link stop aborts an open window, and no window opens again before a flag of 0 has been seen
+    function void link_stopped(chem_world world);
+      if (world.window_state == 1)
+        world.windows_aborted++;
+      world.window_state = 0;
+      world.prev_pilot   = 1;
+    endfunction
+
     function void process(chem_world world, int vec);
       logic [95:0] corrected;
+      foreach (link_stop_vec[index])
+        if (link_stop_vec[index] > world.last_vec && link_stop_vec[index] <= vec)
+          link_stopped(world);
+      world.last_vec = vec;
       corrected = correct_vector(world.coef, sent_x[vec]);
       correlate(world, sent_x[vec], corrected, sent_pilot[vec], vec);
       world.hist.push_back(corrected);
@@ -740,9 +785,14 @@ package chem_tb_pkg;
       int vec;
       int kind;
 
+      while (world.next_vec < sent_x.size() && skip_of(world.next_vec) == SKIP_IGNORED)
+        world.next_vec++;
       vec = world.next_vec;
       if (vec >= sent_x.size())
         return;
+      foreach (resume_vec[index])
+        if (resume_vec[index] == vec)
+          world.dropping = 0;
 
       // the pair belongs to vec
       if (depth == target) begin

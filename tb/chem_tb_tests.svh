@@ -161,6 +161,30 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Priming of the transmit port
+  // ---------------------------------------------------------------------------
+
+  // After an underflow the port primes again. Lone vectors far apart leave PRIME_PAIRS - 1 pairs waiting, and
+  // the next one sends all of them on consecutive frames.
+  task automatic check_priming();
+    int outputs_before;
+    int expected;
+    traffic_stop();
+    drain_outputs();
+    #(300.0);
+    outputs_before = sb.outputs;
+    for (int pair = 1; pair <= PRIME_PAIRS; pair++) begin
+      send_vector(random_vector(), 1'b0);
+      rx_drain();
+      #(400.0);
+      expected = pair < PRIME_PAIRS ? 0 : PRIME_PAIRS;
+      if (sb.outputs - outputs_before != expected)
+        fail($sformatf("priming: %0d pairs out after %0d lone vectors, expected %0d", sb.outputs - outputs_before,
+                       pair, expected));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sustained workload at line rate
   // ---------------------------------------------------------------------------
 
@@ -169,6 +193,7 @@
     watchdog_ns = 60_000.0;
     power_up();
     read_id();
+    cadence_on = 1'b1;
 
     // taps while traffic runs, so the zero outputs before the first swap are checked too
     traffic_on = 1'b1;
@@ -192,6 +217,7 @@
     traffic_stop();
     drain_outputs();
     check_accumulator_restart(2, 3);
+    check_priming();
 
     world = sb.settled();
     if (world.windows_done != 1)
@@ -210,6 +236,7 @@
     cnv_period  = 2.000;
     power_up();
     read_id();
+    cadence_on = 1'b1;
     write_bank_random(1);
     swap_bank(1);
 
@@ -305,11 +332,78 @@
   // Calibration: convergence from 180 degrees, closes at every phase
   // ---------------------------------------------------------------------------
 
+  // rst_cnv_n alone from 200 vectors into window A until 100 vectors into window B. The stop of the ingress
+  // link aborts A and counts it, and B, whose opening the core never saw, must not open a window or join A.
+  // A full window C then updates as usual.
+  task automatic check_cnv_reset_in_window(int updates_before);
+    logic [15:0] addresses[$];
+    logic [31:0] values_before[$];
+    logic [31:0] values_after[$];
+    int          first;
+    int          ignored_from;
+
+    addresses = '{REG_CAL_STATUS, REG_COEF0, REG_COEF0 + 1, REG_COEF0 + 2, REG_COEF0 + 3};
+    traffic_on = 1'b1;
+    wait_vectors(20);
+    ring_read_batch(addresses, values_before);
+    traffic_stop();
+    first = sb.sent_x.size();
+    fork
+      begin
+        send_window(WINDOW_LENGTH, pilot_amplitude, 7);
+        send_vectors(6);
+        send_window(WINDOW_LENGTH, pilot_amplitude, 7);
+      end
+      begin
+        while (sb.sent_x.size() < first + 200)
+          @(negedge clk_cnv);
+        #(cnv_period / 4.0);
+        note($sformatf("rst_cnv_n asserted %0d vectors into a pilot window", sb.sent_x.size() - first));
+        cnv_reset_assert();
+        ignored_from = sb.sent_x.size() + 4;
+        while (sb.sent_x.size() < first + WINDOW_LENGTH + 6 + 100)
+          @(negedge clk_cnv);
+        #(cnv_period / 4.0);
+        rx_hold = 1'b1;
+        sb.ignore_range(ignored_from, sb.sent_x.size() - 2);
+        cnv_reset_release();
+        note($sformatf("rst_cnv_n released %0d vectors into the next window",
+                       sb.sent_x.size() - first - WINDOW_LENGTH - 6));
+        after_release_cnv();
+        rx_abandon_partial();
+        sb.close_skip();
+        rx_hold = 1'b0;
+      end
+    join
+    traffic_on = 1'b1;
+    wait_vectors(30);
+    ring_read_batch(addresses, values_after);
+    if (values_after[0][15:0] !== values_before[0][15:0]
+        || values_after[0][31:16] !== values_before[0][31:16] + 16'd1)
+      fail($sformatf("rst_cnv_n inside a window: CAL_STATUS %0d completed %0d aborted, before it %0d and %0d",
+                     values_after[0][15:0], values_after[0][31:16], values_before[0][15:0], values_before[0][31:16]));
+    for (int port = 0; port < 4; port++)
+      if (values_after[port + 1] !== values_before[port + 1])
+        fail($sformatf("rst_cnv_n inside a window: COEF%0d %s, before it %s", port, complex16(values_after[port + 1]),
+                       complex16(values_before[port + 1])));
+    check_calibration();
+
+    traffic_stop();
+    send_window(WINDOW_LENGTH, pilot_amplitude, 7);
+    traffic_on = 1'b1;
+    wait_vectors(30);
+    check_calibration();
+    check_log(updates_before + 1);
+    traffic_stop();
+    drain_outputs();
+    check_counters(0, 0, -1);
+  endtask
+
   task automatic test_calibration();
     chem_world world;
     longint    error_i;
     longint    error_q;
-    watchdog_ns = 120_000.0;
+    watchdog_ns = 150_000.0;
     power_up();
     read_id();
     traffic_on = 1'b1;
@@ -367,11 +461,53 @@
       fail($sformatf("port 0 ends at %s, not within 2%% of 1.0", complex16(world.coef[31:0])));
     check_counters(0, 0, 0);
     show_latencies();
+
+    check_cnv_reset_in_window(13);
+    world = sb.settled();
+    if (world.windows_done != 14 || world.windows_aborted != 2)
+      fail($sformatf("model counts %0d windows and %0d aborts at the end, expected 14 and 2", world.windows_done,
+                     world.windows_aborted));
   endtask
 
   // ---------------------------------------------------------------------------
   // Ring: register map, taps, swaps, refusals, packets
   // ---------------------------------------------------------------------------
+
+  task automatic check_tap_write_after_ring_reset();
+    logic [31:0] data;
+    int          active;
+    bit          pending;
+    int          pending_bank;
+    bit          valid;
+    int          swaps;
+    int          outputs_before;
+    read_bank(active, pending, pending_bank, valid, swaps);
+    if (active != 2 || pending)
+      fail($sformatf("tap write after a ring reset: bank %0d active, pending %0d, expected bank 2", active, pending));
+    traffic_on = 1'b1;
+    wait_vectors(10);
+    reset_pulse(1'b0, 1'b0, 1'b1);
+    after_release_ring();
+    outputs_before = sb.outputs;
+    post_tap_write(0, 2, 3, STATUS_REFUSED);
+    ring_flush();
+    stage_tap(tap_word(random_coefs(), 5, 1'b1, 3'h0));
+    post_tap_write(1, 2, 0, STATUS_REFUSED);
+    ring_flush();
+    ring_read(REG_NODE_STATUS, data);
+    if (data[31:24] !== 8'd2 || data[9] !== 1'b0)
+      fail($sformatf("NODE_STATUS %h after two tap writes with no bridge access since a ring reset, expected 2 refused and no view", data));
+    wait_vectors(40);
+    wait_bridge_ready();
+    read_bank(active, pending, pending_bank, valid, swaps);
+    if (active != 2)
+      fail($sformatf("bank %0d active after a ring reset, expected 2", active));
+    post_tap_write(1, 2, 0, STATUS_REFUSED);
+    ring_flush();
+    wait_vectors(30);
+    if (sb.outputs - outputs_before < 60)
+      fail($sformatf("only %0d outputs through bank 2 after the refused tap writes", sb.outputs - outputs_before));
+  endtask
 
   task automatic test_ring();
     logic [31:0] data;
@@ -572,12 +708,13 @@
         end
       join
       ring_wait(ticket, response, cut);
-      #(3 * ring_period);
+      after_release_ring();
 
       // the node starts afresh: the tail of the cut packet is neither forwarded nor counted
       ring_read(REG_NODE_STATUS, data);
       if (data[31:16] !== 16'h0)
         fail($sformatf("NODE_STATUS %h after a ring reset %0d cycles into a packet", data, offset));
+      wait_bridge_ready();
       ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0041, "CONTROL after a ring reset");
     end
 
@@ -586,20 +723,26 @@
       @(negedge clk_ring);
       #(round * 3.0);
       reset_pulse(1'b0, 1'b0, 1'b1);
-      after_release_ring();
+      ring_first_run_cycle();
       ring_send(make_packet(8'h00, CMD_WRITE, REG_CONTROL, 32'h0000_00b1), ticket, 1'b1);
       ring_wait(ticket, response, cut);
+      wait_bridge_ready();
       ring_access(CMD_READ, REG_CONTROL, 32'h0, data, status);
       if (status !== STATUS_DONE || data[7:0] !== 8'h41)
         fail($sformatf("access after the ignored one: status %h CONTROL %h", status, data));
     end
 
+    // The core runs from bank 2 through a ring reset, and the first packet after it is a tap write to bank 2,
+    // then one with a staged word: both refused with no bridge access since, and the traffic through bank 2
+    // shows that nothing was written
+    check_tap_write_after_ring_reset();
+
     // after a ring reset the node refuses tap writes until a core access has told it the banks
     reset_pulse(1'b0, 1'b0, 1'b1);
     after_release_ring();
-    #(3 * ring_period);
     post_tap(0, (active + 1) % 4, 1, tap_word(random_coefs(), 9, 1'b0, 3'h0), STATUS_REFUSED);
     ring_flush();
+    wait_bridge_ready();
     read_bank(active, pending, pending_bank, valid, swaps);
     post_tap(0, (active + 1) % 4, 1, tap_word(random_coefs(), 9, 1'b0, 3'h0));
     ring_flush();
@@ -620,6 +763,7 @@
     int pending_bank;
     bit valid;
     int swaps;
+    wait_bridge_ready();
     read_bank(active, pending, pending_bank, valid, swaps);
     if (pending || valid || swaps != 0)
       fail($sformatf("BANK after a core reset: pending %0d valid %0d swaps %0d", pending, valid, swaps));
@@ -635,6 +779,7 @@
     logic [15:0] addresses[$];
     logic [31:0] values[$];
     addresses = '{REG_CONTROL, REG_CAL_STATUS, REG_COEF0, REG_COEF0 + 1, REG_COEF0 + 2, REG_COEF0 + 3};
+    wait_bridge_ready();
     ring_read_batch(addresses, values);
     if (values[0][7:0] !== 8'h40 || values[1] !== 32'h0)
       fail($sformatf("after a core reset CONTROL reads %h and CAL_STATUS %h", values[0], values[1]));
@@ -660,6 +805,7 @@
     reset_in_traffic(1'b1, 1'b0, 1'b0, length);
     port0_during = rx_port0_driven - port0_before;
     wait_vectors(10);
+    wait_bridge_ready();
     ring_read(REG_DROPS, data);
     delta = (int'(data[7:0]) - drops_before) & 255;
     if (delta < port0_during - 1 || delta > port0_during + 1)
@@ -721,12 +867,13 @@
       begin
         #(4 * ring_period);
         reset_pulse(1'b0, 1'b0, 1'b1, CORE_RESET_NS, CNV_RESET_NS, 8 * ring_period);
-        after_release_ring();
+        ring_first_run_cycle();
         ring_send(make_packet(8'h00, CMD_WRITE, REG_CONTROL, 32'h0000_0071), second, 1'b1);
       end
     join
     ring_wait(ticket, response, cut);
     ring_wait(second, response, cut);
+    wait_bridge_ready();
     ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0050, "CONTROL after a ring reset");
     wait_vectors(20);
 
@@ -765,17 +912,26 @@
     check_core_reset_values();
     restart_banks();
 
-    // a ring access in the first ring cycle after a core reset ends is served
+    // A ring access in the first ring cycle after a core reset ends is answered 03 only if it reaches the
+    // bridge before the ring side is ready, and one that leaves the node at the ready time is served
     traffic_on = 1'b1;
     wait_vectors(10);
     fork
       reset_in_traffic(1'b1, 1'b0, 1'b0);
       begin
+        realtime launch;
         @(posedge rst_core_n);
-        after_release_ring();
+        @(negedge clk_ring);
+        launch = $realtime + ring_period / 2.0 + READ_LAUNCH_CYCLES * ring_period;
+        ring_access(CMD_READ, REG_ID, 32'h0, data, status);
+        if (status !== STATUS_DONE && !(status === STATUS_RESET && launch < bridge_ready_time()))
+          fail($sformatf("ID read in the first ring cycle after a core reset, launched %0.1f ns after the rise: status %h",
+                         launch - core_rise_time, status));
+        wait_bridge_ready();
+        launch = $realtime;
         ring_access(CMD_READ, REG_ID, 32'h0, data, status);
         if (status !== STATUS_DONE)
-          fail($sformatf("ID read in the first ring cycle after a core reset: status %h", status));
+          fail($sformatf("ID read sent %0.1f ns after a core reset rose: status %h", launch - core_rise_time, status));
       end
     join
     restart_banks();
@@ -788,7 +944,7 @@
       #(random_below(100) / 10.0);
       reset_in_traffic(1'b1, 1'b1, 1'b1);
       after_release_ring();
-      #(ring_period);
+      wait_bridge_ready();
       read_id();
 
       // the receive side comes out first, and counts the vectors that find the FIFO still in reset
@@ -806,76 +962,185 @@
   // Resets in each cycle of a transfer between clocks
   // ---------------------------------------------------------------------------
 
-  task automatic test_resets_transfers();
+  localparam int RESET_CORE = 0;
+  localparam int RESET_CNV  = 1;
+  localparam int RESET_RING = 2;
+
+  function automatic string reset_port(int kind);
+    return kind == RESET_CORE ? "rst_core_n" : (kind == RESET_CNV ? "rst_cnv_n" : "rst_ring_n");
+  endfunction
+
+  // One reset alone, at its minimum length, in traffic. A packet in the first ring cycle after a ring reset
+  // would be ignored, so the ring waits a few cycles.
+  task automatic reset_alone(int kind);
+    reset_in_traffic(kind == RESET_CORE, kind == RESET_CNV, kind == RESET_RING);
+    if (kind == RESET_RING)
+      after_release_ring();
+  endtask
+
+  // The reset starts delay_ns after byte 0 of a CONTROL write leaves for the node. The write must take effect
+  // once or not at all, as its status says, and never be replayed later.
+  task automatic reset_in_bridge_write(int kind, realtime delay_ns, int index);
+    logic [31:0] control_before;
     logic [31:0] control_now;
     logic [31:0] value;
     int          ticket;
     packet_t     response;
     bit          cut;
-    watchdog_ns = 120_000.0;
+    string       where;
+    traffic_on = 1'b1;
+    ring_read(REG_CONTROL, control_before);
+    value = {24'h0, 4'(index % 8 + 8), 4'h0};
+    where = $sformatf("%s %0.1f ns into a CONTROL write", reset_port(kind), delay_ns);
+    fork
+      ring_send(make_packet(8'h00, CMD_WRITE, REG_CONTROL, value), ticket);
+      begin
+        @(negedge clk_ring);
+        #(delay_ns);
+        reset_alone(kind);
+      end
+    join
+    ring_wait(ticket, response, cut);
+    after_release_ring();
+    wait_bridge_ready();
+
+    ring_read(REG_CONTROL, control_now);
+    if (kind == RESET_CNV && (cut || response[8] !== STATUS_DONE || control_now[7:0] !== value[7:0]))
+      fail($sformatf("%s: status %h, CONTROL %h after a write of %h", where, cut ? 8'hff : response[8], control_now,
+                     value));
+    else if (cut && control_now[7:0] !== value[7:0] && control_now[7:0] !== control_before[7:0]
+             && !(kind == RESET_CORE && control_now[7:0] === 8'h40))
+      fail($sformatf("%s: the packet was cut, CONTROL %h, neither the write %h nor the value before it %h", where,
+                     control_now, value, control_before));
+    else if (!cut && response[8] == STATUS_DONE && control_now[7:0] !== value[7:0]
+             && !(kind == RESET_CORE && control_now[7:0] === 8'h40))
+      fail($sformatf("%s: answered 01, CONTROL %h", where, control_now));
+    else if (!cut && response[8] == STATUS_RESET
+             && control_now[7:0] !== (kind == RESET_CORE ? 8'h40 : control_before[7:0]))
+      fail($sformatf("%s: answered 03, CONTROL %h, before it %h", where, control_now, control_before));
+    else if (!cut && response[8] != STATUS_DONE && response[8] != STATUS_RESET)
+      fail($sformatf("%s: answered %h", where, response[8]));
+
+    ring_write(REG_CONTROL, 32'h0000_0050);
+    #(20 * ring_period);
+    ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0050, $sformatf("CONTROL after a fresh write, %s", where));
+    if (kind == RESET_CORE)
+      restart_banks();
+  endtask
+
+  // The reset starts in ring cycle p + offset of a TAP_WRITE packet for a bank that is not active, phase_ns
+  // after the falling clk_ring edge; the write is done in p+11. The traffic runs through the active bank, so
+  // every output shows that bank's taps unchanged. The entry written holds the new word if the write was
+  // answered 01 and the old one if 02; after a cut answer it is written again.
+  task automatic reset_in_tap_write(int kind, int offset, realtime phase_ns, int bank, int engine, int tap);
+    logic [91:0] word;
+    int          ticket;
+    packet_t     response;
+    bit          cut;
+    int          active;
+    bit          pending;
+    int          pending_bank;
+    bit          valid;
+    int          swaps;
+    string       where;
+    traffic_on = 1'b1;
+    read_bank(active, pending, pending_bank, valid, swaps);
+    if (bank == active || pending)
+      fail($sformatf("tap write sweep: bank %0d active and pending %0d before a write to bank %0d", active, pending,
+                     bank));
+    word = tap_word(random_coefs(), random_below(256), random_bit(), random_bits3());
+    stage_tap(word);
+    ring_flush();
+    where = $sformatf("%s in cycle p+%0d + %0.1f ns of a tap write to bank %0d", reset_port(kind), offset, phase_ns,
+                      bank);
+    fork
+      ring_send(make_packet(8'h00, CMD_WRITE, REG_TAP_WRITE, {23'h0, engine[0], 3'h0, bank[1:0], tap[2:0]}),
+                ticket);
+      begin
+        @(negedge clk_ring);
+        repeat (offset)
+          @(negedge clk_ring);
+        #(phase_ns);
+        reset_alone(kind);
+      end
+    join
+    ring_wait(ticket, response, cut);
+    after_release_ring();
+    wait_bridge_ready();
+    if (kind == RESET_CORE)
+      restart_banks();
+
+    if (kind == RESET_CNV && (cut || response[8] !== STATUS_DONE))
+      fail($sformatf("%s: status %h", where, cut ? 8'hff : response[8]));
+    if (cut) begin
+      read_bank(active, pending, pending_bank, valid, swaps);
+      post_tap(engine, bank, tap, tap_word(random_coefs(), random_below(256), random_bit(), 3'h0));
+      ring_flush();
+    end else if (response[8] == STATUS_DONE) begin
+      sb.write_tap(engine, bank, tap, word);
+    end else if (response[8] != STATUS_REFUSED) begin
+      fail($sformatf("%s: status %h", where, response[8]));
+    end
+    wait_vectors(6);
+  endtask
+
+  task automatic test_resets_transfers();
+    int banks[3];
+    watchdog_ns = 1_000_000.0;
     power_up();
     read_id();
     traffic_on = 1'b1;
     write_bank_random(1);
-    write_bank_random(2);
     swap_bank(1);
+    write_bank_random(2);
+    write_bank_random(3);
+    write_bank_random(0);
     wait_vectors(20);
 
-    // ingress and egress FIFOs: rst_cnv_n and rst_core_n at each cnv cycle of a vector's passage
-    for (int offset = 0; offset < 16; offset++) begin
-      traffic_on = 1'b1;
-      wait_vectors(8);
-      @(negedge clk_cnv);
-      while (!(rx_port_queue.size() > 0 && rx_port_queue[0] == 2'd0 && rx_valid_queue[0]))
+    // Ingress and egress FIFOs: each reset alone in every core cycle of the 40 ns from a vector's port-0
+    // sample, over its write, publication and four reads. Pairs cross the egress FIFO every 8 ns, so the same
+    // steps meet every core cycle of that crossing too.
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step < 40; step++) begin
+        traffic_on = 1'b1;
+        wait_vectors(8);
         @(negedge clk_cnv);
-      repeat (offset / 2)
-        @(negedge clk_cnv);
-      #(cnv_period / 4.0);
-      if (offset % 2 == 0) begin
-        reset_in_traffic(1'b0, 1'b1, 1'b0);
-      end else begin
-        reset_in_traffic(1'b1, 1'b0, 1'b0);
-        restart_banks();
+        while (!(rx_port_queue.size() > 0 && rx_port_queue[0] == 2'd0 && rx_valid_queue[0]))
+          @(negedge clk_cnv);
+        #(step * core_period + 0.25);
+        reset_alone(kind);
+        if (kind == RESET_CORE)
+          restart_banks();
       end
-    end
 
-    // register bridge: rst_core_n or rst_ring_n at each ring cycle of a write's crossing
-    for (int offset = 0; offset < 24; offset++) begin
-      traffic_on = 1'b1;
-      value = {24'h0, 4'(offset % 8 + 8), 4'h0};
-      fork
-        ring_send(make_packet(8'h00, CMD_WRITE, REG_CONTROL, value), ticket);
-        begin
-          repeat (6 + offset / 2)
-            @(negedge clk_ring);
-          #(ring_period / 3.0);
-          if (offset % 2 == 0)
-            reset_in_traffic(1'b1, 1'b0, 1'b0);
-          else
-            reset_in_traffic(1'b0, 1'b0, 1'b1);
-        end
-      join
-      ring_wait(ticket, response, cut);
-      after_release_ring();
-      #(3 * ring_period);
+    // Register bridge: each reset alone in every ring cycle of a write's passage, then rst_core_n and
+    // rst_ring_n in every core cycle of the 30 ns after the write's launch edge, over the request, the core
+    // access and the response
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 4; offset < 22; offset++)
+        reset_in_bridge_write(kind, offset * ring_period + ring_period / 3.0, offset);
+    for (int kind = 0; kind < 3; kind += 2)
+      for (int step = 0; step < 30; step++)
+        reset_in_bridge_write(kind, 10.5 * ring_period + step * core_period + 0.5, step);
 
-      // the write took effect once or not at all, and is never replayed later
-      ring_read(REG_CONTROL, control_now);
-      if (!cut && response[8] == STATUS_DONE) begin
-        if (control_now[7:0] !== value[7:0] && control_now[7:0] !== 8'h40)
-          fail($sformatf("CONTROL %h after a write of %h met a reset", control_now, value));
-      end else if (!cut && response[8] == STATUS_RESET) begin
-        if (control_now[7:0] !== 8'h40)
-          fail($sformatf("CONTROL %h after a write answered 03 in a core reset", control_now));
-      end else if (!cut) begin
-        fail($sformatf("write met by a reset came back with status %h", response[8]));
-      end
-      ring_write(REG_CONTROL, 32'h0000_0050);
-      #(20 * ring_period);
-      ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0050, "CONTROL after a fresh write");
-      if (offset % 2 == 0)
-        restart_banks();
-    end
+    // Tap writes: each reset alone in every ring cycle of the packet, before and after the rising edge
+    banks = '{2, 3, 0};
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < 21; offset++)
+        for (int phase = 0; phase < 2; phase++)
+          reset_in_tap_write(kind, offset, (phase == 0 ? 0.25 : 0.75) * ring_period, banks[(offset + phase) % 3],
+                             offset % 2, offset % sb.ntaps);
+
+    // every bank through the outputs, with the history full, so that a write that reached the wrong entry shows
+    wait_vectors(HISTORY_DEPTH + 10);
+    swap_bank(2);
+    wait_vectors(40);
+    swap_bank(3);
+    wait_vectors(40);
+    swap_bank(0);
+    wait_vectors(40);
+    swap_bank(1);
+    wait_vectors(40);
 
     traffic_stop();
     drain_outputs();
@@ -1082,6 +1347,9 @@
       fail($sformatf("%0d transmit entries in 16 single-pulse captures with one vector at the FIFO",
                      tx_entries - entries));
     leave_test_mode();
+
+    // a pair alone after priming waits for the next one
+    send_vector(random_vector(), 1'b0);
     drain_outputs();
 
     // rst_cnv_n over one capture pulse. The synchronizers are bypassed, so the converter side leaves reset
@@ -1110,6 +1378,7 @@
     cnv_rx_valid = 1'b0;
     rx_manual = 1'b0;
     leave_test_mode();
+    send_vector(random_vector(), 1'b0);
     drain_outputs();
     check_counters(0, 0, 0);
 
@@ -1118,7 +1387,7 @@
     // and the core access below raises it.
     reset_pulse(1'b0, 1'b0, 1'b1);
     after_release_ring();
-    #(3 * ring_period);
+    wait_bridge_ready();
     tap_stage = '0;
     enter_test_mode();
     scan_en = 1'b0;
@@ -1194,14 +1463,15 @@
     #(TEST_QUIET_NS);
     leave_test_mode();
     #(TEST_QUIET_NS);
-    reset_pulse(1'b1, 1'b1, 1'b1);
+    reset_pulse(1'b1, 1'b1, 1'b1, POWER_UP_RESET_NS, POWER_UP_RESET_NS, POWER_UP_RESET_NS);
     after_release_ring();
     sb.close_skip();
     for (int engine = 0; engine < 2; engine++)
       for (int bank = 0; bank < 4; bank++)
         for (int tap = 0; tap < 8; tap++)
           sb.tap_known[engine][bank][tap] = 0;
-    #(50.0);
+    after_release_cnv();
+    wait_bridge_ready();
     tx_checking   = 1'b1;
     ring_checking = 1'b1;
     read_id();
