@@ -26,7 +26,7 @@ POPPY_NETLIST = $(POPPY_RTL) -nospecify
 .PHONY: slvt-check slvt-check-fault utilization-check
 .PHONY: clock-check clock-check-fault
 .PHONY: scan-chains scan-flush scan-flush-fault
-.PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-fault
+.PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-fault link-reset link-reset-fault
 .PHONY: occ-netlist occ-netlist-fault
 
 # ------------------------------------------------------------------------------
@@ -35,10 +35,10 @@ POPPY_NETLIST = $(POPPY_RTL) -nospecify
 
 # -k runs every check, and make still fails if one of them failed
 own-checks:
-	$(MAKE) -k slvt-check utilization-check clock-check scan-flush reset-x occ-netlist
+	$(MAKE) -k slvt-check utilization-check clock-check scan-flush reset-x link-reset occ-netlist
 
 own-checks-faults:
-	$(MAKE) -k slvt-check-fault clock-check-fault scan-flush-fault reset-x-fault occ-netlist-fault
+	$(MAKE) -k slvt-check-fault clock-check-fault scan-flush-fault reset-x-fault link-reset-fault occ-netlist-fault
 
 # ------------------------------------------------------------------------------
 # SLVT share and utilization
@@ -80,12 +80,9 @@ clock-check:
 	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	  for mode in $(CLOCK_MODES); do \
-	    spef=""; \
-	    for name in $$corner $$(case $$corner in ss) echo slow;; ff) echo fast;; tt) echo typical;; esac); do \
-	      if [ -z "$$spef" ] && [ -f $(SIGNOFF_SPEF)/$$name.spef ]; then spef=$(SIGNOFF_SPEF)/$$name.spef; fi; \
-	    done; \
+	    spef=$(SIGNOFF_SPEF)/$$(echo $$corner | tr a-z A-Z).spef; \
 	    if [ "$(CLOCK_RC)" = placement ]; then rc="CHECK_RC=placement"; \
-	    elif [ -n "$$spef" ]; then rc="CHECK_RC=spef CHECK_SPEF=$$spef"; \
+	    elif [ -f $$spef ]; then rc="CHECK_RC=spef CHECK_SPEF=$$spef"; \
 	    elif [ -f $(CLOCK_BUILD)/extracted.spef ]; then rc="CHECK_RC=spef CHECK_SPEF=$(CLOCK_BUILD)/extracted.spef"; \
 	    else rc="CHECK_RC=extract CHECK_SPEF_OUT=$(CLOCK_BUILD)/extracted.spef"; fi; \
 	    $(call clock_run,$${corner},$${mode},constraints/$(TOP)_$${mode}.sdc,$$rc) || status=1; \
@@ -96,7 +93,9 @@ clock-check:
 	done; \
 	exit $$status
 
-# The same check under a clock path slew limit that no tree meets
+# The same check under a clock path slew limit that no tree meets, under a
+# late derate that takes the derated clk_test insertion over its limit while
+# the plain figure stays under it, and without the late derate
 clock-check-fault:
 	mkdir -p $(CLOCK_BUILD)-fault
 	if $(MAKE) --no-print-directory clock_fault_run; then \
@@ -104,13 +103,31 @@ clock-check-fault:
 	fi
 	grep -q "FAIL  clk_core slew" $(CLOCK_BUILD)-fault/ss_capture.txt
 	grep -q "FAIL  clk_cnv slew" $(CLOCK_BUILD)-fault/ss_capture.txt
-	@echo "clock-check-fault: the check failed on the slew limit"
+	if $(MAKE) --no-print-directory clock_derate_fault_run; then \
+	  echo "clock-check-fault: the check passed a derated insertion over the limit"; exit 1; \
+	fi
+	grep -q "FAIL  clk_test insertion .* derated" $(CLOCK_BUILD)-fault/ss_shift.txt
+	awk '$$1 == "clk_test" && $$4 <= 350 {plain = 1} END {exit !plain}' $(CLOCK_BUILD)-fault/ss_shift.txt
+	if $(MAKE) --no-print-directory clock_derate_fault_run CLOCK_FAULT_SDC=tests/cases/clock_no_derate.sdc; then \
+	  echo "clock-check-fault: the check passed constraints without the late derate"; exit 1; \
+	fi
+	grep -q "FAIL  clk_test derated insertion .* is not 1.05 x the plain" $(CLOCK_BUILD)-fault/ss_shift.txt
+	@echo "clock-check-fault: the check failed on the slew limit, the derated insertion and the missing derate"
 
 .PHONY: clock_fault_run
 clock_fault_run: CLOCK_BUILD = $(CHECK_BUILD)/clocks-fault
 clock_fault_run:
 	$(call clock_run,ss,capture,tests/cases/clock_slew_limit.sdc,CHECK_RC=$(if $(filter placement,$(CLOCK_RC)),placement,extract CHECK_SPEF_OUT=$(CLOCK_BUILD)/extracted.spef))
 	cat $(CLOCK_BUILD)/ss_capture.txt
+
+# On the extraction of the run above
+CLOCK_FAULT_SDC ?= tests/cases/clock_late_derate.sdc
+
+.PHONY: clock_derate_fault_run
+clock_derate_fault_run: CLOCK_BUILD = $(CHECK_BUILD)/clocks-fault
+clock_derate_fault_run:
+	$(call clock_run,ss,shift,$(CLOCK_FAULT_SDC),CHECK_RC=$(if $(filter placement,$(CLOCK_RC)),placement,spef CHECK_SPEF=$(CLOCK_BUILD)/extracted.spef))
+	cat $(CLOCK_BUILD)/ss_shift.txt
 
 # ------------------------------------------------------------------------------
 # Netlist for simulation
@@ -207,6 +224,31 @@ reset-x-fault:
 	tail -n 3 $(RESET_BUILD)/fault/rtl.log
 	tail -n 1 $(RESET_BUILD)/fault/rtl.log | grep -q '^RESET X FAIL'
 	@echo "reset-x-fault: the testbench failed on the lost reset"
+
+# ------------------------------------------------------------------------------
+# Order of stop, clear and release in the link resets
+# ------------------------------------------------------------------------------
+
+LINK_BUILD = $(CHECK_BUILD)/link
+LINK_FILES = rtl/synchronizer.sv rtl/link_reset.sv tests/reset/link_reset_tb.sv
+LINK_FAULT = tests/faults/link_early_clear.patch
+
+link-reset:
+	mkdir -p $(LINK_BUILD)
+	$(POPPY_RTL) --top link_reset_tb $(LINK_FILES) > $(LINK_BUILD)/rtl.log 2>&1 || true
+	tail -n 1 $(LINK_BUILD)/rtl.log
+	tail -n 1 $(LINK_BUILD)/rtl.log | grep -q '^LINK RESET PASS'
+
+link-reset-fault:
+	rm -rf $(LINK_BUILD)/fault
+	mkdir -p $(LINK_BUILD)/fault/rtl
+	cp rtl/link_reset.sv $(LINK_BUILD)/fault/rtl/link_reset.sv
+	cd $(LINK_BUILD)/fault && patch -p1 < $(CURDIR)/$(LINK_FAULT)
+	$(POPPY_RTL) --top link_reset_tb rtl/synchronizer.sv $(LINK_BUILD)/fault/rtl/link_reset.sv tests/reset/link_reset_tb.sv \
+	  > $(LINK_BUILD)/fault/rtl.log 2>&1 || true
+	tail -n 1 $(LINK_BUILD)/fault/rtl.log
+	tail -n 1 $(LINK_BUILD)/fault/rtl.log | grep -q '^LINK RESET FAIL'
+	@echo "link-reset-fault: the testbench failed on the early clear"
 
 # ------------------------------------------------------------------------------
 # Clock controllers cut out of the netlist

@@ -13,8 +13,8 @@ FLOW_OUT  := $(FLOW_WORK)/results/asap7/$(TOP)/base
 FLOW_LOG  := $(FLOW_WORK)/logs/asap7/$(TOP)/base
 FLOW_RPT  := $(FLOW_WORK)/reports/asap7/$(TOP)/base
 
-# Four threads a run, so that two runs share the machine with others
-NUM_CORES := 4
+# Eight threads a run, pinned so that a run repeats exactly
+NUM_CORES := 8
 
 # The platform's cells kept out of repair, and DFFHQx4, which has no scan twin.
 # Given on the command line, since the platform's settings overwrite the design's.
@@ -26,7 +26,11 @@ CTS_TOOL_ARGS := -max_slew 60 -max_skew 50
 
 # The flow with its settings and work folder as arguments. The netlist and
 # constraints are copied in by the rules below and marked old (-o), so that the
-# flow starts at the floorplan and never runs its own synthesis.
+# flow starts at the floorplan and never runs its own synthesis. The hooks that
+# the flow lists as inputs of its stages are marked old too, so that no date
+# redoes a stage; the content stamps below do that.
+FLOW_LISTED_HOOKS := pins.tcl macros.tcl tapcell.tcl pdn.tcl global_route_pre.tcl
+
 orfs = $(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(1) \
   WORK_HOME=$(2) \
@@ -37,19 +41,20 @@ orfs = $(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile \
   TIMING_SDC=$(abspath $(SDC)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)' \
-  -o $(2)/results/asap7/$(TOP)/base/1_2_yosys.v -o $(2)/results/asap7/$(TOP)/base/1_2_yosys.sdc
+  -o $(2)/results/asap7/$(TOP)/base/1_2_yosys.v -o $(2)/results/asap7/$(TOP)/base/1_2_yosys.sdc \
+  $(foreach hook,$(FLOW_LISTED_HOOKS),-o $(dir $(1))$(hook))
 
 ORFS = $(call orfs,$(abspath flow/config.mk),$(FLOW_WORK))
 
 # ------------------------------------------------------------------------------
-# Inputs and hooks
+# Netlist and constraints
 # ------------------------------------------------------------------------------
 
 $(FLOW_OUT):
 	mkdir -p $@
 
-# Copied anew whenever the netlist or the constraints named differ from the
-# flow's copy, which then removes the first database
+# Compared on every call: the netlist is copied in when its content differs
+# from the flow's copy, which then removes the first database
 .PHONY: flow-inputs-changed
 flow-inputs-changed:
 
@@ -57,79 +62,119 @@ $(FLOW_OUT)/1_2_yosys.v: $(NETLIST) flow-inputs-changed | $(FLOW_OUT)
 	cmp -s $< $@ || { cp $< $@ && rm -f $(FLOW_OUT)/1_synth.odb; }
 
 # The constraints source their neighbours from their own folder, so the flow
-# gets a file that sources them in place rather than a copy. It is renewed when
-# it names another file or one of the constraint files has changed.
-$(FLOW_OUT)/1_2_yosys.sdc: $(SDC) $(wildcard $(dir $(SDC))*.sdc) flow-inputs-changed | $(FLOW_OUT)
+# gets a file that sources them in place rather than a copy. Their content
+# counts in the first stamp below.
+$(FLOW_OUT)/1_2_yosys.sdc: flow-inputs-changed | $(FLOW_OUT)
 	echo "source $(abspath $(SDC))" > $@.new
-	if ! cmp -s $@.new $@ || [ -n "$(filter-out flow-inputs-changed,$?)" ]; then \
-	  mv $@.new $@ && rm -f $(FLOW_OUT)/1_synth.odb; \
-	fi
-	rm -f $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The flow does not follow these hooks, so a change removes the stage's
-# database and the flow goes on from there.
-FLOORPLAN_HOOKS := $(addprefix flow/,outline.tcl geometry.tcl floorplan.tcl scan_swap.tcl clock_gates.tcl \
-  pins.tcl pin_order.txt)
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
 
-$(FLOW_OUT)/.floorplan_hooks: $(FLOORPLAN_HOOKS) | $(FLOW_OUT)
-	rm -f $(FLOW_OUT)/2_1_floorplan.odb
-	touch $@
+# A stage is redone when what it reads has changed, whatever the dates. Each
+# stage keeps a stamp that lists the sha256 of the files it reads, the text of
+# its sections of flow/config.mk and the settings passed from here. When the
+# listing differs from the stamp, the stamp is written anew and the stage's
+# first database removed, so the flow redoes that stage and all after it. A
+# file that several stages read is listed with the first of them.
+FLOW_STAGES := synth floorplan macros tapcell grid place cts route finish
 
-$(FLOW_OUT)/.grid_hooks: flow/pdn.tcl flow/pdn_check.tcl | $(FLOW_OUT)
-	rm -f $(FLOW_OUT)/2_4_floorplan_pdn.odb
-	touch $@
+synth_FROM     := 1_synth
+synth_FILES    := $(sort $(wildcard $(dir $(SDC))*.sdc)) flow/set_rc.tcl
+synth_SECTIONS := -|Libraries and corners|Reports
+synth_SETTINGS := 'SDC=$(abspath $(SDC))' 'NUM_CORES=$(NUM_CORES)' 'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+                  'FLOW_HOME=$(FLOW_HOME)' "$$($(LAYPNR) --version)"
 
-$(FLOW_OUT)/.place_hooks: $(addprefix flow/,global_place_post.tcl scan_stitch.tcl occ_place.tcl \
-  notch_clear.tcl) | $(FLOW_OUT)
-	rm -f $(FLOW_OUT)/3_3_place_gp.odb
-	touch $@
+floorplan_FROM     := 2_1_floorplan
+floorplan_FILES    := $(addprefix flow/,outline.tcl geometry.tcl floorplan.tcl scan_swap.tcl clock_gates.tcl \
+                      pins.tcl pin_order.txt)
+floorplan_SECTIONS := Floorplan
 
-$(FLOW_OUT)/.cts_hooks: $(addprefix flow/,cts_prepare.tcl cts_macro_clocks.tcl clock_report.tcl \
-  cts_repair.tcl) \
-  | $(FLOW_OUT)
-	rm -f $(FLOW_OUT)/4_1_cts.odb
-	touch $@
+macros_FROM  := 2_2_floorplan_macro
+macros_FILES := flow/macros.tcl
 
-$(FLOW_OUT)/.route_hooks: $(addprefix flow/,global_route_pre.tcl) | $(FLOW_OUT)
-	rm -f $(FLOW_OUT)/5_1_grt.odb
-	touch $@
+tapcell_FROM  := 2_3_floorplan_tapcell
+tapcell_FILES := flow/tapcell.tcl
 
-$(FLOW_OUT)/.finish_hooks: $(addprefix flow/,final_timing.tcl clock_report.tcl) | $(FLOW_OUT)
-	rm -f $(FLOW_LOG)/6_report.log
-	touch $@
+grid_FROM  := 2_4_floorplan_pdn
+grid_FILES := flow/pdn.tcl flow/pdn_check.tcl
 
-FLOW_INPUTS := $(FLOW_OUT)/1_2_yosys.v $(FLOW_OUT)/1_2_yosys.sdc \
-  $(FLOW_OUT)/.floorplan_hooks $(FLOW_OUT)/.grid_hooks $(FLOW_OUT)/.place_hooks
+place_FROM     := 3_1_place_gp_skip_io
+place_FILES    := $(addprefix flow/,global_place_post.tcl scan_stitch.tcl occ_place.tcl port_buffers.tcl notch_clear.tcl)
+place_SECTIONS := Placement
+
+cts_FROM     := 4_1_cts
+cts_FILES    := $(addprefix flow/,cts_prepare.tcl cts_macro_clocks.tcl clock_report.tcl cts_repair.tcl)
+cts_SECTIONS := Clock tree
+cts_SETTINGS := 'CTS_TOOL_ARGS=$(CTS_TOOL_ARGS)'
+
+route_FROM     := 5_1_grt
+route_FILES    := flow/global_route_pre.tcl
+route_SECTIONS := Routing
+
+finish_FROM     := 6_1_fill
+finish_FILES    := flow/final_timing.tcl flow/gds_pins.py
+finish_SECTIONS := Finish
+
+# Scripts that their targets run afresh on every call. Any other file of flow/
+# must belong to a stage.
+FLOW_CALLED := $(addprefix flow/,config.mk check_floorplan.py eco.tcl picture.tcl report_timing.tcl write_def.tcl)
+FLOW_UNSTAGED := $(filter-out $(FLOW_CALLED) $(foreach stage,$(FLOW_STAGES),$($(stage)_FILES)), \
+  $(wildcard flow/*.tcl flow/*.py flow/*.txt flow/*.mk))
+$(if $(FLOW_UNSTAGED),$(error $(FLOW_UNSTAGED) read by no stage in tools/flow.mk))
+
+# The sections of flow/config.mk under the titles given, "-" for the lines
+# ahead of the first title
+config_sections = awk -v titles='$(1)' 'BEGIN {title = "-"} /^\# -+$$/ {ruled = 1; next} \
+  ruled && /^\# / {title = substr($$0, 3)} {ruled = 0} title ~ "^(" titles ")$$"' flow/config.mk
+
+stage_listing = { sha256sum $($(1)_FILES); $(if $($(1)_SECTIONS),$(call config_sections,$($(1)_SECTIONS));) \
+  $(if $($(1)_SETTINGS),printf '%s\n' $($(1)_SETTINGS);) }
+
+stage_stamps = $(foreach stage,$(1),$(FLOW_OUT)/.$(stage).stamp)
+
+# Compared when make reads this file, so that make -n shows what a change redoes
+$(foreach stage,$(FLOW_STAGES),$(if $(shell $(call stage_listing,$(stage)) 2>&1 | cmp -s - $(FLOW_OUT)/.$(stage).stamp \
+  || echo changed),$(eval $(FLOW_OUT)/.$(stage).stamp: flow-inputs-changed)))
+
+$(FLOW_OUT)/.%.stamp: | $(FLOW_OUT)
+	$(call stage_listing,$*) > $@ 2>&1
+	rm -f $(FLOW_OUT)/$($*_FROM).odb
+
+FLOW_INPUTS := $(FLOW_OUT)/1_2_yosys.v $(FLOW_OUT)/1_2_yosys.sdc $(call stage_stamps,synth floorplan macros tapcell grid)
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
 
+# The flow runs under make -n too (+), so that a dry run shows the steps it
+# would redo
 .PHONY: floorplan place place-global cts route-global route finish
 
 floorplan: $(FLOW_INPUTS)
-	$(ORFS) floorplan
+	+$(ORFS) floorplan
 
-place-global: $(FLOW_INPUTS)
-	$(ORFS) $(FLOW_OUT)/3_3_place_gp.odb
+place-global: $(FLOW_INPUTS) $(call stage_stamps,place)
+	+$(ORFS) $(FLOW_OUT)/3_3_place_gp.odb
 
-place: $(FLOW_INPUTS)
-	$(ORFS) place
+place: $(FLOW_INPUTS) $(call stage_stamps,place)
+	+$(ORFS) place
 
-cts: $(FLOW_INPUTS) $(FLOW_OUT)/.cts_hooks
-	$(ORFS) cts
+cts: $(FLOW_INPUTS) $(call stage_stamps,place cts)
+	+$(ORFS) cts
 
 # Global routing with its repair, to be judged before the detailed route
-route-global: $(FLOW_INPUTS) $(FLOW_OUT)/.cts_hooks $(FLOW_OUT)/.route_hooks
-	$(ORFS) $(FLOW_OUT)/5_1_grt.odb
+route-global: $(FLOW_INPUTS) $(call stage_stamps,place cts route)
+	+$(ORFS) $(FLOW_OUT)/5_1_grt.odb
 
-route: $(FLOW_INPUTS) $(FLOW_OUT)/.cts_hooks $(FLOW_OUT)/.route_hooks
-	$(ORFS) route
+route: $(FLOW_INPUTS) $(call stage_stamps,place cts route)
+	+$(ORFS) route
 
 # Fill, final report with a timing report per corner, DEF and GDS. The GDS
 # gets its pin shapes on the drawing layers too (flow/gds_pins.py).
-finish: $(FLOW_INPUTS) $(FLOW_OUT)/.cts_hooks $(FLOW_OUT)/.route_hooks $(FLOW_OUT)/.finish_hooks
-	$(ORFS) finish
+finish: $(FLOW_INPUTS) $(call stage_stamps,place cts route finish)
+	+$(ORFS) finish
 	$(KLAYOUT_PY) flow/gds_pins.py $(FLOW_OUT)/6_final.gds
 
 # ------------------------------------------------------------------------------

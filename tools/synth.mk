@@ -4,25 +4,35 @@
 # ==============================================================================
 
 LANES     ?= 4
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(BUILD)/synth
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
-.PHONY: synth equiv
+.PHONY: synth equiv synth-inputs-changed
 
 synth: $(SYNTH_DIR)/chem.v
 
-# A stamp per LANES value, so that a change of the parameter synthesizes anew
-$(SYNTH_DIR)/lanes.$(LANES):
-	mkdir -p $(SYNTH_DIR)
-	rm -f $(SYNTH_DIR)/lanes.*
-	touch $@
+# Synthesis is redone when its inputs' content changes, whatever the dates:
+# the stamp lists the sha256 of the script, the RTL and the constraints, the
+# LANES value and the tool's version, and is written anew only when that
+# listing differs. It is compared when make reads this file, so that make -n
+# shows whether synthesis would run.
+SYNTH_STAMP   := $(SYNTH_DIR)/inputs.stamp
+SYNTH_LISTING  = { sha256sum tools/synth.tcl $(RTL_FILES) $(SDC_FILES); echo 'LANES=$(LANES)'; gatesyn --version; }
 
-$(SYNTH_DIR)/chem.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(SYNTH_DIR)/lanes.$(LANES)
+ifneq ($(shell $(SYNTH_LISTING) 2>&1 | cmp -s - $(SYNTH_STAMP) || echo changed),)
+$(SYNTH_STAMP): synth-inputs-changed
+endif
+
+$(SYNTH_STAMP):
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_LISTING) > $@ 2>&1
+
+$(SYNTH_DIR)/chem.v: $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	gatesyn tools/synth.tcl chem $(LANES) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }

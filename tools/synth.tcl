@@ -27,9 +27,8 @@ foreach macro {fakeram_256x128 fakeregfile_32x46 fakeram7_128x64} {
   read_liberty $cells/$macro.lib
 }
 
-# Flip-flops are held to DFFHQNx1 and x2, which the scan step swaps for SDFH,
-# and DFFASRHQNx1 stays for the reset synchronizers. Scan flip-flops and the
-# platform's small cells are barred too.
+# Flip-flops are held to DFFHQNx1 and x2, which the scan step swaps for SDFH.
+# Scan flip-flops and the platform's small cells are barred too.
 set_dont_use {
   DFFHQx4_ASAP7_75t_* DFFHQNx3_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQNx*_ASAP7_75t_*
   SDFH*_ASAP7_75t_* SDFL*_ASAP7_75t_*
