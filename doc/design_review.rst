@@ -11,8 +11,9 @@ Llanes-CHEM Design Review Findings
 =======
 
 The plan was reviewed against the requirements before any design work, by
-working concrete cases through it. A second pass over the plan added the
-accumulator case at the end of the table. Each row gives the failing case,
+working concrete cases through it. A second reading of the plan added cases
+14 to 18, and a review of the changed egress architecture, which had only the
+requirements and the changed sections, added cases 19 and 20. Each row gives the failing case,
 its severity, the fix taken into the specification, and the bench run, script
 or make target that covers it. Bench runs are named by their plusargs
 (``test=...``), as the sign-off report names them.
@@ -166,3 +167,80 @@ The findings are listed below in the order they were raised.
        slot's sum in every slot, and a bank with every tap on probe 0 must give
        0 on probe 1 from its first slot); model test of three slots with split
        probes
+   * - 15
+     - rst_ring_n alone fell just before a clk_ring edge during a tap write,
+       and the asynchronously cleared synchronizer drove a synchronous reset
+       that reached the address register in time and the write enable too
+       late, so the next edge wrote the active bank. rst_cnv_n alone dropped
+       the core side's FIFO reset at any point of the clk_core cycle while
+       port_correct sampled that net as data and the partly cleared pointer.
+     - serious
+     - No asynchronous clear remains. Each port is sampled by plain two-flop
+       synchronizers in its domain generator, which stops memory writes and
+       transfers and clears one edge later, through a registered copy in each
+       unit. The FIFOs and the bridge are reset by a four-phase link handshake,
+       so a side clears only once both sides have stopped and none runs before
+       both have cleared. port_correct takes the link's stop, not a reset net
+       (Specification, sections 9.2 to 9.4).
+     - the crossings check with the reset entry narrowed to the first stages;
+       the reset nets timed as ordinary paths in func; bench
+       ``test=resets_transfers`` (each reset alone at its minimum length in
+       every phase of an ingress read, a bridge write and a tap write, then all
+       four banks swapped through); ``make link-reset`` (order of stop, clear
+       and release, short pulses, start from unknown registers)
+   * - 16
+     - rst_cnv_n alone 200 vectors into window A and released 100 vectors into
+       window B: the core never saw the flag fall, correlated chip 100 of B
+       with pilot chip 200 and updated all four ports from misaligned sums.
+     - serious
+     - A stop of the ingress FIFO link aborts the open window without an update
+       and counts the abort, and the next window opens only after a vector with
+       flag 0 (Specification, section 6.1).
+     - bench ``test=calibration`` (this sequence: no update, coefficients
+       unchanged, one more abort, the next window updates); model test
+   * - 17
+     - Vectors arrive every 8.138 ns and slots take 8 ns, so pairs were written
+       8 and sometimes 16 ns apart and sent as soon as they were published,
+       while a 122.88 MSps converter needs one pair every four clk_cnv cycles
+       and has no ready signal.
+     - serious
+     - cnv_transmit sends one pair per frame of four clk_cnv cycles at fixed
+       positions, starts on published whole pairs and primes again after an
+       underflow (Interface Specification, section 4.2; Specification, section
+       7).
+     - bench ``test=workload`` and ``test=capacity`` (every pair checked at the
+       pins: frame position, probe 1 in the next cycle, 4 cycles apart across
+       the idle slot; priming); model tests over slot, clock and frame phases
+   * - 18
+     - The core ran from bank 2, rst_ring_n alone cleared the node's bank copy
+       to 0, and the first packet, a tap write to bank 2, was accepted.
+     - serious
+     - The node refuses tap writes until a bridge access has returned the
+       active bank and swap state (already built, Interface Specification,
+       section 6.3).
+     - bench ``test=ring`` (this sequence: refused with status 0x02, nothing
+       written, outputs through bank 2 unchanged), seen to fail on a node that
+       takes the write
+   * - 19
+     - With priming on two pairs, the start leaves 4 to 7 clk_cnv cycles of
+       slack, while the 16 ns gap after an idle slot, a late ingress
+       synchronizer edge that misses a reader slot and a late egress edge add
+       up to more. At nominal clocks a run with pair 59 published at
+       clk_cnv cycle 259 against its check at 258 sent an empty frame.
+     - serious
+     - Priming on three pairs (6 entries), running on one, which leaves 8 + (0
+       to 3) cycles against a spread of at most 6 (Specification, section
+       7.2).
+     - model test that shows the two-pair start underflowing and the steady
+       state with three pairs over every phase and late-edge pattern; bench
+       priming check in ``test=workload``
+   * - 20
+     - A link reset between the two reads of a pair cleared the count after the
+       first pop, the second pop loaded a stale entry, and the pins showed
+       probe 0 of one pair and an old word as probe 1.
+     - serious
+     - The second read is made only if the first was taken, the pair is sent
+       only if both were, and a stopped FIFO side reports no entries
+       (Specification, section 7.1).
+     - bench ``test=resets_transfers`` and ``test=resets`` (resets in every
+       phase of the transmit reads, outputs matched by order)
