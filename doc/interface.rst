@@ -334,12 +334,13 @@ rules below apply.
 3. A frame whose count showed fewer than 2 entries stays empty. This is an
    underflow, and the block primes again as in rule 1 on the same frame
    positions. An underflow loses no pair and is not counted.
-4. A core reset clears the FIFO while the transmit logic keeps running. A
-   pair whose reads meet the clear is not sent, its frame stays empty, and the
-   block primes again.
-5. A converter reset sets the outputs to 0 at once, which can cut a pair after
-   its probe 0, and frame positions start again from cycle 0 after the
-   release.
+4. A core reset stops and clears the FIFO while the transmit logic keeps
+   running. A pair whose reads meet the stop is not sent, its frame stays
+   empty, and the block primes again. Pairs read before the stop still leave
+   (section 7).
+5. A converter reset sets the outputs to 0 at the sixth or seventh clk_cnv
+   edge after the port falls (section 7), which can cut a pair after its
+   probe 0, and frame positions start again from cycle 0 after the release.
 
 The block reads pairs only whole, so it never sends half a pair, even while
 the count includes probe 0 of a pair whose probe 1 is not yet published. One
@@ -506,13 +507,14 @@ discarded. Writes are launched only after the length check.
 5.4 Reset
 ---------
 
-While rst_ring_n is asserted the node forwards nothing, drives
-``ring_out_frame`` and ``ring_out_data`` to 0, and clears its access slots,
-staged tap word, counters and bank view. A reset in the middle of forwarding
-cuts the packet, so the downstream node sees a short run and drops it. An
-access in flight may or may not complete in the core. After the reset the node
-takes nothing until it has seen frame low, so a run already going when the
-reset ends is dropped, and a slice reset can cut a packet but never create one.
+From the sixth or seventh clk_ring edge after rst_ring_n falls until the node
+runs again (section 7), it forwards nothing, drives ``ring_out_frame`` and
+``ring_out_data`` to 0, and clears its access slots, staged tap word, counters
+and bank view. A reset in the middle of forwarding cuts the packet, so the
+downstream node sees a short run and drops it. An access in flight may or may
+not complete in the core. After the reset the node takes nothing until it has
+seen frame low, so a run already going when the reset ends is dropped, and a
+slice reset can cut a packet but never create one.
 
 6 Registers
 ===========
@@ -670,26 +672,49 @@ The SRAM is not reset.
 Each reset port is active low and asynchronous. It must be held for the
 minimum length below, which is derived in the Llanes-CHEM Specification,
 section 9.4. At power-up each reset is held for at least 200 ns with the clocks
-running, and in ``test_mode`` for at least 21 ns.
+running, and in ``test_mode`` for at least 21 ns. Scan shift leaves the
+registers as unknown as at power-up, so after ``test_mode`` falls every reset
+is held again for at least 200 ns with the clocks running.
 
 ==========  =======  ======================================================
 Port        Minimum  Refused or dropped while in effect
 ==========  =======  ======================================================
-rst_core_n  3 ns     vectors dropped and counted, no transmit, ring
-                     accesses to addresses below 0x0200 answered 0x03, tap
-                     writes refused
+rst_core_n  3 ns     vectors dropped and counted, no transmit after the
+                     pairs already read, ring accesses to addresses below
+                     0x0200 answered 0x03, tap writes refused
 rst_cnv_n   5.1 ns   samples ignored and not counted, transmit outputs 0,
-                     output pairs dropped and counted
+                     output pairs dropped and counted while the core side of
+                     the egress FIFO is stopped, a pair whose writes meet the
+                     stop lost with the FIFO entries and not counted
 rst_ring_n  21 ns    nothing forwarded, packets lost
 ==========  =======  ======================================================
 
-Every reset passes synchronizers before it acts, so it is in effect from
-about the fifth rising edge of a domain's clock after the port falls, and a
-short reset acts entirely after the port has risen again. The logic of a domain
-stops at the fourth or fifth edge after the port falls, clears one edge later
-and runs again from the sixth or seventh edge after the port rises. The FIFO
-and bridge sides follow their link resets (Llanes-CHEM Specification, section
-9.2). The first accesses after a reset behave as listed below.
+Every reset passes synchronizers before it acts, so a short reset acts entirely
+after the port has risen again. A unit's copy of the stop falls at the fourth
+or fifth rising edge of its clock after the port falls and its copy of the
+clear one edge later, so its writes end from the fifth or sixth edge and its
+registers clear at the sixth or seventh. The unit runs again from the sixth or
+seventh edge after the port rises. The FIFO and bridge sides follow their link
+resets (Llanes-CHEM Specification, section 9.2). The lead of a link clears 14
+to 23 core edges after the fall on the FIFO link and 45 to 70 on the bridge
+link, and it releases only after its clear. The release times below therefore
+count from the later of the port's rise and the lead's clear. A pulse that
+outlasts the clear counts from its rise, and a pulse of the minimum length from
+the clear, at most 23 ns or 70 ns after the fall. Counted from the clear, the
+lead releases at the next core edge instead of the third after a rise, so the
+upper figures hold and the lower ones are 1 ns less.
+
+Pairs that the transmit logic has already read still leave after rst_core_n
+falls. The FIFO link raises its request at the fourth or fifth core edge after
+the fall, and the converter side of the egress FIFO stops at the third or
+fourth clk_cnv edge after the request arrives. The last pair sent is one whose
+probe 1 is read at that edge, and its probe 1 is on the pins until the second
+clk_cnv edge after it (Llanes-CHEM Specification, section 7.1). A pair whose
+reads meet the stop is not sent. The last old pair therefore leaves within
+5 clk_core periods and 6 clk_cnv periods of the fall, plus up to 1 ns each for
+the port and the request crossing, 19.2 ns at nominal clocks.
+
+The first accesses after a reset behave as listed below.
 
 ==========  ===================================================================
 Reset       First access after the reset
@@ -697,23 +722,34 @@ Reset       First access after the reset
 rst_cnv_n   The first sample taken is the one sampled at the sixth rising
             clk_cnv edge after the port rises, or the seventh. The converter
             side of the ingress FIFO shows its 16 free entries 8.1 to 15.2 ns
-            after the port rises, so a vector whose port-0 sample is taken
-            before then is dropped and counted. A vector whose port-0 sample
-            comes 16 ns or more after the rise is accepted.
-rst_core_n  Vectors are accepted from 16 ns after the port rises, when the
-            converter side of the ingress FIFO shows its free entries again,
-            and an earlier one is dropped and counted. A ring access to the
-            core is answered 0x03 until the bridge's ring side is ready, at
-            most 55 ns after the port rises, and then executes. The first tap
-            write after the reset is refused unless a bridge access has
-            completed since.
+            after the later of the port's rise and the FIFO link lead's clear,
+            so a vector whose port-0 sample is taken before then is dropped
+            and counted. A vector whose port-0 sample comes 16 ns or more
+            after that time is accepted.
+rst_core_n  Vectors are accepted from 16 ns after the later of the port's rise
+            and the FIFO link lead's clear, when the converter side of the
+            ingress FIFO shows its free entries again, and an earlier one is
+            dropped and counted. A ring access to the core is answered 0x03
+            until the bridge's ring side is ready, at most 55 ns after the
+            later of the port's rise and the bridge link lead's clear, and
+            then executes. The first tap write after the reset is refused
+            unless a bridge access has completed since.
 rst_ring_n  The node runs from the sixth or seventh clk_ring edge after the
             port rises. A packet is taken if frame was seen low at the first
             edge at which the node runs, so a packet whose byte 0 arrives in
             that cycle is ignored. The bridge's ring side is ready at most
-            55 ns after the rise. A bridge access before then is answered
-            0x03, and tap writes are refused until one has completed.
+            55 ns after the later of the port's rise and the bridge link
+            lead's clear. A bridge access before then is answered 0x03, and
+            tap writes are refused until one has completed.
 ==========  ===================================================================
+
+The node judges the bridge's ring side ready in every cycle of a bridge access
+from p+5, the cycle after the header is decoded (section 5.2), to the cycle that
+takes the response, for reads and writes alike. An access after a reset is
+therefore executed only if the ring side is ready in cycle p+5 of its packet,
+so byte 0 may arrive at most 5 clk_ring cycles (50 ns) before the ready time. A
+packet whose cycle p+5 comes before the ready time is answered 0x03 without an
+access.
 
 8 Contention
 ============

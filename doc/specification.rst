@@ -963,13 +963,13 @@ the head pair whole and a count of 6 three whole pairs, and a half pair can
 only be the last one.
 
 The FIFO takes a pop only while its count is not 0, but loads the head entry
-in either case, and a core reset can clear the count between a check and its
-reads. cnv_transmit therefore issues the second read only if the first was
-taken and sends the pair only if both were, as listed below. A converter reset
-clears the transmit logic and the FIFO read side together, so a pair cut by it
-leaves no odd read pointer behind. Any reset of the transmit logic must also
-clear the FIFO read side, or every later pair would leave with its probes
-swapped.
+in either case, and a core reset can stop the read side, which then shows 0
+entries, between a check and its reads. cnv_transmit therefore issues the
+second read only if the first was taken and sends the pair only if both were,
+as listed below. A converter reset clears both the transmit logic and the FIFO
+read side (section 9.3), so a pair cut by it leaves no odd read pointer
+behind. Any reset of the transmit logic must also clear the FIFO read side, or
+every later pair would leave with its probes swapped.
 
 ===========================  ============================================
 Count in the read cycles     Pair
@@ -1174,8 +1174,8 @@ clk_ring   clk_core   tap macro write port against its read   separate macro
                                                               bank rule
 scan_en    OCC fast   capture trigger, test_mode and not      synchronizer
            domains    scan_en
-resets     own        rst_core_n into the core generator and  reset, two
-           domain,    both link leads, rst_cnv_n into the     plain flops
+resets     own        rst_core_n into the core generator and  two flops
+           domain,    both link leads, rst_cnv_n into the     without reset
            clk_core   converter generator and the FIFO link
                       lead, rst_ring_n into the ring
                       generator and the bridge link lead
@@ -1195,17 +1195,18 @@ synchronizer. A reset acts in two steps. The stop ends every memory write and
 every FIFO or bridge transfer, and one edge later the synchronous clear resets
 the registers behind it. Memories and the FIFO storage are not reset.
 
-A domain generator (reset_sync) samples its port through two plain flip-flops,
-``first_stage`` and ``second_stage``, and drives ``stop_stage`` and
+A domain generator (reset_sync) samples its port through two flip-flops without
+reset, ``first_stage`` and ``second_stage``, and drives ``stop_stage`` and
 ``clear_stage`` from them. Its stop is low while either of the two is low, so
 stop and clear rise together and a clear of one cycle is always covered by the
-stop. Every unit takes its own registered copy of the stop and clear
-(reset_pipe), placed with its loads, so the reset tree of a unit is one timed
-register-to-register path and the stop still leads the clear by one edge.
+stop. Every unit takes its own registered copy of the clear, and of the stop
+where it writes a macro (reset_pipe), placed with its loads, so the reset tree
+of a unit is one timed register-to-register path and the stop still leads the
+clear by one edge.
 
 A link reset (link_reset) serves the two sides of a crossing. Its lead side
-runs on clk_core and samples both ports of its pair through two plain
-flip-flops each. When either port is low, the lead stops and raises
+runs on clk_core and samples both ports of its pair through two flip-flops
+each, without reset. When either port is low, the lead stops and raises
 ``request``, once the acknowledge of the previous round has been seen low. The
 follow side takes the request through the synchronizer ``u_request_sync``,
 stops, clears one edge later and raises ``acknowledge`` at the edge that
@@ -1237,6 +1238,7 @@ u_rst_core             clk_core  rst_core_n              every core unit, histor
                                                          and calibration SRAM
                                                          writes
 u_rst_cnv              clk_cnv   rst_cnv_n               receive and transmit logic
+                                                         (clear only, no stop load)
 u_rst_ring             clk_ring  rst_ring_n              ring node, tap macro
                                                          writes
 u_link_fifo, lead      clk_core  rst_core_n, rst_cnv_n   core sides of both FIFOs,
@@ -1270,8 +1272,9 @@ generator           edge 3 after     edge 4 after     stop and clear at edge 4
 unit copy           edge 4           edge 5           edge 5, the unit runs from
                                                       edge 6
 link lead           edge 3 after     edge 3 after     stop and clear at edge 3
-                    the port falls   the acknowledge  after both ports are high
-                                     rises
+                    the port falls   the acknowledge  after both ports are high,
+                                     rises            or at the edge after the
+                                                      clear if that is later
 link follow         edge 3 after     edge 4 after     stop and clear at edge 3
                     the request      the request      after the request falls
                     rises            rises
@@ -1279,10 +1282,13 @@ link follow         edge 3 after     edge 4 after     stop and clear at edge 3
 
 The request rises at the fourth core edge after the port falls. The lead of
 the FIFO link therefore clears 14 to 23 core edges after the port falls, and
-the lead of the bridge link 45 to 70. The converter side of the FIFOs is
-released 6.1 to 13.1 ns after the last port of the FIFO link rises, and the
-ring side of the bridge 22 to 45 ns after the last port of the bridge link
-rises.
+the lead of the bridge link 45 to 70. A pulse of the minimum length of section
+9.4 ends before that, and the link then releases from the lead's clear, so
+release times count from the later of the last port's rise and the lead's
+clear. The converter side of the FIFOs is released 6.1 to 13.1 ns after that
+time, and the ring side of the bridge 22 to 45 ns after it. Counted from the
+clear, the lead releases at the next core edge instead of the third after a
+rise, so the upper figures hold and the lower ones are 1 ns less.
 
 9.3 Reset of one domain
 -----------------------
@@ -1295,12 +1301,14 @@ logic behind it is stopped.
 ==========  ==================================================================
 Reset       Effect
 ==========  ==================================================================
-rst_core_n  The core units stop, with the history and calibration SRAM
-            writes, and clear one edge later. The FIFO link and the bridge
-            link stop and clear both sides of both FIFOs and of the bridge, and
-            the entries in the FIFOs are lost. The receive logic keeps running
-            and drops and counts every arriving vector, since the FIFO write
-            side shows no free entries. The transmit port sends nothing. Ring
+rst_core_n  The core units stop, with the history and calibration SRAM writes,
+            and clear one edge later. The FIFO link and the bridge link stop
+            and clear both sides of both FIFOs and of the bridge, and the
+            entries in the FIFOs are lost. The receive logic keeps running and
+            drops and counts every arriving vector, since the FIFO write side
+            shows no free entries. The transmit port sends nothing once the
+            pairs read before the converter side of the egress FIFO stopped
+            have left (Llanes-CHEM Interface Specification, section 7). Ring
             accesses to the core registers and the calibration SRAM are
             answered with status 0x03, and the ring node refuses tap writes
             until the first bridge response after the reset. No request is
@@ -1317,14 +1325,14 @@ rst_cnv_n   The receive and transmit logic and its counters stop and clear,
             ignored and not counted. The transmit outputs are 0. Output pairs
             from the core are dropped and counted in the egress drop counter
             while the core side of the egress FIFO is stopped, and a pair whose
-            writes meet the stop is lost with the FIFO entries. The core keeps
-            its state and resumes with the next whole vector. port_correct
-            starts no read while the FIFO link is stopped, and a vector whose
-            reads meet the stop is discarded without a count, so neither the
-            correlator nor the engines take it (section 4.3). An open
-            calibration window is aborted at the stop, without an update, and
-            counted as aborted. After the release a window opens only after a
-            vector with pilot flag 0 (section 6.1).
+            writes meet the stop is lost with the FIFO entries without a
+            count. The core keeps its state and resumes with the next whole
+            vector. port_correct starts no read while the FIFO link is
+            stopped, and a vector whose reads meet the stop is discarded
+            without a count, so neither the correlator nor the engines take it
+            (section 4.3). An open calibration window is aborted at the stop,
+            without an update, and counted as aborted. After the release a
+            window opens only after a vector with pilot flag 0 (section 6.1).
 rst_ring_n  The ring node stops its tap writes and clears its staged tap word,
             counters and bank view one edge later, and the bridge link stops
             and clears both sides of the bridge. The core keeps its state. A
@@ -1337,9 +1345,9 @@ rst_ring_n  The ring node stops its tap writes and clears its staged tap word,
 The transmit logic and the converter side of the egress FIFO clear in the same
 converter reset, because rst_cnv_n reaches both u_rst_cnv and the lead of
 u_link_fifo. The transmit logic clears at the 6th or 7th clk_cnv edge after the
-port falls (10.2 to 14.2 ns). The FIFO side stops at most 13.1 ns after the
+port falls (10.2 to 14.2 ns). The FIFO side stops at most 14.1 ns after the
 fall, before the transmit logic checks the count again (17.3 ns or later at
-the minimum length), and runs again only when the round completes, 18.2 ns or
+the minimum length), and runs again only when the round completes, 18.1 ns or
 more after the fall. A read taken before the transmit clear is therefore
 always followed by the FIFO clear, and none falls between the two clears, so a
 pair cut by the reset leaves no odd read pointer and every later pair leaves
@@ -1382,7 +1390,10 @@ running. The bridge link needs about 115 ns of that to count its 48 cycles and
 complete one round on the 10 ns ring clock, after which every generator, link
 side and unit copy holds a known value, also in a simulation from unknown
 registers. In ``test_mode`` the generators and links are bypassed and every
-domain runs on clk_test, so every reset is at least 21 ns there.
+domain runs on clk_test, so every reset is at least 21 ns there. Scan shift
+leaves the registers as unknown as at power-up, the generators, links and unit
+copies included, so after ``test_mode`` falls every port must again be held low
+for at least 200 ns with the clocks running.
 
 10 Test
 =======
