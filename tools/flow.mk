@@ -101,7 +101,8 @@ grid_FROM  := 2_4_floorplan_pdn
 grid_FILES := flow/pdn.tcl flow/pdn_check.tcl
 
 place_FROM     := 3_1_place_gp_skip_io
-place_FILES    := $(addprefix flow/,global_place_post.tcl scan_stitch.tcl occ_place.tcl port_buffers.tcl notch_clear.tcl)
+place_FILES    := $(addprefix flow/,global_place_post.tcl scan_stitch.tcl occ_place.tcl clock_select.tcl port_buffers.tcl \
+                  notch_clear.tcl)
 place_SECTIONS := Placement
 
 cts_FROM     := 4_1_cts
