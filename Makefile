@@ -37,7 +37,11 @@ help:
 	@echo "own-checks       SLVT, utilization, clocks, scan flush, reset X, OCC netlist"
 	@echo "own-checks-faults  each own check on its bad input"
 	@echo "model            reference model tests, convergence sweep, case files"
-	@echo "signoff          every result from a clean checkout, the sign-off run and own checks"
+	@echo "signoff          every result from a clean checkout, the views, the sign-off run and own checks"
+	@echo "views            GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC and pin order"
+	@echo "views-check      the views against the routed layout and its timing"
+	@echo "lanes2-sim       the workload and the model case with LANES = 2"
+	@echo "link-reset       order of stop, clear and release in the link resets"
 	@echo "clean-layout     remove the layout build"
 	@echo "ci               checks of every landing"
 
@@ -58,39 +62,66 @@ model:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# From a clean checkout to GDS, the ECO on the routed layout, the whole
-# sign-off run, then the own checks, which read sign-off's parasitics. The ECO
-# repairs from sign-off's own extraction, so a timing run on the routed layout
-# comes first; its verdict is not the judgement (the whole run after the ECO
-# is), so a miss there does not stop the build.
+# From a clean checkout to GDS, the ECO on the routed layout, the hand-off
+# views, the whole sign-off run, then the own checks, which read sign-off's
+# parasitics. The ECO repairs from sign-off's own extraction, so a timing run
+# on the routed layout comes first; its verdict is not the judgement (the whole
+# run after the ECO is), so a miss there does not stop the build. The views are
+# built from the extraction of the layout after the ECO, before the whole run,
+# which holds the committed views equal to them. The whole run and the checks
+# after it all run even if one of them fails, and make fails at the end.
+FINAL_PARASITICS := $(BUILD)/layout/so_final/parasitics
+
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
 	$(MAKE) finish
 	signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/layout/so_timing || true
 	$(MAKE) eco
-	signoff run signoff/$(TOP).toml
-	$(MAKE) own-checks
-	$(MAKE) own-checks-faults
-	$(MAKE) occ-sim occ-fault
+	signoff run signoff/$(TOP).toml --only slack --out $(BUILD)/layout/so_final || true
+	$(MAKE) views VIEWS_SPEF=$(FINAL_PARASITICS)
+	status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) -k views-check views-check-faults own-checks own-checks-faults occ-sim occ-fault lanes2-sim || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The model, the OCC pulse count, sign-off's function groups, the flow through
+# The model, the OCC pulse count, the link reset's unit test, the workload with
+# LANES = 2, sign-off's function groups, the flow through
 # global placement with its checks, the netlist of that flow against the RTL,
-# sign-off's early run on the placed DEF, and the floorplan check's own test
-CI_BUILD := $(BUILD)/ci
+# sign-off's early run on the placed DEF, and the floorplan check's own test.
+# Each step is written to a list once it has passed, and the summary counts
+# that list. The first step that fails stops the run.
+CI_BUILD  := $(BUILD)/ci
+CI_PASSED := $(CI_BUILD)/passed.txt
 
 .PHONY: ci
 ci:
+	mkdir -p $(CI_BUILD)
+	rm -f $(CI_PASSED)
 	$(MAKE) model
-	$(MAKE) occ-sim occ-fault
+	echo model >> $(CI_PASSED)
+	$(MAKE) occ-sim
+	echo occ-sim >> $(CI_PASSED)
+	$(MAKE) occ-fault
+	echo occ-fault >> $(CI_PASSED)
+	$(MAKE) link-reset link-reset-fault
+	echo link-reset >> $(CI_PASSED)
+	$(MAKE) lanes2-sim
+	echo lanes2-sim >> $(CI_PASSED)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
+	echo signoff-function >> $(CI_PASSED)
 	$(MAKE) synth
+	echo synth >> $(CI_PASSED)
 	$(MAKE) ci-place
+	echo ci-place >> $(CI_PASSED)
 	$(MAKE) equiv NETLIST=$(BUILD)/flow/$(TOP)_3_3_place_gp.v
+	echo equiv >> $(CI_PASSED)
 	signoff run signoff/$(TOP).toml --early $(BUILD)/flow/$(TOP)_3_3_place_gp.def --out $(CI_BUILD)/early
+	echo signoff-early >> $(CI_PASSED)
 	$(MAKE) floorplan-check-faults
-	@echo "ci: 9 passed, 0 failed"
+	echo floorplan-check-faults >> $(CI_PASSED)
+	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed ($$(paste -sd ' ' $(CI_PASSED)))"

@@ -146,3 +146,39 @@ reason = "the tester sets the pulse count during shift and holds it through capt
 scheme = "static"
 from   = ["scan_en"]
 reason = "every sign-off mode holds scan_en, and its fall reaches each clock controller only through a two-flop synchronizer on the PLL clock"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The committed abstract and timing models must equal the ones that make views
+# builds from the routed layout, so that the hand-off matches the signed-off
+# layout
+
+[[rebuilt]]
+committed = "views/chem.lef"
+built     = "build/views/chem.lef"
+
+[[rebuilt]]
+committed = "views/chem_func_SS.lib"
+built     = "build/views/chem_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/chem_func_FF.lib"
+built     = "build/views/chem_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/chem_shift_SS.lib"
+built     = "build/views/chem_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/chem_shift_FF.lib"
+built     = "build/views/chem_shift_FF.lib"
+
+[[rebuilt]]
+committed = "views/chem_capture_SS.lib"
+built     = "build/views/chem_capture_SS.lib"
+
+[[rebuilt]]
+committed = "views/chem_capture_FF.lib"
+built     = "build/views/chem_capture_FF.lib"
