@@ -82,7 +82,8 @@ signoff:
 	$(MAKE) views VIEWS_SPEF=$(FINAL_PARASITICS)
 	status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
-	$(MAKE) -k views-check views-check-faults own-checks own-checks-faults occ-sim occ-fault lanes2-sim || status=1; \
+	$(MAKE) -k views-check views-check-faults VIEWS_SPEF=$(FINAL_PARASITICS) || status=1; \
+	$(MAKE) -k own-checks own-checks-faults occ-sim occ-fault lanes2-sim || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -81,3 +81,14 @@ for hold, in ps, on the worst clock. Area is the standard-cell area in um2.
      - 42,807
      - 6,931
      - 05_signoff_pass_and_freeze.rst
+   * - 06
+     - 287f226
+     - whole sign-off, pass
+     - +23.5
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 43,698
+     - 7,071
+     - 06_reset_cadence_reclosure.rst
