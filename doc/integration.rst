@@ -1,0 +1,411 @@
+.. =============================================================================
+.. integration.rst
+.. Llanes-CHEM integration notes for the chip
+.. =============================================================================
+
+====================================
+Llanes-CHEM Integration Notes
+====================================
+
+1 Block in the chip
+===================
+
+1.1 Outline
+-----------
+
+``chem`` is a hardened flat block in ASAP7 with an L-shaped outline, a square
+box less a north-east notch that holds the converter PHY. The chip places eight
+copies. Every figure below comes from run 06, the routed layout that passed
+sign-off in func, shift and capture at SS, TT and FF. Its outline and contents
+are listed below, with lengths in um from the block's origin at its south-west
+corner.
+
+==========================  ==================================================
+Item                        Value (run 06)
+==========================  ==================================================
+box (LEF SIZE)              157.518 x 157.680
+notch                       54.378 x 62.100, inner corner at (103.140, 95.580)
+L area                      21,460.6 um2
+core inside the die         1.080 margin on every edge
+signal layers               M2 to M7 used, M1 to M7 obstructed
+supply pins                 M8
+free for the chip           M9 over the whole box, every layer in the notch
+standard cells              43,698 placed (38,342 after synthesis), without
+                            fill, decap and tap cells
+SRAM macros                 7
+==========================  ==================================================
+
+The technology LEF of the kit defines no OVERLAP layer, so the LEF abstract can
+only give the bounding box as SIZE. The notch is conveyed by the obstructions,
+which cover the L alone and leave every layer of the notch free. A placement or
+overlap check at the chip will see the PHY inside the block's box. The PHY must
+therefore be placed as a fixed macro in the notch, with that overlap waived,
+and the chip's placement blockages must keep cells out of the L only.
+
+1.2 Orientation and neighbours
+------------------------------
+
+The block is characterised in R0 only, with the notch to the north-east. Its
+pins lie on the tracks of the block's own grid (M4 on vertical edges, M5 on
+horizontal ones), so a copy is placed with its origin on the chip's M4 and M5
+track grid. Mirrored copies are not checked and are not part of release 1.0.
+
+The PHY sits in the notch and faces the two inner edges, which carry the
+converter pins. The block's placement blockage in the notch stands 0.080 um off
+those edges, so the PHY's own shapes must keep the M4 and M5 spacing of the kit
+to the pins. The south and west edges carry the ring, test and scan pins and
+face the chip's routing channel. The north and east edges carry no pin.
+Whether another block may abut them without a gap has not been checked, so the
+chip keeps at least the block's own 1.080 um margin there until it is.
+
+2 Views
+=======
+
+The views of run 06 are built by ``make views`` from its routed layout and
+sign-off's extraction, into build/views. The LEF and the six timing models are
+also kept in the repository under views/. The files are listed below.
+
+=======================  ======================================================
+File                     Content
+=======================  ======================================================
+chem.gds                 the stream that sign-off checked
+chem.lef                 abstract: SIZE, pins, M8 supply pins, obstructions
+chem_MODE_CORNER.lib     timing model for func, shift and capture at SS and FF
+chem.v                   final netlist without fill, decap and tap cells
+chem_physical.v          final netlist with every cell
+chem_SS.spef and others  sign-off's extraction at SS, TT and FF (one rule set,
+                         so the three files are equal)
+chem_MODE.sdc            standalone constraints of each mode
+chem_pins.txt            pin order, layers and centres from the routed DEF
+=======================  ======================================================
+
+Each timing model is written in a session with one corner loaded, from its
+mode's constraints without set_driving_cell, so no arc carries the block's
+assumed drivers. The inputs of a gate are timed as switching one at a time, as
+sign-off times them. Clock uncertainty is left to the chip. Delay arcs carry no
+derate, so the chip's own 5% derates apply to them, while setup and hold arcs
+already include the block's derates. Each arc to an output comes in two groups,
+the early times in the group with an sdf_cond.
+
+Every signal port has a buffer placed 1.5 um from its pin, and every clock mux
+select is buffered, so the arcs hold the whole path from pin to register. The
+views check compared the 2,176 port arcs of the six models with the routed
+timing of run 06, and all agree within sign-off's bound of 1% (0.5 ps on small
+values) except the four setup arcs listed below. They are the falling arcs of
+``ring_in_frame`` on clk_test in shift and capture, where the model and the
+routed timing merge the input slews of one AOI21 behind the port buffer
+differently.
+
+=====================  ======  ==================  ==================
+Mode                   Corner  Model               Routed, run 06
+=====================  ======  ==================  ==================
+shift and capture      SS      -12.50 ps           -11.07 ps
+shift and capture      FF      -31.52 ps           -30.66 ps
+=====================  ======  ==================  ==================
+
+The model asks up to 1.43 ps less setup than the routed layout, so the chip
+must add that margin to ``ring_in_frame`` in shift and capture. The difference
+stands as an open item of the views check. The models have further limits that
+the chip must allow for:
+
+* The reset ports and ``test_double_pulse`` are bounded inside the block to
+  1000 ps by a maximum delay that ignores clock latency. The model cannot state
+  that bound, so its arcs for these ports are not to be used, and the chip
+  keeps the bound of section 7. In shift and capture the reset ports are
+  constants and carry no arc.
+* In func and capture the models keep arcs of scan_out, which the constraints
+  hold at 0.
+
+The standalone SDC files count the port budgets from the clock pin of one
+register, the one nearest the mean arrival of its clock at SS, TT and FF
+together. Sign-off picks that register at each corner alone, so the budgets of
+the standalone files differ from sign-off's by the spread of the arrivals
+around the mean. That spread was not measured for run 06.
+
+3 Pins
+======
+
+The pins are listed below by edge, in order of rising coordinate, with their
+centres in the routed layout of run 06. A bus runs from bit 0 up. The whole
+list is chem_pins.txt.
+
+========  =====  ===================================  =====================
+Edge      Layer  Ports, in order                      Centres (um)
+========  =====  ===================================  =====================
+notch_h   M5     clk_cnv                              x 104.124
+notch_h   M5     cnv_rx_valid, cnv_rx_pilot,          x 106.380 to 127.596
+                 cnv_rx_port[0:1], cnv_rx_iq[0:23]
+notch_v   M4     rst_cnv_n                            y 96.588
+notch_v   M4     cnv_tx_valid, cnv_tx_probe,          y 99.324 to 132.828
+                 cnv_tx_iq[0:31]
+south     M5     scan_out[0:15]                       x 3.132 to 18.924
+south     M5     clk_test, test_mode, scan_en,        x 22.044 to 28.332
+                 test_double_pulse
+south     M5     rst_ring_n, clk_ring,                x 33.084 to 58.284
+                 ring_in_frame, ring_in_data[0:7],
+                 ring_out_data[0:7], ring_out_frame
+south     M5     rst_core_n                           x 64.572
+south     M5     clk_core                             x 70.668
+west      M4     scan_in[0:15]                        y 1.596 to 20.508
+========  =====  ===================================  =====================
+
+notch_h is the notch's horizontal inner edge at y = 95.580, facing north, and
+notch_v its vertical inner edge at x = 103.140, facing east. Each pin is a
+0.024 um wide shape reaching 0.084 um into the block from the edge.
+
+4 Supply
+========
+
+4.1 Supply pins
+---------------
+
+The supply pins are the M8 straps of VDD and VSS, 1.600 um wide, running east
+to west in nine pairs at a pitch of 18.360 um. Their places are listed below.
+
+=======================  ==========================  ========================
+Straps                   Centres, y (um)             Extent, x (um)
+=======================  ==========================  ========================
+VDD, south five          5.70 to 79.14               1.080 to 156.640
+VSS, south five          2.50 to 75.94               1.080 to 156.438
+VDD, north four          97.50 to 152.58             1.080 to 102.640
+VSS, north four          94.30 to 149.38             1.080 to 102.140
+=======================  ==========================  ========================
+
+The chip's M9 grid must cross every strap and join it by vias along its whole
+length. The block's drop below assumes each strap held at the supply over its
+full length, so a strap left unjoined or fed from one end raises the drop.
+
+4.2 Static drop
+---------------
+
+The specification allows a static drop of 3% of the 0.7 V supply per rail, bump
+to cell, at the sustained workload. The block uses the share listed below, from
+sign-off's static analysis of run 06 with each rail held ideal at its M8 pins,
+so the chip grid may drop the rest between the bumps and the M8 straps.
+
+======  ====================  =========================  ====================
+Rail    Block's drop, run 06  Worst place                Left for the chip
+======  ====================  =========================  ====================
+VDD     1.72% (12.0 mV)       u_tap0a, (30.84, 148.32)   1.28% (9.0 mV)
+VSS     1.74% (12.2 mV)       u_tap0a, (30.84, 147.55)   1.26% (8.8 mV)
+======  ====================  =========================  ====================
+
+5 Clocks
+========
+
+The clocks enter at their ports with no source latency. The insertion delay
+from each clock port to the registers, OCC included, is listed below as the
+mean arrival at the register clock pins, midway between early and late, on the
+routed layout of run 06 with sign-off's extraction. Two dots mark a clock that
+reaches no register in that mode. In shift, clk_core and clk_cnv reach only the
+OCC's own registers.
+
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+Clock      func SS     func FF     shift SS    shift FF    capture SS  capture FF
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+clk_core   220.1 ps    135.9 ps    242.7 ps    154.2 ps    220.1 ps    135.9 ps
+clk_cnv    133.1 ps    82.3 ps     137.3 ps    87.0 ps     133.1 ps    82.3 ps
+clk_ring   138.1 ps    84.5 ps     ..          ..          ..          ..
+clk_test   ..          ..          231.5 ps    142.5 ps    246.8 ps    149.7 ps
+=========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The timing models hold the same trees as min_clock_tree_path and
+max_clock_tree_path arcs of each clock port.
+
+6 Port budgets, drivers and loads
+=================================
+
+The block's constraints assume the budgets, drivers and loads listed below.
+Input budgets are the external delay from the clock edge to the data at the
+pin, output budgets the external delay from the pin to the capturing edge, both
+counted from the mean clock arrival at the block's registers.
+
+=====================  ==========  ==============  ==============  ==========
+Ports                  Clock       Input (ps)      Output (ps)     Load (fF)
+=====================  ==========  ==============  ==============  ==========
+cnv_rx_*               clk_cnv     0 to 712.1      ..              ..
+cnv_tx_*               clk_cnv     ..              0 to 813.8      4.0
+ring_in_*              clk_ring    0 to 5000       ..              ..
+ring_out_*             clk_ring    ..              0 to 5000       15.0
+all data ports, shift  clk_test    0 to 5000       0 to 5000       as above
+ring ports, capture    clk_test    0 to 5000       0 to 5000       as above
+scan_in, scan_out      clk_test    0 to 5000       0 to 5000       10.0
+=====================  ==========  ==============  ==============  ==========
+
+The clock ports are driven by a BUFx4 and all other inputs by a BUFx2 in the
+constraints. In func and capture scan_in and scan_out are held at 0, in shift
+and capture the reset ports are held at 1, and ``test_mode`` and ``scan_en``
+are constant in every mode.
+
+7 Resets
+========
+
+Each reset port is active low and asynchronous, and acts in two steps. The stop
+ends every memory write and every FIFO or bridge transfer, and one edge later
+the clear resets the registers behind it. Each port is sampled by two
+flip-flops without reset in its domain generator and in the lead side of each
+link reset that reads it (Llanes-CHEM Specification, section 9.2), and is
+bounded inside the block to 1000 ps from the pin to those first stages. The
+minimum lengths are listed below, as the Llanes-CHEM Interface Specification,
+section 7, gives them and the Llanes-CHEM Specification, section 9.4, derives
+them.
+
+==========  =======  ====================================================
+Port        Minimum  Synchronizers that read it
+==========  =======  ====================================================
+rst_core_n  3 ns     u_rst_core, u_link_fifo and u_link_bridge leads, all
+                     on clk_core
+rst_cnv_n   5.1 ns   u_rst_cnv on clk_cnv, u_link_fifo lead on clk_core
+rst_ring_n  21 ns    u_rst_ring on clk_ring, u_link_bridge lead on clk_core
+==========  =======  ====================================================
+
+The clocks must run during a reset. At power-up every reset is held for at
+least 200 ns with the clocks running, and again after ``test_mode`` falls,
+because scan shift leaves the registers as unknown as at power-up. In
+``test_mode`` the generators and links are bypassed and a reset lasts at least
+21 ns. The constraints of shift and capture take the reset ports as constants
+at 1, so the tester holds them high through every shift and capture.
+
+A short reset acts entirely after the port has risen again. The edges at which
+a unit responds are listed below, each counted in the unit's own clock from the
+port's edge. The later figure applies when the first synchronizer stage misses
+the edge.
+
+=================================  ==========================================
+Event                              Rising edge of the unit's clock
+=================================  ==========================================
+stop of the unit's copy            4th or 5th after the port falls
+writes end                         from the 5th or 6th after the fall
+registers clear                    6th or 7th after the fall
+unit runs again                    6th or 7th after the port rises
+FIFO link lead clears              14 to 23 core edges after the fall
+bridge link lead clears            45 to 70 core edges after the fall
+=================================  ==========================================
+
+A link lead releases only after its clear, so the release of the FIFO and
+bridge sides counts from the later of the port's rise and the lead's clear.
+Pairs already read by the transmit logic still leave after rst_core_n falls,
+the last within 19.2 ns at nominal clocks. The Llanes-CHEM Interface
+Specification, section 7, and the Llanes-CHEM Specification, section 9, set no
+order between the three resets. Each link lead samples both ports of its pair,
+completes a round once begun and releases only when both ports are high, so
+the resets may be asserted and released in any order, alone or overlapping.
+
+The first accesses after each reset are listed below, from the Llanes-CHEM
+Interface Specification, section 7.
+
+==========  ===================================================================
+Reset       First access after the reset
+==========  ===================================================================
+rst_cnv_n   The first sample taken is the one at the sixth or seventh rising
+            clk_cnv edge after the port rises. The ingress FIFO shows its free
+            entries 8.1 to 15.2 ns after the later of the port's rise and the
+            FIFO link lead's clear. A vector whose port-0 sample is taken
+            before then is dropped and counted, and one that comes 16 ns or
+            more after that time is accepted.
+rst_core_n  Vectors are accepted from 16 ns after the later of the port's rise
+            and the FIFO link lead's clear, and an earlier one is dropped and
+            counted. A ring access to the core is answered 0x03 until the
+            bridge's ring side is ready, at most 55 ns after the later of the
+            port's rise and the bridge link lead's clear. The first tap write
+            is refused unless a bridge access has completed since the reset.
+rst_ring_n  The node runs from the sixth or seventh clk_ring edge after the
+            port rises, and ignores a packet whose byte 0 arrives in that
+            cycle. The bridge's ring side is ready at most 55 ns after the
+            later of the port's rise and the bridge link lead's clear. A
+            bridge access before then is answered 0x03, and tap writes are
+            refused until one has completed.
+==========  ===================================================================
+
+8 Test mode
+===========
+
+8.1 Modes and chains
+--------------------
+
+The modes are set by ``test_mode`` and ``scan_en`` (Llanes-CHEM Specification,
+section 2.2). ``scan_en`` must be held low in func. ``test_mode`` changes only
+while ``scan_en`` is high. The block has 16 scan chains from ``scan_in[k]`` to
+``scan_out[k]``, each inside one clock domain, with no lockup latch. Each scan
+flip-flop passes its data on from QN, so a chain of an odd number of
+flip-flops delivers its data inverted. The chains of run 06 are listed below.
+
+==============================  ==========  ==========  ============
+Chains                          Domain      Flip-flops  At scan_out
+==============================  ==========  ==========  ============
+0 to 3, 5 to 11 and 13          core        583         inverted
+14                              core        580         true
+4                               ring        404         true
+12 and 15                       converter   303         inverted
+==============================  ==========  ==========  ============
+
+The 16 chains hold 8,586 flip-flops, and the longest is 1.086 times the mean.
+A trace of the final netlist and the scan flush both give these lengths and
+inversions. Shift runs every chain on clk_test, constrained at a 10 ns period. In func and
+capture the tester holds scan_in at 0 and does not strobe scan_out.
+
+8.2 Capture
+-----------
+
+Each OCC passes one or two pulses of its PLL clock to the core and converter
+registers after ``scan_en`` falls with ``test_mode`` at 1, and the ring
+registers take clk_test. The pulse count is set by ``test_double_pulse``, 0 for
+one pulse and 1 for two, static from shift to the end of capture. The capture
+sequence is as follows:
+
+1. Shift with ``test_mode`` and ``scan_en`` at 1, and ``test_double_pulse`` set.
+2. Hold clk_test low for at least 8 of its periods, then lower ``scan_en``.
+3. The first PLL pulse comes 3 to 4 PLL periods after the fall, one more if the
+   synchronizer misses the first edge, and the second follows one PLL period
+   later.
+4. Keep clk_test low for at least 8 of its periods, raise ``scan_en`` and shift
+   out. The OCC gates stay closed until ``scan_en`` rises and falls again.
+
+The PLL clocks must run through shift and capture. clk_test pulses in capture
+clock the ring registers.
+
+9 Power
+=======
+
+The power of run 06 at the sustained workload (func, TT, the testbench's
+workload run) is listed below.
+
+==============================  ==========
+Share                           Power
+==============================  ==========
+total                           70.59 mW
+SRAM figures added by sign-off  53.90 mW
+clock network                   5.57 mW
+leakage                         0.97 mW
+==============================  ==========
+
+10 Transmit cadence
+===================
+
+The transmit outputs run on a fixed frame of four clk_cnv cycles, counted from
+the first cycle in which the transmit logic runs after a converter reset. A
+pair leaves as probe 0 in frame position 0 and probe 1 in position 1, and
+positions 2 and 3 never carry a sample, so the PHY needs no ready signal. After
+a converter reset the block primes, and it starts once three whole pairs are
+published in the egress FIFO. An underflow leaves a frame empty without losing
+a pair, and the block then primes again on the same frame positions. The delay
+from a vector to its outputs is constant from a start to the next underflow or
+reset. The frame decision, an example and the change of that delay from one
+start to the next are given in the Llanes-CHEM Interface Specification,
+section 4.2.
+
+11 Estimates
+============
+
+The seven SRAM macros have abstract, typical-only views. The figures of run 06
+that rest on them are therefore estimates, as listed below.
+
+==============================  =============================================
+Figure                          Basis
+==============================  =============================================
+timing through the macros       one typical view at every corner, with a 10%
+                                derate on its cell delays
+power, 70.59 mW                 53.90 mW of added SRAM figures
+static drop, 1.72% and 1.74%    the same SRAM currents
+DRC and LVS of the stream       the macros' LEF pins in place of their layout
+==============================  =============================================
