@@ -399,6 +399,29 @@
     check_counters(0, 0, -1);
   endtask
 
+  // rst_core_n at minimum length 200 vectors into a window, with the input idle from then until the next window.
+  // The reset drops the window and clears CAL_STATUS, and after it the previous flag counts as 0, so once
+  // cal_enable is written again the next flagged vector opens a window although no vector with flag 0 came
+  // between. That window updates as after power-up, and its log starts again at word 20 with count 1.
+  task automatic check_core_reset_in_window();
+    traffic_stop();
+    send_window(200, pilot_amplitude, 7);
+    rx_drain();
+    note($sformatf("rst_core_n asserted 200 vectors into a pilot window, vector %0d", sb.sent_x.size()));
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    check_core_reset_values();
+    restart_banks();
+    ring_write(REG_CONTROL, 32'h0000_0031);
+    send_window(WINDOW_LENGTH, pilot_amplitude, 7);
+    send_vectors(4);
+    traffic_on = 1'b1;
+    wait_vectors(30);
+    check_calibration();
+    check_log(1);
+    traffic_stop();
+    drain_outputs();
+  endtask
+
   task automatic test_calibration();
     chem_world world;
     longint    error_i;
@@ -467,6 +490,12 @@
     if (world.windows_done != 14 || world.windows_aborted != 2)
       fail($sformatf("model counts %0d windows and %0d aborts at the end, expected 14 and 2", world.windows_done,
                      world.windows_aborted));
+
+    check_core_reset_in_window();
+    world = sb.settled();
+    if (world.windows_done != 1 || world.windows_aborted != 0)
+      fail($sformatf("model counts %0d windows and %0d aborts after the core reset, expected 1 and 0",
+                     world.windows_done, world.windows_aborted));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -843,6 +872,60 @@
     check_counters(0, 0, -1);
   endtask
 
+  // Earliest clear of the bridge link's lead after a port falls, and the ring side's release after it, counted
+  // from the clear
+  localparam int      BRIDGE_LEAD_FIRST_CLEAR_EDGES = 45;
+  localparam realtime BRIDGE_RING_RELEASE_NS        = 21.0;
+
+  // rst_core_n twice at minimum length, the second fall gap_ns after the first, with no traffic. The sweep of
+  // gap_ns puts the second fall in the time in which the bridge link's first round releases and its acknowledge
+  // falls. Every core reset stops and clears both sides of the bridge, and the second round may begin only once
+  // the first one's acknowledge has been seen low. An ID read launched about 55 ns after the second fall, before
+  // the earliest time at which that round can have released the ring side, must therefore be answered 03. Later
+  // accesses must work, and a fresh write must stay, so that nothing of the probe is replayed.
+  task automatic core_reset_twice(realtime gap_ns);
+    realtime     first_fall;
+    realtime     second_fall;
+    realtime     launch;
+    realtime     earliest_ready;
+    logic [31:0] data;
+    logic [7:0]  status;
+    string       where;
+
+    @(negedge clk_ring);
+    first_fall  = $realtime + 0.3 + (gap_ns < 25.0 ? 25.0 - gap_ns : 0.0);
+    second_fall = first_fall + gap_ns;
+    fork
+      begin
+        #(first_fall - $realtime);
+        reset_pulse(1'b1, 1'b0, 1'b0);
+        #(second_fall - $realtime);
+        reset_pulse(1'b1, 1'b0, 1'b0);
+      end
+      begin
+        #(second_fall + 52.0 - (READ_LAUNCH_CYCLES + 1.5) * ring_period - $realtime);
+        @(negedge clk_ring);
+        launch = $realtime + ring_period + ring_period / 2.0 + READ_LAUNCH_CYCLES * ring_period;
+        ring_access(CMD_READ, REG_ID, 32'h0, data, status);
+      end
+    join
+    earliest_ready = second_fall + (BRIDGE_LEAD_FIRST_CLEAR_EDGES - 1) * core_period + BRIDGE_RING_RELEASE_NS;
+    where = $sformatf("rst_core_n again %0.1f ns after a first fall, an ID read launched %0.1f ns after the second",
+                      gap_ns, launch - second_fall);
+    if (launch < earliest_ready && status !== STATUS_RESET)
+      fail($sformatf("%s, before the ring side can be ready at %0.1f ns: status %h, expected 03", where,
+                     earliest_ready - second_fall, status));
+    else if (status !== STATUS_RESET && status !== STATUS_DONE)
+      fail($sformatf("%s: status %h", where, status));
+
+    // the second round starts only once the first one's acknowledge is low, so it may end later than usual
+    wait_bridge_ready();
+    #(BRIDGE_READY_NS);
+    ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0040, $sformatf("CONTROL, %s", where));
+    ring_write(REG_CONTROL, 32'h0000_0050);
+    #(20 * ring_period);
+    ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0050, $sformatf("CONTROL after a fresh write, %s", where));
+  endtask
   task automatic test_resets();
     logic [31:0] data;
     logic [7:0]  status;
@@ -936,6 +1019,13 @@
     join
     restart_banks();
     wait_vectors(20);
+
+    // rst_core_n twice, the second fall swept over the first round's release
+    traffic_stop();
+    rx_drain();
+    for (int step = 0; step < 21; step++)
+      core_reset_twice(48.0 + 2.4 * step + random_below(10) / 10.0);
+    restart_banks();
 
     // all three together, at minimum lengths, at random points
     for (int round = 0; round < 3; round++) begin
