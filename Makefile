@@ -42,6 +42,7 @@ help:
 	@echo "views-check      the views against the routed layout and its timing"
 	@echo "lanes2-sim       the workload and the model case with LANES = 2"
 	@echo "link-reset       order of stop, clear and release in the link resets"
+	@echo "mutant-proof     proof that the surviving pilot address mutant is equivalent"
 	@echo "clean-layout     remove the layout build"
 	@echo "ci               checks of every landing"
 
@@ -83,8 +84,39 @@ signoff:
 	status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) -k views-check views-check-faults VIEWS_SPEF=$(FINAL_PARASITICS) || status=1; \
-	$(MAKE) -k own-checks own-checks-faults occ-sim occ-fault lanes2-sim || status=1; \
+	$(MAKE) -k own-checks own-checks-faults occ-sim occ-fault lanes2-sim mutant-proof mutant-proof-fault || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Equivalent mutant
+# ------------------------------------------------------------------------------
+
+# The mutation check's control mutant that lets u_pilot_corr.pilot_addr change
+# only while pilot_req is 0 changes no address that the calibration SRAM
+# takes. A shadow register with the mutant's rule is patched into a copy of
+# pilot_corr, and an induction proves that it equals pilot_addr whenever a
+# request is out. The fault target breaks the shadow rule, and the proof must
+# fail there.
+PROOF_BUILD := $(BUILD)/proofs
+
+.PHONY: mutant-proof mutant-proof-fault
+mutant-proof:
+	rm -rf $(PROOF_BUILD)/good && mkdir -p $(PROOF_BUILD)/good/rtl
+	cp rtl/pilot_corr.sv $(PROOF_BUILD)/good/rtl/
+	cd $(PROOF_BUILD)/good && patch -s -p1 < $(CURDIR)/tests/proofs/pilot_addr_shadow.patch
+	cd $(PROOF_BUILD)/good && timeout 600 yosys -q -l proof.log -s $(CURDIR)/tests/proofs/pilot_addr.ys > /dev/null 2>&1 || true
+	grep -q '^Induction step proven: SUCCESS' $(PROOF_BUILD)/good/proof.log
+	@echo "mutant-proof: pilot_addr equals the mutant's address at every request"
+
+mutant-proof-fault:
+	rm -rf $(PROOF_BUILD)/fault && mkdir -p $(PROOF_BUILD)/fault/rtl
+	cp rtl/pilot_corr.sv $(PROOF_BUILD)/fault/rtl/
+	cd $(PROOF_BUILD)/fault && patch -s -p1 < $(CURDIR)/tests/proofs/pilot_addr_shadow.patch
+	cd $(PROOF_BUILD)/fault && patch -s -p1 < $(CURDIR)/tests/proofs/pilot_addr_shadow_fault.patch
+	cd $(PROOF_BUILD)/fault && timeout 600 yosys -q -l proof.log -s $(CURDIR)/tests/proofs/pilot_addr.ys > /dev/null 2>&1 || true
+	! grep -q '^Induction step proven: SUCCESS' $(PROOF_BUILD)/fault/proof.log
+	grep -q 'proof did fail' $(PROOF_BUILD)/fault/proof.log
+	@echo "mutant-proof-fault: the proof failed on the broken shadow rule"
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -113,6 +145,8 @@ ci:
 	echo link-reset >> $(CI_PASSED)
 	$(MAKE) lanes2-sim
 	echo lanes2-sim >> $(CI_PASSED)
+	$(MAKE) mutant-proof mutant-proof-fault
+	echo mutant-proof >> $(CI_PASSED)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
 	echo signoff-function >> $(CI_PASSED)
 	$(MAKE) synth
