@@ -16,7 +16,8 @@ Llanes-CHEM Integration Notes
 ``chem`` is a hardened flat block in ASAP7 with an L-shaped outline, a square
 box less a north-east notch that holds the converter PHY. The chip places eight
 copies. Every figure below comes from run 06, the routed layout that passed
-sign-off in func, shift and capture at SS, TT and FF. Its outline and contents
+sign-off in func, shift and capture at SS, TT and FF. Release 1.0 (run 07) was
+built from a clean checkout and gives the same layout and views. Its outline and contents
 are listed below, with lengths in um from the block's origin at its south-west
 corner.
 

@@ -92,3 +92,14 @@ for hold, in ps, on the worst clock. Area is the standard-cell area in um2.
      - 43,698
      - 7,071
      - 06_reset_cadence_reclosure.rst
+   * - 07
+     - 0f58527
+     - release 1.0, clean checkout
+     - +23.5
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 43,698
+     - 7,071
+     - 07_release_1_0.rst

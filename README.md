@@ -19,9 +19,10 @@ on the west edge.
 
 ## Targets and results
 
-Figures come from the whole sign-off run on the layout built from commit
-287f226 (run 06 in runs/), with the own checks run on the same layout, except
-where a row names another source.
+Figures come from Release 1.0 (run 07 in runs/): `make signoff` and the
+release run of sign-off from a clean checkout of commit 0f58527, whose layout
+equals that of run 06 (commit 287f226), with the own checks run on the same
+layout, except where a row names another source.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -39,20 +40,27 @@ where a row names another source.
 | Cells (synthesis, ceiling 96,000) | about 48,000 | 38,342 synthesized, 43,698 placed |
 | Scan chains, longest against the mean | <= 1.1 | 1.086 (16 chains) |
 | Coverage, lines and branches | >= 90% | 99.5% and 98.8% |
-| Mutants caught, all and control | >= 85% and 70% | 93.3% and 95% |
+| Mutants caught, all and control | >= 85% and 70% | 100% and 95% (the control survivor proved equivalent, `make mutant-proof`) |
 | Power at the workload | | 70.6 mW (53.9 mW of it the SRAM figures) |
 
 ## Status
 
-The design is signed off: the whole sign-off run on the layout of commit
-287f226 gives `SIGNOFF PASS` (29 checks) in func, shift and capture at SS, TT
-and FF, with the die-area goal of the frozen outline, and the project's own
-checks pass on that layout. The RTL was changed after the freeze for the
-design review's cases 15 to 17 (resets asserted asynchronously into
-synchronous-reset registers, a converter reset joining two pilot windows, and
-transmit samples without a steady rate), and the layout was closed again
-(runs/06). Case 18 (a tap write to the active bank after a ring reset alone)
-was already handled, and the testbench now checks it.
+Release 1.0. The release run of sign-off (`signoff run signoff/chem.toml
+--release`) on the layout that `make signoff` built from a clean checkout of
+commit 0f58527 gives `SIGNOFF PASS` (30 checks) in func, shift and capture at
+SS, TT and FF, with the die-area goal of the frozen outline, and the figures
+recorded in runs/signoff.csv compare equal. The project's own views check
+still fails on four timing-model arcs (Open, below, and signoff/pending), so
+by the project's own bar the release is not fully signed off. The other own
+checks pass on that layout, and one fault case of the clock check was raised
+after the run, since it no longer failed on the lower insertion (runs/07).
+
+The RTL was changed after the freeze for the design review's cases 15 to 17
+(resets asserted asynchronously into synchronous-reset registers, a converter
+reset joining two pilot windows, and transmit samples without a steady rate),
+and the layout was closed again (runs/06). Case 18 (a tap write to the active
+bank after a ring reset alone) was already handled, and the testbench now
+checks it.
 
 Closed:
 
@@ -72,7 +80,7 @@ Closed:
   ECO stage (flow/). Each stage is redone when the content of what it reads
   changes, so a build after a script change equals one from a clean checkout
   (runs/06, section 5).
-- The hand-off views (`make views`): GDS, LEF abstract, timing models per mode
+- The hand-off views of Release 1.0 (`make views`): GDS, LEF abstract, timing models per mode
   at SS and FF, netlists, SPEF, standalone SDC per mode and the pin order. The
   LEF and the six timing models are committed in views/, and sign-off holds
   them equal to the built ones.
@@ -94,9 +102,9 @@ Open:
   through the macros are estimates, and DRC and LVS take them as their LEF
   pins. The DRC deck ran on 52 of the die's 256 windows (its default draw).
 - Setup and hold margins are small: +23.5 ps and +13.0 ps.
-- Mutation survivors 6 (the bridge link's stale-acknowledge guard) and 12 (the
-  pilot correlator's unit reset copy stuck at 1) among all mutants and 104
-  among the control mutants have no killing test yet.
+- The control mutant 104 (the pilot address may change only while no request
+  is out) survives every bench run; it is equivalent, which an own induction
+  proves (`make mutant-proof`), not a sign-off check.
 - Underflows of the transmit cadence are not counted in a register.
 
 ## Building and testing
