@@ -13,7 +13,9 @@ Llanes-CHEM Design Review Findings
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan added cases
 14 to 18, and a review of the changed egress architecture, which had only the
-requirements and the changed sections, added cases 19 and 20. Each row gives the failing case,
+requirements and the changed sections, added cases 19 and 20. A review of
+the transmit underflow count of Release 1.1, again with only the requirements
+and the changed sections, added cases 21 to 27. Each row gives the failing case,
 its severity, the fix taken into the specification, and the bench run, script
 or make target that covers it. Bench runs are named by their plusargs
 (``test=...``), as the sign-off report names them.
@@ -244,3 +246,60 @@ The findings are listed below in the order they were raised.
        (Specification, section 7.1).
      - bench ``test=resets_transfers`` and ``test=resets`` (resets in every
        phase of the transmit reads, outputs matched by order)
+   * - 21
+     - A core reset whose FIFO stop met a start check left the pins the same
+       whether the stop came before the check (no run, no count) or after it
+       (a run that sent no pair, counted), so the same trace read N or N+1.
+     - moderate
+     - Both outcomes are allowed and stated, with the count as seen at the
+       pins: runs ended since the last converter reset, plus 0 or 1 for each
+       core reset (Interface Specification, section 4.2).
+     - bench ``test=resets`` (a core reset in mid-run, N or N+1 accepted only
+       where the reset falls in a run's start)
+   * - 22
+     - The figures for reads near a converter reset were given as "while the
+       reset is in effect", which a testbench cannot place: the FIFO stop and
+       the transmit clear fall 7.1 to 15.2 ns after the fall, after a
+       minimum-length pulse has ended.
+     - minor
+     - The window is given from the pin's fall, 21 ns, and a read whose
+       packet starts after the rise reads 0 (Interface Specification, section
+       6.2).
+     - bench ``test=resets`` (read after rst_cnv_n alone is 0)
+   * - 23
+     - The register table gave 0 as the reset value of the converter-side
+       counts, while the text kept them through rst_core_n.
+     - minor
+     - Those fields are marked as set by rst_cnv_n alone (Interface
+       Specification, section 6.2).
+     - bench ``test=resets`` (count kept through rst_core_n alone)
+   * - 24
+     - The interface counted run ends by its rules 3 and 4 only, and missed
+       the end that a converter reset's FIFO stop causes before the transmit
+       clear. The reset table gave the transmit logic a stop that it does not
+       have.
+     - minor
+     - Both corrected (Interface Specification, section 4.2; Specification,
+       section 9.3).
+     - document change only
+   * - 25
+     - Reset timing in the specification's reset section left out the 1 ns
+       from the pin that the interface counts.
+     - minor
+     - The figures now name the pin delay (Specification, section 9.3).
+     - document change only
+   * - 26
+     - The core copy follows a step in 3 or 4 clk_core edges, not 3, since
+       the first stage can take a changing bit one edge late.
+     - minor
+     - Corrected, with the Gray register loaded from the next binary value
+       (Specification, section 7.3).
+     - document change only
+   * - 27
+     - The delay change at a restart was given as up to 5 cycles, while checks
+       and vectors keep the frame's phase, so it moves by 0 or 4 cycles. A
+       vector lost at the receive port in mid-run moves the outputs by a frame
+       without an underflow.
+     - minor
+     - Both stated (Interface Specification, section 4.2).
+     - model test of the count against restarts (``make model``)

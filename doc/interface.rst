@@ -333,14 +333,33 @@ rules below apply.
    at least 2 entries (one whole pair).
 3. A frame whose count showed fewer than 2 entries stays empty. This is an
    underflow, and the block primes again as in rule 1 on the same frame
-   positions. An underflow loses no pair and is not counted.
+   positions. An underflow loses no pair.
 4. A core reset stops and clears the FIFO while the transmit logic keeps
    running. A pair whose reads meet the stop is not sent, its frame stays
-   empty, and the block primes again. Pairs read before the stop still leave
-   (section 7).
+   empty, and the block primes again. This is also an underflow. Pairs read
+   before the stop still leave (section 7).
 5. A converter reset sets the outputs to 0 at the sixth or seventh clk_cnv
    edge after the port falls (section 7), which can cut a pair after its
    probe 0, and frame positions start again from cycle 0 after the release.
+
+The block counts one underflow each time a run ends, that is in every cycle
+in which it goes from running back to priming. That happens by rule 3 or 4,
+or when the FIFO stop of a converter reset ends a run just before the
+transmit logic clears, and that clear then removes the count again. The
+frames that stay empty while the block primes again are not counted, and
+neither is the priming after a converter reset (section 6.2). Each count
+therefore marks a restart, after which the delay from a vector to its outputs
+can change (below). Under rule 3 the count steps two clk_cnv edges before the
+first empty position 0 (cycle 36 in the example below).
+
+A run can also end without having sent a pair, when a core reset stops the
+FIFO between a start check and the start's reads. Such a run is counted,
+although nothing shows it at the pins, and whether the stop falls before or
+after the check is free. Seen at the pins, the count is therefore the number
+of runs that have ended since the last converter reset, a run being a train
+of pairs in consecutive frames that ends at an empty position 0 or at a core
+reset, plus 0 or 1 for each core reset. A testbench accepts either value for
+a core reset.
 
 The block reads pairs only whole, so it never sends half a pair, even while
 the count includes probe 0 of a pair whose probe 1 is not yet published. One
@@ -364,7 +383,8 @@ Cycle  Position  Count  valid  probe  Result
 23     3         ..     0      1      held
 24     0         ..     1      0      pair 1, probe 0
 32     0         ..     1      0      pair 3, probe 0
-33     1         0      1      1      pair 3, probe 1, underflow, priming
+33     1         0      1      1      pair 3, probe 1, underflow counted,
+                                      priming
 36     0         ..     0      1      empty frame
 41     1         2      0      1      one whole pair, priming
 45     1         4      0      1      two whole pairs, priming
@@ -380,8 +400,12 @@ vector to its outputs is constant from a start to the next underflow or reset.
 The check d falls 0 to 3 cycles after pair 2 of the run is first counted
 whole, and that cycle moves with the core's timing by up to the spread D of
 the Llanes-CHEM Specification, section 7.2. The delay can therefore differ by
-up to D + 3 cycles from one start to the next, 5 cycles (10.2 ns) with the
-block's slot scheduler. The outputs of a vector leave the block about 66 to
+up to D + 3 cycles from one start to the next. The checks and the vectors
+both keep the frame's phase between converter resets, so the delay moves by
+whole frames only, 0 or 4 cycles (8.14 ns) with the block's slot scheduler. A
+vector dropped or broken at the receive port (section 4.1) while a run
+continues moves the later outputs one frame earlier without an underflow. It
+is counted in DROPS [15:0] instead. The outputs of a vector leave the block about 66 to
 76 ns after its port-3 sample is on the pins. This is an estimate from the
 cycle tables and the reference model, so a testbench should match outputs by
 order.
@@ -539,7 +563,7 @@ Address          Target
 
 The core registers are listed below. Unlisted addresses in 0x00 to 0xFF give
 status 0x04, as does a write of a read-only register. Bits not listed read 0
-and are ignored on write.
+and are ignored on write. A reset value marked cnv is set by rst_cnv_n alone.
 
 =====  ==========  ======  =======  ===========  ===============================
 Addr   Name        Access  Bits     Reset        Field
@@ -559,9 +583,10 @@ Addr   Name        Access  Bits     Reset        Field
 ..     ..          R       [31:16]  0            completed swaps, wraps
 0x03   CAL_STATUS  R       [15:0]   0            completed windows, wraps
 ..     ..          R       [31:16]  0            aborted windows, wraps
-0x04   DROPS       R       [7:0]    0            ingress dropped vectors, wraps
-..     ..          R       [15:8]   0            receive tag errors, wraps
+0x04   DROPS       R       [7:0]    0, cnv       ingress dropped vectors, wraps
+..     ..          R       [15:8]   0, cnv       receive tag errors, wraps
 ..     ..          R       [23:16]  0            egress dropped pairs, wraps
+..     ..          R       [31:24]  0, cnv       transmit underflows, wraps
 0x08   COEF0       RW      [31:16]  0x1000       port 0 correction I, Q3.12
 ..     ..          ..      [15:0]   0x0000       port 0 correction Q, Q3.12
 0x09   COEF1       RW      [31:0]   0x10000000   port 1, as COEF0
@@ -582,11 +607,20 @@ taps must first be written to bank 1, 2 or 3.
 A read of COEFp returns the active coefficient of port p, including the
 calibration updates. A write applies at the next vector boundary, within 4
 clk_core cycles of reaching the core, so a read that follows it on the ring
-returns the new value. The ingress counts in DROPS [15:0] are kept in the
-converter domain in Gray code and read through synchronizers. They are cleared
-by rst_cnv_n and survive rst_core_n, and a read in the cycle after a converter
-reset can return a mixed value once. All other counts are cleared by
-rst_core_n.
+returns the new value. The ingress counts in DROPS [15:0] and the transmit
+underflow count in DROPS [31:24] (section 4.2) are kept in the converter
+domain in Gray code and read through synchronizers and a registered core copy,
+which follows a step of a count 3 or 4 clk_core edges later, at most 5 ns.
+They are cleared by rst_cnv_n and survive rst_core_n. A core reset clears only
+the core copy, which holds the converter count again 3 or 4 clk_core edges
+after the core registers leave reset, at least 12 ns before a ring access can
+reach them (section 7), so a read after a core reset alone returns the
+converter count. A core reset can add one underflow (section 4.2). A read
+taken as a count steps returns the value before or after the step. A read
+that reaches the core registers within 21 ns of the fall of rst_cnv_n can
+return the old counts, the old underflow count plus one, or once a mixed
+value, and any read whose packet starts after the port has risen returns the
+counts from 0. All other counts are cleared by rst_core_n.
 
 6.3 Ring-local registers
 ------------------------

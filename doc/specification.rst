@@ -951,8 +951,8 @@ Position        cnv_transmit
 A check that fails while cnv_transmit runs is an underflow. The frame stays
 empty and cnv_transmit primes again, so the next pair leaves once three whole
 pairs are counted, on the same frame positions. One or two pairs that arrive
-after an underflow are held until a third is counted. Underflows are not counted,
-because they lose no pair and the transmit logic has no register port.
+after an underflow are held until a third is counted. Each run that ends is
+counted as one underflow (section 7.3).
 
 Egress writes probe 0 and probe 1 in consecutive core cycles, and each word
 reaches the count 3 or 4 clk_cnv edges after its write, so for one clk_cnv
@@ -1048,6 +1048,36 @@ the checks, at most 12 entries in the FIFO and at least 5 entries free at the
 egress check. With a start on two pairs the same
 runs at nominal clocks underflowed in 3 of 320 steady runs and in 7 of 320
 restarts after a pause.
+
+7.3 Underflow count
+-------------------
+
+cnv_transmit counts one underflow in every cycle in which running falls while
+its reset is not in effect. That is a failed check in position 1 while it
+runs, or a refused pop in position 2 or 3, which ends the run (section 7.1).
+The priming after a converter reset and the empty frames that follow an
+underflow add nothing. A run that a core reset ends between the start check
+and its reads has sent no pair and is counted as well. The count steps by at
+most one per clk_cnv cycle, so its Gray code changes one bit at a time.
+
+The count is 8 bits wide, wraps from 255 to 0, and is kept as a binary count
+and a Gray register in clk_cnv, both cleared with the transmit logic by
+rst_cnv_n (section 9.3). The Gray register is loaded from the next binary
+value at the same edge, so both step together. The count crosses to clk_core
+as the ingress counts do, through the two-flop synchronizer u_underflow_sync
+in core_regs and a registered binary copy, cleared by rst_core_n. The copy is
+read in DROPS [31:24] (Llanes-CHEM Interface Specification, section 6.2). It
+follows a step 3 or 4 clk_core edges later, since the first stage can take a
+changing bit one edge late. After a core reset alone it holds the count 3 or
+4 edges after core_regs leaves reset. The first ring access after such a reset
+comes later, because the bridge's ring side is released only after the core
+side's release has crossed to clk_ring, and the request then crosses back, at
+least 10 ns and 2 clk_core edges after the bridge's core side runs, which
+itself runs no earlier than the third core edge after the port rises, against
+the sixth or seventh for core_regs.
+
+The transmit count was added in Release 1.1 as a functional ECO on the
+Release 1.0 layout (section 11.7).
 
 8 Memories
 ==========
@@ -1156,8 +1186,8 @@ From       To         Signals                                 Scheme
 clk_cnv    clk_core   ingress published pointer (Gray)        synchronizer
 ..         ..         ingress FIFO entries                    qualified by the
                                                               pointer
-..         ..         ingress drop and tag error counts       synchronizer
-                      (Gray)
+..         ..         ingress drop and tag error counts,      synchronizer
+                      transmit underflow count (Gray)
 clk_core   clk_cnv    ingress read pointer, egress published  synchronizer
                       pointer (Gray)
 ..         ..         egress FIFO entries                     qualified by the
@@ -1318,8 +1348,11 @@ rst_core_n  The core units stop, with the history and calibration SRAM writes,
             window in progress is dropped. Its abort pulse may come before the
             clear, but the abort count is cleared with the core registers. An
             update between close and swap is lost. The memories keep their
-            contents.
-rst_cnv_n   The receive and transmit logic and its counters stop and clear,
+            contents. The converter-side counts keep their values, and a run
+            of the transmit port that the FIFO stop ends counts one underflow
+            (section 7.3).
+rst_cnv_n   The receive logic stops and clears, and the transmit logic clears,
+            with their counters, the transmit underflow count among them,
             and the FIFO link stops and clears both sides of both FIFOs, so the
             entries in the FIFOs are lost without a count. Arriving samples are
             ignored and not counted. The transmit outputs are 0. Output pairs
@@ -1345,8 +1378,8 @@ rst_ring_n  The ring node stops its tap writes and clears its staged tap word,
 The transmit logic and the converter side of the egress FIFO clear in the same
 converter reset, because rst_cnv_n reaches both u_rst_cnv and the lead of
 u_link_fifo. The transmit logic clears at the 6th or 7th clk_cnv edge after the
-port falls (10.2 to 14.2 ns). The FIFO side stops at most 14.1 ns after the
-fall, before the transmit logic checks the count again (17.3 ns or later at
+port falls (10.2 to 14.2 ns, plus up to 1 ns from the pin). The FIFO side stops
+at most 14.1 ns after the fall (plus the same 1 ns), before the transmit logic checks the count again (17.3 ns or later at
 the minimum length), and runs again only when the round completes, 18.1 ns or
 more after the fall. A read taken before the transmit clear is therefore
 always followed by the FIFO clear, and none falls between the two clears, so a

@@ -374,19 +374,22 @@ def published_cycles(second_word_times, release, period, late=()):
     return cycles
 
 
-def transmit_cycles(published, origin=0, start_pairs=START_PAIRS):
+def transmit_run(published, origin=0, start_pairs=START_PAIRS):
     # Pin cycle of probe 0 for each pair (probe 1 follows one cycle later), or
-    # None for a pair that is still waiting. published[n] is the cycle in which
-    # the read-side count first holds pair n whole, and origin is position 0
-    # of a frame. start_pairs other than START_PAIRS is for comparison only.
+    # None for a pair that is still waiting, and the underflow count: one for
+    # each run that ends, the last one included once the pairs run out.
+    # published[n] is the cycle in which the read-side count first holds pair
+    # n whole, and origin is position 0 of a frame. start_pairs other than
+    # START_PAIRS is for comparison only.
     assert all(first <= second for first, second in zip(published, published[1:]))
     pins = [None] * len(published)
+    underflows = 0
     running = False
     seen = 0
     sent = 0
     decision = origin + DECISION_POSITION
     last = max(published, default=origin)
-    while sent < len(published) and (running or decision <= last + FRAME):
+    while running or (sent < len(published) and decision <= last + FRAME):
         while seen < len(published) and published[seen] <= decision:
             seen += 1
         if seen - sent >= (1 if running else start_pairs):
@@ -394,6 +397,11 @@ def transmit_cycles(published, origin=0, start_pairs=START_PAIRS):
             sent += 1
             running = True
         else:
+            underflows += running
             running = False
         decision += FRAME
-    return pins
+    return pins, underflows
+
+
+def transmit_cycles(published, origin=0, start_pairs=START_PAIRS):
+    return transmit_run(published, origin, start_pairs)[0]

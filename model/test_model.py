@@ -7,7 +7,7 @@ import unittest
 
 from chem_model import (ChemModel, correct_sample, egress_round, pack_pair, pack_tap, pack_vector,
                         pilot_words_from_chips, update_coefficient)
-from chem_model import FRAME, published_cycles, transmit_cycles
+from chem_model import FRAME, published_cycles, transmit_cycles, transmit_run
 
 HALF = (256, 0)
 HALF_J = (0, 256)
@@ -213,15 +213,21 @@ SLOT = 8.0
 VECTORS = 600
 
 
-def slot_writes(vectors, vector_period, offset, pause_start=None, pause_length=0, late=(), late_by=1.0):
+def slot_writes(vectors, vector_period, offset, pause_start=None, pause_length=0, late=(), late_by=1.0,
+                pause_count=1, pause_spacing=0):
     # Second-word write times with slots on a fixed grid. A vector takes the
     # first free slot after it is ready, so a slot stays idle when none is. A
     # vector listed in late is seen late_by ns later, as after a missed edge
-    # of the ingress synchronizer.
+    # of the ingress synchronizer. Pauses of pause_length vector periods start
+    # at pause_start and every pause_spacing vectors after it.
     times = []
     start = None
     for vector in range(vectors):
-        delay = pause_length if pause_start is not None and vector >= pause_start else 0
+        delay = 0
+        if pause_start is not None:
+            for pause in range(pause_count):
+                if vector >= pause_start + pause * pause_spacing:
+                    delay += pause_length
         ready = offset + vector_period * (vector + delay) + (late_by if vector in late else 0.0)
         earliest = -(-ready // SLOT) * SLOT
         start = earliest if start is None else max(earliest, start + SLOT)
@@ -366,6 +372,28 @@ class TransmitCadence(unittest.TestCase):
         restart = pins[200] - 3
         self.assertLessEqual(published[202], restart)
         self.assertGreater(published[202], restart - FRAME)
+
+    def test_underflow_count(self):
+        # the interface's example: one run ends at cycle 33, the restart's run
+        # ends once pairs 4 to 6 have left
+        self.assertEqual(transmit_run([6, 10, 14, 18, 40, 44, 48]), ([20, 24, 28, 32, 52, 56, 60], 2))
+        self.assertEqual(transmit_run([6, 10, 14, 18]), ([20, 24, 28, 32], 1))
+
+        # priming alone, and pairs that never start a run, count nothing
+        self.assertEqual(transmit_run([]), ([], 0))
+        self.assertEqual(transmit_run([6, 10]), ([None, None], 0))
+        self.assertEqual(transmit_run([6, 10, 30, 70]), ([36, 40, 44, None], 1))
+
+        # pauses of 5 vectors each restart the output, one count a pause and
+        # one for the last run
+        for pauses in (1, 3, 7):
+            writes = slot_writes(VECTORS, FRAME * NOMINAL_CNV, 3.0, pause_start=40, pause_length=5,
+                                 pause_count=pauses, pause_spacing=60)
+            pins, underflows = transmit_run(published_cycles(writes, 0.9, NOMINAL_CNV))
+            self.assertNotIn(None, pins)
+            gaps = sum(second - first > FRAME for first, second in zip(pins, pins[1:]))
+            self.assertEqual(gaps, pauses)
+            self.assertEqual(underflows, pauses + 1)
 
     def test_latency_between_starts(self):
         # The delay from a vector to its probe 0 is fixed within a run and
