@@ -43,6 +43,7 @@ help:
 	@echo "lanes2-sim       the workload and the model case with LANES = 2"
 	@echo "link-reset       order of stop, clear and release in the link resets"
 	@echo "mutant-proof     proof that the surviving pilot address mutant is equivalent"
+	@echo "eco-source       the Release 1.1 RTL and bench, patched from eco/ into a copy"
 	@echo "clean-layout     remove the layout build"
 	@echo "ci               checks of every landing"
 
@@ -58,6 +59,28 @@ model:
 	PYTHONDONTWRITEBYTECODE=1 python3 model/test_model.py
 	PYTHONDONTWRITEBYTECODE=1 python3 model/sweep.py
 	PYTHONDONTWRITEBYTECODE=1 python3 model/make_cases.py --check
+
+# ------------------------------------------------------------------------------
+# Release 1.1 sources
+# ------------------------------------------------------------------------------
+
+# Release 1.1 is an ECO on the Release 1.0 layout, so rtl/, tb/ and
+# constraints/ keep the 1.0 design, from which make rebuilds the base layout.
+# The ECO's RTL, bench and constraint changes are patches in eco/, applied
+# here to a copy, and the copy's design.json names the copied files.
+ECO_SOURCE  := $(BUILD)/eco/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-source
+eco-source:
+	rm -rf $(ECO_SOURCE).new && mkdir -p $(ECO_SOURCE).new
+	cp -r rtl tb constraints design.json $(ECO_SOURCE).new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE).new < $$patch || exit 1; done
+	sed -i -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO_SOURCE)/tb/#' -e 's#"tb"#"$(ECO_SOURCE)/tb"#' \
+	  -e 's#"constraints/#"$(ECO_SOURCE)/constraints/#' $(ECO_SOURCE).new/design.json
+	mkdir -p $(ECO_SOURCE)
+	rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/
+	rm -rf $(ECO_SOURCE).new
 
 # ------------------------------------------------------------------------------
 # Sign-off
