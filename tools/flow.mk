@@ -120,7 +120,8 @@ finish_SECTIONS := Finish
 
 # Scripts that their targets run afresh on every call. Any other file of flow/
 # must belong to a stage.
-FLOW_CALLED := $(addprefix flow/,config.mk check_floorplan.py eco.tcl picture.tcl report_timing.tcl write_def.tcl)
+FLOW_CALLED := $(addprefix flow/,config.mk check_floorplan.py eco.tcl picture.tcl report_timing.tcl write_def.tcl \
+  eco_function.tcl eco_patch_cells.py eco_compare.py)
 FLOW_UNSTAGED := $(filter-out $(FLOW_CALLED) $(foreach stage,$(FLOW_STAGES),$($(stage)_FILES)), \
   $(wildcard flow/*.tcl flow/*.py flow/*.txt flow/*.mk))
 $(if $(FLOW_UNSTAGED),$(error $(FLOW_UNSTAGED) read by no stage in tools/flow.mk))

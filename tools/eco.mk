@@ -1,0 +1,38 @@
+# ==============================================================================
+# eco.mk
+# Release 1.1 ECO: synthesis, logic patch, layout ECO and equivalence
+# ==============================================================================
+
+ECO_BUILD := $(BUILD)/eco
+ECO_SYNTH := $(ECO_BUILD)/synth
+ECO_PATCH := $(ECO_BUILD)/patch
+ECO_OUT    = $(FLOW_WORK)/results/asap7/$(TOP)/eco
+
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
+
+.PHONY: eco-synth eco-patch eco-function eco-equiv
+
+# The Release 1.1 RTL synthesized whole, the reference of the equivalence
+# checks, with the same script and settings as the base
+eco-synth: eco-source
+	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')"
+
+# The logic patch as cells, and as Tcl data for the layout ECO
+eco-patch:
+	mkdir -p $(ECO_PATCH)
+	gatesyn tools/eco_patch.tcl $(ECO_PATCH) > $(ECO_PATCH)/synth.log 2>&1 || { tail -20 $(ECO_PATCH)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-4]|PROOF-001" $(ECO_PATCH)/synth.log
+	$(PYTHON) flow/eco_patch_cells.py $(ECO_PATCH)/underflow_patch.v $(ECO_PATCH)/underflow_patch.tcl
+
+# The patch and the spare cells on the Release 1.0 layout, routed, then the
+# final report and GDS of the eco variant of the flow
+ECO_SDC_FILE = $(abspath $(ECO_SOURCE)/constraints/$(TOP)_flow.sdc)
+
+eco-function: eco-source eco-patch
+	mkdir -p $(ECO_OUT)
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_function.tcl) RUN_LOG_NAME_STEM=6_eco_function \
+	  ECO_BASE=$(FLOW_OUT)/6_final.odb ECO_PATCH=$(abspath $(ECO_PATCH))/underflow_patch.tcl \
+	  ECO_SDC=$(ECO_SDC_FILE) ECO_RECORD=$(abspath $(ECO_BUILD))/eco_function.txt
+	cp $(ECO_OUT)/6_1_fill.sdc $(ECO_OUT)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
+	$(KLAYOUT_PY) flow/gds_pins.py $(ECO_OUT)/6_final.gds
