@@ -1,18 +1,17 @@
 diff -ruN a/constraints/chem_capture.sdc b/constraints/chem_capture.sdc
 --- a/constraints/chem_capture.sdc
 +++ b/constraints/chem_capture.sdc
-@@ -18,9 +18,10 @@
+@@ -18,7 +18,10 @@
  set_case_analysis 1 [get_ports {rst_core_n rst_cnv_n rst_ring_n}]
  
  # The scan chains carry data only in shift. Outside it the tester holds
 -# scan_in low and does not strobe scan_out, so both are held as constants.
-+# scan_in low, so it is a constant, and does not strobe scan_out, so no path
-+# ends there.
++# scan_in low, a constant that reaches the first flip-flop of each chain. It
++# does not strobe scan_out, and the case analysis on those outputs reaches no
++# logic: it only marks them as not timed in this mode, where they would
++# otherwise need an output delay.
  set_case_analysis 0 [get_ports scan_in*]
--set_case_analysis 0 [get_ports scan_out*]
-+set_false_path -to [get_ports scan_out*]
- 
- source [file join [file dirname [info script]] chem_common.sdc]
+ set_case_analysis 0 [get_ports scan_out*]
  
 diff -ruN a/constraints/chem_common.sdc b/constraints/chem_common.sdc
 --- a/constraints/chem_common.sdc
@@ -37,16 +36,15 @@ diff -ruN a/constraints/chem_common.sdc b/constraints/chem_common.sdc
 diff -ruN a/constraints/chem_func.sdc b/constraints/chem_func.sdc
 --- a/constraints/chem_func.sdc
 +++ b/constraints/chem_func.sdc
-@@ -13,9 +13,10 @@
+@@ -13,7 +13,10 @@
  set_case_analysis 0 [get_ports scan_en]
  
  # The scan chains carry data only in shift. Outside it the tester holds
 -# scan_in low and does not strobe scan_out, so both are held as constants.
-+# scan_in low, so it is a constant, and does not strobe scan_out, so no path
-+# ends there.
++# scan_in low, a constant that reaches the first flip-flop of each chain. It
++# does not strobe scan_out, and the case analysis on those outputs reaches no
++# logic: it only marks them as not timed in this mode, where they would
++# otherwise need an output delay.
  set_case_analysis 0 [get_ports scan_in*]
--set_case_analysis 0 [get_ports scan_out*]
-+set_false_path -to [get_ports scan_out*]
- 
- source [file join [file dirname [info script]] chem_common.sdc]
+ set_case_analysis 0 [get_ports scan_out*]
  
