@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import sys
 import pathlib
 
 from def_pins import l_corners, read_def
@@ -100,6 +101,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--obstruct", required=True, help="layers covered over the L")
     parser.add_argument("--supply-layer", required=True)
+    parser.add_argument("--clocks", nargs="*", default=[], help="input ports written with USE CLOCK")
     args = parser.parse_args()
 
     units, outline, pins = read_def(args.def_file)
@@ -135,7 +137,15 @@ def main():
         f"  SIZE {um(ux)} BY {um(uy)} ;",
     ]
 
-    # Pins
+    # Pins, the clock inputs as clocks for a chip-level tree
+    for pin in pins:
+        if pin.name in args.clocks:
+            if pin.direction != "INPUT":
+                sys.exit(f"abstract_lef.py: clock {pin.name} is not an input")
+            pin.use = "CLOCK"
+    missing = set(args.clocks) - {pin.name for pin in pins}
+    if missing:
+        sys.exit(f"abstract_lef.py: no pin {', '.join(sorted(missing))}")
     for pin in sorted(pins, key=lambda item: (item.use in ("POWER", "GROUND"), item.name)):
         lines += [f"  PIN {pin.name}", f"    DIRECTION {pin.direction} ;", f"    USE {pin.use} ;", "    PORT"]
         for layer in sorted({layer for layer, _ in pin.shapes}):
