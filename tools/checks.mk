@@ -4,7 +4,7 @@
 # ==============================================================================
 
 CHECK_BUILD   ?= $(BUILD)/checks
-FINAL_DIR     ?= $(BUILD)/flow/results/asap7/$(TOP)/base
+FINAL_DIR     ?= $(BUILD)/flow/results/asap7/$(TOP)/eco
 FINAL_DEF     ?= $(FINAL_DIR)/6_final.def
 FINAL_NETLIST ?= $(FINAL_DIR)/6_final.v
 CHECK_PYTHON  ?= python3
@@ -191,11 +191,11 @@ scan-flush-fault: scan-chains
 # ------------------------------------------------------------------------------
 
 RESET_BUILD = $(CHECK_BUILD)/reset
-RESET_RTL_FILES   = tests/cells/asap7_cells.sv $(shell $(CHECK_PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RESET_RTL_FILES   = tests/cells/asap7_cells.sv $(shell $(CHECK_PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_SOURCE)/design.json'))['files']))")
 
 reset-x: reset-x-rtl reset-x-netlist
 
-reset-x-rtl:
+reset-x-rtl: eco-source
 	mkdir -p $(RESET_BUILD)
 	printf '%s\n' $(RESET_RTL_FILES) > $(RESET_BUILD)/rtl.f
 	$(POPPY_RTL) --top reset_tb -f $(RESET_BUILD)/rtl.f tests/reset/reset_tb.sv > $(RESET_BUILD)/rtl.log 2>&1 || true
@@ -214,12 +214,14 @@ reset-x-netlist: scan-chains
 
 RESET_FAULT = tests/faults/reset_read_pointer.patch
 
-reset-x-fault:
+reset-x-fault: eco-source
 	rm -rf $(RESET_BUILD)/fault
 	mkdir -p $(RESET_BUILD)/fault/rtl
-	cp rtl/async_fifo.sv $(RESET_BUILD)/fault/rtl/async_fifo.sv
+	cp $(ECO_SOURCE)/rtl/async_fifo.sv $(RESET_BUILD)/fault/rtl/async_fifo.sv
 	cd $(RESET_BUILD)/fault && patch -p1 < $(CURDIR)/$(RESET_FAULT)
-	printf '%s\n' $(patsubst rtl/async_fifo.sv,$(RESET_BUILD)/fault/rtl/async_fifo.sv,$(RESET_RTL_FILES)) > $(RESET_BUILD)/fault/rtl.f
+	printf '%s\n' $(patsubst $(ECO_SOURCE)/rtl/async_fifo.sv,$(RESET_BUILD)/fault/rtl/async_fifo.sv,$(RESET_RTL_FILES)) \
+	  > $(RESET_BUILD)/fault/rtl.f
+	grep -q '^$(RESET_BUILD)/fault/rtl/async_fifo.sv$$' $(RESET_BUILD)/fault/rtl.f
 	$(POPPY_RTL) --top reset_tb -f $(RESET_BUILD)/fault/rtl.f tests/reset/reset_tb.sv > $(RESET_BUILD)/fault/rtl.log 2>&1 || true
 	tail -n 3 $(RESET_BUILD)/fault/rtl.log
 	tail -n 1 $(RESET_BUILD)/fault/rtl.log | grep -q '^RESET X FAIL'

@@ -10,7 +10,7 @@ ECO_OUT    = $(FLOW_WORK)/results/asap7/$(TOP)/eco
 
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 
-.PHONY: eco-synth eco-patch eco-function eco-equiv
+.PHONY: eco-synth eco-patch eco-function eco-equiv eco-repair
 
 # The Release 1.1 RTL synthesized whole, the reference of the equivalence
 # checks, with the same script and settings as the base
@@ -35,4 +35,27 @@ eco-function: eco-source eco-patch
 	  ECO_SDC=$(ECO_SDC_FILE) ECO_RECORD=$(abspath $(ECO_BUILD))/eco_function.txt
 	cp $(ECO_OUT)/6_1_fill.sdc $(ECO_OUT)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
+	$(KLAYOUT_PY) flow/gds_pins.py $(ECO_OUT)/6_final.gds
+
+# The ECO netlist, spare cells left out, proved equal to the 1.1 RTL with the
+# hints of the 1.1 synthesis, as the 1.0 netlist was with its own
+ECO_EQUIV_NETLIST := $(ECO_BUILD)/equiv_netlist/$(TOP).v
+
+eco-equiv:
+	mkdir -p $(dir $(ECO_EQUIV_NETLIST))
+	$(PYTHON) signoff/remove_spares.py eco_spare_ $(ECO_OUT)/6_final.v $(ECO_EQUIV_NETLIST)
+	$(MAKE) equiv NETLIST=$(ECO_EQUIV_NETLIST) SYNTH_DIR=$(ECO_BUILD)/equiv HINTS=$(ECO_SYNTH)/hints \
+	  RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')"
+
+# Timing repair on the ECO layout with sign-off's parasitics, as the base's
+# repair stage (flow/eco.tcl); every repair starts from the layout the
+# function ECO left
+eco-repair:
+	if [ ! -f $(ECO_OUT)/6_pre_repair.odb ] || [ $(FLOW_LOG)/../eco/6_report.log -nt $(ECO_OUT)/6_pre_repair.odb ]; then \
+	  cp $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_pre_repair.odb; \
+	fi
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco_repair ECO_FROM=6_pre_repair \
+	  ECO_SDC=$(abspath $(ECO_SOURCE))/constraints/$(TOP)_shift.sdc ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)'
+	$(ORFS_ECO) do-gds
 	$(KLAYOUT_PY) flow/gds_pins.py $(ECO_OUT)/6_final.gds

@@ -7,12 +7,13 @@
 # (SIGNOFF_SPEF) are the inputs. Each view is rebuilt whenever they change.
 VIEWS_DIR      ?= $(BUILD)/views
 VIEWS_WORK      = $(VIEWS_DIR)/work
-VIEWS_SDC_DIR  ?= constraints
+VIEWS_SDC_DIR  ?= $(ECO_SOURCE)/constraints
 FINAL_ODB      ?= $(FINAL_DIR)/6_final.odb
 FINAL_GDS      ?= $(FINAL_DIR)/6_final.gds
 VIEWS_SPEF     ?= $(SIGNOFF_SPEF)
 VIEWS_TIMEOUT  ?= 1800
 
+VIEWS_CLOCKS       := clk_core clk_cnv clk_ring clk_test
 VIEWS_MODES        := func shift capture
 VIEWS_CORNERS      := SS FF
 VIEWS_SPEF_CORNERS := SS TT FF
@@ -99,7 +100,7 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_SPEF)/%.spef
 $(VIEWS_DIR)/$(TOP).lef: $(FINAL_DEF) flow/views/abstract_lef.py flow/views/def_pins.py
 	mkdir -p $(dir $@)
 	$(VIEWS_PYTHON) flow/views/abstract_lef.py --def $(FINAL_DEF) --tech-lef $(firstword $(VIEWS_LEFS)) \
-	  --obstruct "M1 M2 M3 M4 M5 M6 M7" --supply-layer M8 --out $@
+	  --obstruct "M1 M2 M3 M4 M5 M6 M7" --supply-layer M8 --clocks $(VIEWS_CLOCKS) --out $@
 
 $(VIEWS_DIR)/$(TOP)_pins.txt: $(FINAL_DEF) flow/views/pin_table.py flow/views/def_pins.py
 	mkdir -p $(dir $@)
