@@ -47,6 +47,9 @@ help:
 	@echo "clean-layout     remove the layout build"
 	@echo "ci               checks of every landing"
 
+# Release 1.1 sources, patched from eco/ into a copy (below)
+ECO_SOURCE := $(BUILD)/eco/source
+
 # Tool-specific rules: synthesis, equivalence, simulation and layout
 include $(sort $(wildcard tools/*.mk))
 
@@ -68,7 +71,6 @@ model:
 # constraints/ keep the 1.0 design, from which make rebuilds the base layout.
 # The ECO's RTL, bench and constraint changes are patches in eco/, applied
 # here to a copy, and the copy's design.json names the copied files.
-ECO_SOURCE  := $(BUILD)/eco/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-source
@@ -86,29 +88,53 @@ eco-source:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# From a clean checkout to GDS, the ECO on the routed layout, the hand-off
-# views, the whole sign-off run, then the own checks, which read sign-off's
-# parasitics. The ECO repairs from sign-off's own extraction, so a timing run
-# on the routed layout comes first; its verdict is not the judgement (the whole
-# run after the ECO is), so a miss there does not stop the build. The views are
-# built from the extraction of the layout after the ECO, before the whole run,
-# which holds the committed views equal to them. The whole run and the checks
-# after it all run even if one of them fails, and make fails at the end.
+# From a clean checkout: the Release 1.0 base layout as it was built (its
+# timing run and repair stage included, and its DEF held to the released
+# one), then the Release 1.1 ECO on it, a timing run and repair stage on the
+# ECO layout, the hand-off views, the whole sign-off run and the own checks,
+# which read sign-off's parasitics. A timing run ahead of a repair stage only
+# feeds it, so its verdict does not stop the build; the whole run after the
+# last repair is the judgement. The whole run and the checks after it all run
+# even if one of them fails, and make fails at the end.
+BASE_PARASITICS  := $(BUILD)/layout/so_base_timing/parasitics
+ECO_TIMING       := $(BUILD)/layout/so_eco_timing
 FINAL_PARASITICS := $(BUILD)/layout/so_final/parasitics
 
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
 	$(MAKE) finish
-	signoff run signoff/$(TOP).toml --only slack,electrical --out $(BUILD)/layout/so_timing || true
-	$(MAKE) eco
+	signoff run signoff/$(TOP)_base.toml --only slack,electrical --out $(BUILD)/layout/so_base_timing || true
+	$(MAKE) eco ECO_PARASITICS=$(BASE_PARASITICS)
+	$(MAKE) base-check
+	$(MAKE) eco-synth eco-function eco-equiv
+	signoff run signoff/$(TOP).toml --only slack,electrical --out $(ECO_TIMING) || true
+	$(MAKE) eco-repair ECO_PARASITICS=$(ECO_TIMING)/parasitics
 	signoff run signoff/$(TOP).toml --only slack --out $(BUILD)/layout/so_final || true
 	$(MAKE) views VIEWS_SPEF=$(FINAL_PARASITICS)
 	status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) -k views-check views-check-faults VIEWS_SPEF=$(FINAL_PARASITICS) || status=1; \
-	$(MAKE) -k own-checks own-checks-faults occ-sim occ-fault lanes2-sim mutant-proof mutant-proof-fault || status=1; \
+	$(MAKE) -k own-checks own-checks-faults occ-sim occ-fault lanes2-sim mutant-proof mutant-proof-fault \
+	  base-check-fault || status=1; \
 	exit $$status
+
+# The rebuilt base must be the released Release 1.0 layout: its DEF without
+# the header lines has the sha256 that Release 1.0 had (runs/07)
+BASE_DEF_SHA256 := ca8b6cdeeae4b196
+BASE_DEF        ?= $(FLOW_OUT)/6_final.def
+
+.PHONY: base-check base-check-fault
+base-check:
+	@sha=$$(grep -v '^#' $(BASE_DEF) | sha256sum | cut -c1-16); \
+	echo "base-check: $(BASE_DEF) gives $$sha, Release 1.0 $(BASE_DEF_SHA256)"; \
+	test "$$sha" = $(BASE_DEF_SHA256)
+
+base-check-fault:
+	mkdir -p $(BUILD)/checks/base
+	sed '0,/^COMPONENTS/s/^DESIGN .*/&\n/' $(BASE_DEF) > $(BUILD)/checks/base/6_final.def
+	! $(MAKE) --no-print-directory base-check BASE_DEF=$(BUILD)/checks/base/6_final.def
+	@echo "base-check-fault: the check failed on a changed DEF"
 
 # ------------------------------------------------------------------------------
 # Equivalent mutant
@@ -146,11 +172,14 @@ mutant-proof-fault:
 # ------------------------------------------------------------------------------
 
 # The model, the OCC pulse count, the link reset's unit test, the workload with
-# LANES = 2, sign-off's function groups, the flow through
-# global placement with its checks, the netlist of that flow against the RTL,
-# sign-off's early run on the placed DEF, and the floorplan check's own test.
-# Each step is written to a list once it has passed, and the summary counts
-# that list. The first step that fails stops the run.
+# LANES = 2, the mutant proof, sign-off's function groups on the Release 1.1
+# RTL and bench, the base flow through global placement with its checks, the
+# netlist of that flow against the 1.0 RTL, sign-off's early run on the placed
+# base with the 1.0 constraints, and the floorplan check's own test; then the
+# base to GDS, the Release 1.1 ECO on it, the ECO netlist against the 1.1 RTL
+# and sign-off's early run on the ECO layout with the 1.1 constraints. Each
+# step is written to a list once it has passed, and the summary counts that
+# list. The first step that fails stops the run.
 CI_BUILD  := $(BUILD)/ci
 CI_PASSED := $(CI_BUILD)/passed.txt
 
@@ -170,6 +199,7 @@ ci:
 	echo lanes2-sim >> $(CI_PASSED)
 	$(MAKE) mutant-proof mutant-proof-fault
 	echo mutant-proof >> $(CI_PASSED)
+	$(MAKE) eco-source
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
 	echo signoff-function >> $(CI_PASSED)
 	$(MAKE) synth
@@ -178,8 +208,16 @@ ci:
 	echo ci-place >> $(CI_PASSED)
 	$(MAKE) equiv NETLIST=$(BUILD)/flow/$(TOP)_3_3_place_gp.v
 	echo equiv >> $(CI_PASSED)
-	signoff run signoff/$(TOP).toml --early $(BUILD)/flow/$(TOP)_3_3_place_gp.def --out $(CI_BUILD)/early
+	signoff run signoff/$(TOP)_base.toml --early $(BUILD)/flow/$(TOP)_3_3_place_gp.def --out $(CI_BUILD)/early
 	echo signoff-early >> $(CI_PASSED)
 	$(MAKE) floorplan-check-faults
 	echo floorplan-check-faults >> $(CI_PASSED)
+	$(MAKE) finish
+	echo finish >> $(CI_PASSED)
+	$(MAKE) eco-synth eco-function
+	echo eco-function >> $(CI_PASSED)
+	$(MAKE) eco-equiv
+	echo eco-equiv >> $(CI_PASSED)
+	signoff run signoff/$(TOP).toml --early $(ECO_OUT)/6_final.def --out $(CI_BUILD)/early_eco
+	echo signoff-early-eco >> $(CI_PASSED)
 	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed ($$(paste -sd ' ' $(CI_PASSED)))"

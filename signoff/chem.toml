@@ -4,12 +4,29 @@
 # ==============================================================================
 
 include = "signoff/chem.limits.toml"
-design  = "design.json"
+name    = "chem"
+
+# Release 1.1: the Release 1.0 layout with the transmit underflow count added
+# by a functional ECO. Its RTL, bench and constraints are the 1.0 files with
+# the patches of eco/ applied (make eco-source).
+design  = "build/eco/source/design.json"
 
 [files]
-synth = "build/synth/chem.v"
-def   = "build/flow/results/asap7/chem/base/6_final.def"
-gds   = "build/flow/results/asap7/chem/base/6_final.gds"
+synth = "build/eco/synth/chem.v"
+def   = "build/flow/results/asap7/chem/eco/6_final.def"
+gds   = "build/flow/results/asap7/chem/eco/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# ECO against Release 1.0
+# ------------------------------------------------------------------------------
+
+# The 1.0 cells keep their places, the outline and pins stay, and the clock
+# tree keeps its cells and places; the new flip-flops join existing leaves.
+[frozen]
+start  = "build/flow/results/asap7/chem/base/6_final.def"
+keep   = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+except = ["u_cnv_transmit.underflow_*", "u_core_regs.u_underflow_sync.*", "u_core_regs.tx_underflow_count*", "eco_spare_*"]
+reason = "the underflow count's flip-flops are new sinks on existing clock leaves, and the spare flip-flops are new cells whose clock pins are tied low"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -17,15 +34,15 @@ gds   = "build/flow/results/asap7/chem/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/chem_func.sdc"]
+sdc  = ["build/eco/source/constraints/chem_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/chem_shift.sdc"]
+sdc  = ["build/eco/source/constraints/chem_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/chem_capture.sdc"]
+sdc  = ["build/eco/source/constraints/chem_capture.sdc"]
 
 # ------------------------------------------------------------------------------
 # Memories
@@ -106,8 +123,8 @@ reason = "FIFO words are written before their pointer is published and read only
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cnv_ingress.drop_gray*", "u_cnv_ingress.tag_error_gray*"]
-reason = "the converter drop and tag error counts are Gray coded and read in the core through two-flop synchronizers"
+from   = ["u_cnv_ingress.drop_gray*", "u_cnv_ingress.tag_error_gray*", "u_cnv_transmit.underflow_gray*"]
+reason = "the converter drop, tag error and transmit underflow counts are Gray coded and read in the core through two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"

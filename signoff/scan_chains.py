@@ -49,7 +49,17 @@ def main():
     for target, source in design.assigns:
         aliases.setdefault(source, []).append(target)
 
-    scan_flops = [name for name, instance in design.instances.items() if instance.master.startswith("SDFH")]
+    # Spare flops have every input tied low, the clock too, and stay off the
+    # chains
+    def tied_low(net):
+        driver = drivers.get(net)
+        return driver is not None and design.instances[driver[0]].master.startswith("TIELO")
+
+    scan_flops = []
+    spare_flops = []
+    for name, instance in design.instances.items():
+        if instance.master.startswith("SDFH"):
+            (spare_flops if tied_low(instance.net("CLK")) else scan_flops).append(name)
 
     def next_stage(net):
         """Scan inputs and scan outputs reached from a net through buffers, inverters
@@ -155,7 +165,7 @@ def main():
         print("FAIL  %s" % fault)
     if faults:
         return 1
-    print("PASS  %d chains, %d scan flops" % (args.chains, stitched))
+    print("PASS  %d chains, %d scan flops, %d spare flops off the chains" % (args.chains, stitched, len(spare_flops)))
     return 0
 
 
