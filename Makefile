@@ -116,7 +116,7 @@ signoff:
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) -k views-check views-check-faults VIEWS_SPEF=$(FINAL_PARASITICS) || status=1; \
 	$(MAKE) -k own-checks own-checks-faults occ-sim occ-fault lanes2-sim mutant-proof mutant-proof-fault \
-	  base-check-fault || status=1; \
+	  base-check-fault eco-equiv-fault || status=1; \
 	exit $$status
 
 # The rebuilt base must be the released Release 1.0 layout: its DEF without

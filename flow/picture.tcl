@@ -24,6 +24,20 @@ proc draw {} {
     gui::set_display_controls "Instances/StdCells/*" visible false
   }
 
+  # Cells to mark, one colour a group of name patterns, over the cells and
+  # the clock nets alone so that the marks stay visible
+  if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    set group 0
+    foreach patterns $::env(PICTURE_HIGHLIGHT) {
+      foreach pattern $patterns {
+        select -type Inst -name $pattern -highlight $group
+      }
+      incr group
+    }
+  }
+
   set width 1600
   if {[info exists ::env(PICTURE_WIDTH)]} {
     set width $::env(PICTURE_WIDTH)
