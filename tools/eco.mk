@@ -10,7 +10,7 @@ ECO_OUT    = $(FLOW_WORK)/results/asap7/$(TOP)/eco
 
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 
-.PHONY: eco-synth eco-patch eco-function eco-equiv eco-repair
+.PHONY: eco-synth eco-patch eco-function eco-equiv eco-equiv-fault eco-repair
 
 # The Release 1.1 RTL synthesized whole, the reference of the equivalence
 # checks, with the same script and settings as the base
@@ -59,3 +59,16 @@ eco-repair:
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)'
 	$(ORFS_ECO) do-gds
 	$(KLAYOUT_PY) flow/gds_pins.py $(ECO_OUT)/6_final.gds
+
+# The same proof must fail on a netlist whose first patched response bit takes
+# an OA21 for its AO21
+eco-equiv-fault:
+	mkdir -p $(ECO_BUILD)/equiv_fault_netlist
+	sed '0,/AO21x1_ASAP7_75t_R eco_underflow/s//OA21x2_ASAP7_75t_R eco_underflow/' $(ECO_EQUIV_NETLIST) \
+	  > $(ECO_BUILD)/equiv_fault_netlist/$(TOP).v
+	! cmp -s $(ECO_EQUIV_NETLIST) $(ECO_BUILD)/equiv_fault_netlist/$(TOP).v
+	! $(MAKE) equiv NETLIST=$(ECO_BUILD)/equiv_fault_netlist/$(TOP).v SYNTH_DIR=$(ECO_BUILD)/equiv_fault \
+	  HINTS=$(ECO_SYNTH)/hints RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" \
+	  > $(ECO_BUILD)/equiv_fault.log 2>&1
+	grep -h 'Verdict' $(ECO_BUILD)/equiv_fault/equiv/equiv.log | tail -n 1
+	@echo "eco-equiv-fault: the proof failed on the changed patch gate"

@@ -228,12 +228,19 @@ eco:
 # The routed L for the documents, drawn from the final DEF, in 48 colours to
 # stay small enough to commit
 LAYOUT_PICTURE := doc/$(TOP)_layout.png
+LAYOUT_DEF     ?= $(FLOW_WORK)/results/asap7/$(TOP)/eco/6_final.def
+
+# The cells of the Release 1.1 ECO are marked: the count in one colour, the
+# spare groups in another
+LAYOUT_MARKED := {eco_underflow* u_cnv_transmit.underflow_* u_core_regs.u_underflow_sync.* u_core_regs.tx_underflow_*} \
+                 {eco_spare_*}
 
 .PHONY: layout-picture
 layout-picture:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(OPENROAD) OPENROAD_ARGS= \
 	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=6_final_picture \
-	  DEF_FILE=$(FLOW_OUT)/6_final.def PICTURE_FILE=$(abspath $(LAYOUT_PICTURE)) PICTURE_WIDTH=900 PICTURE_ROUTED=1
+	  DEF_FILE=$(LAYOUT_DEF) PICTURE_FILE=$(abspath $(LAYOUT_PICTURE)) PICTURE_WIDTH=900 PICTURE_ROUTED=1 \
+	  PICTURE_HIGHLIGHT='$(LAYOUT_MARKED)'
 	magick $(LAYOUT_PICTURE) -colors 48 PNG8:$(LAYOUT_PICTURE)
 	@size=$$(stat -c %s $(LAYOUT_PICTURE)); echo "layout-picture: $(LAYOUT_PICTURE), $$size bytes"; \
 	  if [ $$size -gt 300000 ]; then echo "layout-picture: over 300 kB"; exit 1; fi
