@@ -358,8 +358,9 @@ although nothing shows it at the pins, and whether the stop falls before or
 after the check is free. Seen at the pins, the count is therefore the number
 of runs that have ended since the last converter reset, a run being a train
 of pairs in consecutive frames that ends at an empty position 0 or at a core
-reset, plus 0 or 1 for each core reset. A testbench accepts either value for
-a core reset.
+reset. A core reset that falls while no run is in progress and at least three
+received vectors have not yet left can add one more. A testbench accepts
+either value there, and the exact count in every other case.
 
 The block reads pairs only whole, so it never sends half a pair, even while
 the count includes probe 0 of a pair whose probe 1 is not yet published. One

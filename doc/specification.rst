@@ -1736,6 +1736,71 @@ database. That repair covers ring_in_* in shift, where the ring registers are
 clocked through the ring clock select about 46 ps after the mean clk_test
 arrival.
 
+11.7 Release 1.1 ECO
+--------------------
+
+Release 1.1 adds the transmit underflow count (section 7.3) to the routed
+Release 1.0 layout as a functional ECO, with spare cells in the same change of
+the base layers. Release 1.0 is rebuilt first from the unchanged RTL, scripts
+and constraints, and its DEF is held to the released one. The ECO changes no
+1.0 cell, so the outline, pins, grid, macros and clock tree stay.
+
+The logic is a patch between nets of the 1.0 netlist. The run end is taken
+as a fall of ``running`` (its QN and D nets), the resets and the bridge stop
+as the 1.0 netlist's own test-mode selects, and each patched response bit
+ORs the count into the old D input of ``u_reg_bridge.response_data[31:24]``
+under the DROPS read decode. The patch has the cells listed below, and its new
+registers carry the names of the 1.1 RTL.
+
+==========================  =====  ==============================================
+Part                        Cells  Place
+==========================  =====  ==============================================
+count and Gray register     16     flip-flops beside cnv_transmit, on clk_cnv
+synchronizer and copy       24     flip-flops beside core_regs, on clk_core
+logic                       94     beside the nets that each cell joins
+==========================  =====  ==============================================
+
+Each patch cell starts at the mean place of the pins on its nets and is moved
+to the nearest free sites in place of fill, with every 1.0 cell locked. Each
+new flip-flop takes its clock from the leaf net of the nearest flip-flop of
+its domain whose clock has no gate, since the count registers load in every
+cycle, so no buffer is added to the tree. Each is placed on a scan chain in
+front of the nearest flip-flop of its domain, on a chain that keeps the
+longest at most the 1.0 longest plus 3, which gives 1.087 times the mean.
+
+Spare cells stand in 33 groups of 13 cells and one tie cell, 462 cells in all,
+about 1% of the placed cells. Thirteen groups stand at the flip-flop centres
+of the control and register units (core_regs, reg_bridge, ring_node,
+slot_sched, cal_update, cal_mem, pilot_corr, port_correct, cnv_ingress,
+cnv_transmit, egress and both link resets), and twenty on a 28 um grid over
+the rest of the L, clear of the macros and the notch. A group holds what this
+ECO used, with a mux made of an AO22 and an inverter, as listed below. Every
+input, the flip-flops' clock, scan input and enable included, is tied low
+through the group's own tie cell. The spare cells are marked so that repair
+and resizing leave them, and only their tie nets are routed. Their outputs are
+open.
+
+=======================  =====
+Cell                     Count
+=======================  =====
+SDFHx1 (scan flip-flop)  2
+NAND2x1                  2
+NOR2x1                   2
+INVx1                    2
+AO21x1                   1
+AO22x1                   1
+XOR2x1                   1
+BUFx2                    1
+BUFx4                    1
+TIELOx1                  1
+=======================  =====
+
+The router routes the new nets and the 1.0 nets whose pins changed. Every
+other routed net is held as a special net, which the router neither reroutes
+nor moves, and is released only where the router finds its wire too close to
+a new cell or wire. The layout record (runs/08) gives the counts of cells and
+nets that changed and the timing before and after.
+
 12 Verification
 ===============
 
