@@ -121,7 +121,7 @@ def overlap(a, b):
     return max(0, min(a[2], b[2]) - max(a[0], b[0])) * max(0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
-def check_lef(lef, units, outline, pins):
+def check_lef(lef, units, outline, pins, clocks):
     box, notch = l_region(outline)
     macro = read_lef(lef, units)
     um = 1.0 / units
@@ -135,8 +135,9 @@ def check_lef(lef, units, outline, pins):
             continue
         if other["direction"] != pin["direction"]:
             fail(f"lef: pin {name} direction {other['direction']}, the DEF has {pin['direction']}")
-        if other["use"] != pin["use"]:
-            fail(f"lef: pin {name} use {other['use']}, the DEF has {pin['use']}")
+        use = "CLOCK" if name in clocks else pin["use"]
+        if other["use"] != use:
+            fail(f"lef: pin {name} use {other['use']}, expected {use}")
         if other["shapes"] != pin["shapes"]:
             fail(f"lef: pin {name} shapes {sorted(other['shapes'])}, the DEF has {sorted(pin['shapes'])}")
     for name in sorted(set(macro["pins"]) - set(pins)):
@@ -375,12 +376,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--lib", action="append", default=[], help="MODE:CORNER:LIBERTY:REFERENCE:SDC")
+    parser.add_argument("--clocks", nargs="*", default=[], help="input pins that the LEF gives USE CLOCK")
     args = parser.parse_args()
 
     units, outline, ports = read_def(args.def_file)
     if not ports:
         fail(f"def: no pins in {args.def_file}")
-    pin_count, obstruction_count = check_lef(args.lef, units, outline, ports)
+    pin_count, obstruction_count = check_lef(args.lef, units, outline, ports, set(args.clocks))
     print(f"lef: {pin_count} pins and {obstruction_count} obstructions against {len(ports)} pins of the DEF")
     if not args.lib:
         fail("no Liberty file given")
