@@ -181,7 +181,7 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 
 VIEWS_PORTS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/ports_$(mode)_$(corner).txt))
 
-views_check = $(VIEWS_PYTHON) signoff/check_views.py --def $(FINAL_DEF) --lef $(1) \
+views_check = $(VIEWS_PYTHON) signoff/check_views.py --def $(FINAL_DEF) --lef $(1) --clocks $(VIEWS_CLOCKS) \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
   --lib $(mode):$(corner):$(2)/$(TOP)_$(mode)_$(corner).lib:$(VIEWS_WORK)/ports_$(mode)_$(corner).txt:$(VIEWS_DIR)/$(TOP)_$(mode).sdc))
 
@@ -204,6 +204,7 @@ views-check-faults: $(VIEWS_ALL) $(VIEWS_PORTS)
 	grep FAIL $(VIEWS_FAULTS)/check.log
 	grep -q "FAIL lef: pin cnv_tx_valid" $(VIEWS_FAULTS)/check.log
 	grep -q "FAIL lef: pin rst_core_n direction" $(VIEWS_FAULTS)/check.log
+	grep -q "FAIL lef: pin clk_core use SIGNAL, expected CLOCK" $(VIEWS_FAULTS)/check.log
 	grep -q "FAIL lef: obstruction on M3 lies in the notch" $(VIEWS_FAULTS)/check.log
 	grep -q "FAIL lib shift FF: port test_double_pulse is missing" $(VIEWS_FAULTS)/check.log
 	grep -q "FAIL lib shift FF: clk_test is not a clock" $(VIEWS_FAULTS)/check.log
