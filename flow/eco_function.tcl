@@ -563,7 +563,7 @@ for {set round 1} {$round <= 6} {incr round} {
 foreach net [dict values $held] {
   $net clearSpecial
 }
-puts $log "held nets released to the router: [llength $released]"
+puts $log "held nets released to the router: [llength $released] (all, when a round released none)"
 
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -572,6 +572,11 @@ global_connect
 # ------------------------------------------------------------------------------
 # Record
 # ------------------------------------------------------------------------------
+
+for {set index 0} {$index < $group} {incr index} {
+  lassign [[$block findInst "eco_spare_${index}_tie"] getLocation] x y
+  puts $log [format "spare group %d: tie cell at (%.3f, %.3f) um" $index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 
 set moved 0
 set removed 0
