@@ -386,9 +386,28 @@ proc nearest {inst others} {
   return $best
 }
 
+# No leaf takes more than four new sinks, so that its slew stays near the
+# tree's own: with all 16 converter flip-flops on one leaf the slew at its
+# pins rose from 37 to 55 ps at TT, against the 60 ps limit
+set leaf_limit 4
+set new_on_leaf {}
 dict for {name domain} $flops {
   set inst [$block findInst $name]
-  set leaf [pin_net [nearest $inst [dict get $candidates $domain]] CLK]
+  lassign [$inst getLocation] x y
+  set ranked {}
+  foreach other [dict get $candidates $domain] {
+    lassign [$other getLocation] ox oy
+    lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+  }
+  set leaf ""
+  foreach pair [lsort -integer -index 0 $ranked] {
+    set net [pin_net [lindex $pair 1] CLK]
+    if {![dict exists $new_on_leaf [$net getName]] || [dict get $new_on_leaf [$net getName]] < $leaf_limit} {
+      set leaf $net
+      break
+    }
+  }
+  dict incr new_on_leaf [$leaf getName]
   [$inst findITerm CLK] connect $leaf
   dict set touched [$leaf getName] $leaf
   puts $log "clock: $name on [$leaf getName]"
