@@ -43,7 +43,14 @@ help:
 	@echo "lanes2-sim       the workload and the model case with LANES = 2"
 	@echo "link-reset       order of stop, clear and release in the link resets"
 	@echo "mutant-proof     proof that the surviving pilot address mutant is equivalent"
-	@echo "eco-source       the Release 1.1 RTL and bench, patched from eco/ into a copy"
+	@echo "eco-source       the Release 1.1 RTL, bench and constraints, patched from eco/ into a copy"
+	@echo "eco-synth        the Release 1.1 RTL synthesized whole, the equivalence reference"
+	@echo "eco-patch        the logic patch of the underflow count as cells"
+	@echo "eco-function     the patch and spare cells on the Release 1.0 layout, routed, with GDS"
+	@echo "eco-equiv        the ECO netlist against the Release 1.1 RTL (eco-equiv-fault: on a wrong gate)"
+	@echo "eco-repair       timing repair on the ECO layout with sign-off parasitics"
+	@echo "base-check       the rebuilt base DEF against Release 1.0 (base-check-fault: on a changed DEF)"
+	@echo "drc-die          the kit's DRC deck on the whole die against sign-off's stock rules"
 	@echo "clean-layout     remove the layout build"
 	@echo "ci               checks of every landing"
 
@@ -118,6 +125,34 @@ signoff:
 	$(MAKE) -k own-checks own-checks-faults occ-sim occ-fault lanes2-sim mutant-proof mutant-proof-fault \
 	  base-check-fault eco-equiv-fault || status=1; \
 	exit $$status
+
+# Sign-off's drc draws 52 of the die's 256 windows a run, weighted by the
+# layout they hold, so seeded draws leave the windows over the macros and the
+# bare edges undrawn. The kit's deck on the whole die stands in for them: every
+# rule with a marker must be one that sign-off counted as stock in its draws
+# on this design (signoff/drc_stock_rules.txt, written by drc_rules.py from the
+# draws listed in runs/08). The fault case renames one rule in a copy of the
+# report.
+DRC_DIE     := $(BUILD)/checks/drc_die
+DRC_DIE_GDS ?= $(BUILD)/flow/results/asap7/$(TOP)/eco/6_final.gds
+
+.PHONY: drc-die drc-die-fault
+drc-die:
+	rm -rf $(DRC_DIE) && mkdir -p $(DRC_DIE)
+	cp $(DRC_DIE_GDS) $(DRC_DIE)/$(TOP).gds
+	timeout 10800 klayout -b -rd in_gds=$(DRC_DIE)/$(TOP).gds -rd report_file=$(DRC_DIE)/drc.lyrdb \
+	  -r $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc > $(DRC_DIE)/klayout.log 2>&1 || true
+	python3 signoff/drc_rules.py --lyrdb $(DRC_DIE)/drc.lyrdb --log $(DRC_DIE)/klayout.log \
+	  --stock signoff/drc_stock_rules.txt | tee $(DRC_DIE)/rules.txt
+	grep -q '^PASS' $(DRC_DIE)/rules.txt
+
+drc-die-fault:
+	sed "0,/<category>'V2.M3.AUX.2'<\/category>/s//<category>'V2.M3.S.9'<\/category>/" $(DRC_DIE)/drc.lyrdb \
+	  > $(DRC_DIE)/fault.lyrdb
+	! python3 signoff/drc_rules.py --lyrdb $(DRC_DIE)/fault.lyrdb --log $(DRC_DIE)/klayout.log \
+	  --stock signoff/drc_stock_rules.txt > $(DRC_DIE)/fault.txt
+	grep -q 'FAIL  rules with markers that no sign-off run counted as stock: .*V2.M3.S.9' $(DRC_DIE)/fault.txt
+	@echo "drc-die-fault: the check failed on a rule that sign-off never counted as stock"
 
 # The rebuilt base must be the released Release 1.0 layout: its DEF without
 # the header lines has the sha256 that Release 1.0 had (runs/07)
