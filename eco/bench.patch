@@ -328,3 +328,39 @@ diff -ruN a/tb/chem_tb_tests.svh b/tb/chem_tb_tests.svh
      // Register bridge: each reset alone in every ring cycle of a write's passage, then rst_core_n and
      // rst_ring_n in every core cycle of the 30 ns after the write's launch edge, over the request, the core
      // access and the response
+@@ -1530,6 +1688,35 @@
+     traffic_on = 1'b1;
+     wait_vectors(20);
+ 
++    // rst_core_n over one capture pulse: the generator passes the port, so the core registers clear at that
++    // pulse. clk_test runs while the port is low, so that the ring side of the bridge clears with the core
++    // side. Four pulses after the release flush the generator stages, so no func reset follows test_mode.
++    traffic_stop();
++    drain_outputs();
++    ring_write(REG_CONTROL, 32'h0000_0050);
++    enter_test_mode();
++    test_double_pulse = 1'b0;
++    #(TEST_QUIET_NS);
++    core_reset_assert();
++    scan_en = 1'b0;
++    #(TEST_QUIET_NS);
++    clk_test_start();
++    repeat (3)
++      @(negedge clk_ring);
++    clk_test_stop();
++    #(TEST_QUIET_NS);
++    scan_en = 1'b1;
++    #(TEST_QUIET_NS);
++    core_reset_release();
++    capture(1'b1);
++    capture(1'b1);
++    leave_test_mode();
++    #(TEST_QUIET_NS);
++    check_core_reset_values();
++    restart_banks();
++    traffic_on = 1'b1;
++    wait_vectors(20);
++
+     // Shift: every domain runs on clk_test, so the transmit outputs move with it. The state is the
+     // chains' afterwards, so all resets follow and the data path starts again from a fresh bank.
+     traffic_stop();
