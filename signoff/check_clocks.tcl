@@ -257,15 +257,27 @@ if {$::env(CHECK_RC) ne "placement"} {
 }
 lassign [sinks] derated others unclocked
 
-# Every register clock pin must be reached, or a clock would be missing
+# Every register clock pin must be reached, or a clock would be missing,
+# except a spare flip-flop's, which a tie cell holds low
 set registers [all_registers -edge_triggered -clock_pins]
 set reached [dict create]
 foreach sink $derated {
   dict set reached [lindex $sink 1] 1
 }
 set missing {}
+set spares 0
 foreach pin $registers {
   if {![dict exists $reached [get_full_name $pin]]} {
+    set tied 0
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      incr spares
+      continue
+    }
     lappend missing [get_full_name $pin]
   }
 }
@@ -382,6 +394,9 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
 
 if {[dict size $clock_slew_limits] == 0} {
   line "no clock path slew limit in the constraints"
+}
+if {$spares > 0} {
+  line "$spares spare flip-flops with the clock pin tied low, not counted"
 }
 set faults [concat $faults $slew_faults]
 foreach pin [lrange $missing 0 9] {
