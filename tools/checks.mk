@@ -74,7 +74,7 @@ clock_run = env CHECK_DEF=$(CLOCK_DEF) CHECK_SDC=$(3) CHECK_MODE=$(2) CHECK_CORN
   CHECK_REPORT=$(CLOCK_BUILD)/$(1)_$(2).txt $(4) \
   $(BOUNDED) openroad -no_init -exit signoff/check_clocks.tcl > $(CLOCK_BUILD)/$(1)_$(2).log 2>&1
 
-clock-check:
+clock-check: eco-source
 	rm -rf $(CLOCK_BUILD)
 	mkdir -p $(CLOCK_BUILD)
 	status=0; \
@@ -85,7 +85,7 @@ clock-check:
 	    elif [ -f $$spef ]; then rc="CHECK_RC=spef CHECK_SPEF=$$spef"; \
 	    elif [ -f $(CLOCK_BUILD)/extracted.spef ]; then rc="CHECK_RC=spef CHECK_SPEF=$(CLOCK_BUILD)/extracted.spef"; \
 	    else rc="CHECK_RC=extract CHECK_SPEF_OUT=$(CLOCK_BUILD)/extracted.spef"; fi; \
-	    $(call clock_run,$${corner},$${mode},constraints/$(TOP)_$${mode}.sdc,$$rc) || status=1; \
+	    $(call clock_run,$${corner},$${mode},$(ECO_SOURCE)/constraints/$(TOP)_$${mode}.sdc,$$rc) || status=1; \
 	    if [ -f $(CLOCK_BUILD)/$${corner}_$$mode.txt ]; then cat $(CLOCK_BUILD)/$${corner}_$$mode.txt; \
 	    else tail -n 3 $(CLOCK_BUILD)/$${corner}_$$mode.log; status=1; fi; \
 	    echo; \
