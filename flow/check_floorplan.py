@@ -418,10 +418,15 @@ def main():
             if not ends:
                 fault("chain %d does not run from scan_in[%d] to scan_out[%d]" % (index, index, index))
             lengths.append(length)
+        # Spare flip-flops, added by an ECO, keep their scan input and their
+        # clock tied low
+        clock_net = {inst: net for net, pins in design.connections.items() for inst, pin in pins if pin == "CLK"}
+        spares = sum(1 for net, inst in scan_inputs if net in ties and clock_net.get(inst) in ties)
         stitched = sum(lengths)
-        print("chains %s, %d of %d scan flops" % (lengths, stitched, len(scan_inputs)))
-        if stitched != len(scan_inputs):
-            fault("%d scan flops are on no chain" % (len(scan_inputs) - stitched))
+        print("chains %s, %d of %d scan flops, %d spare flops with the scan input tied low"
+              % (lengths, stitched, len(scan_inputs) - spares, spares))
+        if stitched != len(scan_inputs) - spares:
+            fault("%d scan flops are on no chain" % (len(scan_inputs) - spares - stitched))
         mean = stitched / float(args.chains)
         if lengths and max(lengths) > args.chain_spread * mean:
             fault("longest chain %d is over %.2f times the mean %.1f" % (max(lengths), args.chain_spread, mean))
