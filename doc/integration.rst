@@ -15,14 +15,13 @@ Llanes-CHEM Integration Notes
 
 ``chem`` is a hardened flat block in ASAP7 with an L-shaped outline, a square
 box less a north-east notch that holds the converter PHY. The chip places eight
-copies. Every figure below comes from run 06, the routed layout that passed
-sign-off in func, shift and capture at SS, TT and FF. Release 1.0 (run 07) was
-built from a clean checkout and gives the same layout and views. Its outline and contents
-are listed below, with lengths in um from the block's origin at its south-west
-corner.
+copies. Every figure below is of Release 1.1, the routed layout of run 08 that
+passed sign-off in func, shift and capture at SS, TT and FF, built from a clean
+checkout (section 1.3). Its outline and contents are listed below, with lengths
+in um from the block's origin at its south-west corner.
 
 ==========================  ==================================================
-Item                        Value (run 06)
+Item                        Value (run 08)
 ==========================  ==================================================
 box (LEF SIZE)              157.518 x 157.680
 notch                       54.378 x 62.100, inner corner at (103.140, 95.580)
@@ -31,8 +30,9 @@ core inside the die         1.080 margin on every edge
 signal layers               M2 to M7 used, M1 to M7 obstructed
 supply pins                 M8
 free for the chip           M9 over the whole box, every layer in the notch
-standard cells              43,698 placed (38,342 after synthesis), without
-                            fill, decap and tap cells
+standard cells              44,295 placed, without fill, decap and tap
+                            cells: the 43,698 of Release 1.0, 135 of the
+                            ECO's logic and repair and 462 spare cells
 SRAM macros                 7
 ==========================  ==================================================
 
@@ -49,7 +49,7 @@ and the chip's placement blockages must keep cells out of the L only.
 The block is characterised in R0 only, with the notch to the north-east. Its
 pins lie on the tracks of the block's own grid (M4 on vertical edges, M5 on
 horizontal ones), so a copy is placed with its origin on the chip's M4 and M5
-track grid. Mirrored copies are not checked and are not part of release 1.0.
+track grid. Mirrored copies are not checked and are not part of the releases.
 
 The PHY sits in the notch and faces the two inner edges, which carry the
 converter pins. The block's placement blockage in the notch stands 0.080 um off
@@ -59,10 +59,41 @@ face the chip's routing channel. The north and east edges carry no pin.
 Whether another block may abut them without a gap has not been checked, so the
 chip keeps at least the block's own 1.080 um margin there until it is.
 
+1.3 Release 1.1
+---------------
+
+Release 1.1 is the Release 1.0 layout with a functional ECO. No 1.0 cell,
+pin, macro, strap or clock tree cell moved, so the outline, pins, supply
+straps, pin order and the placement of the PHY are those of Release 1.0. The
+changes that the chip sees are listed below.
+
+==================================  ==========================================
+Change                              Where it is given
+==================================  ==========================================
+DROPS [31:24] counts transmit       Llanes-CHEM Interface Specification,
+underflows (read 0 in 1.0)          sections 4.2 and 6.2; section 10 below
+33 groups of spare cells            section 12
+clock pins USE CLOCK in the LEF     section 2
+timing models of the new layout     section 2
+==================================  ==========================================
+
+The DROPS register gains one field, listed below. The other fields and
+addresses are unchanged.
+
+=====  ======  ======  =======  ======  ==========================================
+Addr   Name    Access  Bits     Reset   Field
+=====  ======  ======  =======  ======  ==========================================
+0x04   DROPS   R       [31:24]  0, cnv  transmit underflows, one for each run of
+                                        the transmit port that ends, wraps
+=====  ======  ======  =======  ======  ==========================================
+
+The count is cleared by rst_cnv_n alone and survives rst_core_n, as the
+ingress counts in DROPS [15:0] do.
+
 2 Views
 =======
 
-The views of run 06 are built by ``make views`` from its routed layout and
+The views of run 08 are built by ``make views`` from its routed layout and
 sign-off's extraction, into build/views. The LEF and the six timing models are
 also kept in the repository under views/. The files are listed below.
 
@@ -70,7 +101,8 @@ also kept in the repository under views/. The files are listed below.
 File                     Content
 =======================  ======================================================
 chem.gds                 the stream that sign-off checked
-chem.lef                 abstract: SIZE, pins, M8 supply pins, obstructions
+chem.lef                 abstract: SIZE, pins (clock inputs USE CLOCK), M8
+                         supply pins, obstructions
 chem_MODE_CORNER.lib     timing model for func, shift and capture at SS and FF
 chem.v                   final netlist without fill, decap and tap cells
 chem_physical.v          final netlist with every cell
@@ -91,20 +123,21 @@ the early times in the group with an sdf_cond.
 Every signal port has a buffer placed 1.5 um from its pin, and every clock mux
 select is buffered, so the arcs hold the whole path from pin to register. The
 views check compared the 2,176 port arcs of the six models with the routed
-timing of run 06, and all agree within sign-off's bound of 1% (0.5 ps on small
-values) except the four setup arcs listed below. They are the falling arcs of
+timing of run 08, and all agree within sign-off's bound of 1% (0.5 ps on small
+values) except the six setup arcs listed below. They are the arcs of
 ``ring_in_frame`` on clk_test in shift and capture, where the model and the
 routed timing merge the input slews of one AOI21 behind the port buffer
-differently.
+differently. The ECO added no cell on that path.
 
-=====================  ======  ==================  ==================
-Mode                   Corner  Model               Routed, run 06
-=====================  ======  ==================  ==================
-shift and capture      SS      -12.50 ps           -11.07 ps
-shift and capture      FF      -31.52 ps           -30.66 ps
-=====================  ======  ==================  ==================
+=====================  ======  ======  ==================  ==================
+Mode                   Corner  Edge    Model               Routed, run 08
+=====================  ======  ======  ==================  ==================
+shift and capture      SS      fall    -13.21 ps           -11.76 ps
+shift and capture      SS      rise    -25.10 ps           -24.56 ps
+shift and capture      FF      fall    -31.78 ps           -30.91 ps
+=====================  ======  ======  ==================  ==================
 
-The model asks up to 1.43 ps less setup than the routed layout, so the chip
+The model asks up to 1.45 ps less setup than the routed layout, so the chip
 must add that margin to ``ring_in_frame`` in shift and capture. The difference
 stands as an open item of the views check. The models have further limits that
 the chip must allow for:
@@ -121,13 +154,13 @@ The standalone SDC files count the port budgets from the clock pin of one
 register, the one nearest the mean arrival of its clock at SS, TT and FF
 together. Sign-off picks that register at each corner alone, so the budgets of
 the standalone files differ from sign-off's by the spread of the arrivals
-around the mean. That spread was not measured for run 06.
+around the mean. That spread was not measured for run 08.
 
 3 Pins
 ======
 
 The pins are listed below by edge, in order of rising coordinate, with their
-centres in the routed layout of run 06. A bus runs from bit 0 up. The whole
+centres in the routed layout, which the ECO of Release 1.1 left unchanged. A bus runs from bit 0 up. The whole
 list is chem_pins.txt.
 
 ========  =====  ===================================  =====================
@@ -181,11 +214,11 @@ full length, so a strap left unjoined or fed from one end raises the drop.
 
 The specification allows a static drop of 3% of the 0.7 V supply per rail, bump
 to cell, at the sustained workload. The block uses the share listed below, from
-sign-off's static analysis of run 06 with each rail held ideal at its M8 pins,
+sign-off's static analysis of run 08 with each rail held ideal at its M8 pins,
 so the chip grid may drop the rest between the bumps and the M8 straps.
 
 ======  ====================  =========================  ====================
-Rail    Block's drop, run 06  Worst place                Left for the chip
+Rail    Block's drop, run 08  Worst place                Left for the chip
 ======  ====================  =========================  ====================
 VDD     1.72% (12.0 mV)       u_tap0a, (30.84, 148.32)   1.28% (9.0 mV)
 VSS     1.74% (12.2 mV)       u_tap0a, (30.84, 147.55)   1.26% (8.8 mV)
@@ -197,18 +230,22 @@ VSS     1.74% (12.2 mV)       u_tap0a, (30.84, 147.55)   1.26% (8.8 mV)
 The clocks enter at their ports with no source latency. The insertion delay
 from each clock port to the registers, OCC included, is listed below as the
 mean arrival at the register clock pins, midway between early and late, on the
-routed layout of run 06 with sign-off's extraction. Two dots mark a clock that
+routed layout of run 08 with sign-off's extraction. Two dots mark a clock that
 reaches no register in that mode. In shift, clk_core and clk_cnv reach only the
 OCC's own registers.
 
 =========  ==========  ==========  ==========  ==========  ==========  ==========
 Clock      func SS     func FF     shift SS    shift FF    capture SS  capture FF
 =========  ==========  ==========  ==========  ==========  ==========  ==========
-clk_core   220.1 ps    135.9 ps    242.7 ps    154.2 ps    220.1 ps    135.9 ps
-clk_cnv    133.1 ps    82.3 ps     137.3 ps    87.0 ps     133.1 ps    82.3 ps
-clk_ring   138.1 ps    84.5 ps     ..          ..          ..          ..
-clk_test   ..          ..          231.5 ps    142.5 ps    246.8 ps    149.7 ps
+clk_core   220.2 ps    136.0 ps    242.7 ps    154.2 ps    220.2 ps    136.0 ps
+clk_cnv    134.2 ps    82.9 ps     137.3 ps    87.0 ps     134.2 ps    82.9 ps
+clk_ring   138.4 ps    84.6 ps     ..          ..          ..          ..
+clk_test   ..          ..          231.7 ps    142.6 ps    247.0 ps    149.9 ps
 =========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The new flip-flops of the ECO hang on eleven existing leaves, at most four on
+a leaf, which moved the mean clk_cnv arrival by 1.1 ps at SS and the others by
+0.3 ps at most.
 
 The timing models hold the same trees as min_clock_tree_path and
 max_clock_tree_path arcs of each clock port.
@@ -329,18 +366,22 @@ section 2.2). ``scan_en`` must be held low in func. ``test_mode`` changes only
 while ``scan_en`` is high. The block has 16 scan chains from ``scan_in[k]`` to
 ``scan_out[k]``, each inside one clock domain, with no lockup latch. Each scan
 flip-flop passes its data on from QN, so a chain of an odd number of
-flip-flops delivers its data inverted. The chains of run 06 are listed below.
+flip-flops delivers its data inverted. The chains of run 08 are listed below.
 
 ==============================  ==========  ==========  ============
 Chains                          Domain      Flip-flops  At scan_out
 ==============================  ==========  ==========  ============
-0 to 3, 5 to 11 and 13          core        583         inverted
+0 to 3 and 5 to 8               core        586         true
+9 to 11 and 13                  core        583         inverted
 14                              core        580         true
 4                               ring        404         true
-12 and 15                       converter   303         inverted
+12                              converter   319         inverted
+15                              converter   303         inverted
 ==============================  ==========  ==========  ============
 
-The 16 chains hold 8,586 flip-flops, and the longest is 1.086 times the mean.
+The 16 chains hold 8,626 flip-flops, the 40 of the Release 1.1 ECO among
+them, and the longest is 1.087 times the mean. The 66 spare flip-flops are on
+no chain.
 A trace of the final netlist and the scan flush both give these lengths and
 inversions. Shift runs every chain on clk_test, constrained at a 10 ns period. In func and
 capture the tester holds scan_in at 0 and does not strobe scan_out.
@@ -368,15 +409,15 @@ clock the ring registers.
 9 Power
 =======
 
-The power of run 06 at the sustained workload (func, TT, the testbench's
+The power of run 08 at the sustained workload (func, TT, the testbench's
 workload run) is listed below.
 
 ==============================  ==========
 Share                           Power
 ==============================  ==========
-total                           70.59 mW
+total                           70.66 mW
 SRAM figures added by sign-off  53.90 mW
-clock network                   5.57 mW
+clock network                   5.59 mW
 leakage                         0.97 mW
 ==============================  ==========
 
@@ -391,14 +432,16 @@ a converter reset the block primes, and it starts once three whole pairs are
 published in the egress FIFO. An underflow leaves a frame empty without losing
 a pair, and the block then primes again on the same frame positions. The delay
 from a vector to its outputs is constant from a start to the next underflow or
-reset. The frame decision, an example and the change of that delay from one
+reset, and each underflow counts one in DROPS [31:24] (Release 1.1), so the
+chip can tell from the count whether that delay may have moved, by 0 or 4
+clk_cnv cycles at a time. The frame decision, an example and the change of that delay from one
 start to the next are given in the Llanes-CHEM Interface Specification,
 section 4.2.
 
 11 Estimates
 ============
 
-The seven SRAM macros have abstract, typical-only views. The figures of run 06
+The seven SRAM macros have abstract, typical-only views. The figures of run 08
 that rest on them are therefore estimates, as listed below.
 
 ==============================  =============================================
@@ -406,7 +449,78 @@ Figure                          Basis
 ==============================  =============================================
 timing through the macros       one typical view at every corner, with a 10%
                                 derate on its cell delays
-power, 70.59 mW                 53.90 mW of added SRAM figures
+power, 70.66 mW                 53.90 mW of added SRAM figures
 static drop, 1.72% and 1.74%    the same SRAM currents
 DRC and LVS of the stream       the macros' LEF pins in place of their layout
 ==============================  =============================================
+
+12 Spare cells
+==============
+
+Release 1.1 holds 33 groups of spare cells for later fixes in metal alone,
+462 cells in all with their tie cells, about 1% of the placed cells. Each
+group holds the cells listed below. Every input, the flip-flops' clock, scan
+input and scan enable included, is tied low through the group's own
+TIELOx1, and every output is open. The spare cells are marked do-not-touch in
+the database, so that repair and resizing leave them, and only their tie nets
+are routed. The spare flip-flops are on no scan chain.
+
+=======================  =====  ==============================================
+Cell                     Count  Use
+=======================  =====  ==============================================
+SDFHx1_ASAP7_75t_R       2      scan flip-flop (QN only)
+NAND2x1_ASAP7_75t_R      2
+NOR2x1_ASAP7_75t_R       2
+INVx1_ASAP7_75t_R        2
+AO21x1_ASAP7_75t_R       1      and-or, as the ECO's read path used
+AO22x1_ASAP7_75t_R       1      a 2-to-1 mux with one of the inverters
+XOR2x1_ASAP7_75t_R       1
+BUFx2_ASAP7_75t_R        1
+BUFx4_ASAP7_75t_R        1
+TIELOx1_ASAP7_75t_R      1      ties every input of the group
+=======================  =====  ==============================================
+
+Thirteen groups stand at the mean place of the flip-flops of a control or
+register unit, and twenty on a 28 um grid over the L, clear of the macros and
+the notch. The cells of a group take the free sites nearest the group's place,
+within a few um of its tie cell. The places are listed below, the spare cells
+of group N being named eco_spare_N_0 to eco_spare_N_12 and its tie cell
+eco_spare_N_tie.
+
+=====  ============  ==================
+Group  Placed at     Tie cell (um)
+=====  ============  ==================
+0      core_regs     (27.648, 60.750)
+1      reg_bridge    (38.394, 68.850)
+2      ring_node     (49.140, 69.390)
+3      slot_sched    (73.710, 77.760)
+4      cal_update    (32.346, 28.350)
+5      cal_mem       (22.032, 48.600)
+6      pilot_corr    (63.180, 24.030)
+7      port_correct  (63.126, 58.860)
+8      cnv_ingress   (78.246, 89.910)
+9      cnv_transmit  (70.632, 81.000)
+10     egress        (87.048, 110.160)
+11     link_fifo     (59.130, 86.940)
+12     link_bridge   (35.694, 85.860)
+13     grid          (15.390, 15.660)
+14     grid          (43.038, 15.120)
+15     grid          (42.876, 42.930)
+16     grid          (43.146, 71.550)
+17     grid          (42.660, 99.360)
+18     grid          (43.092, 126.630)
+19     grid          (70.686, 15.390)
+20     grid          (71.388, 42.930)
+21     grid          (70.848, 71.010)
+22     grid          (71.280, 99.090)
+23     grid          (71.064, 127.440)
+24     grid          (70.956, 155.250)
+25     grid          (98.928, 14.850)
+26     grid          (99.414, 43.200)
+27     grid          (98.496, 71.010)
+28     grid          (99.198, 99.630)
+29     grid          (98.658, 127.170)
+30     grid          (98.928, 155.250)
+31     grid          (127.278, 42.930)
+32     grid          (126.846, 70.740)
+=====  ============  ==================

@@ -1845,12 +1845,21 @@ resets_transfers  two seeds: rst_cnv_n and rst_core_n at each half converter
 capture           fast clocks stopped mid-flight, one or two new transmit
                   entries per capture, nothing lost after return to func
 test_mode         single-pulse captures, the reset bypass in test mode, the
-                  ring in capture, a bridge reset during a request, a shift
+                  ring in capture, a bridge reset during a request, a shift,
+                  a core reset in test mode and the reset values after it
 ================  ============================================================
 
-Only the default ``LANES`` value is simulated at the top level, since the
-bench does not override parameters. The second value is covered by the
-model's expected files and its unit tests only.
+The transmit underflow count of Release 1.1 (section 7.3) is predicted from
+the transmit pins alone, as one for each train of pairs four cycles apart
+that ends, and is checked in DROPS [31:24] in every counter check. The
+overflow run drives 257 groups of vectors through the wrap, and the resets
+run checks the count after rst_core_n alone (kept, plus one in a run) and
+after rst_cnv_n alone (0). Ten runs fail on the Release 1.0 RTL, whose field
+reads 0.
+
+Only the default ``LANES`` value is simulated by sign-off's bench, since the
+bench does not override parameters. ``make lanes2-sim`` runs the workload and
+the model case with LANES = 2 on a copy of the bench.
 
 ``make occ-sim`` simulates each OCC with the PLL clock running through shift,
 at 1000 ps and 2034.5 ps, and counts the pulses at its output. It checks that
