@@ -103,3 +103,25 @@ for hold, in ps, on the worst clock. Area is the standard-cell area in um2.
      - 43,698
      - 7,071
      - 07_release_1_0.rst
+   * - 08
+     - 2cc0ea2
+     - release 1.1 ECO, clean checkout
+     - +23.4
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 44,295
+     - 7,153
+     - 08_release_1_1_eco.rst
+   * - 09
+     - 8e486fd
+     - release 1.1
+     - +23.4
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 44,295
+     - 7,153
+     - 09_release_1_1.rst

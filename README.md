@@ -12,78 +12,95 @@ capture modes.
 
 ![Routed layout of chem](doc/chem_layout.png)
 
-The routed L of run 06 (157.5 x 157.7 um die, north-east notch of 54.4 x 62.1 um kept
-clear for the PHY): u_hist0 in the west column, u_hist1 in the south-east arm,
-the tap macros beside their history macros' pin channels, the calibration SRAM
-on the west edge.
+The routed L of Release 1.1 (run 08; 157.5 x 157.7 um die, north-east notch
+of 54.4 x 62.1 um kept clear for the PHY), cells and clock nets shown: u_hist0
+in the west column, u_hist1 in the south-east arm, the tap macros beside their
+history macros' pin channels, the calibration SRAM on the west edge. The
+cells that the Release 1.1 ECO added are marked, the underflow count's in
+light green outlines near the core registers and the transmit logic, and the
+33 spare groups in yellow.
 
 ## Targets and results
 
-Figures come from Release 1.0 (run 07 in runs/): `make signoff` and the
-release run of sign-off from a clean checkout of commit 0f58527, whose layout
-equals that of run 06 (commit 287f226), with the own checks run on the same
-layout, except where a row names another source.
+Figures come from Release 1.1 (runs 08 and 09 in runs/): `make signoff` from a
+clean checkout of commit 2cc0ea2, its whole sign-off run recorded with the
+timing models of commit 42bd6df, and the release run of sign-off on the same
+build, with the own checks run on the same layout, except where a row names
+another source.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup slack at SS, every mode | >= 0 | +23.5 ps |
+| Setup slack at SS, every mode | >= 0 | +23.4 ps |
 | Hold slack at FF, every mode | >= 0 | +13.0 ps |
 | Core cycles per vector (capacity run) | <= 8.0 | 8.000 |
 | Calibration swap after the window closes | <= 16 cycles | 9 to 12 (bench, calibration run) |
-| Insertion delay, pin to registers, OCC included | <= 350 ps | 257.0 ps clk_core, 139.8 ps clk_cnv, 287.9 ps clk_test in shift; 269.8, 146.7 and 302.3 ps with the 5% late derate (own check, SS) |
-| Skew within clk_core and within clk_cnv | <= 80 ps | 38.5 ps clk_core, 3.7 ps clk_cnv (own check, SS) |
-| SLVT share of cells | <= 25% | 6.27% (own check) |
-| Utilization over the L | 52% | 51.6% of the 20,784 um2 L (own check) |
+| Insertion delay, pin to registers, OCC included | <= 350 ps | 257.0 ps clk_core, 146.6 ps clk_cnv, 288.0 ps clk_test in shift; 269.8, 153.9 and 302.4 ps with the 5% late derate (own check, SS) |
+| Skew within clk_core and within clk_cnv | <= 80 ps | 38.5 ps clk_core, 10.6 ps clk_cnv (own check, SS) |
+| SLVT share of cells | <= 25% | 6.19% (own check) |
+| Utilization over the L | 52% | 52.0% of the 20,784 um2 L, spare cells included (own check) |
 | Die area of the frozen outline | <= 24,840 um2 | 24,837 um2 (157.518 x 157.680 um) |
 | Static IR drop per rail | <= 3% | 1.74% (12.2 mV) |
 | Signal layers | M1 to M7 | M2 to M7 |
-| Cells (synthesis, ceiling 96,000) | about 48,000 | 38,342 synthesized, 43,698 placed |
-| Scan chains, longest against the mean | <= 1.1 | 1.086 (16 chains) |
+| Cells (synthesis, ceiling 96,000) | about 48,000 | 38,947 synthesized (1.1 RTL), 44,295 placed (43,698 of Release 1.0, 135 of the ECO, 462 spare) |
+| Scan chains, longest against the mean | <= 1.1 | 1.087 (16 chains, 586 flip-flops at most; the 66 spare flip-flops are on none) |
 | Coverage, lines and branches | >= 90% | 99.5% and 98.8% |
-| Mutants caught, all and control | >= 85% and 70% | 100% and 95% (the control survivor proved equivalent, `make mutant-proof`) |
-| Power at the workload | | 70.6 mW (53.9 mW of it the SRAM figures) |
+| Mutants caught, all and control | >= 85% and 70% | 100% and 95% (default draw; the control survivor proved equivalent, `make mutant-proof`); 86.7% and 100% with seed 7 |
+| Power at the workload | | 70.7 mW (53.9 mW of it the SRAM figures) |
 
 ## Status
 
-Release 1.0. The release run of sign-off (`signoff run signoff/chem.toml
+Release 1.1. The release run of sign-off (`signoff run signoff/chem.toml
 --release`) on the layout that `make signoff` built from a clean checkout of
-commit 0f58527 gives `SIGNOFF PASS` (30 checks) in func, shift and capture at
-SS, TT and FF, with the die-area goal of the frozen outline, and the figures
-recorded in runs/signoff.csv compare equal. The project's own views check
-still fails on four timing-model arcs (Open, below, and signoff/pending), so
-by the project's own bar the release is not fully signed off. The other own
-checks pass on that layout, and one fault case of the clock check was raised
-after the run, since it no longer failed on the lower insertion (runs/07).
+commit 2cc0ea2 gives `SIGNOFF PASS` (31 checks) in func, shift and capture at
+SS, TT and FF, with the die-area goal of the frozen outline, the frozen table
+against the rebuilt Release 1.0 layout, and the figures recorded in
+runs/signoff.csv compared (runs/09). It ran in the checkout moved forward to
+commit 8e486fd, which changed only the committed timing models (those of
+2cc0ea2 were of an earlier ECO layout, so the whole run inside `make signoff`
+failed its rebuilt check), the recorded figures, a bench test and documents;
+the layout was not built again. The project's own views check still fails on
+six timing-model arcs and sign-off's drc draws do not reach every window
+(Open, below, and signoff/pending), so by the project's own bar the release
+is not fully signed off. The other own checks pass on that layout.
 
-The RTL was changed after the freeze for the design review's cases 15 to 17
-(resets asserted asynchronously into synchronous-reset registers, a converter
-reset joining two pilot windows, and transmit samples without a steady rate),
-and the layout was closed again (runs/06). Case 18 (a tap write to the active
-bank after a ring reset alone) was already handled, and the testbench now
-checks it.
+Release 1.0 is built by `make signoff` from a clean checkout of commit
+0f58527 (runs/07). The same command at a Release 1.1 commit rebuilds that
+layout first and holds its DEF to the released one (`make base-check`), then
+applies the ECO.
+
+Release 1.1 adds, as a functional ECO on the Release 1.0 layout, an 8-bit
+count of transmit underflows (one for each run of the transmit port that
+ends), read in DROPS [31:24] (doc/interface.rst, sections 4.2 and 6.2), and
+33 groups of spare cells for later fixes in metal alone. No 1.0 cell moved;
+597 cells were added and 47,180 of the 47,330 routed nets kept their wires
+(runs/08). The RTL, bench and constraint changes are patches in eco/, applied
+by `make eco-source` to a copy, since rtl/, tb/ and constraints/ rebuild the
+base. The LEF now gives the clock pins USE CLOCK, and the constraints say what
+the case analysis on scan_out does.
 
 Closed:
 
-- The specification, interface specification, design review and integration
-  notes (doc/).
-- The bit-exact reference model with its convergence sweep and the transmit
-  cadence (model/), the full RTL with LANES = 4, and the self-checking
-  testbench with twelve runs (tb/), listed as design.json lists them:
-  workload, capacity, overflow, calibration, ring, resets (two seeds),
-  resets_transfers (two seeds), model_case, capture and test_mode.
+- The specification, interface specification, design review (with the
+  review of the underflow count, cases 21 to 27) and integration notes (doc/).
+- The bit-exact reference model with its convergence sweep, the transmit
+  cadence and the underflow count (model/), the full RTL with LANES = 4, and
+  the self-checking testbench with twelve runs, listed as design.json lists
+  them: workload, capacity, overflow, calibration, ring, resets (two seeds),
+  resets_transfers (two seeds), model_case, capture and test_mode. The
+  underflow count is checked at the ports in ten of them, through the wrap,
+  and after each reset alone; on the 1.0 RTL ten runs fail.
 - The workload and the model case with LANES = 2 at the top level
   (`make lanes2-sim`, outside sign-off's bench).
-- Constraints for func, shift and capture (constraints/) and the sign-off
-  configuration (signoff/chem.toml).
-- The flow to GDS on the designed L floorplan, with scan, clock trees, port
-  buffers at the pins, routing on M2 to M7, supply pins on M8 and a scripted
-  ECO stage (flow/). Each stage is redone when the content of what it reads
-  changes, so a build after a script change equals one from a clean checkout
-  (runs/06, section 5).
-- The hand-off views of Release 1.0 (`make views`): GDS, LEF abstract, timing models per mode
-  at SS and FF, netlists, SPEF, standalone SDC per mode and the pin order. The
-  LEF and the six timing models are committed in views/, and sign-off holds
-  them equal to the built ones.
+- Constraints for func, shift and capture and the sign-off configuration of
+  Release 1.1 (signoff/chem.toml, with a frozen table against the base), and
+  that of the base (signoff/chem_base.toml).
+- The flow to GDS on the designed L floorplan (flow/), and the Release 1.1
+  ECO as a scripted stage on the rebuilt base (`make eco-function`,
+  `make eco-repair`), with the ECO netlist proved equal to the 1.1 RTL
+  (`make eco-equiv`, with a fault case).
+- The hand-off views of Release 1.1 (`make views`); the LEF and the six timing
+  models are committed in views/, and sign-off holds them equal to the built
+  ones.
 - The project's own checks on the final layout: SLVT share, utilization over
   the L, insertion with and without derate and skew at every corner and mode,
   scan flush through every chain, a four-state reset check, the link reset's
@@ -92,20 +109,35 @@ Closed:
 
 Open:
 
-- The views check (`make views-check`) finds 4 of 2,176 port arcs of the
-  timing models more than 1% from the routed timing: ring_in_frame setup
-  (falling, clk_test) in shift and capture, -12.50 against -11.07 ps at SS and
-  -31.52 against -30.66 ps at FF. The model writer and OpenSTA merge the input
-  slews of one gate behind the port buffer differently. It stands in
-  signoff/pending.
+- The views check (`make views-check`) finds 6 of 2,176 port arcs of the
+  timing models more than 1% from the routed timing: ring_in_frame setup on
+  clk_test in shift and capture, falling -13.21 against -11.76 ps at SS and
+  -31.78 against -30.91 ps at FF, rising -25.10 against -24.56 ps at SS. The
+  model writer and OpenSTA merge the input slews of one gate behind the port
+  buffer differently. It stands in signoff/pending; no third attempt was made,
+  since the ECO added nothing on that path.
+- Sign-off's drc draws 52 of the die's 256 windows a run, weighted by the
+  layout they hold, so draws with further seeds do not reach every window:
+  25 draws of the Release 1.0 layout reached 190 windows, and covering the
+  rest would take about 280. It stands in signoff/pending as a fault of the
+  command. The stand-in, the kit's deck on the whole die (`make drc-die`), did
+  not finish within the session, so those windows remain unchecked.
 - The SRAM models are abstract and typical-only, so timing, power and IR drop
   through the macros are estimates, and DRC and LVS take them as their LEF
-  pins. The DRC deck ran on 52 of the die's 256 windows (its default draw).
-- Setup and hold margins are small: +23.5 ps and +13.0 ps.
-- The control mutant 104 (the pilot address may change only while no request
-  is out) survives every bench run; it is equivalent, which an own induction
-  proves (`make mutant-proof`), not a sign-off check.
-- Underflows of the transmit cadence are not counted in a register.
+  pins.
+- Setup and hold margins are small: +23.4 ps and +13.0 ps. The clock pin slew
+  at TT rose from 37.2 to 47.3 ps (limit 60) on the leaves that took the new
+  flip-flops.
+- With seed 7 the mutation check catches 86.7% of all mutants (26 of 30, the
+  bar is 85%). Of its four survivors the test-mode reset mutant is now killed,
+  two (a memory enable held on while idle) change no port, and one (the
+  pending bank in a response within 11 ns of a BANK write) has no test, since
+  no ring access can reach the core in that window in normal operation.
+- The control mutant 104 of the default draw (the pilot address may change
+  only while no request is out) is equivalent, which an own induction proves
+  (`make mutant-proof`), not a sign-off check.
+- The ECO moved 79 routed 1.0 nets beside new cells by a track or so; every
+  other 1.0 wire is unchanged (runs/08).
 
 ## Building and testing
 
@@ -120,23 +152,29 @@ The test command of every landing is
     make ci
 
 which runs the model tests, the OCC pulse count, the link reset's unit test,
-the workload with LANES = 2, sign-off's lock, design, bench, coverage and
-mutants checks, synthesis, the flow through global placement with its checks,
-equivalence of that netlist, sign-off's early run on the placed layout and the
-floorplan check's own fault test, and prints the steps that passed. `make
-signoff` rebuilds everything from a clean checkout to GDS, runs the ECO stage,
-builds the views, runs the whole sign-off, the views check and the own checks.
-`make help` lists the other targets.
+the workload with LANES = 2, the mutant proof, sign-off's lock, design, bench,
+coverage and mutants checks on the Release 1.1 sources, synthesis and the
+base flow through global placement with its checks, equivalence of that
+netlist, sign-off's early run on the placed base and the floorplan check's own
+fault test, then the base to GDS, the Release 1.1 ECO on it, the ECO netlist's
+equivalence and sign-off's early run on the ECO layout, and prints the steps
+that passed. `make signoff` rebuilds everything from a clean checkout: the
+Release 1.0 base with its own repair stage and the check that it equals the
+released layout, the ECO and its repair stage, the views, the whole sign-off,
+the views check and the own checks. `make drc-die` runs the kit's DRC deck on
+the whole die, which stands in for the windows that sign-off's drc does not
+draw (Open, below). `make help` lists the other targets.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| rtl/ | RTL, one module per file; rtl/models/ the SRAM simulation models |
-| tb/ | top-level testbench |
+| rtl/ | RTL of Release 1.0, one module per file; rtl/models/ the SRAM simulation models |
+| tb/ | top-level testbench of Release 1.0 |
 | model/ | reference model, its tests and the convergence sweep |
 | tests/ | OCC, scan flush and reset benches, cases and deliberate faults |
-| constraints/ | SDC of each mode and of the flow |
+| constraints/ | SDC of each mode and of the flow (Release 1.0; 1.1 patches them) |
+| eco/ | Release 1.1 patches of the RTL, bench and constraints, and the logic patch of the ECO with its constraints |
 | flow/ | floorplan, pins, macros, power grid, scan, clock tree, routing and ECO scripts |
 | signoff/ | sign-off configuration, locked limits and the own check scripts |
 | tools/ | the tool-specific make rules and synthesis script |
