@@ -61,7 +61,9 @@ failed its rebuilt check), the recorded figures, a bench test and documents;
 the layout was not built again. The project's own views check still fails on
 six timing-model arcs and sign-off's drc draws do not reach every window
 (Open, below, and signoff/pending), so by the project's own bar the release
-is not fully signed off. The other own checks pass on that layout.
+is not fully signed off. The other own checks pass on that layout, run again
+after the clock check and the chain count of the utilization check were
+taught to leave the tied spare flip-flops out (runs/08, section 4).
 
 Release 1.0 is built by `make signoff` from a clean checkout of commit
 0f58527 (runs/07). The same command at a Release 1.1 commit rebuilds that
