@@ -1798,7 +1798,7 @@ TIELOx1                  1
 The router routes the new nets and the 1.0 nets whose pins changed. Every
 other routed net is held as a special net, which the router neither reroutes
 nor moves, and is released only where the router finds its wire too close to
-a new cell or wire. The layout record (runs/08) gives the counts of cells and
+a new cell or wire. The record of run 08 gives the counts of cells and
 nets that changed and the timing before and after.
 
 12 Verification
