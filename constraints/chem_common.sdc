@@ -7,13 +7,22 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk_core -period  1000.0 [get_ports clk_core]
+# The core period of the speed grade. A grade's own constraints set it before
+# they source the mode's file, and without one this is the 1.0 GHz part. Every
+# bound of one core period below follows it, as does the core's setup
+# uncertainty of 3%, rounded up to 0.1 ps.
+if {![info exists core_period]} {
+  set core_period 1000.0
+}
+set core_setup_uncertainty [expr {ceil(0.3 * $core_period) / 10.0}]
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cnv  -period  2034.5 [get_ports clk_cnv]
 create_clock -name clk_ring -period 10000.0 [get_ports clk_ring]
 create_clock -name clk_test -period 10000.0 [get_ports clk_test]
 
 # Uncertainty
-set_clock_uncertainty -setup  30.0 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup  61.1 [get_clocks clk_cnv]
 set_clock_uncertainty -setup 300.0 [get_clocks clk_ring]
 set_clock_uncertainty -setup 300.0 [get_clocks clk_test]
@@ -57,7 +66,7 @@ set_input_delay 0.0 -clock clk_test -max [get_ports test_double_pulse]
 # and only the clock controllers read it, on their own fast clocks, so it is
 # bounded to one core period rather than timed to clk_test. Those registers run
 # on the PLL clocks in every mode, so its hold cut never lies inside one clock.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_ports test_double_pulse]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports test_double_pulse]
 set_false_path -hold -from [get_ports test_double_pulse]
 
 # ------------------------------------------------------------------------------
@@ -74,24 +83,24 @@ set_false_path -hold -from [get_ports test_double_pulse]
 
 # Ingress write pointer, Gray coded, into its two-flop synchronizer. One core
 # period keeps the skew between its bits below the shorter clock period.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_ingress_fifo.publish_gray*] -to [get_pins u_ingress_fifo.u_publish_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_ingress_fifo.publish_gray*] -to [get_pins u_ingress_fifo.u_publish_sync.first_stage*/D]
 set_false_path -hold -from [get_cells u_ingress_fifo.publish_gray*] -to [get_pins u_ingress_fifo.u_publish_sync.first_stage*/D]
 
 # Ingress read pointer, Gray coded, back to the converter side
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_ingress_fifo.read_gray*] -to [get_pins u_ingress_fifo.u_read_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_ingress_fifo.read_gray*] -to [get_pins u_ingress_fifo.u_read_sync.first_stage*/D]
 set_false_path -hold -from [get_cells u_ingress_fifo.read_gray*] -to [get_pins u_ingress_fifo.u_read_sync.first_stage*/D]
 
 # Ingress words are written before the pointer that publishes them, which the
 # core sees only through two synchronizer stages, so a word read is stable.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_ingress_fifo.storage*] -to [get_pins u_ingress_fifo.rd_data*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_ingress_fifo.storage*] -to [get_pins u_ingress_fifo.rd_data*/D]
 set_false_path -hold -from [get_cells u_ingress_fifo.storage*] -to [get_pins u_ingress_fifo.rd_data*/D]
 
 # Egress write pointer, Gray coded, into the converter side
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_egress_fifo.publish_gray*] -to [get_pins u_egress_fifo.u_publish_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_egress_fifo.publish_gray*] -to [get_pins u_egress_fifo.u_publish_sync.first_stage*/D]
 set_false_path -hold -from [get_cells u_egress_fifo.publish_gray*] -to [get_pins u_egress_fifo.u_publish_sync.first_stage*/D]
 
 # Egress read pointer, Gray coded, back to the core side
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_egress_fifo.read_gray*] -to [get_pins u_egress_fifo.u_read_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_egress_fifo.read_gray*] -to [get_pins u_egress_fifo.u_read_sync.first_stage*/D]
 set_false_path -hold -from [get_cells u_egress_fifo.read_gray*] -to [get_pins u_egress_fifo.u_read_sync.first_stage*/D]
 
 # Egress words are read only under the synchronized pointer, so one period of
@@ -101,18 +110,18 @@ set_false_path -hold -from [get_cells u_egress_fifo.storage*] -to [get_pins u_eg
 
 # Drop and tag error counts are Gray coded in the converter domain and
 # synchronized in the core registers, one bit changing at a time.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_cnv_ingress.drop_gray*] -to [get_pins u_core_regs.u_drop_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_cnv_ingress.drop_gray*] -to [get_pins u_core_regs.u_drop_sync.first_stage*/D]
 set_false_path -hold -from [get_cells u_cnv_ingress.drop_gray*] -to [get_pins u_core_regs.u_drop_sync.first_stage*/D]
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_cnv_ingress.tag_error_gray*] -to [get_pins u_core_regs.u_tag_error_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_cnv_ingress.tag_error_gray*] -to [get_pins u_core_regs.u_tag_error_sync.first_stage*/D]
 set_false_path -hold -from [get_cells u_cnv_ingress.tag_error_gray*] -to [get_pins u_core_regs.u_tag_error_sync.first_stage*/D]
 
 # FIFO link reset handshake. The request, raised on the core side, and the
 # acknowledge, raised on the converter side, each stay high until the other
 # side has seen them, and each reaches the other side through a two-flop
 # synchronizer.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_link_fifo.request*] -to [get_pins u_link_fifo.u_request_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_link_fifo.request*] -to [get_pins u_link_fifo.u_request_sync.first_stage*/D]
 set_false_path -hold -from [get_cells u_link_fifo.request*] -to [get_pins u_link_fifo.u_request_sync.first_stage*/D]
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_link_fifo.acknowledge*] -to [get_pins u_link_fifo.u_acknowledge_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_link_fifo.acknowledge*] -to [get_pins u_link_fifo.u_acknowledge_sync.first_stage*/D]
 set_false_path -hold -from [get_cells u_link_fifo.acknowledge*] -to [get_pins u_link_fifo.u_acknowledge_sync.first_stage*/D]
 
 # ------------------------------------------------------------------------------
@@ -122,26 +131,26 @@ set_false_path -hold -from [get_cells u_link_fifo.acknowledge*] -to [get_pins u_
 # These end on D pins too, and hold in shift for the same reason.
 
 # Request toggle into the core synchronizer
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_reg_bridge.request_toggle*] -to [get_pins u_reg_bridge.u_request_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_reg_bridge.request_toggle*] -to [get_pins u_reg_bridge.u_request_sync.first_stage*/D]
 set_false_path -hold -from [get_cells u_reg_bridge.request_toggle*] -to [get_pins u_reg_bridge.u_request_sync.first_stage*/D]
 
 # The held request is stable from before the toggle flips until the response
 # returns, and the core takes it only after the synchronized toggle.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells {u_reg_bridge.request_write* u_reg_bridge.request_address* u_reg_bridge.request_wdata*}] -to [get_pins u_reg_bridge.core_request_*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_reg_bridge.request_write* u_reg_bridge.request_address* u_reg_bridge.request_wdata*}] -to [get_pins u_reg_bridge.core_request_*/D]
 set_false_path -hold -from [get_cells {u_reg_bridge.request_write* u_reg_bridge.request_address* u_reg_bridge.request_wdata*}] -to [get_pins u_reg_bridge.core_request_*/D]
 
 # Response toggle into the ring side synchronizer
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_reg_bridge.response_toggle*] -to [get_pins u_reg_bridge.u_response_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_reg_bridge.response_toggle*] -to [get_pins u_reg_bridge.u_response_sync.first_stage*/D]
 set_false_path -hold -from [get_cells u_reg_bridge.response_toggle*] -to [get_pins u_reg_bridge.u_response_sync.first_stage*/D]
 
 # The held response, with the bank state, is stable while the toggles differ,
 # and the ring node reads it only on the synchronized toggle.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells {u_reg_bridge.response_data* u_reg_bridge.response_status* u_reg_bridge.response_active_bank* u_reg_bridge.response_pending*}] -to [get_pins u_ring_node.*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_reg_bridge.response_data* u_reg_bridge.response_status* u_reg_bridge.response_active_bank* u_reg_bridge.response_pending*}] -to [get_pins u_ring_node.*/D]
 set_false_path -hold -from [get_cells {u_reg_bridge.response_data* u_reg_bridge.response_status* u_reg_bridge.response_active_bank* u_reg_bridge.response_pending*}] -to [get_pins u_ring_node.*/D]
 
 # Bridge link reset handshake, the same scheme between the core side and the
 # ring side
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_link_bridge.request*] -to [get_pins u_link_bridge.u_request_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_link_bridge.request*] -to [get_pins u_link_bridge.u_request_sync.first_stage*/D]
 set_false_path -hold -from [get_cells u_link_bridge.request*] -to [get_pins u_link_bridge.u_request_sync.first_stage*/D]
-set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_link_bridge.acknowledge*] -to [get_pins u_link_bridge.u_acknowledge_sync.first_stage*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_link_bridge.acknowledge*] -to [get_pins u_link_bridge.u_acknowledge_sync.first_stage*/D]
 set_false_path -hold -from [get_cells u_link_bridge.acknowledge*] -to [get_pins u_link_bridge.u_acknowledge_sync.first_stage*/D]

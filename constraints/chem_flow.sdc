@@ -68,5 +68,5 @@ set_input_delay 0.0 -clock clk_ring -max [get_ports rst_ring_n]
 # meet clk_core edges 0.5 ps apart and hold would be padded where no mode
 # times it, so every path from the ports is bounded to one core period here,
 # as func bounds the first stages, and none keeps a hold check.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cnv_n rst_ring_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cnv_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cnv_n rst_ring_n}]

@@ -63,13 +63,13 @@ set_input_delay 0.0 -clock clk_ring -max [get_ports rst_ring_n]
 # are timed as such.
 
 # Core reset into its generator and both links
-set_max_delay 1000.0 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins {u_rst_core.first_stage*/D u_link_fifo.first_stage*/D u_link_bridge.first_stage*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins {u_rst_core.first_stage*/D u_link_fifo.first_stage*/D u_link_bridge.first_stage*/D}]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_pins {u_rst_core.first_stage*/D u_link_fifo.first_stage*/D u_link_bridge.first_stage*/D}]
 
 # Converter reset into its generator and the FIFO link
-set_max_delay 1000.0 -ignore_clock_latency -from [get_ports rst_cnv_n] -to [get_pins {u_rst_cnv.first_stage*/D u_link_fifo.first_stage*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_cnv_n] -to [get_pins {u_rst_cnv.first_stage*/D u_link_fifo.first_stage*/D}]
 set_false_path -hold -from [get_ports rst_cnv_n] -to [get_pins {u_rst_cnv.first_stage*/D u_link_fifo.first_stage*/D}]
 
 # Ring reset into its generator and the bridge link
-set_max_delay 1000.0 -ignore_clock_latency -from [get_ports rst_ring_n] -to [get_pins {u_rst_ring.first_stage*/D u_link_bridge.first_stage*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_ring_n] -to [get_pins {u_rst_ring.first_stage*/D u_link_bridge.first_stage*/D}]
 set_false_path -hold -from [get_ports rst_ring_n] -to [get_pins {u_rst_ring.first_stage*/D u_link_bridge.first_stage*/D}]

@@ -16,7 +16,7 @@ diff -ruN a/constraints/chem_capture.sdc b/constraints/chem_capture.sdc
 diff -ruN a/constraints/chem_common.sdc b/constraints/chem_common.sdc
 --- a/constraints/chem_common.sdc
 +++ b/constraints/chem_common.sdc
-@@ -99,12 +99,14 @@
+@@ -108,12 +108,14 @@
  set_max_delay 2034.5 -ignore_clock_latency -from [get_cells u_egress_fifo.storage*] -to [get_pins u_egress_fifo.rd_data*/D]
  set_false_path -hold -from [get_cells u_egress_fifo.storage*] -to [get_pins u_egress_fifo.rd_data*/D]
  
@@ -24,11 +24,11 @@ diff -ruN a/constraints/chem_common.sdc b/constraints/chem_common.sdc
 -# synchronized in the core registers, one bit changing at a time.
 +# Drop, tag error and underflow counts are Gray coded in the converter domain
 +# and synchronized in the core registers, one bit changing at a time.
- set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_cnv_ingress.drop_gray*] -to [get_pins u_core_regs.u_drop_sync.first_stage*/D]
+ set_max_delay $core_period -ignore_clock_latency -from [get_cells u_cnv_ingress.drop_gray*] -to [get_pins u_core_regs.u_drop_sync.first_stage*/D]
  set_false_path -hold -from [get_cells u_cnv_ingress.drop_gray*] -to [get_pins u_core_regs.u_drop_sync.first_stage*/D]
- set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_cnv_ingress.tag_error_gray*] -to [get_pins u_core_regs.u_tag_error_sync.first_stage*/D]
+ set_max_delay $core_period -ignore_clock_latency -from [get_cells u_cnv_ingress.tag_error_gray*] -to [get_pins u_core_regs.u_tag_error_sync.first_stage*/D]
  set_false_path -hold -from [get_cells u_cnv_ingress.tag_error_gray*] -to [get_pins u_core_regs.u_tag_error_sync.first_stage*/D]
-+set_max_delay 1000.0 -ignore_clock_latency -from [get_cells u_cnv_transmit.underflow_gray*] -to [get_pins u_core_regs.u_underflow_sync.first_stage*/D]
++set_max_delay $core_period -ignore_clock_latency -from [get_cells u_cnv_transmit.underflow_gray*] -to [get_pins u_core_regs.u_underflow_sync.first_stage*/D]
 +set_false_path -hold -from [get_cells u_cnv_transmit.underflow_gray*] -to [get_pins u_core_regs.u_underflow_sync.first_stage*/D]
  
  # FIFO link reset handshake. The request, raised on the core side, and the

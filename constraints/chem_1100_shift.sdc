@@ -1,0 +1,7 @@
+# ==============================================================================
+# chem_1100_shift.sdc
+# Scan shift mode constraints of the 1.1 GHz grade
+# ==============================================================================
+
+set core_period 909.0
+source [file join [file dirname [info script]] chem_shift.sdc]
