@@ -74,7 +74,16 @@ note ""
 # Registers with several clocks are expected: the flow's constraints leave
 # test_mode and scan_en free, so clk_test reaches every register too.
 set clean [check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints \
-  -no_clock -loops -generated_clocks]
+  -loops -generated_clocks]
+
+# Spare flip-flops have their clock pins tied low and are left out
+with_output_to_variable unclocked {check_setup -verbose -no_clock}
+foreach line [split $unclocked \n] {
+  if {[regexp {^\s+(\S+)$} $line -> pin] && ![string match eco_spare_* $pin]} {
+    puts "unclocked register pin $pin"
+    set clean 0
+  }
+}
 note "Constraint check: [expr {$clean ? {clean} : {FAILED, see the log}}]"
 note ""
 

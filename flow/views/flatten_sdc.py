@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import math
 import pathlib
 import re
 import sys
@@ -15,6 +16,11 @@ SOURCE_OTHER = re.compile(r"^source\s+")
 ARRIVAL = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 EXPANDED = re.compile(r"\{\*\}\$(\w+)")
 DRIVER = re.compile(r"^set_driving_cell\b")
+DEFAULT = re.compile(r"^if\s+\{!\[info exists (\w+)\]\}\s+\{$")
+SETTING = re.compile(r"^set\s+(\w+)\s+([0-9.]+)$")
+COMPUTED = re.compile(r"^set\s+(\w+)\s+\[expr\s+\{(.+)\}\]$")
+VARIABLE = re.compile(r"\$(\w+)")
+ARITHMETIC = re.compile(r"^[0-9.+\-*/() ]*$")
 
 
 def fail(message):
@@ -46,15 +52,53 @@ def without_banner(lines):
     return lines
 
 
-def flatten(path, arrivals, keep_drivers, sources):
+def computed(path, number, expression, variables):
+    """The value of an expr of numbers, settings and ceil, as Tcl gives it."""
+
+    def value(found):
+        if found.group(1) not in variables:
+            fail(f"{path.name}:{number}: unresolved ${found.group(1)}")
+        return variables[found.group(1)]
+
+    arithmetic = VARIABLE.sub(value, expression)
+    if not ARITHMETIC.match(arithmetic.replace("ceil", "")):
+        fail(f"{path.name}:{number}: expression left unresolved: {expression}")
+    return str(float(eval(arithmetic, {"__builtins__": {}}, {"ceil": math.ceil})))
+
+
+def flatten(path, arrivals, keep_drivers, sources, variables):
     sources.append(path)
-    variables = {}
     out = []
+    default = None
     for number, line in enumerate(without_banner(path.read_text().splitlines()), 1):
         stripped = line.strip()
         match = SOURCE_LOCAL.match(stripped)
         if match:
-            out.extend(flatten(path.parent / match.group(1), arrivals, keep_drivers, sources))
+            out.extend(flatten(path.parent / match.group(1), arrivals, keep_drivers, sources, variables))
+            continue
+
+        # Settings with a default, such as the grade's core period, are
+        # resolved here and their values written into the lines that use them
+        match = DEFAULT.match(stripped)
+        if match:
+            default = match.group(1)
+            continue
+        if default is not None:
+            match = SETTING.match(stripped)
+            if stripped == "}":
+                default = None
+            elif match and match.group(1) == default:
+                variables.setdefault(default, match.group(2))
+            else:
+                fail(f"{path.name}:{number}: unexpected line in the default of {default}: {stripped}")
+            continue
+        match = SETTING.match(stripped)
+        if match:
+            variables[match.group(1)] = match.group(2)
+            continue
+        match = COMPUTED.match(stripped)
+        if match:
+            variables[match.group(1)] = computed(path, number, match.group(2), variables)
             continue
         if SOURCE_OTHER.match(stripped):
             # The sourced file only defines at_mean_arrival, which is resolved here
@@ -82,6 +126,8 @@ def flatten(path, arrivals, keep_drivers, sources):
             return variables[found.group(1)]
 
         line = EXPANDED.sub(expand, line)
+        if not stripped.startswith("#"):
+            line = VARIABLE.sub(lambda found: variables.get(found.group(1), found.group(0)), line)
         code = line.split("#", 1)[0]
         if "$" in code.replace("$_", "") or "[expr" in code or stripped.startswith("set "):
             fail(f"{path.name}:{number}: left unresolved: {stripped}")
@@ -127,7 +173,7 @@ def main():
     args = parser.parse_args()
 
     sources = []
-    body = tidy(flatten(pathlib.Path(args.sdc), read_arrivals(args.arrivals), not args.no_driving_cell, sources))
+    body = tidy(flatten(pathlib.Path(args.sdc), read_arrivals(args.arrivals), not args.no_driving_cell, sources, {}))
     names = " and ".join(str(source) for source in sources)
     header = [
         RULE,
