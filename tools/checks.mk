@@ -63,7 +63,7 @@ CLOCK_DEF      ?= $(FINAL_DEF)
 CLOCK_CORNERS  ?= ss ff tt
 CLOCK_MODES    ?= func shift capture
 CLOCK_BUILD     = $(CHECK_BUILD)/clocks
-SIGNOFF_SPEF   ?= $(BUILD)/signoff/$(TOP)/parasitics
+SIGNOFF_SPEF   ?= $(BUILD)/signoff/$(PART)/parasitics
 
 # Parasitics: spef reads sign-off's extraction of each corner and otherwise
 # extracts once (ASAP7 has one set of rules); placement estimates them on a
@@ -85,7 +85,7 @@ clock-check: eco-source
 	    elif [ -f $$spef ]; then rc="CHECK_RC=spef CHECK_SPEF=$$spef"; \
 	    elif [ -f $(CLOCK_BUILD)/extracted.spef ]; then rc="CHECK_RC=spef CHECK_SPEF=$(CLOCK_BUILD)/extracted.spef"; \
 	    else rc="CHECK_RC=extract CHECK_SPEF_OUT=$(CLOCK_BUILD)/extracted.spef"; fi; \
-	    $(call clock_run,$${corner},$${mode},$(ECO_SOURCE)/constraints/$(TOP)_$${mode}.sdc,$$rc) || status=1; \
+	    $(call clock_run,$${corner},$${mode},$(ECO_SOURCE)/constraints/$(PART)_$${mode}.sdc,$$rc) || status=1; \
 	    if [ -f $(CLOCK_BUILD)/$${corner}_$$mode.txt ]; then cat $(CLOCK_BUILD)/$${corner}_$$mode.txt; \
 	    else tail -n 3 $(CLOCK_BUILD)/$${corner}_$$mode.log; status=1; fi; \
 	    echo; \
@@ -259,8 +259,10 @@ link-reset-fault:
 OCC_NETLIST_BUILD = $(CHECK_BUILD)/occ
 OCC_PORTS = clk_test=clk_test test_mode=test_mode scan_en=scan_en double_pulse=test_double_pulse
 
-# Each controller with its PLL clock's period: core 1000 ps, cnv 2034.5 ps.
+# Each controller with its PLL clock's period: core CORE_PERIOD_PS, cnv 2034.5 ps.
 # $(1) build folder, $(2) netlist, $(3) controller, $(4) chem clock, $(5) period
+CORE_PERIOD_PS ?= 1000
+
 occ_netlist_run = \
   $(CHECK_PYTHON) signoff/extract_occ.py --netlist $(2) $(CELL_MODELS) --instance u_occ_$(3) \
     --ports clk_pll=$(4) $(OCC_PORTS) --out $(1)/occ_$(3).v && \
@@ -271,7 +273,7 @@ occ_netlist_run = \
 occ-netlist: $(SIM_NETLIST)
 	rm -rf $(OCC_NETLIST_BUILD)
 	mkdir -p $(OCC_NETLIST_BUILD)
-	$(call occ_netlist_run,$(OCC_NETLIST_BUILD),$(SIM_NETLIST),core,clk_core,1000)
+	$(call occ_netlist_run,$(OCC_NETLIST_BUILD),$(SIM_NETLIST),core,clk_core,$(CORE_PERIOD_PS))
 	$(call occ_netlist_run,$(OCC_NETLIST_BUILD),$(SIM_NETLIST),cnv,clk_cnv,2034.5)
 	tail -n 1 $(OCC_NETLIST_BUILD)/occ_core.log | grep -q '^OCC PASS'
 	tail -n 1 $(OCC_NETLIST_BUILD)/occ_cnv.log | grep -q '^OCC PASS'
@@ -283,6 +285,6 @@ occ-netlist-fault: $(SIM_NETLIST)
 	mkdir -p $(OCC_NETLIST_BUILD)/fault
 	$(CHECK_PYTHON) signoff/sim_netlist.py --netlist $(FINAL_NETLIST) --out $(OCC_NETLIST_BUILD)/fault/$(TOP).v \
 	  $(CELL_MODELS) --reconnect $(OCC_NETLIST_FAULT)
-	$(call occ_netlist_run,$(OCC_NETLIST_BUILD)/fault,$(OCC_NETLIST_BUILD)/fault/$(TOP).v,core,clk_core,1000)
+	$(call occ_netlist_run,$(OCC_NETLIST_BUILD)/fault,$(OCC_NETLIST_BUILD)/fault/$(TOP).v,core,clk_core,$(CORE_PERIOD_PS))
 	tail -n 1 $(OCC_NETLIST_BUILD)/fault/occ_core.log | grep -q '^OCC FAIL'
 	@echo "occ-netlist-fault: the testbench failed on the miswired clock mux"

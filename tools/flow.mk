@@ -8,10 +8,15 @@ OPENROAD  := $(shell command -v openroad)
 PYTHON    ?= python3
 KLAYOUT_PY = $(or $(PYTHON_EXE),python3)
 
+# A speed grade builds in a variant of its own, with its settings given to the
+# flow as VARIABLE=value words (FLOW_SETTINGS); the 1.0 GHz part has none
+FLOW_VARIANT  ?= base
+FLOW_SETTINGS ?=
+
 FLOW_WORK := $(abspath $(BUILD)/flow)
-FLOW_OUT  := $(FLOW_WORK)/results/asap7/$(TOP)/base
-FLOW_LOG  := $(FLOW_WORK)/logs/asap7/$(TOP)/base
-FLOW_RPT  := $(FLOW_WORK)/reports/asap7/$(TOP)/base
+FLOW_OUT  := $(FLOW_WORK)/results/asap7/$(TOP)/$(FLOW_VARIANT)
+FLOW_LOG  := $(FLOW_WORK)/logs/asap7/$(TOP)/$(FLOW_VARIANT)
+FLOW_RPT  := $(FLOW_WORK)/reports/asap7/$(TOP)/$(FLOW_VARIANT)
 
 # Eight threads a run, pinned so that a run repeats exactly
 NUM_CORES := 8
@@ -41,7 +46,8 @@ orfs = $(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile \
   TIMING_SDC=$(abspath $(SDC)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)' \
-  -o $(2)/results/asap7/$(TOP)/base/1_2_yosys.v -o $(2)/results/asap7/$(TOP)/base/1_2_yosys.sdc \
+  $(if $(filter-out base,$(FLOW_VARIANT)),FLOW_VARIANT=$(FLOW_VARIANT)) $(FLOW_SETTINGS) \
+  -o $(2)/results/asap7/$(TOP)/$(FLOW_VARIANT)/1_2_yosys.v -o $(2)/results/asap7/$(TOP)/$(FLOW_VARIANT)/1_2_yosys.sdc \
   $(foreach hook,$(FLOW_LISTED_HOOKS),-o $(dir $(1))$(hook))
 
 ORFS = $(call orfs,$(abspath flow/config.mk),$(FLOW_WORK))
@@ -84,7 +90,7 @@ synth_FROM     := 1_synth
 synth_FILES    := $(sort $(wildcard $(dir $(SDC))*.sdc)) flow/set_rc.tcl
 synth_SECTIONS := -|Libraries and corners|Reports
 synth_SETTINGS := 'SDC=$(abspath $(SDC))' 'NUM_CORES=$(NUM_CORES)' 'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
-                  'FLOW_HOME=$(FLOW_HOME)' "$$($(LAYPNR) --version)"
+                  'FLOW_HOME=$(FLOW_HOME)' "$$($(LAYPNR) --version)" $(if $(FLOW_SETTINGS),'$(FLOW_SETTINGS)')
 
 floorplan_FROM     := 2_1_floorplan
 floorplan_FILES    := $(addprefix flow/,outline.tcl geometry.tcl floorplan.tcl scan_swap.tcl clock_gates.tcl \
@@ -102,7 +108,7 @@ grid_FILES := flow/pdn.tcl flow/pdn_check.tcl
 
 place_FROM     := 3_1_place_gp_skip_io
 place_FILES    := $(addprefix flow/,global_place_post.tcl scan_stitch.tcl occ_place.tcl clock_select.tcl port_buffers.tcl \
-                  notch_clear.tcl)
+                  notch_clear.tcl spares.tcl)
 place_SECTIONS := Placement
 
 cts_FROM     := 4_1_cts
@@ -187,7 +193,7 @@ finish: $(FLOW_INPUTS) $(call stage_stamps,place cts route finish)
 
 # STAGE picks the database: the placed one, or another saved stage
 STAGE  ?= 3_place
-PLACED  = $(FLOW_WORK)/$(TOP)_$(STAGE).def
+PLACED  = $(FLOW_WORK)/$(TOP)_$(if $(filter-out base,$(FLOW_VARIANT)),$(FLOW_VARIANT)_)$(STAGE).def
 
 place-report:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=$(STAGE)_timing \
@@ -201,7 +207,7 @@ placed-def:
 place-picture:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(OPENROAD) OPENROAD_ARGS= \
 	  RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=$(STAGE)_picture \
-	  DEF_FILE=$(PLACED) PICTURE_FILE=$(FLOW_WORK)/$(TOP)_$(STAGE).png
+	  DEF_FILE=$(PLACED) PICTURE_FILE=$(PLACED:.def=.png)
 
 # ECO on the routed layout: the final report's database is kept as 6_pre_eco,
 # and every ECO starts from it. ECO_SDC is the sign-off mode that fails,

@@ -5,6 +5,10 @@
 
 LANES     ?= 4
 SYNTH_DIR ?= $(BUILD)/synth
+
+# A speed grade's settings for tools/synth.tcl, as VARIABLE=value words; none
+# for the 1.0 GHz part
+SYNTH_SETTINGS ?=
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
@@ -22,7 +26,8 @@ synth: $(SYNTH_DIR)/chem.v
 # listing differs. It is compared when make reads this file, so that make -n
 # shows whether synthesis would run.
 SYNTH_STAMP   := $(SYNTH_DIR)/inputs.stamp
-SYNTH_LISTING  = { sha256sum tools/synth.tcl $(RTL_FILES) $(SDC_FILES); echo 'LANES=$(LANES)'; gatesyn --version; }
+SYNTH_LISTING  = { sha256sum tools/synth.tcl $(RTL_FILES) $(SDC_FILES); echo 'LANES=$(LANES)' $(SYNTH_SETTINGS); \
+                   gatesyn --version; }
 
 ifneq ($(shell $(SYNTH_LISTING) 2>&1 | cmp -s - $(SYNTH_STAMP) || echo changed),)
 $(SYNTH_STAMP): synth-inputs-changed
@@ -34,7 +39,7 @@ $(SYNTH_STAMP):
 
 $(SYNTH_DIR)/chem.v: $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
-	gatesyn tools/synth.tcl chem $(LANES) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	env $(SYNTH_SETTINGS) gatesyn tools/synth.tcl chem $(LANES) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-4]|PROOF-001" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/cells.rpt $(SYNTH_DIR)/slack.rpt

@@ -7,6 +7,18 @@
 set rtl [lassign $argv top lanes out]
 file mkdir $out
 
+# Speed grade settings from the environment, by default the 1.0 GHz part's
+proc grade_setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set constraints      [grade_setting SYNTH_SDC constraints/chem_flow.sdc]
+set core_uncertainty [grade_setting SYNTH_CORE_UNCERTAINTY 130.0]
+set leak_price       [grade_setting SYNTH_LEAK_PRICE 0.4]
+set effort           [grade_setting SYNTH_EFFORT {}]
+
 set_thread_count 4
 
 # ------------------------------------------------------------------------------
@@ -51,12 +63,12 @@ set_design_rules -same_polarity
 # joined to scan_en in the scan step.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 
-read_sdc -read_dir /opt/signoff constraints/chem_flow.sdc
+read_sdc -read_dir /opt/signoff $constraints
 
 # Synthesis target only, never a sign-off constraint: clk_core is built with
 # 100 ps of setup uncertainty over the 30 ps of the constraints, which leaves
 # room for the clock tree, wires and routing on the engines' lane sums.
-set_clock_uncertainty -setup 130.0 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks clk_core]
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -64,9 +76,9 @@ set_clock_uncertainty -setup 130.0 [get_clocks clk_core]
 
 # The leakiest twin of a cell counts as 40% larger, not 4%, which keeps SLVT
 # to the latest paths.
-set_layout_estimate -figures {leak_price 0.4}
+set_layout_estimate -figures [list leak_price $leak_price]
 
-synthesize -stages $out/stages
+synthesize -stages $out/stages {*}[expr {$effort eq {} ? {} : [list -effort $effort]}]
 
 write_netlist -flat $out/$top.v
 write_hints $out/hints

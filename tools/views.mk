@@ -18,9 +18,9 @@ VIEWS_MODES        := func shift capture
 VIEWS_CORNERS      := SS FF
 VIEWS_SPEF_CORNERS := SS TT FF
 
-VIEWS_TITLE_func    := Functional mode constraints of chem, standalone
-VIEWS_TITLE_shift   := Scan shift mode constraints of chem, standalone
-VIEWS_TITLE_capture := At-speed capture mode constraints of chem, standalone
+VIEWS_TITLE_func    := Functional mode constraints of $(PART), standalone
+VIEWS_TITLE_shift   := Scan shift mode constraints of $(PART), standalone
+VIEWS_TITLE_capture := At-speed capture mode constraints of $(PART), standalone
 
 VIEWS_PYTHON ?= python3
 VIEWS_RUN     = timeout $(VIEWS_TIMEOUT)
@@ -76,77 +76,77 @@ $(VIEWS_WORK)/lib/%.lib: $(VIEWS_NLDM)/%.lib flow/views/clock_gate_arcs.awk
 # Views
 # ------------------------------------------------------------------------------
 
-VIEWS_LIBERTY = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
-VIEWS_SDC     = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
-VIEWS_SPEFS   = $(foreach corner,$(VIEWS_SPEF_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
-VIEWS_ALL     = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBERTY) \
-  $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_physical.v $(VIEWS_SPEFS) $(VIEWS_SDC) \
-  $(VIEWS_DIR)/$(TOP)_pins.txt $(VIEWS_WORK)/sdc_read.ok
+VIEWS_LIBERTY = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(PART)_$(mode)_$(corner).lib))
+VIEWS_SDC     = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(PART)_$(mode).sdc)
+VIEWS_SPEFS   = $(foreach corner,$(VIEWS_SPEF_CORNERS),$(VIEWS_DIR)/$(PART)_$(corner).spef)
+VIEWS_ALL     = $(VIEWS_DIR)/$(PART).gds $(VIEWS_DIR)/$(PART).lef $(VIEWS_LIBERTY) \
+  $(VIEWS_DIR)/$(PART).v $(VIEWS_DIR)/$(PART)_physical.v $(VIEWS_SPEFS) $(VIEWS_SDC) \
+  $(VIEWS_DIR)/$(PART)_pins.txt $(VIEWS_WORK)/sdc_read.ok
 
 .PHONY: views views-check views-check-faults
 .SECONDARY:
 views: $(VIEWS_ALL)
 
 # The stream that sign-off checked
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(PART).gds: $(FINAL_GDS)
 	mkdir -p $(dir $@)
 	cp $< $@
 
 # Sign-off's own extraction of each corner, as the timing views read it
-$(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_SPEF)/%.spef
+$(VIEWS_DIR)/$(PART)_%.spef: $(VIEWS_SPEF)/%.spef
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DEF) flow/views/abstract_lef.py flow/views/def_pins.py
+$(VIEWS_DIR)/$(PART).lef: $(FINAL_DEF) flow/views/abstract_lef.py flow/views/def_pins.py
 	mkdir -p $(dir $@)
 	$(VIEWS_PYTHON) flow/views/abstract_lef.py --def $(FINAL_DEF) --tech-lef $(firstword $(VIEWS_LEFS)) \
 	  --obstruct "M1 M2 M3 M4 M5 M6 M7" --supply-layer M8 --clocks $(VIEWS_CLOCKS) --out $@
 
-$(VIEWS_DIR)/$(TOP)_pins.txt: $(FINAL_DEF) flow/views/pin_table.py flow/views/def_pins.py
+$(VIEWS_DIR)/$(PART)_pins.txt: $(FINAL_DEF) flow/views/pin_table.py flow/views/def_pins.py
 	mkdir -p $(dir $@)
 	$(VIEWS_PYTHON) flow/views/pin_table.py --def $(FINAL_DEF) --out $@
 
 # The router writes both netlists; its own header line gives way to ours
-$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_physical.v &: $(FINAL_ODB) flow/views/netlist.tcl flow/views/stamp.py
+$(VIEWS_DIR)/$(PART).v $(VIEWS_DIR)/$(PART)_physical.v &: $(FINAL_ODB) flow/views/netlist.tcl flow/views/stamp.py
 	mkdir -p $(VIEWS_WORK)
-	$(VIEWS_FROM_DB) VIEWS_NETLIST=$(abspath $(VIEWS_WORK))/$(TOP).v \
-	  VIEWS_NETLIST_PHYSICAL=$(abspath $(VIEWS_WORK))/$(TOP)_physical.v \
+	$(VIEWS_FROM_DB) VIEWS_NETLIST=$(abspath $(VIEWS_WORK))/$(PART).v \
+	  VIEWS_NETLIST_PHYSICAL=$(abspath $(VIEWS_WORK))/$(PART)_physical.v \
 	  $(VIEWS_LAYPNR) flow/views/netlist.tcl > $(VIEWS_WORK)/netlist.log 2>&1
-	$(VIEWS_PYTHON) flow/views/stamp.py --in $(VIEWS_WORK)/$(TOP).v --out $(VIEWS_DIR)/$(TOP).v \
-	  --title "Final netlist of chem without fill, decap and tap cells" --generator flow/views/netlist.tcl
-	$(VIEWS_PYTHON) flow/views/stamp.py --in $(VIEWS_WORK)/$(TOP)_physical.v --out $(VIEWS_DIR)/$(TOP)_physical.v \
-	  --title "Final netlist of chem with every cell" --generator flow/views/netlist.tcl
+	$(VIEWS_PYTHON) flow/views/stamp.py --in $(VIEWS_WORK)/$(PART).v --out $(VIEWS_DIR)/$(PART).v \
+	  --title "Final netlist of $(PART) without fill, decap and tap cells" --generator flow/views/netlist.tcl
+	$(VIEWS_PYTHON) flow/views/stamp.py --in $(VIEWS_WORK)/$(PART)_physical.v --out $(VIEWS_DIR)/$(PART)_physical.v \
+	  --title "Final netlist of $(PART) with every cell" --generator flow/views/netlist.tcl
 
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
 
 # The port budgets' reference pins, picked with SS, TT and FF loaded
-$(VIEWS_WORK)/arrivals_%.txt: $(VIEWS_SDC_DIR)/$(TOP)_%.sdc $(VIEWS_SDC_DIR)/$(TOP)_common.sdc $(FINAL_DEF) \
+$(VIEWS_WORK)/arrivals_%.txt: $(VIEWS_SDC_DIR)/$(PART)_%.sdc $(VIEWS_SDC_DIR)/$(TOP)_common.sdc $(FINAL_DEF) \
   flow/views/arrivals.tcl flow/views/load_layout.tcl $(VIEWS_SEQ)
 	mkdir -p $(dir $@)
 	$(call views_corners,$(VIEWS_SPEF_CORNERS)) $(VIEWS_FROM_DEF) VIEWS_MODE_SDC=$< VIEWS_ARRIVALS=$(abspath $@).new \
 	  $(VIEWS_OPENSTA) flow/views/arrivals.tcl > $(VIEWS_WORK)/arrivals_$*.log 2>&1
 	mv $@.new $@
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_SDC_DIR)/$(TOP)_%.sdc $(VIEWS_WORK)/arrivals_%.txt flow/views/flatten_sdc.py
+$(VIEWS_DIR)/$(PART)_%.sdc: $(VIEWS_SDC_DIR)/$(PART)_%.sdc $(VIEWS_WORK)/arrivals_%.txt flow/views/flatten_sdc.py
 	$(VIEWS_PYTHON) flow/views/flatten_sdc.py --sdc $< --arrivals $(VIEWS_WORK)/arrivals_$*.txt \
 	  --title "$(VIEWS_TITLE_$*)" --out $@
 
-$(VIEWS_WORK)/$(TOP)_%_model.sdc: $(VIEWS_SDC_DIR)/$(TOP)_%.sdc $(VIEWS_WORK)/arrivals_%.txt flow/views/flatten_sdc.py
+$(VIEWS_WORK)/$(PART)_%_model.sdc: $(VIEWS_SDC_DIR)/$(PART)_%.sdc $(VIEWS_WORK)/arrivals_%.txt flow/views/flatten_sdc.py
 	$(VIEWS_PYTHON) flow/views/flatten_sdc.py --sdc $< --arrivals $(VIEWS_WORK)/arrivals_$*.txt \
-	  --title "Constraints of the $* timing model of chem" --no-driving-cell --out $@
+	  --title "Constraints of the $* timing model of $(PART)" --no-driving-cell --out $@
 
 # OpenSTA reads each standalone SDC on the final netlist without a warning
-$(VIEWS_WORK)/sdc_read.ok: $(VIEWS_SDC) $(VIEWS_DIR)/$(TOP).v flow/views/read_sdc.tcl
+$(VIEWS_WORK)/sdc_read.ok: $(VIEWS_SDC) $(VIEWS_DIR)/$(PART).v flow/views/read_sdc.tcl
 	status=0; \
 	for mode in $(VIEWS_MODES); do \
-	  VIEWS_LIBS='$(call views_libs,SS)' VIEWS_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEWS_TOP=$(TOP) \
-	    VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc $(VIEWS_RUN) sta -no_init -no_splash -exit flow/views/read_sdc.tcl \
+	  VIEWS_LIBS='$(call views_libs,SS)' VIEWS_NETLIST=$(VIEWS_DIR)/$(PART).v VIEWS_TOP=$(TOP) \
+	    VIEWS_SDC=$(VIEWS_DIR)/$(PART)_$$mode.sdc $(VIEWS_RUN) sta -no_init -no_splash -exit flow/views/read_sdc.tcl \
 	    > $(VIEWS_WORK)/sdc_read_$$mode.log 2>&1 || status=1; \
 	  sed -n '/^reading the constraints/,$$p' $(VIEWS_WORK)/sdc_read_$$mode.log > $(VIEWS_WORK)/sdc_read_$$mode.txt; \
 	  if grep -q -i -E 'warning|error' $(VIEWS_WORK)/sdc_read_$$mode.txt || ! grep -q '^constraints read' $(VIEWS_WORK)/sdc_read_$$mode.txt; then \
-	    cat $(VIEWS_WORK)/sdc_read_$$mode.txt; echo "views: OpenSTA did not read $(TOP)_$$mode.sdc cleanly"; status=1; \
+	    cat $(VIEWS_WORK)/sdc_read_$$mode.txt; echo "views: OpenSTA did not read $(PART)_$$mode.sdc cleanly"; status=1; \
 	  fi; \
 	done; \
 	[ $$status = 0 ] && touch $@
@@ -157,16 +157,16 @@ $(VIEWS_WORK)/sdc_read.ok: $(VIEWS_SDC) $(VIEWS_DIR)/$(TOP).v flow/views/read_sd
 
 # One session a mode and corner, each with that corner alone loaded
 define views_timing
-$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEWS_WORK)/$(TOP)_$(1)_model.sdc $(FINAL_ODB) $(VIEWS_SPEF)/$(2).spef \
+$(VIEWS_DIR)/$(PART)_$(1)_$(2).lib: $(VIEWS_WORK)/$(PART)_$(1)_model.sdc $(FINAL_ODB) $(VIEWS_SPEF)/$(2).spef \
   flow/views/timing_model.tcl flow/views/load_layout.tcl flow/views/stamp.py $(VIEWS_MODEL_TCL) $(VIEWS_SEQ)
 	$$(call views_corners,$(2)) $$(VIEWS_FROM_DB) VIEWS_MODEL_SDC=$$(abspath $$<) VIEWS_CELL=$(TOP) \
 	  VIEWS_MODEL_TCL=$$(abspath $(VIEWS_MODEL_TCL)) \
-	  VIEWS_MODEL_NAME=$(TOP)_$(1)_$(2) VIEWS_MODEL=$$(abspath $(VIEWS_WORK))/$(TOP)_$(1)_$(2).lib \
+	  VIEWS_MODEL_NAME=$(PART)_$(1)_$(2) VIEWS_MODEL=$$(abspath $(VIEWS_WORK))/$(PART)_$(1)_$(2).lib \
 	  $$(VIEWS_LAYPNR) flow/views/timing_model.tcl > $(VIEWS_WORK)/model_$(1)_$(2).log 2>&1
-	$$(VIEWS_PYTHON) flow/views/stamp.py --in $(VIEWS_WORK)/$(TOP)_$(1)_$(2).lib --out $$@ \
-	  --title "Timing model of chem, $(1) mode, $(2) corner" --generator flow/views/timing_model.tcl
+	$$(VIEWS_PYTHON) flow/views/stamp.py --in $(VIEWS_WORK)/$(PART)_$(1)_$(2).lib --out $$@ \
+	  --title "Timing model of $(PART), $(1) mode, $(2) corner" --generator flow/views/timing_model.tcl
 
-$(VIEWS_WORK)/ports_$(1)_$(2).txt: $(VIEWS_WORK)/$(TOP)_$(1)_model.sdc $(FINAL_DEF) $(VIEWS_SPEF)/$(2).spef \
+$(VIEWS_WORK)/ports_$(1)_$(2).txt: $(VIEWS_WORK)/$(PART)_$(1)_model.sdc $(FINAL_DEF) $(VIEWS_SPEF)/$(2).spef \
   flow/views/port_timing.tcl flow/views/load_layout.tcl $(VIEWS_SEQ)
 	$$(call views_corners,$(2)) $$(VIEWS_FROM_DEF) VIEWS_MODEL_SDC=$$(abspath $$<) \
 	  VIEWS_PORT_TIMING=$$(abspath $$@).new $$(VIEWS_OPENSTA) flow/views/port_timing.tcl \
@@ -183,10 +183,10 @@ VIEWS_PORTS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(
 
 views_check = $(VIEWS_PYTHON) signoff/check_views.py --def $(FINAL_DEF) --lef $(1) --clocks $(VIEWS_CLOCKS) \
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
-  --lib $(mode):$(corner):$(2)/$(TOP)_$(mode)_$(corner).lib:$(VIEWS_WORK)/ports_$(mode)_$(corner).txt:$(VIEWS_DIR)/$(TOP)_$(mode).sdc))
+  --lib $(mode):$(corner):$(2)/$(PART)_$(mode)_$(corner).lib:$(VIEWS_WORK)/ports_$(mode)_$(corner).txt:$(VIEWS_DIR)/$(PART)_$(mode).sdc))
 
 views-check: $(VIEWS_ALL) $(VIEWS_PORTS)
-	$(call views_check,$(VIEWS_DIR)/$(TOP).lef,$(VIEWS_DIR))
+	$(call views_check,$(VIEWS_DIR)/$(PART).lef,$(VIEWS_DIR))
 
 # The same check on views spoilt by tests/cases/views_faults.sed: it must
 # fail, and name each fault
@@ -195,10 +195,10 @@ VIEWS_FAULTS = $(VIEWS_WORK)/faults
 views-check-faults: $(VIEWS_ALL) $(VIEWS_PORTS)
 	rm -rf $(VIEWS_FAULTS)
 	mkdir -p $(VIEWS_FAULTS)
-	sed -f tests/cases/views_lef_faults.sed $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_FAULTS)/$(TOP).lef
+	sed -f tests/cases/views_lef_faults.sed $(VIEWS_DIR)/$(PART).lef > $(VIEWS_FAULTS)/$(PART).lef
 	for lib in $(notdir $(VIEWS_LIBERTY)); do cp $(VIEWS_DIR)/$$lib $(VIEWS_FAULTS)/$$lib; done
-	sed -f tests/cases/views_lib_faults.sed $(VIEWS_DIR)/$(TOP)_shift_FF.lib > $(VIEWS_FAULTS)/$(TOP)_shift_FF.lib
-	if $(call views_check,$(VIEWS_FAULTS)/$(TOP).lef,$(VIEWS_FAULTS)) > $(VIEWS_FAULTS)/check.log; then \
+	sed -f tests/cases/views_lib_faults.sed $(VIEWS_DIR)/$(PART)_shift_FF.lib > $(VIEWS_FAULTS)/$(PART)_shift_FF.lib
+	if $(call views_check,$(VIEWS_FAULTS)/$(PART).lef,$(VIEWS_FAULTS)) > $(VIEWS_FAULTS)/check.log; then \
 	  cat $(VIEWS_FAULTS)/check.log; echo "views-check-faults: the check passed spoilt views"; exit 1; \
 	fi
 	grep FAIL $(VIEWS_FAULTS)/check.log
