@@ -6,6 +6,10 @@
 TOP   := chem
 BUILD := build
 
+# The part that sign-off, the views and the own checks name: chem, or a speed
+# grade of it
+PART ?= $(TOP)
+
 # Hand-over between the steps
 NETLIST ?= $(BUILD)/synth/$(TOP).v
 SDC     ?= constraints/$(TOP)_flow.sdc
@@ -90,6 +94,34 @@ eco-source:
 	mkdir -p $(ECO_SOURCE)
 	rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/
 	rm -rf $(ECO_SOURCE).new
+
+# ------------------------------------------------------------------------------
+# 1.1 GHz grade
+# ------------------------------------------------------------------------------
+
+# Release 1.1's RTL and constraints at a core period of 909 ps, built from
+# synthesis in a flow variant of its own with the 1.0 GHz part's outline, pins
+# and macro places. grade-TARGET runs a target of the flow with the grade's
+# settings, grade-synth among them.
+GRADE       := chem_1100
+GRADE_BUILD := $(BUILD)/$(GRADE)
+GRADE_SDC   := $(ECO_SOURCE)/constraints/$(GRADE)_flow.sdc
+
+# Synthesis with 100 ps over the core's 27.3 ps of uncertainty, as for the
+# 1.0 GHz part, and SLVT priced at 10% more area in place of 40%
+GRADE_SYNTH := SYNTH_SDC=$(abspath $(GRADE_SDC)) SYNTH_CORE_UNCERTAINTY=127.3 SYNTH_LEAK_PRICE=0.1
+
+GRADE_FLOW := SPARE_CELLS=1
+
+GRADE_VARS = PART=$(GRADE) FLOW_VARIANT=$(GRADE) SYNTH_DIR=$(GRADE_BUILD)/synth NETLIST=$(GRADE_BUILD)/synth/$(TOP).v \
+  SDC=$(GRADE_SDC) SDC_FILES="$$(ls $(ECO_SOURCE)/constraints/*.sdc | sort | tr '\n' ' ')" \
+  RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" \
+  SYNTH_SETTINGS='$(GRADE_SYNTH)' FLOW_SETTINGS='$(GRADE_FLOW)' \
+  FINAL_DIR=$(FLOW_WORK)/results/asap7/$(TOP)/$(GRADE) VIEWS_DIR=$(GRADE_BUILD)/views CHECK_BUILD=$(GRADE_BUILD)/checks \
+  CORE_PERIOD_PS=909
+
+grade-%: eco-source
+	$(MAKE) $* $(GRADE_VARS)
 
 # ------------------------------------------------------------------------------
 # Sign-off
