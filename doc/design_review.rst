@@ -15,10 +15,12 @@ working concrete cases through it. A second reading of the plan added cases
 14 to 18, and a review of the changed egress architecture, which had only the
 requirements and the changed sections, added cases 19 and 20. A review of
 the transmit underflow count of Release 1.1, again with only the requirements
-and the changed sections, added cases 21 to 27. Each row gives the failing case,
-its severity, the fix taken into the specification, and the bench run, script
-or make target that covers it. Bench runs are named by their plusargs
-(``test=...``), as the sign-off report names them.
+and the changed sections, added cases 21 to 27. A reading of the Release 1.1
+RTL against the text on coefficient writes and log words added cases 28 and
+29. Each row gives the failing case, its severity, the fix taken into the
+specification, and the bench run, script or make target that covers it. Bench
+runs are named by their plusargs (``test=...``), as the sign-off report names
+them.
 
 2 Findings
 ==========
@@ -303,3 +305,30 @@ The findings are listed below in the order they were raised.
      - minor
      - Both stated (Interface Specification, section 4.2).
      - model test of the count against restarts (``make model``)
+   * - 28
+     - The interface gave a COEF write as applied within 4 clk_core cycles of
+       reaching the core. core_regs registers the write, port_correct
+       registers it as pending, and a vector's reads then block up to three
+       edges, so a write that becomes pending at the end of a vector's first
+       read cycle loads at the sixth edge after the bridge registers the
+       request.
+     - minor
+     - The bound is given as the third to the sixth edge, with the condition
+       of the sixth (Specification, section 4.3; Interface Specification,
+       sections 6.2 and 8).
+     - document change only, from reg_coef_we in core_regs and ring_pending,
+       coef_hold and ring_take in port_correct; a directed simulation of the
+       two units loaded the write after 3 to 6 edges over every vector phase,
+       and after 3 with no vectors
+   * - 29
+     - Neither document said which c_p' a log word holds when a COEF write
+       wins the swap edge for its port. The log word is built from the shadow
+       set, which the write does not change, so it holds the computed c_p'
+       while the port runs with the written value.
+     - minor
+     - The log field is defined as the computed c_p', and this case is stated
+       (Specification, section 6.5; Interface Specification, section 6.4).
+     - document change only, from the log word of cal_update, built from
+       shadow, and the load in port_correct, which takes ring_coef ahead of
+       cal_coef; a directed simulation with the write on the swap edge logged
+       the computed value while port 1 ran with the written one

@@ -606,8 +606,11 @@ bank is valid, and both probe outputs are 0 until the first completed swap, so
 taps must first be written to bank 1, 2 or 3.
 
 A read of COEFp returns the active coefficient of port p, including the
-calibration updates. A write applies at the next vector boundary, within 4
-clk_core cycles of reaching the core, so a read that follows it on the ring
+calibration updates. A write applies at a vector boundary. It is loaded at
+the third clk_core edge after the bridge registers the request (section 5.2)
+when no vector's reads hold it, and at the sixth at the latest, when
+port_correct takes it as pending at the end of a vector's first read cycle
+(Llanes-CHEM Specification, section 4.3), so a read that follows it on the ring
 returns the new value. The ingress counts in DROPS [15:0] and the transmit
 underflow count in DROPS [31:24] (section 4.2) are kept in the converter
 domain in Gray code and read through synchronizers and a registered core copy,
@@ -697,9 +700,11 @@ Words    Addresses   Content
 A reference for a corrected target level g (in sample LSB, per chip) is
 written as 16 g. The log word holds, from the top: the completed update count
 [63:48], the close-to-swap latency in clk_core cycles [47:40], the port's
-normalization shift [39:36], 0 [35:34], the port [33:32] and the new
-coefficient {I, Q} [31:0]. The first log word after a core reset is word 20.
-The SRAM is not reset.
+normalization shift [39:36], 0 [35:34], the port [33:32] and the computed
+coefficient c_p' {I, Q} [31:0]. A COEF write that loads at the swap edge wins
+for its port (section 8), and the log word then still holds the computed
+value, not the coefficient that COEFp reads. The first log word after a core
+reset is word 20. The SRAM is not reset.
 
 7 Resets at the ports
 =====================
@@ -860,8 +865,9 @@ below with their outcome.
        access is always answered before the later one is launched (section
        5.2). Packets with other hops pass unaffected.
    * - Second COEF write while one is pending
-     - Cannot occur. A COEF write is applied within 4 clk_core cycles, and
-       ring writes are at least 10 clk_ring cycles apart.
+     - Cannot occur. A COEF write is applied at most 6 clk_core edges after
+       the bridge registers it, and ring writes are at least 10 clk_ring
+       cycles apart.
    * - Ring read of a register that is changing
      - Returns the value before or after the change (COEF during a swap,
        BANK during a swap, counters). The order is free.

@@ -467,8 +467,12 @@ change the set:
 * The calibration swap loads all four coefficients from the shadow set. A
   request raised in cycle q is loaded at the end of cycle q to q+3, and the new
   set and the acknowledge show in the following cycle.
-* A ring write of a COEF register is held pending and loads the coefficient of
-  one port under the same rule.
+* A ring write of a COEF register is registered by core_regs, held pending in
+  port_correct from the next edge, and loads the coefficient of one port under
+  the same rule. Counted from the edge at which the bridge registers the
+  request, it loads at the third edge when no edge blocks it, and at the
+  sixth at the latest, when it becomes pending at the end of cycle s and waits
+  for all three blocked edges.
 
 If both load at the same edge, the ring write wins for its port and the other
 three ports take the swap. All coefficients reset to 1.0.
@@ -821,8 +825,12 @@ Bits     Field
 [39:36]  normalization shift k of this port
 [35:34]  0
 [33:32]  port
-[31:0]   c_p' as swapped in, {I[15:0], Q[15:0]}
+[31:0]   c_p' as computed, {I[15:0], Q[15:0]}
 =======  ======================================================================
+
+A ring write of COEF that loads at the swap edge wins for its port (section
+4.3), but the log word still holds the computed c_p', so it then differs from
+the active coefficient of that port.
 
 6.6 Convergence sweep
 ---------------------
