@@ -113,15 +113,31 @@ GRADE_SYNTH := SYNTH_SDC=$(abspath $(GRADE_SDC)) SYNTH_CORE_UNCERTAINTY=127.3 SY
 
 GRADE_FLOW := SPARE_CELLS=1
 
-GRADE_VARS = PART=$(GRADE) FLOW_VARIANT=$(GRADE) SYNTH_DIR=$(GRADE_BUILD)/synth NETLIST=$(GRADE_BUILD)/synth/$(TOP).v \
+GRADE_NETLIST ?= $(GRADE_BUILD)/synth/$(TOP).v
+GRADE_OUT      = $(FLOW_WORK)/results/asap7/$(TOP)/$(GRADE)
+
+GRADE_VARS = PART=$(GRADE) FLOW_VARIANT=$(GRADE) SYNTH_DIR=$(GRADE_BUILD)/synth NETLIST=$(GRADE_NETLIST) \
   SDC=$(GRADE_SDC) SDC_FILES="$$(ls $(ECO_SOURCE)/constraints/*.sdc | sort | tr '\n' ' ')" \
   RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" \
   SYNTH_SETTINGS='$(GRADE_SYNTH)' FLOW_SETTINGS='$(GRADE_FLOW)' \
-  FINAL_DIR=$(FLOW_WORK)/results/asap7/$(TOP)/$(GRADE) VIEWS_DIR=$(GRADE_BUILD)/views CHECK_BUILD=$(GRADE_BUILD)/checks \
+  FINAL_DIR=$(GRADE_OUT) VIEWS_DIR=$(GRADE_BUILD)/views CHECK_BUILD=$(GRADE_BUILD)/checks \
   CORE_PERIOD_PS=909
 
 grade-%: eco-source
 	$(MAKE) $* $(GRADE_VARS)
+
+# A netlist of the grade's layout, spare cells left out, against the 1.1 RTL
+# with the hints of the grade's synthesis: the placed one (STAGE=3_3_place_gp)
+# or the routed one
+GRADE_STAGE ?= 6_final
+GRADE_EQUIV := $(GRADE_BUILD)/equiv_netlist/$(TOP)_$(GRADE_STAGE).v
+
+.PHONY: grade-equiv-layout
+grade-equiv-layout:
+	mkdir -p $(dir $(GRADE_EQUIV))
+	$(PYTHON) signoff/remove_spares.py eco_spare_ \
+	  $(if $(filter 6_final,$(GRADE_STAGE)),$(GRADE_OUT)/6_final.v,$(FLOW_WORK)/$(TOP)_$(GRADE)_$(GRADE_STAGE).v) $(GRADE_EQUIV)
+	$(MAKE) grade-equiv GRADE_NETLIST=$(GRADE_EQUIV)
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -131,11 +147,15 @@ grade-%: eco-source
 # timing run and repair stage included, and its DEF held to the released
 # one), then the Release 1.1 ECO on it, a timing run and repair stage on the
 # ECO layout, the hand-off views, the whole sign-off run and the own checks,
-# which read sign-off's parasitics. A timing run ahead of a repair stage only
-# feeds it, so its verdict does not stop the build; the whole run after the
-# last repair is the judgement. The whole run and the checks after it all run
-# even if one of them fails, and make fails at the end.
+# which read sign-off's parasitics; then the 1.1 GHz grade from synthesis to
+# GDS, a timing run whose parasitics its views read, its whole run, views
+# check, own checks and the routed netlist against the 1.1 RTL. A timing run
+# ahead of a repair stage only feeds it, so its verdict does not stop the
+# build; the whole run after the last repair is the judgement. The whole runs
+# and the checks after them all run even if one of them fails, and make fails
+# at the end.
 BASE_PARASITICS  := $(BUILD)/layout/so_base_timing/parasitics
+GRADE_TIMING     := $(BUILD)/layout/so_grade_timing
 ECO_TIMING       := $(BUILD)/layout/so_eco_timing
 FINAL_PARASITICS := $(BUILD)/layout/so_final/parasitics
 
@@ -151,11 +171,17 @@ signoff:
 	$(MAKE) eco-repair ECO_PARASITICS=$(ECO_TIMING)/parasitics
 	signoff run signoff/$(TOP).toml --only slack --out $(BUILD)/layout/so_final || true
 	$(MAKE) views VIEWS_SPEF=$(FINAL_PARASITICS)
+	$(MAKE) grade-synth grade-finish
+	signoff run signoff/$(GRADE).toml --only slack,electrical --out $(GRADE_TIMING) || true
+	$(MAKE) grade-views VIEWS_SPEF=$(GRADE_TIMING)/parasitics
 	status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) -k views-check views-check-faults VIEWS_SPEF=$(FINAL_PARASITICS) || status=1; \
 	$(MAKE) -k own-checks own-checks-faults occ-sim occ-fault lanes2-sim mutant-proof mutant-proof-fault \
 	  base-check-fault eco-equiv-fault || status=1; \
+	signoff run signoff/$(GRADE).toml || status=1; \
+	$(MAKE) -k grade-views-check grade-views-check-faults VIEWS_SPEF=$(GRADE_TIMING)/parasitics || status=1; \
+	$(MAKE) -k grade-own-checks grade-own-checks-faults grade-equiv-layout || status=1; \
 	exit $$status
 
 # Sign-off's drc draws 52 of the die's 256 windows a run, weighted by the
@@ -244,9 +270,11 @@ mutant-proof-fault:
 # netlist of that flow against the 1.0 RTL, sign-off's early run on the placed
 # base with the 1.0 constraints, and the floorplan check's own test; then the
 # base to GDS, the Release 1.1 ECO on it, the ECO netlist against the 1.1 RTL
-# and sign-off's early run on the ECO layout with the 1.1 constraints. Each
-# step is written to a list once it has passed, and the summary counts that
-# list. The first step that fails stops the run.
+# and sign-off's early run on the ECO layout with the 1.1 constraints; then
+# the 1.1 GHz grade's synthesis and flow through global placement with its
+# checks, its placed netlist against the 1.1 RTL and sign-off's early run on
+# it. Each step is written to a list once it has passed, and the summary
+# counts that list. The first step that fails stops the run.
 CI_BUILD  := $(BUILD)/ci
 CI_PASSED := $(CI_BUILD)/passed.txt
 
@@ -287,4 +315,12 @@ ci:
 	echo eco-equiv >> $(CI_PASSED)
 	signoff run signoff/$(TOP).toml --early $(ECO_OUT)/6_final.def --out $(CI_BUILD)/early_eco
 	echo signoff-early-eco >> $(CI_PASSED)
+	$(MAKE) grade-synth
+	echo grade-synth >> $(CI_PASSED)
+	$(MAKE) grade-ci-place
+	echo grade-ci-place >> $(CI_PASSED)
+	$(MAKE) grade-equiv-layout GRADE_STAGE=3_3_place_gp
+	echo grade-equiv >> $(CI_PASSED)
+	signoff run signoff/$(GRADE).toml --early $(FLOW_WORK)/$(TOP)_$(GRADE)_3_3_place_gp.def --out $(CI_BUILD)/early_grade
+	echo signoff-early-grade >> $(CI_PASSED)
 	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed ($$(paste -sd ' ' $(CI_PASSED)))"
