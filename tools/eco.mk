@@ -60,15 +60,22 @@ eco-repair:
 	$(ORFS_ECO) do-gds
 	$(KLAYOUT_PY) flow/gds_pins.py $(ECO_OUT)/6_final.gds
 
-# The same proof must fail on a netlist whose first patched response bit takes
-# an OA21 for its AO21
+# The same proof must be refuted when the patch's transmit reset tap is made by
+# moving a pin rather than adding one: the base inverter of that reset then
+# reads the patch's own inverted copy, and the transmit output registers see
+# the reset inverted. A wrong gate inside the patch is no use here, because the
+# patch reaches the ports only through a register read over the ring, which the
+# search for a trace does not reach, and the proof ends inconclusive after
+# about 14 minutes.
 eco-equiv-fault:
+	rm -rf $(ECO_BUILD)/equiv_fault
 	mkdir -p $(ECO_BUILD)/equiv_fault_netlist
-	sed '0,/AO21x1_ASAP7_75t_R eco_underflow/s//OA21x2_ASAP7_75t_R eco_underflow/' $(ECO_EQUIV_NETLIST) \
+	sed 's/^\( [A-Za-z0-9_]* _49314_ (\.A(\)_17635_)/\1eco_underflow_098_)/' $(ECO_EQUIV_NETLIST) \
 	  > $(ECO_BUILD)/equiv_fault_netlist/$(TOP).v
 	! cmp -s $(ECO_EQUIV_NETLIST) $(ECO_BUILD)/equiv_fault_netlist/$(TOP).v
 	! $(MAKE) equiv NETLIST=$(ECO_BUILD)/equiv_fault_netlist/$(TOP).v SYNTH_DIR=$(ECO_BUILD)/equiv_fault \
 	  HINTS=$(ECO_SYNTH)/hints RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" \
 	  > $(ECO_BUILD)/equiv_fault.log 2>&1
-	grep -h 'Verdict' $(ECO_BUILD)/equiv_fault/equiv/equiv.log | tail -n 1
-	@echo "eco-equiv-fault: the proof failed on the changed patch gate"
+	grep -h -e 'Found difference for PO' -e 'Verdict' $(ECO_BUILD)/equiv_fault/equiv/equiv.log
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_BUILD)/equiv_fault/equiv/equiv.log
+	@echo "eco-equiv-fault: the proof was refuted on the wrong reset tap"
