@@ -51,7 +51,7 @@ help:
 	@echo "eco-synth        the Release 1.1 RTL synthesized whole, the equivalence reference"
 	@echo "eco-patch        the logic patch of the underflow count as cells"
 	@echo "eco-function     the patch and spare cells on the Release 1.0 layout, routed, with GDS"
-	@echo "eco-equiv        the ECO netlist against the Release 1.1 RTL (eco-equiv-fault: on a wrong gate)"
+	@echo "eco-equiv        the ECO netlist against the Release 1.1 RTL (eco-equiv-fault: on a wrong reset tap)"
 	@echo "eco-repair       timing repair on the ECO layout with sign-off parasitics"
 	@echo "base-check       the rebuilt base DEF against Release 1.0 (base-check-fault: on a changed DEF)"
 	@echo "drc-die          the kit's DRC deck on the whole die against sign-off's stock rules"
