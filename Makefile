@@ -54,7 +54,9 @@ help:
 	@echo "eco-equiv        the ECO netlist against the Release 1.1 RTL (eco-equiv-fault: on a wrong reset tap)"
 	@echo "eco-repair       timing repair on the ECO layout with sign-off parasitics"
 	@echo "base-check       the rebuilt base DEF against Release 1.0 (base-check-fault: on a changed DEF)"
-	@echo "drc-die          the kit's DRC deck on the whole die against sign-off's stock rules"
+	@echo "drc-windows      the kit's DRC deck on the windows that sign-off's drc never drew"
+	@echo "drc-windows-fault  the window check on a GDS with an M2 spacing error"
+	@echo "drc-windows-list  the list of undrawn windows, rewritten from the run record"
 	@echo "clean-layout     remove the layout build"
 	@echo "ci               checks of every landing"
 
@@ -186,31 +188,46 @@ signoff:
 
 # Sign-off's drc draws 52 of the die's 256 windows a run, weighted by the
 # layout they hold, so seeded draws leave the windows over the macros and the
-# bare edges undrawn. The kit's deck on the whole die stands in for them: every
-# rule with a marker must be one that sign-off counted as stock in its draws
-# on this design (signoff/drc_stock_rules.txt, written by drc_rules.py from the
-# draws listed in runs/08). The fault case renames one rule in a copy of the
-# report.
-DRC_DIE     := $(BUILD)/checks/drc_die
-DRC_DIE_GDS ?= $(BUILD)/flow/results/asap7/$(TOP)/eco/6_final.gds
+# bare edges undrawn. drc_undrawn.py lists them from the draws recorded for
+# Release 1.1 (drc_undrawn_windows.txt). drc_windows.py clips each window as
+# sign-off does and runs the kit's deck on it, up to four at a time. Every
+# marker that reaches into a window must be of a rule that sign-off counted as
+# stock in its draws on this design (drc_stock_rules.txt). The deck asks for
+# eight threads, but on a flat clip its hierarchical mode has one cell to work
+# on, so each run takes one core. The fault case draws two M2 bars 12 nm apart
+# into a copy of the GDS, over u_hist0 in window 112.
+DRC_WINDOWS       := $(BUILD)/checks/drc_windows
+DRC_WINDOWS_FAULT := $(BUILD)/checks/drc_windows_fault
+DRC_WINDOWS_GDS   ?= $(BUILD)/flow/results/asap7/$(TOP)/eco/6_final.gds
+DRC_WINDOWS_DEF   ?= $(BUILD)/flow/results/asap7/$(TOP)/eco/6_final.def
+DRC_FAULT_WINDOW  := 112
+DRC_MACRO_LEFS    := $(foreach macro,fakeram_256x128 fakeregfile_32x46 fakeram7_128x64,\
+                       --lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+DRC_WINDOWS_CHECK  = $(PYTHON_EXE) signoff/drc_windows.py --def $(DRC_WINDOWS_DEF) $(DRC_MACRO_LEFS) \
+                       --grid 16x16 --windows signoff/drc_undrawn_windows.txt \
+                       --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+                       --stock signoff/drc_stock_rules.txt --jobs 4 --timeout 1800
 
-.PHONY: drc-die drc-die-fault
-drc-die:
-	rm -rf $(DRC_DIE) && mkdir -p $(DRC_DIE)
-	cp $(DRC_DIE_GDS) $(DRC_DIE)/$(TOP).gds
-	timeout 10800 klayout -b -rd in_gds=$(DRC_DIE)/$(TOP).gds -rd report_file=$(DRC_DIE)/drc.lyrdb \
-	  -r $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc > $(DRC_DIE)/klayout.log 2>&1 || true
-	python3 signoff/drc_rules.py --lyrdb $(DRC_DIE)/drc.lyrdb --log $(DRC_DIE)/klayout.log \
-	  --stock signoff/drc_stock_rules.txt | tee $(DRC_DIE)/rules.txt
-	grep -q '^PASS' $(DRC_DIE)/rules.txt
+.PHONY: drc-windows drc-windows-fault drc-windows-list
+drc-windows:
+	rm -rf $(DRC_WINDOWS) && mkdir -p $(DRC_WINDOWS)
+	$(DRC_WINDOWS_CHECK) --gds $(DRC_WINDOWS_GDS) --out $(DRC_WINDOWS)
 
-drc-die-fault:
-	sed "0,/<category>'V2.M3.AUX.2'<\/category>/s//<category>'V2.M3.S.9'<\/category>/" $(DRC_DIE)/drc.lyrdb \
-	  > $(DRC_DIE)/fault.lyrdb
-	! python3 signoff/drc_rules.py --lyrdb $(DRC_DIE)/fault.lyrdb --log $(DRC_DIE)/klayout.log \
-	  --stock signoff/drc_stock_rules.txt > $(DRC_DIE)/fault.txt
-	grep -q 'FAIL  rules with markers that no sign-off run counted as stock: .*V2.M3.S.9' $(DRC_DIE)/fault.txt
-	@echo "drc-die-fault: the check failed on a rule that sign-off never counted as stock"
+drc-windows-fault:
+	rm -rf $(DRC_WINDOWS_FAULT) && mkdir -p $(DRC_WINDOWS_FAULT)
+	$(PYTHON_EXE) tests/cases/drc_m2_spacing.py --gds $(DRC_WINDOWS_GDS) --def $(DRC_WINDOWS_DEF) \
+	  --grid 16x16 --window $(DRC_FAULT_WINDOW) --out $(DRC_WINDOWS_FAULT)/$(TOP).gds
+	! $(DRC_WINDOWS_CHECK) --gds $(DRC_WINDOWS_FAULT)/$(TOP).gds --select $(DRC_FAULT_WINDOW) \
+	  --out $(DRC_WINDOWS_FAULT) > $(DRC_WINDOWS_FAULT)/check.txt
+	cat $(DRC_WINDOWS_FAULT)/check.txt
+	grep -q '^judged  window $(DRC_FAULT_WINDOW)  M2.S.1 ' $(DRC_WINDOWS_FAULT)/check.txt
+	grep -q '^FAIL  windows $(DRC_FAULT_WINDOW):' $(DRC_WINDOWS_FAULT)/check.txt
+	@echo "drc-windows-fault: the check failed on M2.S.1 in window $(DRC_FAULT_WINDOW)"
+
+# The list is committed; this rewrites it from the run record
+drc-windows-list:
+	$(PYTHON_EXE) signoff/drc_undrawn.py --record runs/08_release_1_1_eco.rst --def $(DRC_WINDOWS_DEF) \
+	  --grid 16x16 --out signoff/drc_undrawn_windows.txt
 
 # The rebuilt base must be the released Release 1.0 layout: its DEF without
 # the header lines has the sha256 that Release 1.0 had (runs/07)

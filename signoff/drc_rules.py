@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # drc_rules.py
-# Full-die DRC markers against sign-off's stock rules
+# DRC markers against sign-off's stock rules
 # ==============================================================================
 
 import argparse
@@ -11,31 +11,78 @@ import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
+NUMBER = r"(-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)"
+NUMBER_PAIR = re.compile(NUMBER + "," + NUMBER)
 
-def full_die_counts(path):
-    """Markers per rule in a KLayout report database. The deck writes one rule
-    (M1.S.2) under a blank category name, so a blank name takes the rule from
-    the start of the category's description."""
-    tree = ElementTree.parse(path)
+
+def category_rules(root, path):
+    """Rule of each category name in a KLayout report database. The deck writes
+    one rule (M1.S.2) under a blank name, so a blank name takes the rule from
+    the start of the category's description. A few of its outputs lack the
+    comma between name and description, which then run together as
+    RULERULE : text in the name."""
     names = {}
-    for category in tree.getroot().iter("category"):
+    for category in root.iter("category"):
         name = category.findtext("name")
         if name is None:
             continue
         rule = name.strip()
         if not rule:
             rule = (category.findtext("description") or "").split(":", 1)[0].strip()
+        joined = re.match(r"(\S+)\1 : ", rule)
+        if joined:
+            rule = joined.group(1)
         if not rule:
             raise ValueError("%s: a category with no name and no rule in its description" % path)
         names[name] = rule
+    return names
+
+
+def item_rule(item, names, path):
+    category = item.findtext("category", "")
+    name = category[1:-1] if category.startswith("'") and category.endswith("'") else category
+    if name not in names:
+        raise ValueError("%s: a marker of unknown category %r" % (path, category))
+    return names[name]
+
+
+def full_die_counts(path):
+    """Markers per rule in a KLayout report database."""
+    root = ElementTree.parse(path).getroot()
+    names = category_rules(root, path)
     counts = {}
-    for item in tree.getroot().iter("item"):
-        category = item.findtext("category", "")
-        name = category[1:-1] if category.startswith("'") and category.endswith("'") else category
-        if name not in names:
-            raise ValueError("%s: a marker of unknown category %r" % (path, category))
-        counts[names[name]] = counts.get(names[name], 0) + 1
+    for item in root.iter("item"):
+        rule = item_rule(item, names, path)
+        counts[rule] = counts.get(rule, 0) + 1
     return counts
+
+
+def markers(path):
+    """Rule and bounding box (um) of every marker in a KLayout report database."""
+    root = ElementTree.parse(path).getroot()
+    names = category_rules(root, path)
+    found = []
+    for item in root.iter("item"):
+        rule = item_rule(item, names, path)
+        points = []
+        for value in item.iter("value"):
+            points += [(float(x), float(y)) for x, y in NUMBER_PAIR.findall(value.text or "")]
+        if not points:
+            raise ValueError("%s: a %s marker with no shape" % (path, rule))
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        found.append((rule, (min(xs), min(ys), max(xs), max(ys))))
+    return found
+
+
+def read_stock(path):
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+
+
+def deck_finished(log_path):
+    with open(log_path) as handle:
+        return re.search(r"^Total elapsed:", handle.read(), re.M) is not None
 
 
 def signoff_stock(folder):
@@ -60,8 +107,8 @@ def signoff_stock(folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="full-die DRC markers against sign-off's stock rules")
-    parser.add_argument("--lyrdb", help="report of the kit's deck on the whole die")
+    parser = argparse.ArgumentParser(description="DRC markers against sign-off's stock rules")
+    parser.add_argument("--lyrdb", help="report of the kit's deck")
     parser.add_argument("--log", help="the deck's log, which must have finished")
     parser.add_argument("--stock", help="file of the rules that sign-off counted as stock")
     parser.add_argument("--write-stock", help="write the stock rules of the runs given to this file")
@@ -81,15 +128,12 @@ def main():
                                                                              args.write_stock))
             return 0
         if args.stock:
-            with open(args.stock) as handle:
-                stock |= {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+            stock |= read_stock(args.stock)
         if not stock:
             raise ValueError("no stock rules given")
         if not args.lyrdb or not args.log:
             raise ValueError("--lyrdb and --log are needed")
-        with open(args.log) as handle:
-            log = handle.read()
-        if not re.search(r"^Total elapsed:", log, re.M):
+        if not deck_finished(args.log):
             raise ValueError("%s: the deck did not finish" % args.log)
         counts = full_die_counts(args.lyrdb)
     except (OSError, ValueError, KeyError, ElementTree.ParseError) as error:
@@ -103,12 +147,12 @@ def main():
         print("%-20s %9d  %s" % (rule, counts[rule], "yes" if known else "no"))
         if not known:
             faults.append(rule)
-    print("%d markers in %d rules on the whole die, against %d stock rules"
+    print("%d markers in %d rules, against %d stock rules"
           % (sum(counts.values()), len(counts), len(stock)))
     if faults:
         print("FAIL  rules with markers that no sign-off run counted as stock: %s" % ", ".join(faults))
         return 1
-    print("PASS  every rule with a marker on the whole die is one that sign-off counted as stock")
+    print("PASS  every rule with a marker is one that sign-off counted as stock")
     return 0
 
 
