@@ -113,7 +113,9 @@ GRADE_SDC   := $(ECO_SOURCE)/constraints/$(GRADE)_flow.sdc
 # 1.0 GHz part, and SLVT priced at 10% more area in place of 40%
 GRADE_SYNTH := SYNTH_SDC=$(abspath $(GRADE_SDC)) SYNTH_CORE_UNCERTAINTY=127.3 SYNTH_LEAK_PRICE=0.1
 
-GRADE_FLOW := SPARE_CELLS=1
+# Spare groups placed by the flow, and the port buffers held beside their pins
+# through repair
+GRADE_FLOW := SPARE_CELLS=1 HOLD_PORT_BUFFERS=1
 
 GRADE_NETLIST ?= $(GRADE_BUILD)/synth/$(TOP).v
 GRADE_OUT      = $(FLOW_WORK)/results/asap7/$(TOP)/$(GRADE)
