@@ -57,6 +57,7 @@ help:
 	@echo "drc-windows      the kit's DRC deck on the windows that sign-off's drc never drew"
 	@echo "drc-windows-fault  the window check on a GDS with an M2 spacing error"
 	@echo "drc-windows-list  the list of undrawn windows, rewritten from the run record"
+	@echo "grade-drc-windows  the same check on the windows that the grade's own sign-off run did not draw"
 	@echo "clean-layout     remove the layout build"
 	@echo "ci               checks of every landing"
 
@@ -202,11 +203,12 @@ DRC_WINDOWS       := $(BUILD)/checks/drc_windows
 DRC_WINDOWS_FAULT := $(BUILD)/checks/drc_windows_fault
 DRC_WINDOWS_GDS   ?= $(BUILD)/flow/results/asap7/$(TOP)/eco/6_final.gds
 DRC_WINDOWS_DEF   ?= $(BUILD)/flow/results/asap7/$(TOP)/eco/6_final.def
+DRC_WINDOWS_LIST  ?= --windows signoff/drc_undrawn_windows.txt
 DRC_FAULT_WINDOW  := 112
 DRC_MACRO_LEFS    := $(foreach macro,fakeram_256x128 fakeregfile_32x46 fakeram7_128x64,\
                        --lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 DRC_WINDOWS_CHECK  = $(PYTHON_EXE) signoff/drc_windows.py --def $(DRC_WINDOWS_DEF) $(DRC_MACRO_LEFS) \
-                       --grid 16x16 --windows signoff/drc_undrawn_windows.txt \
+                       --grid 16x16 $(DRC_WINDOWS_LIST) \
                        --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
                        --stock signoff/drc_stock_rules.txt --jobs 4 --timeout 1800
 
@@ -225,6 +227,12 @@ drc-windows-fault:
 	grep -q '^judged  window $(DRC_FAULT_WINDOW)  M2.S.1 ' $(DRC_WINDOWS_FAULT)/check.txt
 	grep -q '^FAIL  windows $(DRC_FAULT_WINDOW):' $(DRC_WINDOWS_FAULT)/check.txt
 	@echo "drc-windows-fault: the check failed on M2.S.1 in window $(DRC_FAULT_WINDOW)"
+
+# The 1.1 GHz grade's windows that its own whole sign-off run did not draw
+.PHONY: grade-drc-windows
+grade-drc-windows:
+	$(MAKE) drc-windows DRC_WINDOWS=$(GRADE_BUILD)/checks/drc_windows DRC_WINDOWS_GDS=$(GRADE_OUT)/6_final.gds \
+	  DRC_WINDOWS_DEF=$(GRADE_OUT)/6_final.def DRC_WINDOWS_LIST='--undrawn-from $(BUILD)/signoff/$(GRADE)'
 
 # The list is committed; this rewrites it from the run record
 drc-windows-list:

@@ -298,14 +298,15 @@ def shape_sets(layout):
     return {key: value for key, value in sets.items() if value}
 
 
-def compare_clips(die, run_folder):
+def match_clips(die, run_folder, quiet=False):
     """Match each clip of a sign-off drc run to the window whose own clip holds
-    the same shapes."""
+    the same shapes; return the windows matched and the count that differ."""
     paths = sorted(glob.glob(os.path.join(run_folder, "drc", "window*.gds")),
                    key=lambda path: int(re.sub(r"\D", "", os.path.basename(path))))
     if not paths:
         raise ValueError("%s: no window clips in drc/" % run_folder)
     matched = 0
+    windows = set()
     for path in paths:
         theirs = db.Layout()
         theirs.read(path)
@@ -325,11 +326,19 @@ def compare_clips(die, run_folder):
             if differences == 0:
                 break
         shapes = sum(len(value) for value in their_sets.values())
-        print("%-14s window %3d  %7d shapes  %s" % (os.path.basename(path), best[0], shapes,
-                                                     "same" if best[1] == 0 else "%d differ" % best[1]))
+        if not quiet:
+            print("%-14s window %3d  %7d shapes  %s" % (os.path.basename(path), best[0], shapes,
+                                                         "same" if best[1] == 0 else "%d differ" % best[1]))
         matched += best[1] == 0
-    print("%d of %d of sign-off's clips equal this script's clip of their window" % (matched, len(paths)))
-    return 0 if matched == len(paths) else 1
+        windows.add(best[0])
+    return windows, len(paths) - matched
+
+
+def compare_clips(die, run_folder):
+    windows, differing = match_clips(die, run_folder)
+    count = len(windows) + differing
+    print("%d of %d of sign-off's clips equal this script's clip of their window" % (count - differing, count))
+    return 0 if not differing else 1
 
 
 # ------------------------------------------------------------------------------
@@ -350,6 +359,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="deck runs at a time")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for one deck run")
     parser.add_argument("--compare", help="a sign-off run folder whose window clips are compared with these")
+    parser.add_argument("--undrawn-from", help="check the windows that this sign-off run's drc did not draw")
     args = parser.parse_args()
 
     start = time.monotonic()
@@ -358,9 +368,18 @@ def main():
         die = Die(args.gds, args.def_file, args.lef, columns, rows)
         if args.compare:
             return compare_clips(die, args.compare)
-        if not (args.windows and args.deck and args.stock and args.out):
-            raise ValueError("--windows, --deck, --stock and --out are needed")
-        windows = read_window_list(args.windows)
+        if not ((args.windows or args.undrawn_from) and args.deck and args.stock and args.out):
+            raise ValueError("--windows or --undrawn-from, --deck, --stock and --out are needed")
+        if args.undrawn_from:
+            # Every clip must be matched exactly, or a window could be taken
+            # for drawn that was not
+            drawn, differing = match_clips(die, args.undrawn_from, quiet=True)
+            if differing:
+                raise ValueError("%d clips of %s match no window of this layout exactly" % (differing, args.undrawn_from))
+            windows = sorted(set(range(columns * rows)) - drawn)
+            print("%s drew %d windows; the other %d are checked" % (args.undrawn_from, len(drawn), len(windows)))
+        else:
+            windows = read_window_list(args.windows)
         if args.select:
             chosen = [int(word) for word in args.select.split(",")]
             if set(chosen) - set(windows):
