@@ -5,14 +5,14 @@
 
 OCC_BUILD   ?= build/occ
 OCC_SEED    ?= 1
-OCC_PERIODS ?= 1000 2034.5
+OCC_PERIODS ?= 909 1000 2034.5
 OCC_CELLS    = tests/cells/asap7_cells.sv rtl/clock_gate.sv rtl/clock_mux.sv
 OCC_SIM      = poppy sim --top occ_tb --timescale 1ps/1fs --seed $(OCC_SEED)
 
 .PHONY: occ-sim occ-fault
 
 # ------------------------------------------------------------------------------
-# RTL, both clock periods
+# RTL, the clock periods of both grades
 # ------------------------------------------------------------------------------
 
 occ-sim:
