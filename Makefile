@@ -151,14 +151,15 @@ grade-equiv-layout:
 # From a clean checkout: the Release 1.0 base layout as it was built (its
 # timing run and repair stage included, and its DEF held to the released
 # one), then the Release 1.1 ECO on it, a timing run and repair stage on the
-# ECO layout, the hand-off views, the whole sign-off run and the own checks,
-# which read sign-off's parasitics; then the 1.1 GHz grade from synthesis to
-# GDS, a timing run whose parasitics its views read, its whole run, views
-# check, own checks and the routed netlist against the 1.1 RTL. A timing run
+# ECO layout, the hand-off views, the whole sign-off run, the own checks,
+# which read sign-off's parasitics, and the undrawn DRC windows; then the 1.1
+# GHz grade from synthesis to GDS, a timing run whose parasitics its views
+# read, its whole run, views check, own checks, the routed netlist against the
+# 1.1 RTL and the DRC windows that its whole run did not draw. A timing run
 # ahead of a repair stage only feeds it, so its verdict does not stop the
 # build; the whole run after the last repair is the judgement. The whole runs
 # and the checks after them all run even if one of them fails, and make fails
-# at the end.
+# at the end. The views' sessions, one a mode and corner, run four at a time.
 BASE_PARASITICS  := $(BUILD)/layout/so_base_timing/parasitics
 GRADE_TIMING     := $(BUILD)/layout/so_grade_timing
 ECO_TIMING       := $(BUILD)/layout/so_eco_timing
@@ -175,18 +176,18 @@ signoff:
 	signoff run signoff/$(TOP).toml --only slack,electrical --out $(ECO_TIMING) || true
 	$(MAKE) eco-repair ECO_PARASITICS=$(ECO_TIMING)/parasitics
 	signoff run signoff/$(TOP).toml --only slack --out $(BUILD)/layout/so_final || true
-	$(MAKE) views VIEWS_SPEF=$(FINAL_PARASITICS)
+	$(MAKE) -j4 views VIEWS_SPEF=$(FINAL_PARASITICS)
 	$(MAKE) grade-synth grade-finish
 	signoff run signoff/$(GRADE).toml --only slack,electrical --out $(GRADE_TIMING) || true
-	$(MAKE) grade-views VIEWS_SPEF=$(GRADE_TIMING)/parasitics
+	$(MAKE) -j4 grade-views VIEWS_SPEF=$(GRADE_TIMING)/parasitics
 	status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
-	$(MAKE) -k views-check views-check-faults VIEWS_SPEF=$(FINAL_PARASITICS) || status=1; \
+	$(MAKE) -k -j4 views-check views-check-faults VIEWS_SPEF=$(FINAL_PARASITICS) || status=1; \
 	$(MAKE) -k own-checks own-checks-faults occ-sim occ-fault lanes2-sim mutant-proof mutant-proof-fault \
-	  base-check-fault eco-equiv-fault || status=1; \
+	  base-check-fault eco-equiv-fault drc-windows drc-windows-fault || status=1; \
 	signoff run signoff/$(GRADE).toml || status=1; \
-	$(MAKE) -k grade-views-check grade-views-check-faults VIEWS_SPEF=$(GRADE_TIMING)/parasitics || status=1; \
-	$(MAKE) -k grade-own-checks grade-own-checks-faults grade-equiv-layout || status=1; \
+	$(MAKE) -k -j4 grade-views-check grade-views-check-faults VIEWS_SPEF=$(GRADE_TIMING)/parasitics || status=1; \
+	$(MAKE) -k grade-own-checks grade-own-checks-faults grade-equiv-layout grade-drc-windows || status=1; \
 	exit $$status
 
 # Sign-off's drc draws 52 of the die's 256 windows a run, weighted by the

@@ -13,3 +13,17 @@ chem,setup_slack_ns,0.023384
 chem,synth_cells,38947
 chem,timed_endpoints,55861
 chem,wire_length_um,250040
+chem_1100,bench_cycles_per_vector,8
+chem_1100,cell_area_um2,7170.01
+chem_1100,core_area_um2,24161.3
+chem_1100,die_area_um2,24837.4
+chem_1100,excepted_endpoints,1388
+chem_1100,exceptions,54
+chem_1100,hold_slack_ns,0.012648
+chem_1100,max_delays_ns,2.9435
+chem_1100,period_ns,0.909
+chem_1100,power_mw,74.2001
+chem_1100,setup_slack_ns,0.023504
+chem_1100,synth_cells,39367
+chem_1100,timed_endpoints,55861
+chem_1100,wire_length_um,251987
