@@ -17,10 +17,11 @@ requirements and the changed sections, added cases 19 and 20. A review of
 the transmit underflow count of Release 1.1, again with only the requirements
 and the changed sections, added cases 21 to 27. A reading of the Release 1.1
 RTL against the text on coefficient writes and log words added cases 28 and
-29. Each row gives the failing case, its severity, the fix taken into the
-specification, and the bench run, script or make target that covers it. Bench
-runs are named by their plusargs (``test=...``), as the sign-off report names
-them.
+29. A review of the 1.1 GHz grade's timing plan, with only the requirements,
+the grade's limits and that plan, added cases 30 to 41. Each row gives the
+failing case, its severity, the fix taken into the specification, and the
+bench run, script or make target that covers it. Bench runs are named by their
+plusargs (``test=...``), as the sign-off report names them.
 
 2 Findings
 ==========
@@ -332,3 +333,140 @@ The findings are listed below in the order they were raised.
        shadow, and the load in port_correct, which takes ring_coef ahead of
        cal_coef; a directed simulation with the write on the swap edge logged
        the computed value while port 1 ran with the written one
+   * - 30
+     - Useful skew and SLVT take hold margin from the registers that fail
+       setup. Delaying ``acc_i[25]`` by 48 ps at SS costs about 50 ps of hold on
+       its short path from ``a_sum_i[25]``, the plan's SLVT estimate already
+       left hold at +7.1 ps at SS and -1.0 ps at FF, and the M2 endpoints at
+       +17.0 ps at FF fall to about +3 ps once their lane registers are SLVT,
+       where a hold buffer lengthens the failing path into the same pin.
+     - serious
+     - No useful skew. Setup comes from synthesis at 0.909 ns, and SLVT goes
+       only where the layout repair needs it (Specification, section 11.8).
+     - sign-off's whole run of chem_1100 (run 10): setup +23.5 ps and hold
+       +12.6 ps in all three modes at SS, TT and FF, SLVT 6.47%, no useful
+       skew and no repair on the routed database
+   * - 31
+     - Hold in shift was not reported. In shift clk_test reaches every scan
+       register through the OCC multiplexers and the ring clock select, so
+       links between trees would see a skew that the 80 ps target, set within
+       one clock, does not bound.
+     - moderate
+     - Hold is signed off in all three modes, and the repair's constraints hold
+       the shift paths. The chains stay within one clock domain, so no scan
+       link crosses trees and no lockup latch is needed. The skew between the
+       trees in shift is stated as bounded by no target (Specification,
+       sections 10 and 11.8).
+     - sign-off's whole run of chem_1100 (run 10), hold in shift +12.6 ps at FF
+       and +31.1 ps at SS. The skew between the clk_core, clk_cnv and ring
+       trees in shift stays open, with no target and no check.
+   * - 32
+     - The relation between clk_test and clk_core was never stated. At 10 ns
+       and 0.909 ns their edges come 1 ps apart, so any path timed between
+       them by its clocks fails.
+     - moderate
+     - Stated for each mode: case analysis on test_mode and scan_en decides
+       which clock reaches each register, the place-and-route constraints make
+       clk_test physically exclusive with the PLL clocks, and the only paths
+       between clk_test and a PLL clock (``test_double_pulse`` into the OCCs,
+       and the bridge crossings in capture) carry a bound of one core period
+       with hold cut (Specification, section 11.8).
+     - sign-off's whole run of chem_1100 (run 10): no hold check between
+       clk_test and a PLL clock in any mode, and the bounded paths at
+       +527.7 ps or more at SS
+   * - 33
+     - The static drop was not addressed. Macro power rises from 33.0 to
+       36.3 mW and switching by 10%, so the grade fails if Release 1.1 sat above
+       about 2.73%, and activity from a run at 1 GHz gives cell power about 10%
+       low.
+     - moderate
+     - The drop is measured on the grade with its macro power, and the
+       activity's source is stated (Specification, section 11.8).
+     - sign-off's whole run of chem_1100 (run 10): 1.81% (12.7 mV) against 3%.
+       The activity comes from the workload bench run with clk_core at 1 ns,
+       as sign-off notes.
+   * - 34
+     - Synchronizer MTBF was not recomputed. Each two-flop synchronizer into
+       clk_core loses 91 ps of resolution time and samples 1.1 times as
+       often, so its MTBF falls by 1.1 e^(91 ps / tau), about 100 times at
+       tau = 20 ps.
+     - moderate
+     - Stated as not recomputed, with the factor (Specification, section
+       11.8).
+     - open. The project has no resolution-time constant for the kit's
+       flip-flops, so no MTBF is given for either grade.
+   * - 35
+     - The cell comparison set the grade's first placement (44,508 cells)
+       against the final Release 1.1 layout (44,295, with 3,191 hold buffers).
+       Like for like the grade would end near 48,000 cells and 52%
+       utilization.
+     - moderate
+     - Final layout against final layout, with the first placement beside
+       them (Specification, section 11.8). The grade ends with 45,175 placed
+       cells, 2% more than Release 1.1.
+     - sign-off's whole run of chem_1100 (run 10). The utilization check of
+       the final layout (about 50.5% of the L) is pending.
+   * - 36
+     - The 48 ps of skew headroom was measured at midway arrivals without
+       saying so. On derated arrivals the spread is about 58 ps and the
+       headroom about 22 ps, and a 48 ps capture delay buys only about 46 ps
+       of setup after the early derate, short of -64.9 and -55.9 ps.
+     - moderate
+     - Skew is defined as the spread of the midway arrivals at the register
+       clock pins at SS, with both headroom figures and the setup credit
+       given. No useful skew is used (Specification, section 11.8).
+     - document change only. Sign-off's whole run of chem_1100 (run 10)
+       closed without useful skew.
+   * - 37
+     - The plan's +119 ps on the far side of the worst paths' registers holds
+       for single registers, not for a stage. The engine's M1, M2, S1 and
+       accumulate stages fail one after another, so delaying a whole stage's
+       capture moves its deficit to the next, and no step of the flow sets
+       register clock arrivals.
+     - moderate
+     - Useful skew is dropped from the levers of the engine and port_correct,
+       with the reason (Specification, section 11.8).
+     - document change only. Sign-off's whole run of chem_1100 (run 10)
+       closed without useful skew.
+   * - 38
+     - The stage budget takes 60 ps of clock to output and 30 ps of setup,
+       while five of the eleven failing classes launch in 74 to 93 ps and
+       setup reaches 38.6 ps, so the 655 ps budget is up to about 30 ps
+       optimistic for launching registers of large fanout such as
+       ``m1_coef``.
+     - minor
+     - The budget is stated for a lightly loaded SDFH, and the 93.1 ps of
+       ``m1_coef`` is given as 33 ps over it (Specification, section 11.8).
+     - document change only
+   * - 39
+     - The macro margins (+489.3 and +508.4 ps, the 239.8 ps clock to output
+       of u_cal and the 50 ps hold time of the history write data) read as
+       measured, but rest on typical-only abstract models.
+     - minor
+     - Marked as estimates from the typical-only models with their 10% derate
+       (Specification, section 11.8).
+     - document change only
+   * - 40
+     - Hold is repaired to 15 ps, yet 69 endpoints sign off below +15 ps
+       (worst +13.0 ps) with no word on the gap.
+     - minor
+     - Stated: the flow repairs to 15 ps on its own estimate of the wires,
+       after the clock tree and at global routing, and the detailed route and
+       sign-off's extraction move some endpoints below it. Sign-off requires
+       0 ps over the 8 ps hold uncertainty (Specification, section 11.8).
+     - sign-off's whole run of chem_1100 (run 10), hold +12.6 ps at FF
+   * - 41
+     - Figures in core cycles that must cover a slower clock shrink by 9.1%
+       in ns at 0.909 ns (minimum reset lengths, link timeouts), and the OCC
+       pulse count had been simulated at 1 ns only.
+     - minor
+     - Derived again (Specification, section 11.8). The minimum reset lengths
+       stand. The FIFO link's SETTLE gives 14.5 ns against 12.7 ns. The bridge
+       link's 48 cycles (43.6 ns) fall short of the 44.5 ns bound, but an old
+       acknowledge can act no earlier than the 50th core edge after the
+       release (45.5 ns), one edge after the latest edge at which the lead
+       sees it fall.
+     - ``make grade-occ-netlist`` (the OCC netlist run with
+       CORE_PERIOD_PS=909) and ``make occ-sim`` (the RTL at 909 ps among its
+       periods) for the pulse count. The SETTLE figures rest on the
+       derivation alone.

@@ -1809,6 +1809,282 @@ nor moves, and is released only where the router finds its wire too close to
 a new cell or wire. The record of run 08 gives the counts of cells and
 nets that changed and the timing before and after.
 
+11.8 1.1 GHz grade timing plan
+------------------------------
+
+The 1.1 GHz grade (chem_1100) runs clk_core at 0.909 ns, with a setup
+uncertainty of 27.3 ps (3% of the period) and a hold uncertainty of 8 ps. The
+other clocks, port budgets, derates and crossing schemes are those of the
+1.0 GHz part, and each bound of one core period follows the new period. The
+grade is built from synthesis of the Release 1.1 RTL. Its outline, pins, macro
+placement, power grid and clock tree plan stay as in Release 1.1 (sections 11.1
+to 11.5), so the grade drops into the same place on the chip and only the
+standard cells, their places and the routing change.
+
+The logic budget per core stage, derived as in section 11.6, is listed below.
+
+==========================================================  ===========
+Item                                                        ps
+==========================================================  ===========
+period                                                      909
+setup uncertainty, 3%                                       -27.3
+skew                                                        -80
+setup time of an SDFH at SS                                 -30
+derate of the unshared clock tree, 5% of 190 ps per side    -19
+clock to output and logic, derated                          752.7
+clock to output and logic, nominal (752.7 / 1.05)           717
+clock to output of an SDFH at SS                            -60
+logic budget per stage, nominal                             about 655
+==========================================================  ===========
+
+A stage thus holds about 85 ps less logic than at 1.0 GHz. The clock to output
+and setup time are those of a lightly loaded SDFH. A launching register with a
+large fanout leaves less logic, for example ``m1_coef``, whose clock to output
+on the Release 1.1 layout is 93.1 ps, 33 ps over the budget.
+
+11.8.1 Release 1.1 layout at 0.909 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed Release 1.1 layout was timed at 0.909 ns with sign-off's SS
+extraction of it, the SS libraries in LVT, RVT and SLVT, propagated clocks and
+the grade's func and capture constraints. The same runs at 1.000 ns reproduce
+the Release 1.1 sign-off figures. At 0.909 ns the worst clk_core setup slack is
+-64.9 ps, 245 endpoints fail and the total negative slack is -5,533 ps, the
+same in func and capture. The worst path of each class is listed below, in ps
+at SS with the derates applied and 27.3 ps of uncertainty on each core path.
+The skew column is the capture latency plus the reconvergence credit less the
+launch latency, and the crossing bounds ignore clock latency and uncertainty.
+
+==============================  =======  =====  =====  =====  ====  =====  =====  ======
+Class                           Failing  Clock  Logic  Cells  Wire  Setup  Skew   Slack
+                                         to Q
+==============================  =======  =====  =====  =====  ====  =====  =====  ======
+engine accumulate, a_sum in     8        60.9   820.0  28     3.3   30.5   -31.9  -64.9
+port_correct rounding           7        74.2   815.3  28     3.0   30.1   -20.6  -61.6
+port_correct multiplier         33       67.3   806.8  22     5.8   30.5   -29.3  -58.0
+engine accumulate loop          9        82.6   798.7  27     3.1   38.6   -14.6  -55.9
+cal_update error products       32       66.7   813.8  25     6.6   25.4   -18.0  -48.8
+engine lane product (M2)        26       52.4   818.7  25     2.9   27.4   -26.9  -46.6
+engine four-lane sum (S1)       15       75.1   787.1  27     2.4   28.6   -32.8  -44.3
+engine partial products (M1)    100      93.1   763.1  20     5.8   30.2   -33.7  -44.1
+cal_update real and imag sums   10       71.0   794.5  24     3.5   29.0   -17.7  -34.2
+egress probe sum                3        84.4   754.9  23     2.1   29.9   -29.1  -18.8
+cal_update port resolve         2        62.8   768.7  23     8.6   36.6   -20.2  -15.2
+pilot_corr ring sums            0        112.0  652.2  15     6.1   24.1   -31.4  +55.9
+clock gate enables              0        107.3  397.0  7      17.4  58.3   -50.3  +251.5
+SRAM setup, u_hist0 write data  0        133.6  201.7  4      7.8   50.0   +0.8   +489.3
+SRAM clock to output, u_cal     0        239.8  59.7   1      2.3   22.9   -48.5  +508.4
+crossing, ingress word          0        112.9  219.4  5      2.4   18.4   ..     +555.8
+ring node, bridge response      0        52.9   112.9  3      0.8   27.7   ..     +714.6
+==============================  =======  =====  =====  =====  ====  =====  =====  ======
+
+The lane partial products run from ``m1_coef`` and ``m1_sample`` to the lane
+registers ``ii``, ``iq``, ``qi`` and ``qq``, and the correction multiplier of
+port_correct from ``sample`` and ``sample_coef``. Each failing class is limited
+by logic depth, a ripple carry of full adder (FAx1) and majority (MAJx2) cells
+in an adder or a multiplier's sum tree. The wire adds 2 to 9 ps and no failing
+path touches a macro pin. Skew costs 15 to 34 ps, because the launching
+register sits on a later branch of the tree than the capturing one and the
+reconvergence credit does not give back the whole derate.
+
+The macro paths keep a wide margin, but their figures are estimates. The
+macros have typical-only abstract models, timed at all corners with the 10%
+derate of section 11.6, so the +489.3 ps and +508.4 ps above, the 239.8 ps
+clock to output of u_cal and the 50 ps hold time of the history write data
+(which carries three hold buffers) all rest on them. The SRAM clock pins are
+reached at 245 to 249 ps against a register mean of 220 ps, which costs the
+clock-to-output paths about 50 ps.
+
+Each crossing bound of one core period is 91 ps tighter, and all 236 crossing
+endpoints in func (229 in capture, where the reset ports are constant) still
+pass. The ingress words arrive within 335 ps, the Gray pointers and counts
+within 221 ps and the held bridge request within 202 ps. The egress FIFO words
+keep +1,756.6 ps on their clk_cnv bound, the reset ports +748.3 ps,
+``test_double_pulse`` +568.2 ps and the ring domain more than 4.4 ns.
+
+Hold does not depend on the core period. On the Release 1.1 layout it is
++13.0 ps at FF and +33.3 ps at SS in func and capture, thin on the scan links
+and a few short data paths, as listed below.
+
+============================================  =======  =======  ==========
+Class at FF                                   Below    Below    Worst (ps)
+                                              +15 ps   +20 ps
+============================================  =======  =======  ==========
+scan links (SI pins)                          67       1,682    +13.0
+pilot_corr, calibration SRAM read data        1        11       +14.5
+engine hand-off and coefficient pipeline      1        26       +14.7
+engine lane product (M2)                      0        2        +17.0
+slot_sched                                    0        7        +18.5
+SRAM write data and addresses                 0        0        +21.8
+============================================  =======  =======  ==========
+
+The flow repairs hold to a margin of 15 ps on its own estimate of the wires,
+after the clock tree and again at global routing. The detailed route and
+sign-off's extraction then move some endpoints below it, so the repaired paths
+sign off between about +13 and +20 ps at FF. The 15 ps is a repair target,
+and sign-off requires 0 ps over the 8 ps hold uncertainty.
+
+The Release 1.1 layout has 3,191 hold buffers (7.2% of the cells), 1,872 of
+them on scan links. A link launched by an SLVT flip-flop carries 1.02 hold
+buffers on average (888 links between SLVT flip-flops) against 0.07 for a link
+between RVT flip-flops (6,620 links), because the clock to output of an SDFHx1 at FF falls from 47.6 ps in
+RVT to 33.5 ps in SLVT. To see what SLVT can recover and what it costs in
+hold, the 3,885 cells on the failing paths that were not yet SLVT (of 4,572
+cells with negative slack, 501 of them flip-flops) were changed to SLVT in
+place, on the same layout and wires. The results are listed below.
+
+======================================  ==================  ==================
+Figure                                  Release 1.1 layout  Failing-path cells
+                                                            in SLVT
+======================================  ==================  ==================
+SLVT cells                              2,740 (6.19%)       6,625 (15.0%)
+worst clk_core setup at SS              -64.9 ps            +7.0 ps
+failing setup endpoints                 245                 0
+worst hold at FF                        +13.0 ps            -1.0 ps
+hold endpoints below +15 ps at FF       69                  294
+worst hold at SS                        +33.3 ps            +7.1 ps
+======================================  ==================  ==================
+
+SLVT alone closes the layout in this estimate, with 7 ps to spare and within
+the 25% limit, but leaves about 225 more hold endpoints to repair, mostly scan
+links between SLVT flip-flops.
+
+11.8.2 Levers
+~~~~~~~~~~~~~
+
+The levers of each failing class are listed below.
+
+==============================  ========  ==============================================
+Classes                         Short by  Levers
+                                (ps)
+==============================  ========  ==============================================
+engine M1, M2, S1, accumulate   44 to 65  synthesis at 0.909 ns with faster adder
+                                          structures in the lane products, the lane sum
+                                          and the 26-bit accumulate, SLVT on the carry
+                                          chains
+port_correct                    58 to 62  the same
+cal_update                      15 to 49  faster adders, SLVT, sizing of the slow
+                                          selects (an AO222x2 of 91 ps on the worst
+                                          path)
+egress probe sum                19        SLVT, or useful skew alone here, since the
+                                          hand-off registers before it keep +682 ps
+all other classes               ..        none, with the macro pin channels kept at 50%
+                                          density so that the SRAM paths stay short
+==============================  ========  ==============================================
+
+Wire does not limit these classes, and the placement density is set to keep
+it so. The faster adders and larger cells add area where the engines and
+port_correct sit, and the density there must stay near the 50.5% of the
+grade's first placement rather than rise with the cell count.
+
+Useful skew is not used. Skew is measured at SS on the register clock pins,
+each arrival taken midway between its early and late values, against the
+80 ps target of section 11.4. On the Release 1.1 tree these arrivals span
+210.9 to 242.8 ps (mean 220.2 ps), which leaves 48 ps of the target, or about
+22 ps on derated arrivals (the latest late against the earliest early). A
+capture delay of 48 ps buys only about 46 ps of setup after the early derate,
+short of both accumulate classes, and the engine's M1, M2, S1 and accumulate
+stages fail one after another, so delaying the capture of a whole stage moves
+its deficit to the next. Useful skew and SLVT also take hold margin from the
+same registers. Delaying ``acc_i[25]`` by 48 ps would cost about 50 ps of hold
+on its short path from ``a_sum_i[25]``, and the M2 endpoints at +17.0 ps would
+fall to about +3 ps once their launching lane registers are SLVT, where a hold
+buffer lengthens the failing path into the same pin. The grade therefore takes
+its setup from synthesis at the new period and puts SLVT only where the layout
+repair needs it.
+
+11.8.3 Clocks, modes and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the sign-off modes clk_test and the PLL clocks are separated by case
+analysis on ``test_mode`` and ``scan_en``, without clock groups, as follows:
+
+* In func both are 0. The OCC multiplexers pass the PLL clocks, the ring clock
+  select passes clk_ring and clk_test reaches no register.
+* In shift both are 1. clk_test reaches every scan register through the OCC
+  multiplexers and the ring clock select, and clk_core and clk_cnv reach only
+  the five registers of their own OCC.
+* In capture ``test_mode`` is 1 and ``scan_en`` 0. clk_core and clk_cnv reach
+  the core and converter registers through their OCC gates, and clk_test
+  reaches the ring domain (ring node, ring side of reg_bridge and tap write
+  ports).
+
+Two kinds of path join clk_test and a PLL clock. ``test_double_pulse``, timed
+to clk_test at the port, reaches the OCC registers in every mode, and in
+capture the crossings between the ring side and the core (section 9.1) lie
+between clk_test and clk_core. Each carries a bound of one core period that
+ignores clock latency, with hold cut, so none is timed by the clock edges,
+which at 10 ns and 0.909 ns come as close as 1 ps. The place-and-route
+constraints leave ``test_mode`` and ``scan_en`` free, so that repair sees the
+paths of all three modes together, and declare clk_test physically exclusive
+with clk_core, clk_cnv and clk_ring, since they meet only at the OCC
+multiplexers and the ring clock select.
+
+Hold is signed off in func, shift and capture at SS, TT and FF. The scan
+chains stay inside one clock domain (section 10), so no scan link crosses from
+one tree to another and no lockup latch is needed. The 80 ps target bounds the
+skew within each tree, not between the clk_core, clk_cnv and ring trees when
+clk_test drives all three in shift. That skew is bounded by no target and is
+left open. The only paths between those trees are the crossings, whose hold is
+cut at D pins that shift never selects.
+
+Figures of sections 9.2 to 9.4 that count core cycles against a slower clock
+were derived again at 0.909 ns. The minimum reset lengths stand, since their
+crossing term is one core period and T_slowest of rst_core_n falls with it.
+The FIFO link's ``SETTLE`` of 16 core cycles gives 14.5 ns against the 12.7 ns
+that the acknowledge can take to be seen low (4 clk_cnv periods, 3 core
+periods and two crossings of 909 ps). The bridge link's 48 cycles give 43.6 ns
+against 44.5 ns, but the lead's port synchronizer and request register add two
+edges. An acknowledge left high from the previous round can therefore act no
+earlier than the 50th core edge after the release (45.5 ns), one edge after
+the latest edge at which the lead sees it fall, and the count still never acts
+in operation. The OCC pulse count was simulated with clk_core at 0.909 ns.
+
+The MTBF of the synchronizers is not recomputed. Each two-flop synchronizer
+into clk_core has 91 ps less resolution time and samples 1.1 times as often,
+so its MTBF falls by a factor of 1.1 e^(91 ps / tau). The kit gives no
+resolution-time constant tau for its flip-flops, so no MTBF is given for either
+grade and this stays open.
+
+11.8.4 Outcome
+~~~~~~~~~~~~~~
+
+Synthesis of the Release 1.1 RTL at 0.909 ns, with 100 ps of margin over the
+27.3 ps uncertainty (127.3 ps on clk_core) and SLVT priced at 10% more area
+(40% for Release 1.1), gave 39,374 cells and a worst estimate of -103 ps.
+Built from it, the classes that failed on the Release 1.1 layout by up to
+65 ps met after layout with SLVT on 6.47% of the cells, so the SLVT lever
+above was hardly needed. Which changes of the netlist gained the time (adder
+structures, sizing) was not analysed. No useful skew and no repair on the
+routed database were used. The figures of run 10 are compared with Release 1.1 below,
+final layout against final layout, with the grade's first placement beside
+them.
+
+====================================  ===========  ============  ===============
+Figure                                Release 1.1  Grade, first  Grade, final
+                                                   placement     layout
+====================================  ===========  ============  ===============
+placed cells                          44,295       44,508        45,202
+SLVT share                            6.19%        8.2%          6.47% (2,923)
+utilization of the L                  52.0%        50.5%         52.1%
+worst clk_core setup at SS            +23.4 ps     +37 ps        +23.5 ps
+                                                   (ideal
+                                                   clocks)
+worst hold at FF                      +13.0 ps     ..            +12.6 ps
+clk_core insertion at SS, derated     269.8 ps     ..            268.3 ps
+clk_core skew at SS                   38.5 ps      ..            38.5 ps
+static IR drop                        1.74%        ..            1.81% (12.7 mV)
+power at the workload                 70.66 mW     ..            74.20 mW
+====================================  ===========  ============  ===============
+
+The final layout holds 462 spare cells in 33 groups, as Release 1.1 does.
+Sign-off's whole run passed its 30 checks, its slack check in func, shift
+and capture at SS, TT and FF, and the own checks passed on the same layout.
+The drop is taken with the grade's macro power. The power uses the switching
+activity of the workload bench run with clk_core at 1 ns, as sign-off notes,
+so it may count the switching power of the core cells at 0.909 ns up to about
+10% low. The drop of 1.81% leaves 1.19 points below the 3% limit for that.
+
 12 Verification
 ===============
 
