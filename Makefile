@@ -58,6 +58,7 @@ help:
 	@echo "drc-windows-fault  the window check on a GDS with an M2 spacing error"
 	@echo "drc-windows-list  the list of undrawn windows, rewritten from the run record"
 	@echo "grade-drc-windows  the same check on the windows that the grade's own sign-off run did not draw"
+	@echo "grade-layout-picture  picture of the grade's routed L for the integration notes"
 	@echo "clean-layout     remove the layout build"
 	@echo "ci               checks of every landing"
 
@@ -234,6 +235,12 @@ drc-windows-fault:
 grade-drc-windows:
 	$(MAKE) drc-windows DRC_WINDOWS=$(GRADE_BUILD)/checks/drc_windows DRC_WINDOWS_GDS=$(GRADE_OUT)/6_final.gds \
 	  DRC_WINDOWS_DEF=$(GRADE_OUT)/6_final.def DRC_WINDOWS_LIST='--undrawn-from $(BUILD)/signoff/$(GRADE)'
+
+# The grade's routed L for the integration notes, spare groups marked
+.PHONY: grade-layout-picture
+grade-layout-picture:
+	$(MAKE) layout-picture LAYOUT_DEF=$(GRADE_OUT)/6_final.def LAYOUT_PICTURE=doc/$(GRADE)_layout.png \
+	  LAYOUT_MARKED='{eco_spare_*}'
 
 # The list is committed; this rewrites it from the run record
 drc-windows-list:

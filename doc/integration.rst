@@ -524,3 +524,65 @@ Group  Placed at     Tie cell (um)
 31     grid          (127.278, 42.930)
 32     grid          (126.846, 70.740)
 =====  ============  ==================
+
+13 The 1.1 GHz grade
+====================
+
+chem_1100 is a faster grade of the same block for parts whose core PLL runs
+at 1.1 GHz. It holds Release 1.1's function and RTL and drops into the same
+place on the chip: the outline, pins, pin order, macros, supply pins, modes
+and the clocks other than clk_core are those of Release 1.1, and sign-off
+holds the outline, pins, pin order and ports to the Release 1.1 DEF. Its
+layout is its own, built from synthesis at a core period of 909 ps (Llanes-
+CHEM Specification, section 11.8), so cell places, the clock tree and the
+spare groups' places differ. The module is still ``chem``, and the grade's
+views carry its name, as listed below.
+
+==========================================  ==================================
+View                                        File
+==========================================  ==================================
+abstract                                    views/chem_1100.lef
+timing models, per mode at SS and FF        views/chem_1100_MODE_CORNER.lib
+netlists, SPEF, standalone SDC, GDS         ``make grade-views``
+==========================================  ==================================
+
+The chip's constraints for the grade set clk_core to 909 ps with 27.3 ps of
+setup uncertainty. Each bound of one core period in the block's constraints
+(the crossings, ``test_double_pulse`` and the reset ports) follows that
+period. The port budgets, drivers and loads are those of section 6.
+
+The grade's cost against Release 1.1 is listed below, from sign-off's whole
+runs and the own checks (run 10).
+
+====================================  ===============  ===============
+Figure                                Release 1.1      chem_1100
+====================================  ===============  ===============
+setup slack at SS, every mode         +23.4 ps         +23.5 ps
+hold slack at FF, every mode          +13.0 ps         +12.6 ps
+power at the workload, TT             70.66 mW         74.20 mW
+leakage, TT                           0.97 mW          0.97 mW
+SLVT share of cells                   6.19%            6.47%
+placed cells (spare cells included)   44,295           45,202
+utilization of the L                  52.0%            52.1%
+static IR drop                        1.74% (12.2 mV)  1.81% (12.7 mV)
+clk_core insertion at SS, derated     269.8 ps         268.3 ps
+clk_test insertion in shift, derated  302.4 ps         337.7 ps
+clk_core skew at SS                   38.5 ps          38.5 ps
+longest scan chain, against mean      586, 1.087       585, 1.085
+====================================  ===============  ===============
+
+The power uses the workload bench's switching activity, which runs clk_core
+at 1 ns, so the switching power of the core cells at 909 ps may be up to
+about 10% higher. clk_test's insertion in shift is 12 ps under the 350 ps
+target with the 5% late derate.
+
+The bridge link reset's settle count of 48 core cycles still never acts in
+operation at 909 ps, with one core edge to spare against the longest
+crossing bounds (Llanes-CHEM Specification, section 11.8). The minimum reset
+lengths at the ports stand.
+
+The routed L of the grade is drawn below, cells and clock nets shown, with
+its 33 spare groups marked.
+
+.. image:: chem_1100_layout.png
+   :alt: Routed layout of chem_1100
