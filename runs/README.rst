@@ -125,3 +125,14 @@ for hold, in ps, on the worst clock. Area is the standard-cell area in um2.
      - 44,295
      - 7,153
      - 09_release_1_1.rst
+   * - 10
+     - 45ac307
+     - grade chem_1100, whole sign-off
+     - +23.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 45,202
+     - 7,170
+     - 10_grade_1100.rst
