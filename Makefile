@@ -160,7 +160,9 @@ grade-equiv-layout:
 # ahead of a repair stage only feeds it, so its verdict does not stop the
 # build; the whole run after the last repair is the judgement. The whole runs
 # and the checks after them all run even if one of them fails, and make fails
-# at the end. The views' sessions, one a mode and corner, run four at a time.
+# at the end. The views' sessions, one a mode and corner, run four at a time,
+# and the grade's views check and its fault run share one make, since two
+# would build the same port timing files at once.
 BASE_PARASITICS  := $(BUILD)/layout/so_base_timing/parasitics
 GRADE_TIMING     := $(BUILD)/layout/so_grade_timing
 ECO_TIMING       := $(BUILD)/layout/so_eco_timing
@@ -187,7 +189,7 @@ signoff:
 	$(MAKE) -k own-checks own-checks-faults occ-sim occ-fault lanes2-sim mutant-proof mutant-proof-fault \
 	  base-check-fault eco-equiv-fault drc-windows drc-windows-fault || status=1; \
 	signoff run signoff/$(GRADE).toml || status=1; \
-	$(MAKE) -k -j4 grade-views-check grade-views-check-faults VIEWS_SPEF=$(GRADE_TIMING)/parasitics || status=1; \
+	$(MAKE) -k -j4 views-check views-check-faults $(GRADE_VARS) VIEWS_SPEF=$(GRADE_TIMING)/parasitics || status=1; \
 	$(MAKE) -k grade-own-checks grade-own-checks-faults grade-equiv-layout grade-drc-windows || status=1; \
 	exit $$status
 
