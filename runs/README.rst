@@ -136,3 +136,14 @@ for hold, in ps, on the worst clock. Area is the standard-cell area in um2.
      - 45,202
      - 7,170
      - 10_grade_1100.rst
+   * - 11
+     - f2566c8
+     - release 1.2, both grades
+     - +23.4, +23.5
+     - 0
+     - +13.0, +12.6
+     - 0
+     - 0
+     - 44,295, 45,202
+     - 7,153, 7,170
+     - 11_release_1_2.rst
