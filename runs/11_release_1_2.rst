@@ -85,8 +85,8 @@ moved away under the other. Run alone on the same build it found every
 fault, and commit 010d3fd runs both in one make. These are the failures of
 ``make signoff`` at f2566c8.
 
-CI (``make ci``) passed on a clean clone of commit b810208 in 14 minutes,
-with its 20 steps.
+CI (``make ci``) passed with its 20 steps on clean clones of commit b810208
+(14 minutes) and of commit 5cbb21e, which records this run (13 minutes).
 
 4 Not judged
 ============
