@@ -65,6 +65,9 @@ CLOCK_MODES    ?= func shift capture
 CLOCK_BUILD     = $(CHECK_BUILD)/clocks
 SIGNOFF_SPEF   ?= $(BUILD)/signoff/$(PART)/parasitics
 
+# Mode constraints of the part, named PREFIX_MODE.sdc
+CHECK_SDC_PREFIX ?= $(ECO_SOURCE)/constraints/$(PART)
+
 # Parasitics: spef reads sign-off's extraction of each corner and otherwise
 # extracts once (ASAP7 has one set of rules); placement estimates them on a
 # layout that is not yet routed, which is for development only.
@@ -85,7 +88,7 @@ clock-check: eco-source
 	    elif [ -f $$spef ]; then rc="CHECK_RC=spef CHECK_SPEF=$$spef"; \
 	    elif [ -f $(CLOCK_BUILD)/extracted.spef ]; then rc="CHECK_RC=spef CHECK_SPEF=$(CLOCK_BUILD)/extracted.spef"; \
 	    else rc="CHECK_RC=extract CHECK_SPEF_OUT=$(CLOCK_BUILD)/extracted.spef"; fi; \
-	    $(call clock_run,$${corner},$${mode},$(ECO_SOURCE)/constraints/$(PART)_$${mode}.sdc,$$rc) || status=1; \
+	    $(call clock_run,$${corner},$${mode},$(CHECK_SDC_PREFIX)_$${mode}.sdc,$$rc) || status=1; \
 	    if [ -f $(CLOCK_BUILD)/$${corner}_$$mode.txt ]; then cat $(CLOCK_BUILD)/$${corner}_$$mode.txt; \
 	    else tail -n 3 $(CLOCK_BUILD)/$${corner}_$$mode.log; status=1; fi; \
 	    echo; \
@@ -191,7 +194,8 @@ scan-flush-fault: scan-chains
 # ------------------------------------------------------------------------------
 
 RESET_BUILD = $(CHECK_BUILD)/reset
-RESET_RTL_FILES   = tests/cells/asap7_cells.sv $(shell $(CHECK_PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_SOURCE)/design.json'))['files']))")
+CHECK_DESIGN ?= $(ECO_SOURCE)/design.json
+RESET_RTL_FILES   = tests/cells/asap7_cells.sv $(shell $(CHECK_PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['files']))")
 
 reset-x: reset-x-rtl reset-x-netlist
 

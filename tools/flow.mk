@@ -36,6 +36,10 @@ CTS_TOOL_ARGS := -max_slew 60 -max_skew 50
 # redoes a stage; the content stamps below do that.
 FLOW_LISTED_HOOKS := pins.tcl macros.tcl tapcell.tcl pdn.tcl global_route_pre.tcl
 
+# A derivative with macros of its own places them by its own script, which
+# the flow runs in place of flow/macros.tcl
+MACRO_SCRIPT ?=
+
 orfs = $(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(1) \
   WORK_HOME=$(2) \
@@ -47,6 +51,7 @@ orfs = $(MAKE) --no-print-directory -C $(2) -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)' \
   $(if $(filter-out base,$(FLOW_VARIANT)),FLOW_VARIANT=$(FLOW_VARIANT)) $(FLOW_SETTINGS) \
+  $(if $(MACRO_SCRIPT),MACRO_PLACEMENT_TCL=$(abspath $(MACRO_SCRIPT)) -o $(abspath $(MACRO_SCRIPT))) \
   -o $(2)/results/asap7/$(TOP)/$(FLOW_VARIANT)/1_2_yosys.v -o $(2)/results/asap7/$(TOP)/$(FLOW_VARIANT)/1_2_yosys.sdc \
   $(foreach hook,$(FLOW_LISTED_HOOKS),-o $(dir $(1))$(hook))
 
@@ -98,7 +103,7 @@ floorplan_FILES    := $(addprefix flow/,outline.tcl geometry.tcl floorplan.tcl s
 floorplan_SECTIONS := Floorplan
 
 macros_FROM  := 2_2_floorplan_macro
-macros_FILES := flow/macros.tcl
+macros_FILES := flow/macros.tcl $(MACRO_SCRIPT)
 
 tapcell_FROM  := 2_3_floorplan_tapcell
 tapcell_FILES := flow/tapcell.tcl
@@ -124,11 +129,13 @@ finish_FROM     := 6_1_fill
 finish_FILES    := flow/final_timing.tcl flow/gds_pins.py
 finish_SECTIONS := Finish
 
-# Scripts that their targets run afresh on every call. Any other file of flow/
-# must belong to a stage.
+# Scripts that their targets run afresh on every call, and those that only a
+# derivative's flow runs, stamped there by the stage that runs them. Any other
+# file of flow/ must belong to a stage.
 FLOW_CALLED := $(addprefix flow/,config.mk check_floorplan.py eco.tcl picture.tcl report_timing.tcl write_def.tcl \
   eco_function.tcl eco_patch_cells.py eco_compare.py)
-FLOW_UNSTAGED := $(filter-out $(FLOW_CALLED) $(foreach stage,$(FLOW_STAGES),$($(stage)_FILES)), \
+FLOW_DERIVATIVE := flow/macros_h512.tcl
+FLOW_UNSTAGED := $(filter-out $(FLOW_CALLED) $(FLOW_DERIVATIVE) $(foreach stage,$(FLOW_STAGES),$($(stage)_FILES)), \
   $(wildcard flow/*.tcl flow/*.py flow/*.txt flow/*.mk))
 $(if $(FLOW_UNSTAGED),$(error $(FLOW_UNSTAGED) read by no stage in tools/flow.mk))
 
@@ -251,9 +258,12 @@ layout-picture:
 	@size=$$(stat -c %s $(LAYOUT_PICTURE)); echo "layout-picture: $(LAYOUT_PICTURE), $$size bytes"; \
 	  if [ $$size -gt 300000 ]; then echo "layout-picture: over 300 kB"; exit 1; fi
 
+# A derivative gives its macros as --macro WRAPPER:MASTER[:ORIENTATION] words
+FLOORPLAN_MACROS ?=
+
 floorplan-check:
 	$(PYTHON) flow/check_floorplan.py --def $(PLACED) --config flow/config.mk --pin-order flow/pin_order.txt \
-	  --lef $(FLOW_HOME)/platforms/asap7/lef
+	  --lef $(FLOW_HOME)/platforms/asap7/lef $(FLOORPLAN_MACROS)
 
 flow-elapsed:
 	@$(ORFS) elapsed
