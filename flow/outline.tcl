@@ -46,13 +46,25 @@ set core_area  [expr {($grown_area + $macro_area) * 100.0 / $::env(OUTLINE_UTILI
 # Square box less the north-east notch
 # ------------------------------------------------------------------------------
 
-set notch_share [expr {$::env(OUTLINE_NOTCH_WIDTH) * $::env(OUTLINE_NOTCH_HEIGHT)}]
-set side        [expr {sqrt($core_area / (1.0 - $notch_share))}]
+# A notch of fixed size in microns (OUTLINE_NOTCH_WIDTH_UM and _HEIGHT_UM)
+# takes whole sites and rows of at least that size, and the box grows around
+# it. Otherwise the notch is a share of the box.
+if {[info exists ::env(OUTLINE_NOTCH_WIDTH_UM)] && $::env(OUTLINE_NOTCH_WIDTH_UM) ne ""} {
+  set notch_width  [expr {ceil($::env(OUTLINE_NOTCH_WIDTH_UM) / $site_width - 1e-6) * $site_width}]
+  set notch_height [expr {ceil($::env(OUTLINE_NOTCH_HEIGHT_UM) / $row_height - 1e-6) * $row_height}]
+  set side         [expr {sqrt($core_area + $notch_width * $notch_height)}]
 
-set width        [expr {ceil($side / $site_width) * $site_width}]
-set height       [expr {ceil($side / $row_height) * $row_height}]
-set notch_width  [expr {round($width * $::env(OUTLINE_NOTCH_WIDTH) / $site_width) * $site_width}]
-set notch_height [expr {round($height * $::env(OUTLINE_NOTCH_HEIGHT) / $row_height) * $row_height}]
+  set width  [expr {ceil($side / $site_width) * $site_width}]
+  set height [expr {ceil($side / $row_height) * $row_height}]
+} else {
+  set notch_share [expr {$::env(OUTLINE_NOTCH_WIDTH) * $::env(OUTLINE_NOTCH_HEIGHT)}]
+  set side        [expr {sqrt($core_area / (1.0 - $notch_share))}]
+
+  set width        [expr {ceil($side / $site_width) * $site_width}]
+  set height       [expr {ceil($side / $row_height) * $row_height}]
+  set notch_width  [expr {round($width * $::env(OUTLINE_NOTCH_WIDTH) / $site_width) * $site_width}]
+  set notch_height [expr {round($height * $::env(OUTLINE_NOTCH_HEIGHT) / $row_height) * $row_height}]
+}
 
 # A frozen outline replaces the estimate: width, height, notch width, notch height
 if {[info exists ::env(OUTLINE_FROZEN)] && $::env(OUTLINE_FROZEN) ne ""} {
