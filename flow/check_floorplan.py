@@ -225,7 +225,20 @@ def main():
                         help="utilization tolerance in points of percent")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--chain-spread", type=float, default=1.1)
+    parser.add_argument("--macro", action="append", default=[], metavar="WRAPPER:MASTER[:ORIENTATION]",
+                        help="a macro to expect in place of the seven of Release 1.1, orientation as R0, R180, MY or MX")
     args = parser.parse_args()
+
+    macros = MACROS
+    if args.macro:
+        turn = {value: key for key, value in ORIENT_NAMES.items()}
+        macros = []
+        for word in args.macro:
+            fields = word.split(":")
+            if len(fields) not in (2, 3) or (len(fields) == 3 and fields[2] not in turn):
+                print("FAIL  bad macro setting %s" % word)
+                return 1
+            macros.append((fields[0], fields[1], turn[fields[2]] if len(fields) == 3 else None))
 
     faults = []
 
@@ -339,9 +352,9 @@ def main():
     # Macros: orientation and the channel in front of the pin edge
     channel = float(config["MACRO_CHANNEL"])
     macro_boxes = {}
-    for wrapper, master, orient in MACROS:
+    for wrapper, master, orient in macros:
         found = [name for name, (m, x, y, o) in design.components.items()
-                 if m == master and re.match(r"^%s[./]" % wrapper, name)]
+                 if m == master and re.match(r"^%s[./]" % re.escape(wrapper), name)]
         if len(found) != 1:
             fault("expected one %s in %s, found %d" % (master, wrapper, len(found)))
             continue
