@@ -146,6 +146,79 @@ grade-equiv-layout:
 	$(MAKE) grade-equiv GRADE_NETLIST=$(GRADE_EQUIV)
 
 # ------------------------------------------------------------------------------
+# 512-vector history derivative
+# ------------------------------------------------------------------------------
+
+# chem_h512 keeps 512 history vectors per engine in two SRAMs, nine macros in
+# all. Its changed and new modules in h512/rtl are laid over a copy of the
+# Release 1.1 sources, its bench files in h512/tb over the copy's bench, and
+# its design.json names the copied files. It is built from synthesis at 1.0
+# GHz in a flow variant of its own, on an L of its own around the notch of
+# Release 1.1 and with its own macro placement. h512-TARGET runs a target with
+# the derivative's settings.
+H512        := chem_h512
+H512_DIR    ?= h512
+H512_BUILD  := $(BUILD)/$(H512)
+H512_SOURCE := $(H512_BUILD)/source
+H512_SDC    := $(H512_SOURCE)/constraints/$(TOP)_flow.sdc
+
+.PHONY: h512-source
+h512-source: eco-source
+	rm -rf $(H512_SOURCE).new && mkdir -p $(H512_SOURCE).new
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/constraints $(H512_SOURCE).new/
+	cp $(H512_DIR)/rtl/*.sv $(H512_SOURCE).new/rtl/
+	if [ -d $(H512_DIR)/tb ]; then cp -r $(H512_DIR)/tb/. $(H512_SOURCE).new/tb/; fi
+	sed -e 's#"rtl/#"$(H512_SOURCE)/rtl/#' -e 's#"tb/#"$(H512_SOURCE)/tb/#' -e 's#"tb"#"$(H512_SOURCE)/tb"#' \
+	  -e 's#"constraints/#"$(H512_SOURCE)/constraints/#' $(H512_DIR)/design.json > $(H512_SOURCE).new/design.json
+	mkdir -p $(H512_SOURCE)
+	rsync -rc --delete $(H512_SOURCE).new/ $(H512_SOURCE)/
+	rm -rf $(H512_SOURCE).new
+
+# Synthesis as for Release 1.1 at 1.0 GHz, against the copy's constraints
+H512_SYNTH := SYNTH_SDC=$(abspath $(H512_SDC))
+
+# The notch keeps the size of Release 1.1's, since it holds the same PHY, and
+# the box grows around it. Spare groups and held port buffers as in the grade.
+H512_FLOW := SPARE_CELLS=1 HOLD_PORT_BUFFERS=1 OUTLINE_FROZEN= OUTLINE_NOTCH_WIDTH_UM=54.432 \
+  OUTLINE_NOTCH_HEIGHT_UM=62.100
+
+# Each engine's two history banks, the tap macros and the calibration SRAM as
+# the floorplan check expects them
+H512_MACROS := --macro u_hist0.u_low:fakeram_256x128:MY --macro u_hist0.u_high:fakeram_256x128:R0 \
+  --macro u_hist1.u_low:fakeram_256x128:MX --macro u_hist1.u_high:fakeram_256x128:R180 \
+  --macro u_tap0a:fakeregfile_32x46 --macro u_tap0b:fakeregfile_32x46 \
+  --macro u_tap1a:fakeregfile_32x46 --macro u_tap1b:fakeregfile_32x46 \
+  --macro u_cal:fakeram7_128x64
+
+H512_NETLIST ?= $(H512_BUILD)/synth/$(TOP).v
+H512_OUT      = $(FLOW_WORK)/results/asap7/$(TOP)/$(H512)
+
+H512_VARS = PART=$(H512) FLOW_VARIANT=$(H512) SYNTH_DIR=$(H512_BUILD)/synth NETLIST=$(H512_NETLIST) \
+  SDC=$(H512_SDC) SDC_FILES="$$(ls $(H512_SOURCE)/constraints/*.sdc | sort | tr '\n' ' ')" \
+  RTL_FILES="$$(ls $(H512_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" \
+  SYNTH_SETTINGS='$(H512_SYNTH)' FLOW_SETTINGS='$(H512_FLOW)' MACRO_SCRIPT=flow/macros_h512.tcl \
+  FLOORPLAN_MACROS='$(H512_MACROS)' \
+  FINAL_DIR=$(H512_OUT) VIEWS_DIR=$(H512_BUILD)/views CHECK_BUILD=$(H512_BUILD)/checks \
+  CHECK_SDC_PREFIX=$(H512_SOURCE)/constraints/$(TOP) CHECK_DESIGN=$(H512_SOURCE)/design.json \
+  CORE_PERIOD_PS=1000
+
+h512-%: h512-source
+	$(MAKE) $* $(H512_VARS)
+
+# A netlist of the derivative's layout, spare cells left out, against its RTL
+# with the hints of its synthesis: the placed one (STAGE=3_3_place_gp) or the
+# routed one
+H512_STAGE ?= 6_final
+H512_EQUIV := $(H512_BUILD)/equiv_netlist/$(TOP)_$(H512_STAGE).v
+
+.PHONY: h512-equiv-layout
+h512-equiv-layout:
+	mkdir -p $(dir $(H512_EQUIV))
+	$(PYTHON) signoff/remove_spares.py eco_spare_ \
+	  $(if $(filter 6_final,$(H512_STAGE)),$(H512_OUT)/6_final.v,$(FLOW_WORK)/$(TOP)_$(H512)_$(H512_STAGE).v) $(H512_EQUIV)
+	$(MAKE) h512-equiv H512_NETLIST=$(H512_EQUIV)
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
