@@ -2158,3 +2158,279 @@ not:
 utilization over the L, insertion delay, skew, the SLVT share, clock pin slew,
 chain lengths, a scan flush through every chain, and a four-state reset
 simulation in which no control output is unknown after reset.
+
+13 512-vector history derivative
+================================
+
+The derivative ``chem_h512`` is the slice for emulator chips whose channel
+models have longer delay spreads. It keeps a history of 512 vectors per engine,
+a delay span of 4.17 us in place of 2.08 us, and is hardened as a level of its
+own with top module ``chem``. Its function, clocks, modes, ports and port
+names, LANES = 4, ring protocol, converter protocols, calibration and
+throughput (one vector per 8 core cycles, 7 cluster-taps per engine per slot)
+are those of Release 1.1, the transmit underflow count included. Only the
+history, the tap word's delay field, the ID register, the macros, the outline
+and the layout differ. Its locked limits are those of chem at 1.0 GHz with
+nine macros, at most 96,000 cells and 12 mW for each of the four history
+macros in the drop analysis.
+
+13.1 History banks
+------------------
+
+Each engine keeps its 512 history vectors in two fakeram_256x128 macros, the
+low bank for history addresses 0 to 255 and the high bank for 256 to 511. Bit
+8 of a 9-bit history address selects the bank and bits [7:0] are the macro
+address, so a bank holds 256 consecutive vectors of the circular history. The
+history write pointer and the slot pointer are 9 bits wide and wrap at 512.
+
+The slot schedule of section 5.1 is unchanged. In slot cycle 0 the engine
+writes the slot's vector into the bank that the write pointer selects, and in
+each of the seven tap cycles it reads one word from the bank that the tap's
+address selects. A bank is a single-port macro, and in each cycle the engine
+either writes one bank or reads one bank, never both, so a tap read and the
+history write never meet on one macro in the same cycle. The other bank of
+the engine takes no enable in that cycle and holds its last read data. Both
+engines write the same vector at the same address.
+
+A tap whose history address is the one written in its own slot (delay 0)
+reads the new vector, as in Release 1.1, since the write comes first in the
+slot.
+
+13.2 Read path
+--------------
+
+The engine's history address register of stage H1 (section 5.3) is 9 bits
+wide. Its bit 8 and the enable give each bank's chip enable through one gate
+in the bank wrapper, and the same edge that starts the read loads a bank
+select register with bit 8. In stage H2 a 96-bit two-way select, driven by
+that register, passes the read data of the bank that was read to the H2
+sample register of the engine. The select stands at the read data pins of
+the two macros, and the select register stands beside it, so the select
+reaches its 96 gates before the macros' data.
+
+The budget of the read path at SS, against the 1.0 GHz period with the
+margins of section 11.6, is listed below.
+
+==========================================================  ===========
+Item                                                        ps
+==========================================================  ===========
+period                                                      1000
+setup uncertainty, 3%                                       -30
+skew                                                        -80
+macro clock to output, with the 10% derate                  -240
+wire from the data pins to the select                       -10
+select, an AO22 or a multiplexer in LVT, derated            -40
+wire from the select to the H2 register                     -20
+setup time of an SDFH at SS                                 -30
+slack                                                       about 550
+==========================================================  ===========
+
+The select costs about 50 ps of a stage that keeps over 500 ps, so the H2
+register needs no SLVT. The select register's fanout of 96 is buffered in two
+levels, about 80 ps at SS from its clock edge, well before the data. At FF
+the select register and the H2 register are fed from registers of the same
+engine on the same leaves, so hold on the select is an ordinary register path
+for the hold repair. The chip enables gain one gate on the address path,
+which keeps more than 600 ps against the macros' 50 ps setup.
+
+13.3 Fill count and tap word
+----------------------------
+
+The fill counter is 10 bits wide and saturates at 512. Slot n after the core
+reset (counting from 0) has a count of min(n + 1, 512), and a tap whose delay
+is not below the count contributes zero, as in section 5.5. A tap of delay 255
+thus contributes from slot 255 on, delay 256 from slot 256 on and delay 511
+from slot 511 on. The count passes 256 without a change in behaviour, and a
+core reset clears it and the write pointer, so every delay is masked again
+until the history behind it has been written.
+
+The tap word keeps its 92 bits and its layout of section 3.2, with bit 89,
+reserved in Release 1.1, as bit 8 of the delay, as listed below.
+
+================  ================  ==========================================
+Word              Bits              Field
+================  ================  ==========================================
+tap, 92 bits      [87:80]           delay bits [7:0]
+..                [88]              probe, 0 or 1
+..                [89]              delay bit 8, so the delay is 0 to 511
+..                [91:90]           reserved, stored as written, ignored
+================  ================  ==========================================
+
+A Release 1.1 tap word whose reserved bits are zero has the same delay here.
+The history address of a tap is the slot pointer less the delay, modulo 512.
+Taps of one slot may use either bank in any mix, and a tap bank swap
+(section 5.6) changes the tap words only at a slot boundary, whatever banks
+their reads use.
+
+13.4 Registers
+--------------
+
+The register changes are listed below. Every other register and field is as
+in the Llanes-CHEM Interface Specification.
+
+===========  =======  ===================================================
+Register     Bits     Change
+===========  =======  ===================================================
+ID           [15:8]   0x01, history of 512 vectors (0x00 in Release 1.1)
+TAP_DATA2    [25]     tap word bit 89, delay bit 8 (reserved before)
+TAP_DATA2    [27:26]  tap word bits [91:90], reserved
+===========  =======  ===================================================
+
+13.5 Floorplan
+--------------
+
+The nine macros are placed from the data flow of each engine, as sketched
+below on the plan's outline. Each engine's two history macros face each other
+across one shared pin channel of 20 um, twice the channel of section 11.2, so
+that the read data pins of both banks lie at the channel's open end beside the
+96-bit select, and the engine's lanes sit in front of that end. The address,
+enable and clock pins are at the channel's closed end and the write data pins
+in its middle.
+
+::
+
+     y=172 +----------------------------------------+
+           |HL|  20  |HH|T0a T0b                    |   notch 54.4 x 62.1
+           |  |chan. |  |   engine 0 T stages       |   (PHY)
+           |  |      |  |                 .. cnv_tx pins
+     y=110 |  |      |  |   port_correct  +---------+-------------------+
+           +--+ sel  +--+   FIFOs, egress | cnv_rx pins                 |
+           |     engine 0 lanes            |        engine 1 lanes   sel|
+           | u_cal                         |                  +--+    +--+
+           |      pilot_corr, cal_update   |                  |HH| 20 |HL|
+           |  core_regs           T1b T1a  |                  |  |chan|  |
+           | ring_node                     |                  |  |    |  |
+     y=0   +-------------------------------+------------------+--+----+--+
+          x=0           ring pins      x=118                         x=172
+
+Engine 0 has its banks in the north-west corner, the low bank (HL) flush with
+the west and north edges with its pins east and the high bank (HH) facing it,
+both with their read data at the south end, where the channel opens toward
+the engine's lanes. Its tap macros stand on the north edge east of the high
+bank, pins east. Engine 1 has its banks in the south-east corner, the low bank
+flush with the east and south edges with its pins west and the high bank
+facing it, both with their read data at the north end, where the channel
+opens toward the strip under the notch and the lanes west of it. Its tap
+macros stand on the south edge west of the high bank, pins west. The
+calibration SRAM stays on the west edge, centred in the free part below the
+engine 0 banks. The converter FIFOs, port_correct and egress stay at the
+notch's inner corner between the two engines, as in section 11.2, so only the
+slot vector and the accumulator buses cross the die.
+
+The macro orientations and offsets are listed below. Each macro keeps its
+pin channel, a soft blockage during global placement as in section 11.2, and
+the 2 um row halo.
+
+=============  ===========  ===========  ==============================================
+Macro          Orientation  Pins         Place
+=============  ===========  ===========  ==============================================
+u_hist0 low    MY           east         flush with the west and north edges
+u_hist0 high   R0           west         flush north, 20 um east of the low bank
+u_tap0a        MY           east         north edge, 2 um east of the high bank
+u_tap0b        MY           east         north edge, beside the u_tap0a channel
+u_hist1 low    MX           west         flush with the east and south edges
+u_hist1 high   R180         east         flush south, 20 um west of the low bank
+u_tap1a        R0           west         south edge, 2 um west of the high bank
+u_tap1b        R0           west         south edge, beside the u_tap1a channel
+u_cal          MY           east         west edge, centred below the engine 0 banks
+=============  ===========  ===========  ==============================================
+
+13.6 Outline
+------------
+
+The notch holds the same PHY as in Release 1.1, so its size is fixed at
+54.432 x 62.100 um (1,008 sites by 230 rows, at least 54.4 x 62.1 um), and
+the box grows around it. The core area is sized as in section 11.1, steps 1
+to 4, with the macro area of the nine macros, 6,387.6 um2 (4 x 16.72 x 84.0,
+4 x 6.08 x 16.8 and 16.72 x 21.6). The box side is then the square root of the
+L core area plus the notch area, snapped up to whole sites and rows. The notch
+does not scale with the box, since the 35% and 40% proportions of section
+11.1 would leave a larger notch than the PHY needs and the L near 50%.
+
+The plan's estimate, from Release 1.1's placed standard cell area of about
+7,230 um2 with about 30 um2 for the bank selects, is listed below. The outline
+that the derivative's first netlist gives is entered in section 13.11.
+
+==================================  ================
+Item                                Plan estimate
+==================================  ================
+standard cells after tree, repair   7,260 um2
+macros                              6,387.6 um2
+L core area at 52%                  26,250 um2
+notch                               54.432 x 62.100 um, 3,380 um2
+box                                 about 172.2 x 172.2 um
+die (1.08 um margin)                about 174.3 x 174.4 um, 26,890 um2
+==================================  ================
+
+The die is about 10% larger on a side than Release 1.1's and 8% larger in
+area. The ring pins stay on the south edge, the converter pins on the
+notch's inner edges in Release 1.1's pin order, clk_core on the south edge
+below the centroid of the L and ``scan_in`` on the west edge.
+
+13.7 Power grid
+---------------
+
+The grid is that of section 11.5, with the macro grid over all nine macros.
+The drop analysis takes 12 mW for each of the four history macros, 2 mW for
+each tap macro and 1 mW for the calibration macro, 57 mW in all against 33 mW
+in Release 1.1, on top of the workload's power. Release 1.1 dropped 1.74% (12.2
+mV) at the workload. Scaling that drop with the macro power that each pair of
+history macros adds gives about 2.5% where the two banks of an engine sit side
+by side, 0.5% (3.5 mV) under the 3% limit. The two banks of a pair share the
+M8 and M7 straps above them, so the plan keeps a strap pair of M8 over each
+pair's channel and, if the first routed layout shows more than 2.5% over a
+pair, halves the M7 pitch over both pairs. The drop is measured on the routed
+layout and entered in section 13.11.
+
+13.8 Clock trees
+----------------
+
+The clock plan of section 11.4 holds. clk_core has nine macro clock pins (four
+history banks, four tap read clocks and the calibration SRAM) in place of
+seven, and clk_ring four tap write clocks. Each macro clock pin has its own
+buffer in front of it, fed from the net above the nearest register leaf. The
+trunk from the pin to the centroid and the top of each tree grow with the die,
+about 10% on a side. The insertion budget per clock and mode, from the
+Release 1.1 layout's figures with the 5% late derate plus 10% of the wire-led
+part of each tree, is listed below.
+
+==========  ======  ===================  =============  ===========
+Clock       Mode    Release 1.1 (ps)     Plan (ps)      Target (ps)
+==========  ======  ===================  =============  ===========
+clk_core    func    269.8                about 290      350
+clk_cnv     func    153.9                about 160      350
+clk_test    shift   302.4                about 330      350
+==========  ======  ===================  =============  ===========
+
+clk_test in shift is the tightest, since it passes the OCC multiplexers and the
+ring clock select and reaches every register of the larger die. If the first
+tree exceeds 335 ps there, its root buffer moves to the centroid of the L and
+the trunk to M7.
+
+13.9 Cells and timing
+---------------------
+
+The derivative adds to Release 1.1's logic the two 96-bit selects with their
+select registers, one more bit in each history address, write pointer and slot
+pointer, and one more in the fill count and each engine's copy of it, about
+300 cells. The plan estimate is about 39,250 synthesized cells and about
+45,200 placed with the spare groups, against the ceiling of 96,000. The timing
+plan is that of section 11.6 at 1.0 GHz, with the same synthesis margins.
+Synthesis of the whole derivative is entered in section 13.11.
+
+13.10 Verification
+------------------
+
+The reference model takes the delay span as its one parameter (256 for
+Release 1.1, 512 here). Its tests cover delays 0, 255, 256 and 511 and the
+fill count to 512. The derivative's testbench keeps every Release 1.1 run and
+checks against the model, in addition: taps at delays 255, 256 and 511, all
+taps of a slot in one bank and then split over both, the fill count through
+256 and 512 after a core reset, and a tap bank swap while taps read across
+the history banks' edge. The workload run measures the throughput. The runs
+with LANES = 2 are repeated on the derivative.
+
+13.11 First pass
+----------------
+
+To be entered from the derivative's first synthesis and layout.
