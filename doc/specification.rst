@@ -2174,42 +2174,46 @@ and the layout differ. Its locked limits are those of chem at 1.0 GHz with
 nine macros, at most 96,000 cells and 12 mW for each of the four history
 macros in the drop analysis.
 
-13.1 History banks
-------------------
+13.1 History halves
+-------------------
 
 Each engine keeps its 512 history vectors in two fakeram_256x128 macros, the
-low bank for history addresses 0 to 255 and the high bank for 256 to 511. Bit
-8 of a 9-bit history address selects the bank and bits [7:0] are the macro
-address, so a bank holds 256 consecutive vectors of the circular history. The
-history write pointer and the slot pointer are 9 bits wide and wrap at 512.
+low half for history addresses 0 to 255 and the high half for 256 to 511. Bit
+8 of a 9-bit history address selects the half and bits [7:0] are the macro
+address, so a half holds 256 consecutive vectors of the circular history. The
+history write pointer and the slot pointer are 9 bits wide and wrap at 512. As
+in Release 1.1, only a slot that carries a vector writes the history and
+advances the write pointer and the fill count, so delays count vectors and
+slots without a vector change neither.
 
 The slot schedule of section 5.1 is unchanged. In slot cycle 0 the engine
-writes the slot's vector into the bank that the write pointer selects, and in
-each of the seven tap cycles it reads one word from the bank that the tap's
-address selects. A bank is a single-port macro, and in each cycle the engine
-either writes one bank or reads one bank, never both, so a tap read and the
-history write never meet on one macro in the same cycle. The other bank of
-the engine takes no enable in that cycle and holds its last read data. Both
-engines write the same vector at the same address.
-
-A tap whose history address is the one written in its own slot (delay 0)
-reads the new vector, as in Release 1.1, since the write comes first in the
-slot.
+writes the slot's vector into the half that the write pointer selects, and in
+each of the seven tap cycles it reads one word from the half that the tap's
+address selects. A half is a single-port macro, and in each cycle the engine
+either writes one half or reads one half, never both, so a tap read and the
+history write never meet on one macro in the same cycle. The other half takes
+no enable in that cycle, and its data is not used. Both engines write the same
+vector at the same address. A tap whose history address is the one written in
+its own slot (delay 0) reads the new vector, as in Release 1.1, since the
+write comes first in the slot.
 
 13.2 Read path
 --------------
 
 The engine's history address register of stage H1 (section 5.3) is 9 bits
-wide. Its bit 8 and the enable give each bank's chip enable through one gate
-in the bank wrapper, and the same edge that starts the read loads a bank
+wide. Its bit 8 and the enable give each half's chip enable through one gate
+in the history wrapper, and the same edge that starts the read loads a half
 select register with bit 8. In stage H2 a 96-bit two-way select, driven by
-that register, passes the read data of the bank that was read to the H2
-sample register of the engine. The select stands at the read data pins of
-the two macros, and the select register stands beside it, so the select
-reaches its 96 gates before the macros' data.
+that register, passes the read data of the half that was read to the H2
+sample register of the engine. The select stands at the open end of the pin
+channel between the two halves, beside their read data pins, with the select
+register next to it, so the select reaches its 96 gates before the macros'
+data. Only the H2 cycle of a tap read takes the select's output, so the data
+after a write or an idle cycle is never used.
 
 The budget of the read path at SS, against the 1.0 GHz period with the
-margins of section 11.6, is listed below.
+margins of section 11.6, is listed below. The macro figures rest on the
+typical-only models with their 10% derate and are estimates.
 
 ==========================================================  ===========
 Item                                                        ps
@@ -2227,22 +2231,24 @@ slack                                                       about 550
 
 The select costs about 50 ps of a stage that keeps over 500 ps, so the H2
 register needs no SLVT. The select register's fanout of 96 is buffered in two
-levels, about 80 ps at SS from its clock edge, well before the data. At FF
-the select register and the H2 register are fed from registers of the same
-engine on the same leaves, so hold on the select is an ordinary register path
-for the hold repair. The chip enables gain one gate on the address path,
-which keeps more than 600 ps against the macros' 50 ps setup.
+levels, about 80 ps at SS from its clock edge, well before the data. The
+select register is loaded from the history address register and the H2
+register from the macros, each clocked from the engine's leaf buffers, so hold
+on the select is an ordinary register path for the hold repair. The macros'
+hold at FF rests on their typical-only clock to output and is an estimate. The
+chip enables gain one gate on the address path, which keeps more than 600 ps
+against the macros' 50 ps setup.
 
 13.3 Fill count and tap word
 ----------------------------
 
-The fill counter is 10 bits wide and saturates at 512. Slot n after the core
-reset (counting from 0) has a count of min(n + 1, 512), and a tap whose delay
-is not below the count contributes zero, as in section 5.5. A tap of delay 255
-thus contributes from slot 255 on, delay 256 from slot 256 on and delay 511
-from slot 511 on. The count passes 256 without a change in behaviour, and a
-core reset clears it and the write pointer, so every delay is masked again
-until the history behind it has been written.
+The fill counter is 10 bits wide and saturates at 512. The slot of the n-th
+vector after the core reset (counting from 0) has a count of min(n + 1, 512),
+and a tap whose delay is not below the count contributes zero, as in section
+5.5. A tap of delay 255 thus contributes from vector 255 on, delay 256 from
+vector 256 on and delay 511 from vector 511 on. The count passes 256 without a
+change in behaviour, and the write pointer wraps from 511 to 0 at vector 512,
+where a tap of delay 1 reads address 511 in the high half.
 
 The tap word keeps its 92 bits and its layout of section 3.2, with bit 89,
 reserved in Release 1.1, as bit 8 of the delay, as listed below.
@@ -2258,85 +2264,107 @@ tap, 92 bits      [87:80]           delay bits [7:0]
 
 A Release 1.1 tap word whose reserved bits are zero has the same delay here.
 The history address of a tap is the slot pointer less the delay, modulo 512.
-Taps of one slot may use either bank in any mix, and a tap bank swap
-(section 5.6) changes the tap words only at a slot boundary, whatever banks
-their reads use.
+Taps of one slot may read either half in any mix. A tap bank swap (section
+5.6) changes the tap words only at a slot boundary, whichever halves the
+reads use.
 
-13.4 Registers
---------------
+13.4 Registers and resets
+-------------------------
 
 The register changes are listed below. Every other register and field is as
-in the Llanes-CHEM Interface Specification.
+in the Llanes-CHEM Interface Specification, and no register shows the fill
+count or a pointer.
 
 ===========  =======  ===================================================
 Register     Bits     Change
 ===========  =======  ===================================================
 ID           [15:8]   0x01, history of 512 vectors (0x00 in Release 1.1)
-TAP_DATA2    [25]     tap word bit 89, delay bit 8 (reserved before)
-TAP_DATA2    [27:26]  tap word bits [91:90], reserved
+TAP_DATA2    [25]     tap word bit 89, delay bit 8, reserved before, so
+                      the delay is {TAP_DATA2 [25], TAP_DATA2 [23:16]}
+                      and the probe TAP_DATA2 [24]
 ===========  =======  ===================================================
+
+The registers that the derivative widens or adds are all in the core domain
+and are reset by rst_core_n, as listed below. rst_cnv_n and rst_ring_n alone
+leave the history, the fill count and the pointers unchanged, and the minimum
+reset lengths of section 9.4 stand, since no pipeline grows.
+
+===============================  ===========  =======================
+Register                         Reset value  Reset by
+===============================  ===========  =======================
+write pointer, 9 bits            0            rst_core_n
+slot pointer, 9 bits             0            rst_core_n
+fill count, 10 bits              0            rst_core_n
+each engine's slot count copy    0            rst_core_n
+half select, one per engine      none         loaded by every read
+===============================  ===========  =======================
 
 13.5 Floorplan
 --------------
 
 The nine macros are placed from the data flow of each engine, as sketched
-below on the plan's outline. Each engine's two history macros face each other
-across one shared pin channel of 20 um, twice the channel of section 11.2, so
-that the read data pins of both banks lie at the channel's open end beside the
-96-bit select, and the engine's lanes sit in front of that end. The address,
-enable and clock pins are at the channel's closed end and the write data pins
-in its middle.
+below on the plan's outline (core coordinates in um). Each engine's two
+history halves face each other across one shared pin channel of 20 um, twice
+the channel of section 11.2, so that the read data pins of both halves lie at
+the channel's open end beside the 96-bit select, and the engine's lanes sit in
+front of that end. The address, enable and clock pins are at the channel's
+closed end and the write data pins in its middle.
 
 ::
 
-     y=172 +----------------------------------------+
-           |HL|  20  |HH|T0a T0b                    |   notch 54.4 x 62.1
-           |  |chan. |  |   engine 0 T stages       |   (PHY)
-           |  |      |  |                 .. cnv_tx pins
-     y=110 |  |      |  |   port_correct  +---------+-------------------+
-           +--+ sel  +--+   FIFOs, egress | cnv_rx pins                 |
-           |     engine 0 lanes            |        engine 1 lanes   sel|
-           | u_cal                         |                  +--+    +--+
-           |      pilot_corr, cal_update   |                  |HH| 20 |HL|
-           |  core_regs           T1b T1a  |                  |  |chan|  |
-           | ring_node                     |                  |  |    |  |
-     y=0   +-------------------------------+------------------+--+----+--+
-          x=0           ring pins      x=118                         x=172
+     y=172 +--+------+--+--+--+--+--+----------+
+           |HL|  20  |HH|0a|  |0b|  |          |  notch 54.4 x 62.1 (PHY)
+           |  |chan. |  +--+  +--+  |          |
+     y=110 |  |      |  |  engine 0   +--------+------------------+
+     y=88  +--+-sel--+--+  T stages   | cnv_rx, cnv_tx pins        |
+           |    engine 0 lanes          FIFOs, egress, port_correct|
+           +--+                                +--+-sel--+--+     |
+           |ca|  pilot_corr, cal_update        |HH|      |HL|     |
+           +--+  core_regs    engine 1 lanes   |  | 20   |  |     |
+           | ring_node         +--+  +--+      |  |chan. |  |     |
+     y=0   +--------------------+1b+--+1a+------+--+------+--+-----+
+          x=0       ring pins  x=85      x=119               x=172
 
-Engine 0 has its banks in the north-west corner, the low bank (HL) flush with
-the west and north edges with its pins east and the high bank (HH) facing it,
+Engine 0 has its halves in the north-west corner, the low half (HL) flush with
+the west and north edges with its pins east and the high half (HH) facing it,
 both with their read data at the south end, where the channel opens toward
 the engine's lanes. Its tap macros stand on the north edge east of the high
-bank, pins east. Engine 1 has its banks in the south-east corner, the low bank
-flush with the east and south edges with its pins west and the high bank
+half, pins east. Engine 1 has its halves in the south-east corner, the low half
+flush with the east and south edges with its pins west and the high half
 facing it, both with their read data at the north end, where the channel
 opens toward the strip under the notch and the lanes west of it. Its tap
-macros stand on the south edge west of the high bank, pins west. The
+macros stand on the south edge west of the high half, pins west. The
 calibration SRAM stays on the west edge, centred in the free part below the
-engine 0 banks. The converter FIFOs, port_correct and egress stay at the
+engine 0 halves. The converter FIFOs, port_correct and egress stay at the
 notch's inner corner between the two engines, as in section 11.2, so only the
 slot vector and the accumulator buses cross the die.
 
-The macro orientations and offsets are listed below. Each macro keeps its
-pin channel, a soft blockage during global placement as in section 11.2, and
-the 2 um row halo.
+The macro orientations and places are listed below. Each macro keeps its pin
+channel, a soft blockage during global placement as in section 11.2, and the
+2 um row halo.
 
-=============  ===========  ===========  ==============================================
-Macro          Orientation  Pins         Place
-=============  ===========  ===========  ==============================================
-u_hist0 low    MY           east         flush with the west and north edges
-u_hist0 high   R0           west         flush north, 20 um east of the low bank
-u_tap0a        MY           east         north edge, 2 um east of the high bank
-u_tap0b        MY           east         north edge, beside the u_tap0a channel
-u_hist1 low    MX           west         flush with the east and south edges
-u_hist1 high   R180         east         flush south, 20 um west of the low bank
-u_tap1a        R0           west         south edge, 2 um west of the high bank
-u_tap1b        R0           west         south edge, beside the u_tap1a channel
-u_cal          MY           east         west edge, centred below the engine 0 banks
-=============  ===========  ===========  ==============================================
+=============  ===========  =====  ==============================================
+Macro          Orientation  Pins   Place
+=============  ===========  =====  ==============================================
+u_hist0 low    MY           east   flush with the west and north edges
+u_hist0 high   R0           west   flush north, 20 um east of the low half
+u_tap0a        MY           east   north edge, 2 um east of the high half
+u_tap0b        MY           east   north edge, beside the u_tap0a channel
+u_hist1 low    MX           west   flush with the east and south edges
+u_hist1 high   R180         east   flush south, 20 um west of the low half
+u_tap1a        R0           west   south edge, 2 um west of the high half
+u_tap1b        R0           west   south edge, beside the u_tap1a channel
+u_cal          MY           east   west edge, centred below the engine 0 halves
+=============  ===========  =====  ==============================================
 
-13.6 Outline
-------------
+On the plan's outline engine 0's halves span x 0 to 53.4 um and y 88.3 to
+172.3 um, its tap macros x 55.4 to 77.6 um, engine 1's halves x 118.7 to
+172.2 um and y 0 to 84 um, and its tap macros x 94.6 to 116.7 um with their
+channels from x 84.6 um. The strip between engine 1's halves and the notch is
+24 um high.
+
+13.6 Outline and pins
+---------------------
 
 The notch holds the same PHY as in Release 1.1, so its size is fixed at
 54.432 x 62.100 um (1,008 sites by 230 rows, at least 54.4 x 62.1 um), and
@@ -2344,28 +2372,42 @@ the box grows around it. The core area is sized as in section 11.1, steps 1
 to 4, with the macro area of the nine macros, 6,387.6 um2 (4 x 16.72 x 84.0,
 4 x 6.08 x 16.8 and 16.72 x 21.6). The box side is then the square root of the
 L core area plus the notch area, snapped up to whole sites and rows. The notch
-does not scale with the box, since the 35% and 40% proportions of section
-11.1 would leave a larger notch than the PHY needs and the L near 50%.
+takes about 31.6% of the box's width and 36.1% of its height, less than the
+35% and 40% of section 11.1, since it keeps the PHY's size while the box grows.
 
 The plan's estimate, from Release 1.1's placed standard cell area of about
-7,230 um2 with about 30 um2 for the bank selects, is listed below. The outline
+7,230 um2 with about 30 um2 for the half selects, is listed below. The outline
 that the derivative's first netlist gives is entered in section 13.11.
 
-==================================  ================
-Item                                Plan estimate
-==================================  ================
-standard cells after tree, repair   7,260 um2
-macros                              6,387.6 um2
-L core area at 52%                  26,250 um2
-notch                               54.432 x 62.100 um, 3,380 um2
-box                                 about 172.2 x 172.2 um
-die (1.08 um margin)                about 174.3 x 174.4 um, 26,890 um2
-==================================  ================
+====================================  ===================================
+Item                                  Plan estimate
+====================================  ===================================
+standard cells after tree, repair     7,260 um2
+macros                                6,387.6 um2
+L core area at 52%                    26,250 um2
+notch                                 54.432 x 62.100 um, 3,380 um2
+box                                   172.152 x 172.260 um
+die, 1.08 um margin                   174.312 x 174.420 um
+die bounding box                      30,404 um2
+die L                                 27,023 um2
+====================================  ===================================
 
-The die is about 10% larger on a side than Release 1.1's and 8% larger in
-area. The ring pins stay on the south edge, the converter pins on the
-notch's inner edges in Release 1.1's pin order, clk_core on the south edge
-below the centroid of the L and ``scan_in`` on the west edge.
+The die is 10.6% larger on a side than Release 1.1's (157.518 x 157.680 um),
+and its bounding box, which the chip reserves, 22.4% larger (24,837 um2). As
+in Release 1.1 the die's notch has the core's notch size and the 1.08 um
+margin runs along its inner edges, so the die is the polygon (0, 0),
+(174.312, 0), (174.312, 112.320), (119.880, 112.320), (119.880, 174.420),
+(0, 174.420) on the plan's outline.
+
+The pins keep Release 1.1's order and sides (Llanes-CHEM Interface
+Specification, section 3). The converter pins sit on the notch's inner edges,
+clk_cnv at its inner corner, and ``scan_in`` on the west edge below the
+calibration SRAM. The ring pins, clk_core, clk_ring, clk_test, the resets,
+the test controls and ``scan_out`` sit on the south edge west of engine 1's
+tap macro channels (x below 84.6 um on the plan's outline), clk_core below the
+centroid of the L. No pin lies on the north or east edges, which the macros
+fill. The pin coordinates of the layout are given in the integration notes
+with the layout.
 
 13.7 Power grid
 ---------------
@@ -2373,39 +2415,52 @@ below the centroid of the L and ``scan_in`` on the west edge.
 The grid is that of section 11.5, with the macro grid over all nine macros.
 The drop analysis takes 12 mW for each of the four history macros, 2 mW for
 each tap macro and 1 mW for the calibration macro, 57 mW in all against 33 mW
-in Release 1.1, on top of the workload's power. Release 1.1 dropped 1.74% (12.2
-mV) at the workload. Scaling that drop with the macro power that each pair of
-history macros adds gives about 2.5% where the two banks of an engine sit side
-by side, 0.5% (3.5 mV) under the 3% limit. The two banks of a pair share the
-M8 and M7 straps above them, so the plan keeps a strap pair of M8 over each
-pair's channel and, if the first routed layout shows more than 2.5% over a
-pair, halves the M7 pitch over both pairs. The drop is measured on the routed
-layout and entered in section 13.11.
+in Release 1.1, on top of the workload's power (70.7 mW at TT in Release 1.1),
+at the 0.7 V supply of the analysis. Release 1.1 dropped 1.74% (12.2 mV).
+Scaled with the total power, 127.7 mW against 103.7 mW, the drop would be
+2.14%. Scaled with the macro power alone, 57 mW against 33 mW, it would be
+3.01%, and if the worst point sits beside one history macro and the two
+halves of a pair add their currents there, up to 3.5%. The grid over the
+history halves is therefore strengthened from the first layout. The M7
+straps over both pairs and their channels run at half the core pitch (5.40
+um), so that each half has as many M7 straps of its own as one macro had in
+Release 1.1, and the M8 supply straps keep their pitch. M7 over the macros
+carries few signals, since the macros' pins are on M4 and their channels are
+routed on M2 to M6. The drop is measured on the routed layout and entered in
+section 13.11, and more M7 or a wider M8 over the pairs follows if it exceeds
+2.5%.
 
 13.8 Clock trees
 ----------------
 
 The clock plan of section 11.4 holds. clk_core has nine macro clock pins (four
-history banks, four tap read clocks and the calibration SRAM) in place of
-seven, and clk_ring four tap write clocks. Each macro clock pin has its own
-buffer in front of it, fed from the net above the nearest register leaf. The
-trunk from the pin to the centroid and the top of each tree grow with the die,
-about 10% on a side. The insertion budget per clock and mode, from the
-Release 1.1 layout's figures with the 5% late derate plus 10% of the wire-led
-part of each tree, is listed below.
+history halves, four tap read clocks and the calibration SRAM) in place of
+seven, and clk_ring four tap write clocks, two on the north edge and two on
+the south edge. In shift clk_test reaches all thirteen. Each macro clock pin
+has its own buffer in front of it, fed from the net above the nearest register
+leaf. The trunk from the pin to the centroid and the top of each tree grow
+with the die, about 10% on a side. The insertion budget per clock and mode,
+from the Release 1.1 layout's figures with the 5% late derate plus 10% of the
+wire-led part of each tree (taken as half of the insertion), is listed below.
+In capture the fast clocks pass the same OCC cells as in func, since the
+multiplexer selects the OCC's gated clock in both modes.
 
-==========  ======  ===================  =============  ===========
-Clock       Mode    Release 1.1 (ps)     Plan (ps)      Target (ps)
-==========  ======  ===================  =============  ===========
-clk_core    func    269.8                about 290      350
-clk_cnv     func    153.9                about 160      350
-clk_test    shift   302.4                about 330      350
-==========  ======  ===================  =============  ===========
+==========  =======  =================  ==========  ===========
+Clock       Mode     Release 1.1 (ps)   Plan (ps)   Target (ps)
+==========  =======  =================  ==========  ===========
+clk_core    func     269.8              about 295   350
+clk_core    capture  269.8              about 295   350
+clk_cnv     func     153.9              about 165   350
+clk_cnv     capture  153.9              about 165   350
+clk_ring    func     about 120          about 130   none
+clk_test    shift    302.4              about 330   350
+==========  =======  =================  ==========  ===========
 
 clk_test in shift is the tightest, since it passes the OCC multiplexers and the
-ring clock select and reaches every register of the larger die. If the first
-tree exceeds 335 ps there, its root buffer moves to the centroid of the L and
-the trunk to M7.
+ring clock select and reaches every register of the larger die. clk_ring has
+no insertion target, since the ring's neighbours are far and its ports carry
+5 ns budgets. If the first tree exceeds 335 ps for clk_test, its pin moves
+toward the centroid along the south edge and its top levels are routed on M7.
 
 13.9 Cells and timing
 ---------------------
@@ -2422,13 +2477,16 @@ Synthesis of the whole derivative is entered in section 13.11.
 ------------------
 
 The reference model takes the delay span as its one parameter (256 for
-Release 1.1, 512 here). Its tests cover delays 0, 255, 256 and 511 and the
-fill count to 512. The derivative's testbench keeps every Release 1.1 run and
-checks against the model, in addition: taps at delays 255, 256 and 511, all
-taps of a slot in one bank and then split over both, the fill count through
-256 and 512 after a core reset, and a tap bank swap while taps read across
-the history banks' edge. The workload run measures the throughput. The runs
-with LANES = 2 are repeated on the derivative.
+Release 1.1, 512 here). Its tests cover delays 0, 255, 256 and 511, the fill
+count to 512 and the pointer's wrap. The derivative's testbench keeps every
+Release 1.1 run and checks against the model, in addition: taps at delays
+255, 256 and 511; all taps of a slot in one half, then split over both, then
+alternating between the halves from tap to tap; the fill count through 256
+and 512 after a core reset, among them a core reset in mid-traffic with a full
+history, after which a tap of delay 511 must stay masked while its address
+holds an old vector; the write pointer's wrap at vector 512; and a tap bank
+swap while taps read across the halves' edge. The workload run measures the
+throughput. The runs with LANES = 2 are repeated on the derivative.
 
 13.11 First pass
 ----------------
