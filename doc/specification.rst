@@ -2158,3 +2158,337 @@ not:
 utilization over the L, insertion delay, skew, the SLVT share, clock pin slew,
 chain lengths, a scan flush through every chain, and a four-state reset
 simulation in which no control output is unknown after reset.
+
+13 512-vector history derivative
+================================
+
+The derivative ``chem_h512`` is the slice for emulator chips whose channel
+models have longer delay spreads. It keeps a history of 512 vectors per engine,
+a delay span of 4.17 us in place of 2.08 us, and is hardened as a level of its
+own with top module ``chem``. Its function, clocks, modes, ports and port
+names, LANES = 4, ring protocol, converter protocols, calibration and
+throughput (one vector per 8 core cycles, 7 cluster-taps per engine per slot)
+are those of Release 1.1, the transmit underflow count included. Only the
+history, the tap word's delay field, the ID register, the macros, the outline
+and the layout differ. Its locked limits are those of chem at 1.0 GHz with
+nine macros, at most 96,000 cells and 12 mW for each of the four history
+macros in the drop analysis.
+
+13.1 History halves
+-------------------
+
+Each engine keeps its 512 history vectors in two fakeram_256x128 macros, the
+low half for history addresses 0 to 255 and the high half for 256 to 511. Bit
+8 of a 9-bit history address selects the half and bits [7:0] are the macro
+address, so a half holds 256 consecutive vectors of the circular history. The
+history write pointer and the slot pointer are 9 bits wide and wrap at 512. As
+in Release 1.1, only a slot that carries a vector writes the history and
+advances the write pointer and the fill count, so delays count vectors and
+slots without a vector change neither.
+
+The slot schedule of section 5.1 is unchanged. In slot cycle 0 the engine
+writes the slot's vector into the half that the write pointer selects, and in
+each of the seven tap cycles it reads one word from the half that the tap's
+address selects. A half is a single-port macro, and in each cycle the engine
+either writes one half or reads one half, never both, so a tap read and the
+history write never meet on one macro in the same cycle. The other half takes
+no enable in that cycle, and its data is not used. Both engines write the same
+vector at the same address. A tap whose history address is the one written in
+its own slot (delay 0) reads the new vector, as in Release 1.1, since the
+write comes first in the slot.
+
+13.2 Read path
+--------------
+
+The engine's history address register of stage H1 (section 5.3) is 9 bits
+wide. Its bit 8 and the enable give each half's chip enable through one gate
+in the history wrapper, and the same edge that starts the read loads a half
+select register with bit 8. In stage H2 a 96-bit two-way select, driven by
+that register, passes the read data of the half that was read to the H2
+sample register of the engine. The select stands at the open end of the pin
+channel between the two halves, beside their read data pins, with the select
+register next to it, so the select reaches its 96 gates before the macros'
+data. Only the H2 cycle of a tap read takes the select's output, so the data
+after a write or an idle cycle is never used.
+
+The budget of the read path at SS, against the 1.0 GHz period with the
+margins of section 11.6, is listed below. The macro figures rest on the
+typical-only models with their 10% derate and are estimates.
+
+==========================================================  ===========
+Item                                                        ps
+==========================================================  ===========
+period                                                      1000
+setup uncertainty, 3%                                       -30
+skew                                                        -80
+macro clock to output, with the 10% derate                  -240
+wire from the data pins to the select                       -10
+select, an AO22 or a multiplexer in LVT, derated            -40
+wire from the select to the H2 register                     -20
+setup time of an SDFH at SS                                 -30
+slack                                                       about 550
+==========================================================  ===========
+
+The select costs about 50 ps of a stage that keeps over 500 ps, so the H2
+register needs no SLVT. The select register's fanout of 96 is buffered in two
+levels, about 80 ps at SS from its clock edge, well before the data. The
+select register is loaded from the history address register and the H2
+register from the macros, each clocked from the engine's leaf buffers, so hold
+on the select is an ordinary register path for the hold repair. The macros'
+hold at FF rests on their typical-only clock to output and is an estimate. The
+chip enables gain one gate on the address path, which keeps more than 600 ps
+against the macros' 50 ps setup.
+
+13.3 Fill count and tap word
+----------------------------
+
+The fill counter is 10 bits wide and saturates at 512. The slot of the n-th
+vector after the core reset (counting from 0) has a count of min(n + 1, 512),
+and a tap whose delay is not below the count contributes zero, as in section
+5.5. A tap of delay 255 thus contributes from vector 255 on, delay 256 from
+vector 256 on and delay 511 from vector 511 on. The count passes 256 without a
+change in behaviour, and the write pointer wraps from 511 to 0 at vector 512,
+where a tap of delay 1 reads address 511 in the high half.
+
+The tap word keeps its 92 bits and its layout of section 3.2, with bit 89,
+reserved in Release 1.1, as bit 8 of the delay, as listed below.
+
+================  ================  ==========================================
+Word              Bits              Field
+================  ================  ==========================================
+tap, 92 bits      [87:80]           delay bits [7:0]
+..                [88]              probe, 0 or 1
+..                [89]              delay bit 8, so the delay is 0 to 511
+..                [91:90]           reserved, stored as written, ignored
+================  ================  ==========================================
+
+A Release 1.1 tap word whose reserved bits are zero has the same delay here.
+The history address of a tap is the slot pointer less the delay, modulo 512.
+Taps of one slot may read either half in any mix. A tap bank swap (section
+5.6) changes the tap words only at a slot boundary, whichever halves the
+reads use.
+
+13.4 Registers and resets
+-------------------------
+
+The register changes are listed below. Every other register and field is as
+in the Llanes-CHEM Interface Specification, and no register shows the fill
+count or a pointer.
+
+===========  =======  ===================================================
+Register     Bits     Change
+===========  =======  ===================================================
+ID           [15:8]   0x01, history of 512 vectors (0x00 in Release 1.1)
+TAP_DATA2    [25]     tap word bit 89, delay bit 8, reserved before, so
+                      the delay is {TAP_DATA2 [25], TAP_DATA2 [23:16]}
+                      and the probe TAP_DATA2 [24]
+===========  =======  ===================================================
+
+The registers that the derivative widens or adds are all in the core domain
+and are reset by rst_core_n, as listed below. rst_cnv_n and rst_ring_n alone
+leave the history, the fill count and the pointers unchanged, and the minimum
+reset lengths of section 9.4 stand, since no pipeline grows.
+
+===============================  ===========  =======================
+Register                         Reset value  Reset by
+===============================  ===========  =======================
+write pointer, 9 bits            0            rst_core_n
+slot pointer, 9 bits             0            rst_core_n
+fill count, 10 bits              0            rst_core_n
+each engine's slot count copy    0            rst_core_n
+half select, one per engine      none         loaded by every read
+===============================  ===========  =======================
+
+13.5 Floorplan
+--------------
+
+The nine macros are placed from the data flow of each engine, as sketched
+below on the plan's outline (core coordinates in um). Each engine's two
+history halves face each other across one shared pin channel of 20 um, twice
+the channel of section 11.2, so that the read data pins of both halves lie at
+the channel's open end beside the 96-bit select, and the engine's lanes sit in
+front of that end. The address, enable and clock pins are at the channel's
+closed end and the write data pins in its middle.
+
+::
+
+     y=172 +--+------+--+--+--+--+--+----------+
+           |HL|  20  |HH|0a|  |0b|  |          |  notch 54.4 x 62.1 (PHY)
+           |  |chan. |  +--+  +--+  |          |
+     y=110 |  |      |  |  engine 0   +--------+------------------+
+     y=88  +--+-sel--+--+  T stages   | cnv_rx, cnv_tx pins        |
+           |    engine 0 lanes          FIFOs, egress, port_correct|
+           +--+                                +--+-sel--+--+     |
+           |ca|  pilot_corr, cal_update        |HH|      |HL|     |
+           +--+  core_regs    engine 1 lanes   |  | 20   |  |     |
+           | ring_node         +--+  +--+      |  |chan. |  |     |
+     y=0   +--------------------+1b+--+1a+------+--+------+--+-----+
+          x=0       ring pins  x=85      x=119               x=172
+
+Engine 0 has its halves in the north-west corner, the low half (HL) flush with
+the west and north edges with its pins east and the high half (HH) facing it,
+both with their read data at the south end, where the channel opens toward
+the engine's lanes. Its tap macros stand on the north edge east of the high
+half, pins east. Engine 1 has its halves in the south-east corner, the low half
+flush with the east and south edges with its pins west and the high half
+facing it, both with their read data at the north end, where the channel
+opens toward the strip under the notch and the lanes west of it. Its tap
+macros stand on the south edge west of the high half, pins west. The
+calibration SRAM stays on the west edge, centred in the free part below the
+engine 0 halves. The converter FIFOs, port_correct and egress stay at the
+notch's inner corner between the two engines, as in section 11.2, so only the
+slot vector and the accumulator buses cross the die.
+
+The macro orientations and places are listed below. Each macro keeps its pin
+channel, a soft blockage during global placement as in section 11.2, and the
+2 um row halo.
+
+=============  ===========  =====  ==============================================
+Macro          Orientation  Pins   Place
+=============  ===========  =====  ==============================================
+u_hist0 low    MY           east   flush with the west and north edges
+u_hist0 high   R0           west   flush north, 20 um east of the low half
+u_tap0a        MY           east   north edge, 2 um east of the high half
+u_tap0b        MY           east   north edge, beside the u_tap0a channel
+u_hist1 low    MX           west   flush with the east and south edges
+u_hist1 high   R180         east   flush south, 20 um west of the low half
+u_tap1a        R0           west   south edge, 2 um west of the high half
+u_tap1b        R0           west   south edge, beside the u_tap1a channel
+u_cal          MY           east   west edge, centred below the engine 0 halves
+=============  ===========  =====  ==============================================
+
+On the plan's outline engine 0's halves span x 0 to 53.4 um and y 88.3 to
+172.3 um, its tap macros x 55.4 to 77.6 um, engine 1's halves x 118.7 to
+172.2 um and y 0 to 84 um, and its tap macros x 94.6 to 116.7 um with their
+channels from x 84.6 um. The strip between engine 1's halves and the notch is
+24 um high.
+
+13.6 Outline and pins
+---------------------
+
+The notch holds the same PHY as in Release 1.1, so its size is fixed at
+54.432 x 62.100 um (1,008 sites by 230 rows, at least 54.4 x 62.1 um), and
+the box grows around it. The core area is sized as in section 11.1, steps 1
+to 4, with the macro area of the nine macros, 6,387.6 um2 (4 x 16.72 x 84.0,
+4 x 6.08 x 16.8 and 16.72 x 21.6). The box side is then the square root of the
+L core area plus the notch area, snapped up to whole sites and rows. The notch
+takes about 31.6% of the box's width and 36.1% of its height, less than the
+35% and 40% of section 11.1, since it keeps the PHY's size while the box grows.
+
+The plan's estimate, from Release 1.1's placed standard cell area of about
+7,230 um2 with about 30 um2 for the half selects, is listed below. The outline
+that the derivative's first netlist gives is entered in section 13.11.
+
+====================================  ===================================
+Item                                  Plan estimate
+====================================  ===================================
+standard cells after tree, repair     7,260 um2
+macros                                6,387.6 um2
+L core area at 52%                    26,250 um2
+notch                                 54.432 x 62.100 um, 3,380 um2
+box                                   172.152 x 172.260 um
+die, 1.08 um margin                   174.312 x 174.420 um
+die bounding box                      30,404 um2
+die L                                 27,023 um2
+====================================  ===================================
+
+The die is 10.6% larger on a side than Release 1.1's (157.518 x 157.680 um),
+and its bounding box, which the chip reserves, 22.4% larger (24,837 um2). As
+in Release 1.1 the die's notch has the core's notch size and the 1.08 um
+margin runs along its inner edges, so the die is the polygon (0, 0),
+(174.312, 0), (174.312, 112.320), (119.880, 112.320), (119.880, 174.420),
+(0, 174.420) on the plan's outline.
+
+The pins keep Release 1.1's order and sides (Llanes-CHEM Interface
+Specification, section 3). The converter pins sit on the notch's inner edges,
+clk_cnv at its inner corner, and ``scan_in`` on the west edge below the
+calibration SRAM. The ring pins, clk_core, clk_ring, clk_test, the resets,
+the test controls and ``scan_out`` sit on the south edge west of engine 1's
+tap macro channels (x below 84.6 um on the plan's outline), clk_core below the
+centroid of the L. No pin lies on the north or east edges, which the macros
+fill. The pin coordinates of the layout are given in the integration notes
+with the layout.
+
+13.7 Power grid
+---------------
+
+The grid is that of section 11.5, with the macro grid over all nine macros.
+The drop analysis takes 12 mW for each of the four history macros, 2 mW for
+each tap macro and 1 mW for the calibration macro, 57 mW in all against 33 mW
+in Release 1.1, on top of the workload's power (70.7 mW at TT in Release 1.1),
+at the 0.7 V supply of the analysis. Release 1.1 dropped 1.74% (12.2 mV).
+Scaled with the total power, 127.7 mW against 103.7 mW, the drop would be
+2.14%. Scaled with the macro power alone, 57 mW against 33 mW, it would be
+3.01%, and if the worst point sits beside one history macro and the two
+halves of a pair add their currents there, up to 3.5%. The grid over the
+history halves is therefore strengthened from the first layout. The M7
+straps over both pairs and their channels run at half the core pitch (5.40
+um), so that each half has as many M7 straps of its own as one macro had in
+Release 1.1, and the M8 supply straps keep their pitch. M7 over the macros
+carries few signals, since the macros' pins are on M4 and their channels are
+routed on M2 to M6. The drop is measured on the routed layout and entered in
+section 13.11, and more M7 or a wider M8 over the pairs follows if it exceeds
+2.5%.
+
+13.8 Clock trees
+----------------
+
+The clock plan of section 11.4 holds. clk_core has nine macro clock pins (four
+history halves, four tap read clocks and the calibration SRAM) in place of
+seven, and clk_ring four tap write clocks, two on the north edge and two on
+the south edge. In shift clk_test reaches all thirteen. Each macro clock pin
+has its own buffer in front of it, fed from the net above the nearest register
+leaf. The trunk from the pin to the centroid and the top of each tree grow
+with the die, about 10% on a side. The insertion budget per clock and mode,
+from the Release 1.1 layout's figures with the 5% late derate plus 10% of the
+wire-led part of each tree (taken as half of the insertion), is listed below.
+In capture the fast clocks pass the same OCC cells as in func, since the
+multiplexer selects the OCC's gated clock in both modes.
+
+==========  =======  =================  ==========  ===========
+Clock       Mode     Release 1.1 (ps)   Plan (ps)   Target (ps)
+==========  =======  =================  ==========  ===========
+clk_core    func     269.8              about 295   350
+clk_core    capture  269.8              about 295   350
+clk_cnv     func     153.9              about 165   350
+clk_cnv     capture  153.9              about 165   350
+clk_ring    func     about 120          about 130   none
+clk_test    shift    302.4              about 330   350
+==========  =======  =================  ==========  ===========
+
+clk_test in shift is the tightest, since it passes the OCC multiplexers and the
+ring clock select and reaches every register of the larger die. clk_ring has
+no insertion target, since the ring's neighbours are far and its ports carry
+5 ns budgets. If the first tree exceeds 335 ps for clk_test, its pin moves
+toward the centroid along the south edge and its top levels are routed on M7.
+
+13.9 Cells and timing
+---------------------
+
+The derivative adds to Release 1.1's logic the two 96-bit selects with their
+select registers, one more bit in each history address, write pointer and slot
+pointer, and one more in the fill count and each engine's copy of it, about
+300 cells. The plan estimate is about 39,250 synthesized cells and about
+45,200 placed with the spare groups, against the ceiling of 96,000. The timing
+plan is that of section 11.6 at 1.0 GHz, with the same synthesis margins.
+Synthesis of the whole derivative is entered in section 13.11.
+
+13.10 Verification
+------------------
+
+The reference model takes the delay span as its one parameter (256 for
+Release 1.1, 512 here). Its tests cover delays 0, 255, 256 and 511, the fill
+count to 512 and the pointer's wrap. The derivative's testbench keeps every
+Release 1.1 run and checks against the model, in addition: taps at delays
+255, 256 and 511; all taps of a slot in one half, then split over both, then
+alternating between the halves from tap to tap; the fill count through 256
+and 512 after a core reset, among them a core reset in mid-traffic with a full
+history, after which a tap of delay 511 must stay masked while its address
+holds an old vector; the write pointer's wrap at vector 512; and a tap bank
+swap while taps read across the halves' edge. The workload run measures the
+throughput. The runs with LANES = 2 are repeated on the derivative.
+
+13.11 First pass
+----------------
+
+To be entered from the derivative's first synthesis and layout.
