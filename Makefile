@@ -178,8 +178,9 @@ h512-source: eco-source
 H512_SYNTH := SYNTH_SDC=$(abspath $(H512_SDC))
 
 # The notch keeps the size of Release 1.1's, since it holds the same PHY, and
-# the box grows around it. Spare groups and held port buffers as in the grade.
-H512_FLOW := SPARE_CELLS=1 HOLD_PORT_BUFFERS=1 OUTLINE_FROZEN= OUTLINE_NOTCH_WIDTH_UM=54.432 \
+# the box grows around it. Spare groups and held port buffers as in the grade,
+# and M7 at half pitch over the history pairs for their 48 mW (HISTORY_STRAPS).
+H512_FLOW := SPARE_CELLS=1 HOLD_PORT_BUFFERS=1 HISTORY_STRAPS=1 OUTLINE_FROZEN= OUTLINE_NOTCH_WIDTH_UM=54.432 \
   OUTLINE_NOTCH_HEIGHT_UM=62.100
 
 # Each engine's two history banks, the tap macros and the calibration SRAM as
