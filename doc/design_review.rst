@@ -18,7 +18,10 @@ the transmit underflow count of Release 1.1, again with only the requirements
 and the changed sections, added cases 21 to 27. A reading of the Release 1.1
 RTL against the text on coefficient writes and log words added cases 28 and
 29. A review of the 1.1 GHz grade's timing plan, with only the requirements,
-the grade's limits and that plan, added cases 30 to 41. Each row gives the
+the grade's limits and that plan, added cases 30 to 41. A review of the plan
+of the 512-vector history derivative (Specification, section 13), with only
+the requirements, the derivative's limits and that section, added cases 42 to
+55. Each row gives the
 failing case, its severity, the fix taken into the specification, and the
 bench run, script or make target that covers it. Bench runs are named by their
 plusargs (``test=...``), as the sign-off report names them.
@@ -470,3 +473,106 @@ The findings are listed below in the order they were raised.
        CORE_PERIOD_PS=909) and ``make occ-sim`` (the RTL at 909 ps among its
        periods) for the pulse count. The SETTLE figures rest on the
        derivation alone.
+   * - 42
+     - The drop margin does not follow from the plan. Scaling Release 1.1's
+       1.74% with the macro power (57 against 33 mW) gives 3.01%, and two 12
+       mW halves side by side can add up to 3.5% where they sit; the plan gave
+       about 2.5% and acted only after the first routed layout.
+     - moderate
+     - Both scalings are given, and the M7 straps over both history pairs run
+       at half the core pitch from the first layout (Specification, section
+       13.7).
+     - sign-off's ir check on the derivative's routed layout (section 13.11)
+   * - 43
+     - The die area and growth were wrong. The die is 174.312 x 174.420 um, a
+       bounding box of 30,404 um2 (22.4% over Release 1.1) and an L of 27,023
+       um2, not 26,890 um2 and 8%.
+     - moderate
+     - Die given as bounding box, L and polygon (Specification, section 13.6).
+     - document change; the outline of the first pass (section 13.11)
+   * - 44
+     - Three faults pass the planned tests: a core reset in mid-traffic with a
+       full history (a delay-511 tap at vector 300 reads address 301, which
+       holds an old vector), the write pointer's wrap at vector 512, and taps
+       alternating between the halves in one slot.
+     - moderate
+     - The three cases are added to the derivative's tests (Specification,
+       section 13.10).
+     - the derivative's bench and the model's tests
+   * - 45
+     - Pin places for integration were missing. The south edge east of x 84.6
+       um is macros and channels, so a pin placed there by Release 1.1's
+       relative position cannot be reached.
+     - moderate
+     - Pin sides stated, with every south-edge pin west of engine 1's tap
+       channels (Specification, section 13.6).
+     - the floorplan check on the derivative's placed DEF
+   * - 46
+     - The insertion budget covered neither capture nor clk_ring, whose tap
+       write clocks now lie on the north and south edges, and clk_test's
+       thirteen macro pins in shift.
+     - moderate
+     - Rows for capture and clk_ring added, with the macro pin counts
+       (Specification, section 13.8).
+     - the own clock check on the derivative's layout
+   * - 47
+     - The clk_cnv budget (153.9 ps with the 5% derate is 161.6 ps) was low,
+       and the remedy for clk_test named a root move that the plan already
+       had.
+     - minor
+     - clk_cnv about 165 ps; the remedy moves the clk_test pin along the south
+       edge and routes the top levels on M7 (Specification, section 13.8).
+     - document change
+   * - 48
+     - "Slot n" was undefined when slots carry no vector, so a verifier cannot
+       tell whether idle slots advance the count.
+     - minor
+     - The count is per vector, and slots without a vector change neither the
+       count nor the pointers (Specification, sections 13.1 and 13.3).
+     - the derivative's bench, overflow and capacity runs with idle slots
+   * - 49
+     - The reset of the new registers was not stated, nor the effect of
+       rst_cnv_n and rst_ring_n alone on the history.
+     - minor
+     - Reset table added (Specification, section 13.4).
+     - the derivative's bench, resets runs
+   * - 50
+     - The register table listed an unchanged field and did not give the
+       delay's split position in TAP_DATA2.
+     - minor
+     - Delay {TAP_DATA2 [25], TAP_DATA2 [23:16]} and probe [24] given
+       (Specification, section 13.4; Interface Specification, section 9).
+     - the derivative's bench, ring run
+   * - 51
+     - The plan relied on the unread half holding its data, which a kit model
+       need not do.
+     - minor
+     - Only the H2 cycle of a read takes the select's output (Specification,
+       section 13.2).
+     - the derivative's bench with the project's macro models; gate-level runs
+       of sign-off
+   * - 52
+     - The read path and hold figures rest on typical-only macro models but
+       were not marked as estimates.
+     - minor
+     - Marked as estimates (Specification, section 13.2).
+     - document change
+   * - 53
+     - The sketch disagreed with the macro coordinates (bank heights, tap
+       macro places).
+     - minor
+     - Sketch redrawn with the coordinates (Specification, section 13.5).
+     - document change
+   * - 54
+     - "Bank" named both the tap banks and the history macros.
+     - minor
+     - The history macros are the low and high halves (Specification, section
+       13).
+     - document change
+   * - 55
+     - The notch's proportions (31.6% and 36.1%) depart from the 35% and 40%
+       of the original die, and the reason given was wrong.
+     - minor
+     - The departure and its reason, the PHY's fixed size, are stated
+       (Specification, section 13.6).
+     - document change

@@ -878,3 +878,29 @@ below with their outcome.
        read starts until the read side is out of reset.
    * - Ingress or egress FIFO full
      - The vector or output pair is dropped whole and counted.
+
+9 The 512-vector history derivative
+===================================
+
+The derivative ``chem_h512`` (Llanes-CHEM Specification, section 13) has the
+ports, pin order, protocols, address map and timing of this specification,
+with the register changes listed below. A tap's delay counts vectors from 0 to
+511, and the fill count of the specification's section 13.3 masks each delay
+after a core reset until its vector has been written.
+
+===========  =======  ==========================================================
+Register     Bits     Field in the derivative
+===========  =======  ==========================================================
+ID           [15:8]   0x01, history of 512 vectors (0x00 in Release 1.1)
+TAP_DATA2    [23:16]  staged tap word bits [87:80], delay bits [7:0]
+..           [24]     staged tap word bit 88, probe
+..           [25]     staged tap word bit 89, delay bit 8 (reserved in Release
+                      1.1, where it is stored and ignored)
+..           [27:26]  staged tap word bits [91:90], reserved, stored as written
+===========  =======  ==========================================================
+
+Software tells the two apart by ID [15:8]. A tap word written for Release 1.1
+with TAP_DATA2 [25] at 0 has the same delay in the derivative. The contention
+cases of section 8 are unchanged: the history write and the engine's reads
+still take separate slot cycles, and each cycle reads or writes only one of
+an engine's two history macros.
