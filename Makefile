@@ -59,6 +59,10 @@ help:
 	@echo "drc-windows-list  the list of undrawn windows, rewritten from the run record"
 	@echo "grade-drc-windows  the same check on the windows that the grade's own sign-off run did not draw"
 	@echo "grade-layout-picture  picture of the grade's routed L for the integration notes"
+	@echo "h512-source      the 512-vector history derivative's sources, laid over a copy of Release 1.1's"
+	@echo "h512-TARGET      any target with the derivative's settings (h512-synth, h512-finish, h512-own-checks, ...)"
+	@echo "h512-equiv-layout  the derivative's routed netlist (H512_STAGE=3_3_place_gp: placed) against its RTL"
+	@echo "h512-floorplan-fault  the floorplan check on the derivative's placed DEF with a turned and a moved bank"
 	@echo "clean-layout     remove the layout build"
 	@echo "ci               checks of every landing"
 
@@ -206,6 +210,22 @@ H512_VARS = PART=$(H512) FLOW_VARIANT=$(H512) SYNTH_DIR=$(H512_BUILD)/synth NETL
 h512-%: h512-source
 	$(MAKE) $* $(H512_VARS)
 
+# The floorplan check must fail on a copy of the derivative's placed DEF with
+# engine 0's low bank turned to R0, its pins against the core's west edge, and
+# engine 1's high bank moved 12 um east into the low bank's pin channel
+H512_FAULT := $(H512_BUILD)/checks/floorplan_fault
+
+.PHONY: h512-floorplan-fault
+h512-floorplan-fault:
+	mkdir -p $(H512_FAULT)
+	awk '$$2 == "u_hist0.u_low.u_macro" {sub(/ FN ;/, " N ;")} $$2 == "u_hist1.u_high.u_macro" {$$7 += 12000} {print}' \
+	  $(FLOW_WORK)/$(TOP)_$(H512)_3_3_place_gp.def > $(H512_FAULT)/placed.def
+	! $(MAKE) --no-print-directory h512-floorplan-check PLACED=$(abspath $(H512_FAULT))/placed.def > $(H512_FAULT)/check.log 2>&1
+	grep FAIL $(H512_FAULT)/check.log
+	grep -q "u_hist0.u_low.u_macro is in R0, not MY" $(H512_FAULT)/check.log
+	grep -q "u_hist1.u_high.u_macro enters the pin channel of u_hist1.u_low.u_macro" $(H512_FAULT)/check.log
+	@echo "h512-floorplan-fault: the check failed on the turned and the moved bank"
+
 # A netlist of the derivative's layout, spare cells left out, against its RTL
 # with the hints of its synthesis: the placed one (STAGE=3_3_place_gp) or the
 # routed one
@@ -230,7 +250,9 @@ h512-equiv-layout:
 # which read sign-off's parasitics, and the undrawn DRC windows; then the 1.1
 # GHz grade from synthesis to GDS, a timing run whose parasitics its views
 # read, its whole run, views check, own checks, the routed netlist against the
-# 1.1 RTL and the DRC windows that its whole run did not draw. A timing run
+# 1.1 RTL and the DRC windows that its whole run did not draw; last the
+# 512-vector history derivative from synthesis to GDS, a timing run, its
+# whole run, own checks and the routed netlist against its RTL. A timing run
 # ahead of a repair stage only feeds it, so its verdict does not stop the
 # build; the whole run after the last repair is the judgement. The whole runs
 # and the checks after them all run even if one of them fails, and make fails
@@ -238,6 +260,7 @@ h512-equiv-layout:
 # and the grade's views check and its fault run share one make, since two
 # would build the same port timing files at once.
 BASE_PARASITICS  := $(BUILD)/layout/so_base_timing/parasitics
+H512_TIMING      := $(BUILD)/layout/so_h512_timing
 GRADE_TIMING     := $(BUILD)/layout/so_grade_timing
 ECO_TIMING       := $(BUILD)/layout/so_eco_timing
 FINAL_PARASITICS := $(BUILD)/layout/so_final/parasitics
@@ -265,6 +288,10 @@ signoff:
 	signoff run signoff/$(GRADE).toml || status=1; \
 	$(MAKE) -k -j4 views-check views-check-faults $(GRADE_VARS) VIEWS_SPEF=$(GRADE_TIMING)/parasitics || status=1; \
 	$(MAKE) -k grade-own-checks grade-own-checks-faults grade-equiv-layout grade-drc-windows || status=1; \
+	$(MAKE) h512-synth h512-finish || status=1; \
+	signoff run signoff/$(H512).toml --only slack,electrical --out $(H512_TIMING) || status=1; \
+	signoff run signoff/$(H512).toml || status=1; \
+	$(MAKE) -k h512-own-checks h512-equiv-layout || status=1; \
 	exit $$status
 
 # Sign-off's drc draws 52 of the die's 256 windows a run, weighted by the
@@ -384,8 +411,9 @@ mutant-proof-fault:
 # and sign-off's early run on the ECO layout with the 1.1 constraints; then
 # the 1.1 GHz grade's synthesis and flow through global placement with its
 # checks, its placed netlist against the 1.1 RTL and sign-off's early run on
-# it. Each step is written to a list once it has passed, and the summary
-# counts that list. The first step that fails stops the run.
+# it; last the same four steps for the 512-vector history derivative against
+# its own RTL. Each step is written to a list once it has passed, and the
+# summary counts that list. The first step that fails stops the run.
 CI_BUILD  := $(BUILD)/ci
 CI_PASSED := $(CI_BUILD)/passed.txt
 
@@ -434,4 +462,12 @@ ci:
 	echo grade-equiv >> $(CI_PASSED)
 	signoff run signoff/$(GRADE).toml --early $(FLOW_WORK)/$(TOP)_$(GRADE)_3_3_place_gp.def --out $(CI_BUILD)/early_grade
 	echo signoff-early-grade >> $(CI_PASSED)
+	$(MAKE) h512-synth
+	echo h512-synth >> $(CI_PASSED)
+	$(MAKE) h512-ci-place h512-floorplan-fault
+	echo h512-ci-place >> $(CI_PASSED)
+	$(MAKE) h512-equiv-layout H512_STAGE=3_3_place_gp
+	echo h512-equiv >> $(CI_PASSED)
+	signoff run signoff/$(H512).toml --early $(FLOW_WORK)/$(TOP)_$(H512)_3_3_place_gp.def --out $(CI_BUILD)/early_h512
+	echo signoff-early-h512 >> $(CI_PASSED)
 	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed ($$(paste -sd ' ' $(CI_PASSED)))"
