@@ -182,10 +182,15 @@ h512-source: eco-source
 H512_SYNTH := SYNTH_SDC=$(abspath $(H512_SDC))
 
 # The notch keeps the size of Release 1.1's, since it holds the same PHY, and
-# the box grows around it. Spare groups and held port buffers as in the grade,
-# and M7 at half pitch over the history pairs for their 48 mW (HISTORY_STRAPS).
-H512_FLOW := SPARE_CELLS=1 HOLD_PORT_BUFFERS=1 HISTORY_STRAPS=1 OUTLINE_FROZEN= OUTLINE_NOTCH_WIDTH_UM=54.432 \
-  OUTLINE_NOTCH_HEIGHT_UM=62.100
+# the box grows around it. The first layout, sized from the netlist, measured
+# 51.5% over an L of 26,722.7 um2 (box 173.394 x 173.610 um). The outline is
+# frozen at a box of 172.800 um (width, height, notch width, notch height),
+# which measures 51.8%; a box of 172.530 um measured 52.1% but left the hold
+# slack at +0.1 ps, against +10.6 ps here. Spare groups and held port buffers as in
+# the grade, and M7 at half pitch over the history pairs for their 48 mW
+# (HISTORY_STRAPS).
+H512_FLOW := SPARE_CELLS=1 HOLD_PORT_BUFFERS=1 HISTORY_STRAPS=1 OUTLINE_NOTCH_WIDTH_UM=54.432 \
+  OUTLINE_NOTCH_HEIGHT_UM=62.100 OUTLINE_FROZEN="172.800 172.800 54.432 62.100"
 
 # Each engine's two history banks, the tap macros and the calibration SRAM as
 # the floorplan check expects them
