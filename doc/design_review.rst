@@ -402,10 +402,11 @@ The findings are listed below in the order they were raised.
        utilization.
      - moderate
      - Final layout against final layout, with the first placement beside
-       them (Specification, section 11.8). The grade ends with 45,175 placed
-       cells, 2% more than Release 1.1.
-     - sign-off's whole run of chem_1100 (run 10). The utilization check of
-       the final layout (about 50.5% of the L) is pending.
+       them (Specification, section 11.8). The grade ends with 45,202 placed
+       cells, 2% more than Release 1.1, and 52.1% of the L.
+     - sign-off's whole run of chem_1100 (run 10), and the utilization check
+       of the own checks on the grade's final layout (run 10), 52.1% of the L
+       against 52.0% for Release 1.1
    * - 36
      - The 48 ps of skew headroom was measured at midway arrivals without
        saying so. On derated arrivals the spread is about 58 ps and the
