@@ -130,6 +130,21 @@ module link_reset_case #(
     end
   end
 
+  // The settle count must never run out while a stale acknowledge is high.
+  // Sampled between edges, where low_run holds the cycles counted so far.
+  int stale_longest = 0;
+
+  always @(negedge lead_clk) begin
+    if (checking && !u_dut.lead_run && !u_dut.request && u_dut.follow_done) begin
+      if ($countones(u_dut.low_run) > stale_longest) begin
+        stale_longest = $countones(u_dut.low_run);
+      end
+      if (u_dut.settled) begin
+        fail("settle count ran out with a stale acknowledge high");
+      end
+    end
+  end
+
   // Completion once both ports have been high for BOUND
   realtime high_since = 0.0;
 
@@ -212,6 +227,28 @@ module link_reset_case #(
              NAME, lead_release, follow_release);
     #(BOUND);
 
+    // Stale acknowledge at its latest: once the lead has cleared, the lead
+    // port is high for one lead edge alone, so the lead releases and stops
+    // again while the follow side has not yet seen the request fall. The
+    // release steps one lead edge at a time over a whole follow period.
+    lead_raw_n = 1'b0;
+    for (int step = 0; step <= $ceil(FOLLOW_PERIOD / LEAD_PERIOD); step++) begin
+      wait (lead_rst_n === 1'b0);
+      @(posedge follow_clk);
+      repeat (step + 1) @(posedge lead_clk);
+      #(0.1 * LEAD_PERIOD);
+      lead_raw_n = 1'b1;
+      high_since = $realtime;
+      @(posedge lead_clk);
+      #(0.1 * LEAD_PERIOD);
+      lead_raw_n = 1'b0;
+      wait (lead_rst_n === 1'b1);
+    end
+    wait (lead_rst_n === 1'b0);
+    lead_raw_n = 1'b1;
+    high_since = $realtime;
+    #(BOUND);
+
     // Random pulses, short and long, on either port or both, some of them
     // inside the fall of the last acknowledge
     for (int round = 0; round < ROUNDS; round++) begin
@@ -236,7 +273,8 @@ module link_reset_case #(
     end
     #(BOUND + FOLLOW_PERIOD);
 
-    $display("%s: %0d lead cycles waited for a stale acknowledge to fall", NAME, stale_waits);
+    $display("%s: %0d lead cycles waited for a stale acknowledge to fall, at most %0d of the %0d settle cycles counted",
+             NAME, stale_waits, stale_longest, SETTLE);
 
     // Test mode passes the ports
     checking   = 1'b0;
@@ -256,20 +294,25 @@ endmodule
 // Clock pairs of both orders
 // =============================================================================
 
-module link_reset_tb;
+module link_reset_tb #(
+  parameter realtime CORE_PERIOD = 1000.0
+);
 
   bit done   [3];
   int errors [3];
 
-  // Core and converter, core and ring, and a slow lead with a fast follow
-  link_reset_case #(.LEAD_HALF(500.0), .FOLLOW_HALF(1017.25), .SETTLE(16), .NAME("core-cnv"))
+  // Core and converter, core and ring, and a slow lead with a fast follow.
+  // The converter and ring clocks are at their longest periods, which the
+  // settle counts must cover in core cycles.
+  link_reset_case #(.LEAD_HALF(CORE_PERIOD / 2.0), .FOLLOW_HALF(1017.25), .SETTLE(16), .NAME("core-cnv"))
     u_core_cnv (.done(done[0]), .errors(errors[0]));
-  link_reset_case #(.LEAD_HALF(500.0), .FOLLOW_HALF(5000.0), .SETTLE(48), .NAME("core-ring"))
+  link_reset_case #(.LEAD_HALF(CORE_PERIOD / 2.0), .FOLLOW_HALF(5000.0), .SETTLE(48), .NAME("core-ring"))
     u_core_ring (.done(done[1]), .errors(errors[1]));
   link_reset_case #(.LEAD_HALF(5000.0), .FOLLOW_HALF(500.0), .SETTLE(16), .NAME("slow-lead"))
     u_slow_lead (.done(done[2]), .errors(errors[2]));
 
   initial begin
+    $display("link_reset_tb: clk_core %0.1f ps", CORE_PERIOD);
     wait (done[0] && done[1] && done[2]);
     if (errors[0] + errors[1] + errors[2] == 0) begin
       $display("LINK RESET PASS");
