@@ -9,6 +9,9 @@ FINAL_DEF     ?= $(FINAL_DIR)/6_final.def
 FINAL_NETLIST ?= $(FINAL_DIR)/6_final.v
 CHECK_PYTHON  ?= python3
 
+# clk_core period of the part in ps, 909 for the 1.1 GHz grade
+CORE_PERIOD_PS ?= 1000
+
 KIT_MODELS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = $(sort $(wildcard rtl/models/*.sv))
 CELL_MODELS  = --models $(KIT_MODELS) --macro-models $(MACRO_MODELS)
@@ -231,26 +234,38 @@ reset-x-fault: eco-source
 # Order of stop, clear and release in the link resets
 # ------------------------------------------------------------------------------
 
+# clk_core at the part's period, the converter and ring clocks at their longest
 LINK_BUILD = $(CHECK_BUILD)/link
 LINK_FILES = rtl/synchronizer.sv rtl/link_reset.sv tests/reset/link_reset_tb.sv
-LINK_FAULT = tests/faults/link_early_clear.patch
+LINK_SIM   = $(POPPY_RTL) --top link_reset_tb -GCORE_PERIOD=$(CORE_PERIOD_PS)
+LINK_CLOCK = grep -qx "link_reset_tb: clk_core $$(printf '%.1f' $(CORE_PERIOD_PS)) ps"
 
 link-reset:
 	mkdir -p $(LINK_BUILD)
-	$(POPPY_RTL) --top link_reset_tb $(LINK_FILES) > $(LINK_BUILD)/rtl.log 2>&1 || true
+	$(LINK_SIM) $(LINK_FILES) > $(LINK_BUILD)/rtl.log 2>&1 || true
+	grep -E '^(link_reset_tb|core-|slow-lead)' $(LINK_BUILD)/rtl.log || true
 	tail -n 1 $(LINK_BUILD)/rtl.log
+	$(LINK_CLOCK) $(LINK_BUILD)/rtl.log
 	tail -n 1 $(LINK_BUILD)/rtl.log | grep -q '^LINK RESET PASS'
+
+# The early clear and the short settle count, each patched into a copy of
+# link_reset. $(1) the patch in tests/faults, $(2) what the testbench must print.
+link_fault_run = \
+  mkdir -p $(LINK_BUILD)/fault/$(1)/rtl && \
+  cp rtl/link_reset.sv $(LINK_BUILD)/fault/$(1)/rtl/link_reset.sv && \
+  (cd $(LINK_BUILD)/fault/$(1) && patch -s -p1 < $(CURDIR)/tests/faults/$(1).patch) && \
+  { $(LINK_SIM) rtl/synchronizer.sv $(LINK_BUILD)/fault/$(1)/rtl/link_reset.sv tests/reset/link_reset_tb.sv \
+      > $(LINK_BUILD)/fault/$(1)/rtl.log 2>&1 || true; } && \
+  grep -m 3 '$(2)' $(LINK_BUILD)/fault/$(1)/rtl.log && \
+  tail -n 1 $(LINK_BUILD)/fault/$(1)/rtl.log && \
+  $(LINK_CLOCK) $(LINK_BUILD)/fault/$(1)/rtl.log && \
+  tail -n 1 $(LINK_BUILD)/fault/$(1)/rtl.log | grep -q '^LINK RESET FAIL'
 
 link-reset-fault:
 	rm -rf $(LINK_BUILD)/fault
-	mkdir -p $(LINK_BUILD)/fault/rtl
-	cp rtl/link_reset.sv $(LINK_BUILD)/fault/rtl/link_reset.sv
-	cd $(LINK_BUILD)/fault && patch -p1 < $(CURDIR)/$(LINK_FAULT)
-	$(POPPY_RTL) --top link_reset_tb rtl/synchronizer.sv $(LINK_BUILD)/fault/rtl/link_reset.sv tests/reset/link_reset_tb.sv \
-	  > $(LINK_BUILD)/fault/rtl.log 2>&1 || true
-	tail -n 1 $(LINK_BUILD)/fault/rtl.log
-	tail -n 1 $(LINK_BUILD)/fault/rtl.log | grep -q '^LINK RESET FAIL'
-	@echo "link-reset-fault: the testbench failed on the early clear"
+	$(call link_fault_run,link_early_clear,side cleared before both sides stopped)
+	$(call link_fault_run,link_short_settle,settle count ran out with a stale acknowledge high)
+	@echo "link-reset-fault: the testbench failed on the early clear and the short settle count with clk_core at $(CORE_PERIOD_PS) ps"
 
 # ------------------------------------------------------------------------------
 # Clock controllers cut out of the netlist
@@ -261,8 +276,6 @@ OCC_PORTS = clk_test=clk_test test_mode=test_mode scan_en=scan_en double_pulse=t
 
 # Each controller with its PLL clock's period: core CORE_PERIOD_PS, cnv 2034.5 ps.
 # $(1) build folder, $(2) netlist, $(3) controller, $(4) chem clock, $(5) period
-CORE_PERIOD_PS ?= 1000
-
 occ_netlist_run = \
   $(CHECK_PYTHON) signoff/extract_occ.py --netlist $(2) $(CELL_MODELS) --instance u_occ_$(3) \
     --ports clk_pll=$(4) $(OCC_PORTS) --out $(1)/occ_$(3).v && \
