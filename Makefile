@@ -45,7 +45,8 @@ help:
 	@echo "views            GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC and pin order"
 	@echo "views-check      the views against the routed layout and its timing"
 	@echo "lanes2-sim       the workload and the model case with LANES = 2"
-	@echo "link-reset       order of stop, clear and release in the link resets"
+	@echo "link-reset       order of stop, clear and release in the link resets (link-reset-fault: on two faults)"
+	@echo "grade-link-reset  the same with clk_core at the grade's 909 ps (grade-link-reset-fault)"
 	@echo "mutant-proof     proof that the surviving pilot address mutant is equivalent"
 	@echo "eco-source       the Release 1.1 RTL, bench and constraints, patched from eco/ into a copy"
 	@echo "eco-synth        the Release 1.1 RTL synthesized whole, the equivalence reference"
@@ -155,8 +156,9 @@ grade-equiv-layout:
 # ECO layout, the hand-off views, the whole sign-off run, the own checks,
 # which read sign-off's parasitics, and the undrawn DRC windows; then the 1.1
 # GHz grade from synthesis to GDS, a timing run whose parasitics its views
-# read, its whole run, views check, own checks, the routed netlist against the
-# 1.1 RTL and the DRC windows that its whole run did not draw. A timing run
+# read, its whole run, views check, own checks (the OCC and link reset
+# benches with clk_core at 909 ps), the routed netlist against the 1.1 RTL and
+# the DRC windows that its whole run did not draw. A timing run
 # ahead of a repair stage only feeds it, so its verdict does not stop the
 # build; the whole run after the last repair is the judgement. The whole runs
 # and the checks after them all run even if one of them fails, and make fails
@@ -301,17 +303,18 @@ mutant-proof-fault:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The model, the OCC pulse count, the link reset's unit test, the workload with
-# LANES = 2, the mutant proof, sign-off's function groups on the Release 1.1
-# RTL and bench, the base flow through global placement with its checks, the
-# netlist of that flow against the 1.0 RTL, sign-off's early run on the placed
-# base with the 1.0 constraints, and the floorplan check's own test; then the
-# base to GDS, the Release 1.1 ECO on it, the ECO netlist against the 1.1 RTL
-# and sign-off's early run on the ECO layout with the 1.1 constraints; then
-# the 1.1 GHz grade's synthesis and flow through global placement with its
-# checks, its placed netlist against the 1.1 RTL and sign-off's early run on
-# it. Each step is written to a list once it has passed, and the summary
-# counts that list. The first step that fails stops the run.
+# The model, the OCC pulse count, the link reset's unit test at both grades'
+# core periods, the workload with LANES = 2, the mutant proof, sign-off's
+# function groups on the Release 1.1 RTL and bench, the base flow through
+# global placement with its checks, the netlist of that flow against the 1.0
+# RTL, sign-off's early run on the placed base with the 1.0 constraints, and
+# the floorplan check's own test; then the base to GDS, the Release 1.1 ECO on
+# it, the ECO netlist against the 1.1 RTL and sign-off's early run on the ECO
+# layout with the 1.1 constraints; then the 1.1 GHz grade's synthesis and flow
+# through global placement with its checks, its placed netlist against the 1.1
+# RTL and sign-off's early run on it. Each step is written to a list once it
+# has passed, and the summary counts that list. The first step that fails
+# stops the run.
 CI_BUILD  := $(BUILD)/ci
 CI_PASSED := $(CI_BUILD)/passed.txt
 
@@ -327,6 +330,8 @@ ci:
 	echo occ-fault >> $(CI_PASSED)
 	$(MAKE) link-reset link-reset-fault
 	echo link-reset >> $(CI_PASSED)
+	$(MAKE) grade-link-reset grade-link-reset-fault
+	echo grade-link-reset >> $(CI_PASSED)
 	$(MAKE) lanes2-sim
 	echo lanes2-sim >> $(CI_PASSED)
 	$(MAKE) mutant-proof mutant-proof-fault
