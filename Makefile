@@ -108,9 +108,10 @@ eco-source:
 # synthesis in a flow variant of its own with the 1.0 GHz part's outline, pins
 # and macro places. grade-TARGET runs a target of the flow with the grade's
 # settings, grade-synth among them.
-GRADE       := chem_1100
-GRADE_BUILD := $(BUILD)/$(GRADE)
-GRADE_SDC   := $(ECO_SOURCE)/constraints/$(GRADE)_flow.sdc
+GRADE         := chem_1100
+GRADE_BUILD   := $(BUILD)/$(GRADE)
+GRADE_SDC     := $(ECO_SOURCE)/constraints/$(GRADE)_flow.sdc
+GRADE_CORE_PS := 909
 
 # Synthesis with 100 ps over the core's 27.3 ps of uncertainty, as for the
 # 1.0 GHz part, and SLVT priced at 10% more area in place of 40%
@@ -128,10 +129,21 @@ GRADE_VARS = PART=$(GRADE) FLOW_VARIANT=$(GRADE) SYNTH_DIR=$(GRADE_BUILD)/synth 
   RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" \
   SYNTH_SETTINGS='$(GRADE_SYNTH)' FLOW_SETTINGS='$(GRADE_FLOW)' \
   FINAL_DIR=$(GRADE_OUT) VIEWS_DIR=$(GRADE_BUILD)/views CHECK_BUILD=$(GRADE_BUILD)/checks \
-  CORE_PERIOD_PS=909
+  CORE_PERIOD_PS=$(GRADE_CORE_PS)
 
 grade-%: eco-source
 	$(MAKE) $* $(GRADE_VARS)
+
+# The grade's design description for sign-off: Release 1.1's with clk_core at
+# the grade's period. Sign-off runs every bench run at the first clock's
+# period, so the workload whose activity gives the power runs at 909 ps too.
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+
+.PHONY: grade-design
+grade-design: eco-source
+	mkdir -p $(GRADE_BUILD)
+	$(PYTHON) signoff/grade_design.py --design $(ECO_SOURCE)/design.json --clock clk_core \
+	  --period-ps $(GRADE_CORE_PS) --out $(GRADE_DESIGN)
 
 # A netlist of the grade's layout, spare cells left out, against the 1.1 RTL
 # with the hints of the grade's synthesis: the placed one (STAGE=3_3_place_gp)
@@ -182,7 +194,7 @@ signoff:
 	$(MAKE) eco-repair ECO_PARASITICS=$(ECO_TIMING)/parasitics
 	signoff run signoff/$(TOP).toml --only slack --out $(BUILD)/layout/so_final || true
 	$(MAKE) -j4 views VIEWS_SPEF=$(FINAL_PARASITICS)
-	$(MAKE) grade-synth grade-finish
+	$(MAKE) grade-synth grade-finish grade-design
 	signoff run signoff/$(GRADE).toml --only slack,electrical --out $(GRADE_TIMING) || true
 	$(MAKE) -j4 grade-views VIEWS_SPEF=$(GRADE_TIMING)/parasitics
 	status=0; \
@@ -363,6 +375,7 @@ ci:
 	echo grade-ci-place >> $(CI_PASSED)
 	$(MAKE) grade-equiv-layout GRADE_STAGE=3_3_place_gp
 	echo grade-equiv >> $(CI_PASSED)
+	$(MAKE) grade-design
 	signoff run signoff/$(GRADE).toml --early $(FLOW_WORK)/$(TOP)_$(GRADE)_3_3_place_gp.def --out $(CI_BUILD)/early_grade
 	echo signoff-early-grade >> $(CI_PASSED)
 	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed ($$(paste -sd ' ' $(CI_PASSED)))"

@@ -7,8 +7,11 @@ include = "signoff/chem_1100.limits.toml"
 name    = "chem_1100"
 
 # The 1.1 GHz grade: Release 1.1's RTL, bench and constraints (make
-# eco-source) at a core period of 909 ps, a layout of its own from synthesis
-design  = "build/eco/source/design.json"
+# eco-source) at a core period of 909 ps, a layout of its own from synthesis.
+# Its design description (make grade-design) sets clk_core to 0.909 ns, so
+# every bench run, the workload that gives the power among them, runs at the
+# grade's period.
+design  = "build/chem_1100/design.json"
 
 [files]
 synth = "build/chem_1100/synth/chem.v"
