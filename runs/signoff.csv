@@ -22,7 +22,7 @@ chem_1100,exceptions,54
 chem_1100,hold_slack_ns,0.012648
 chem_1100,max_delays_ns,2.9435
 chem_1100,period_ns,0.909
-chem_1100,power_mw,74.2001
+chem_1100,power_mw,76.7753
 chem_1100,setup_slack_ns,0.023504
 chem_1100,synth_cells,39367
 chem_1100,timed_endpoints,55861
