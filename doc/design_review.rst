@@ -469,5 +469,9 @@ The findings are listed below in the order they were raised.
        sees it fall.
      - ``make grade-occ-netlist`` (the OCC netlist run with
        CORE_PERIOD_PS=909) and ``make occ-sim`` (the RTL at 909 ps among its
-       periods) for the pulse count. The SETTLE figures rest on the
-       derivation alone.
+       periods) for the pulse count. ``make grade-link-reset`` for SETTLE:
+       the link reset's unit test at 909 ps, with a stale acknowledge held
+       to its latest, passes with at most 33 of the bridge link's 48 cycles
+       and 7 of the FIFO link's 16 counted. The synchronizer miss and the
+       crossing delay, which simulation does not show, rest on the
+       derivation.

@@ -2040,6 +2040,32 @@ earlier than the 50th core edge after the release (45.5 ns), one edge after
 the latest edge at which the lead sees it fall, and the count still never acts
 in operation. The OCC pulse count was simulated with clk_core at 0.909 ns.
 
+The link reset's unit test was run with clk_core at 0.909 ns, against clk_cnv
+at 2.0345 ns and clk_ring at 10 ns, the longest periods of both. Besides its
+random pulses, it releases the lead for a single lead edge once the lead has
+cleared, at each lead edge over one follow period, so that the lead stops
+again while the acknowledge of that round is still high. It fails if the
+settle count runs out while a stale acknowledge is high. The test passed at
+both core periods. The longest count that it reached while a stale
+acknowledge was high is listed below.
+
+=============  ======  ==============  ==============
+Link           SETTLE  Count, 1.000    Count, 0.909
+                       ns              ns
+=============  ======  ==============  ==============
+FIFO link      16      6               7
+bridge link    48      30              33
+=============  ======  ==============  ==============
+
+The simulation has no crossing delay and its synchronizers never miss a
+change, so the acknowledge falls within three follow periods of the request's
+fall.
+The fourth follow period and the 2 ns of crossing delay of the derivation add
+about 11 and 2.2 core cycles at 0.909 ns, which take the bridge link's 33 to
+about 46 of its 48, and the one edge to spare rests on the derivation. At
+0.909 ns the test failed, as it must, on a lead that clears before the
+acknowledge and on a settle count cut to half.
+
 The MTBF of the synchronizers is not recomputed. Each two-flop synchronizer
 into clk_core has 91 ps less resolution time and samples 1.1 times as often,
 so its MTBF falls by a factor of 1.1 e^(91 ps / tau). The kit gives no
