@@ -382,9 +382,10 @@ The findings are listed below in the order they were raised.
      - moderate
      - The drop is measured on the grade with its macro power, and the
        activity's source is stated (Specification, section 11.8).
-     - sign-off's whole run of chem_1100 (run 10): 1.81% (12.7 mV) against 3%.
-       The activity comes from the workload bench run with clk_core at 1 ns,
-       as sign-off notes.
+     - sign-off's power and drop on the grade's final layout, with the
+       workload bench run at 0.909 ns (run 12): 76.78 mW and 1.90% (13.3 mV)
+       against 3%. With the activity of the 1 ns run, run 10 gave 74.20 mW
+       and 1.81%.
    * - 34
      - Synchronizer MTBF was not recomputed. Each two-flop synchronizer into
        clk_core loses 91 ps of resolution time and samples 1.1 times as

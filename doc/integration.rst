@@ -552,34 +552,36 @@ setup uncertainty. Each bound of one core period in the block's constraints
 period. The port budgets, drivers and loads are those of section 6.
 
 The grade's cost against Release 1.1 is listed below, from sign-off's whole
-runs and the own checks (run 10).
+runs and the own checks (run 10), with the power and the drop of run 12.
 
 ====================================  ===============  ===============
 Figure                                Release 1.1      chem_1100
 ====================================  ===============  ===============
 setup slack at SS, every mode         +23.4 ps         +23.5 ps
 hold slack at FF, every mode          +13.0 ps         +12.6 ps
-power at the workload, TT             70.66 mW         74.20 mW
+power at the workload, TT             70.66 mW         76.78 mW
 leakage, TT                           0.97 mW          0.97 mW
 SLVT share of cells                   6.19%            6.47%
 placed cells (spare cells included)   44,295           45,202
 utilization of the L                  52.0%            52.1%
-static IR drop                        1.74% (12.2 mV)  1.81% (12.7 mV)
+static IR drop                        1.74% (12.2 mV)  1.90% (13.3 mV)
 clk_core insertion at SS, derated     269.8 ps         268.3 ps
 clk_test insertion in shift, derated  302.4 ps         337.7 ps
 clk_core skew at SS                   38.5 ps          38.5 ps
 longest scan chain, against mean      586, 1.087       585, 1.085
 ====================================  ===============  ===============
 
-The power uses the workload bench's switching activity, which runs clk_core
-at 1 ns, so the switching power of the core cells at 909 ps may be up to
-about 10% higher. clk_test's insertion in shift is 12 ps under the 350 ps
-target with the 5% late derate.
+The grade's power takes the switching activity of the workload bench run
+with clk_core at 909 ps (run 12), with the grade's macro power. The
+activity of the 1 ns run had given 74.20 mW. The leakage is unchanged.
+clk_test's insertion in shift is 12 ps under the 350 ps target with the 5%
+late derate.
 
 The bridge link reset's settle count of 48 core cycles still never acts in
 operation at 909 ps, with one core edge to spare against the longest
-crossing bounds (Llanes-CHEM Specification, section 11.8). The minimum reset
-lengths at the ports stand.
+crossing bounds (Llanes-CHEM Specification, section 11.8). The link reset's
+unit test passes with clk_core at 909 ps. The minimum reset lengths at the
+ports stand.
 
 The routed L of the grade is drawn below, cells and clock nets shown, with
 its 33 spare groups marked.

@@ -2084,7 +2084,8 @@ above was hardly needed. Which changes of the netlist gained the time (adder
 structures, sizing) was not analysed. No useful skew and no repair on the
 routed database were used. The figures of run 10 are compared with Release 1.1 below,
 final layout against final layout, with the grade's first placement beside
-them.
+them. The power and the drop are those of run 12, with the workload run at
+0.909 ns.
 
 ====================================  ===========  ============  ===============
 Figure                                Release 1.1  Grade, first  Grade, final
@@ -2099,17 +2100,36 @@ worst clk_core setup at SS            +23.4 ps     +37 ps        +23.5 ps
 worst hold at FF                      +13.0 ps     ..            +12.6 ps
 clk_core insertion at SS, derated     269.8 ps     ..            268.3 ps
 clk_core skew at SS                   38.5 ps      ..            38.5 ps
-static IR drop                        1.74%        ..            1.81% (12.7 mV)
-power at the workload                 70.66 mW     ..            74.20 mW
+static IR drop                        1.74%        ..            1.90% (13.3 mV)
+power at the workload                 70.66 mW     ..            76.78 mW
 ====================================  ===========  ============  ===============
 
 The final layout holds 462 spare cells in 33 groups, as Release 1.1 does.
 Sign-off's whole run passed its 30 checks, its slack check in func, shift
 and capture at SS, TT and FF, and the own checks passed on the same layout.
-The drop is taken with the grade's macro power. The power uses the switching
-activity of the workload bench run with clk_core at 1 ns, as sign-off notes,
-so it may count the switching power of the core cells at 0.909 ns up to about
-10% low. The drop of 1.81% leaves 1.19 points below the 3% limit for that.
+With the bench at the grade's period (run 12), the capacity and overflow runs
+fail, because the bench sets their converter clocks for a 1 ns core, and they
+are listed misses.
+
+The drop is taken with the grade's macro power. The power takes the switching
+activity of the workload bench run with clk_core at 0.909 ns (run 12). With
+the activity of the 1 ns run it was 74.20 mW (run 10), so the period adds
+2.58 mW, as listed below.
+
+================================  ==========  ==========
+Share                             1 ns        0.909 ns
+                                  activity    activity
+================================  ==========  ==========
+standard cells                    17.00 mW    17.71 mW
+macros, from their Liberty        20.90 mW    22.77 mW
+macros, added by sign-off         36.30 mW    36.30 mW
+total                             74.20 mW    76.78 mW
+================================  ==========  ==========
+
+The cells rise by 4.2% and the macros' Liberty power by 8.9%, less than the
+10% of the clock, because the workload's vectors arrive at the converter's
+rate and only the clock-driven share scales. The drop of 1.90% leaves 1.10
+points below the 3% limit.
 
 12 Verification
 ===============

@@ -147,3 +147,14 @@ for hold, in ps, on the worst clock. Area is the standard-cell area in um2.
      - 44,295, 45,202
      - 7,153, 7,170
      - 11_release_1_2.rst
+   * - 12
+     - b462e92
+     - grade chem_1100, bench and power at 0.909 ns, whole sign-off
+     - +23.5
+     - 0
+     - +12.6
+     - not run
+     - 0
+     - 45,202
+     - 7,170
+     - 12_grade_period.rst

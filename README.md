@@ -34,39 +34,49 @@ and is unchanged; the 1.1 GHz grade is `chem_1100` (run 10).
 | Core clock | 1.0 GHz, 1.1 GHz | 1.000 ns | 0.909 ns |
 | Setup slack at SS, every mode | >= 0 | +23.4 ps | +23.5 ps |
 | Hold slack at FF, every mode | >= 0 | +13.0 ps | +12.6 ps |
-| Core cycles per vector (capacity run) | <= 8.0 | 8.000 | 8.000 |
+| Core cycles per vector (capacity run) | <= 8.0 | 8.000 | none at 0.909 ns, a listed miss (run 12); 8.000 with the bench at 1 ns |
 | Calibration swap after the window closes | <= 16 cycles | 9 to 12 (bench, calibration run) | the same RTL and bench |
 | Insertion delay, pin to registers, OCC included, with the 5% late derate (own check, SS) | <= 350 ps | 269.8 ps clk_core, 153.9 ps clk_cnv, 302.4 ps clk_test in shift | 268.3, 151.8 and 337.7 ps |
 | Skew within clk_core and within clk_cnv (own check, SS) | <= 80 ps | 38.5 ps, 10.6 ps | 38.5 ps, 6.6 ps |
 | SLVT share of cells (own check) | <= 25% | 6.19% | 6.47% |
 | Utilization over the L (own check) | 52% | 52.0% | 52.1% |
 | Die area of the frozen outline | <= 24,840 um2 | 24,837 um2 | 24,837 um2 |
-| Static IR drop per rail | <= 3% | 1.74% (12.2 mV) | 1.81% (12.7 mV) |
+| Static IR drop per rail | <= 3% | 1.74% (12.2 mV) | 1.90% (13.3 mV), run 12 |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
 | Cells (ceiling 96,000), synthesized and placed | about 48,000 | 38,947 and 44,295 | 39,367 and 45,202 |
 | Spare cells | about 1% | 462 in 33 groups | 462 in 33 groups |
 | Scan chains, longest against the mean | <= 1.1 | 1.087 (586) | 1.085 (585) |
-| Coverage, lines and branches | >= 90% | 99.5% and 98.8% | the same bench |
-| Mutants caught, all and control | >= 85% and 70% | 100% and 95% (default draw); 86.7% and 100% with seed 7 | the same RTL and bench |
-| Power at the workload (TT) | | 70.7 mW | 74.2 mW (activity of the 1 ns bench) |
+| Coverage, lines and branches | >= 90% | 99.5% and 98.8% | the same bench; none at 0.909 ns, a listed miss (run 12) |
+| Mutants caught, all and control | >= 85% and 70% | 100% and 95% (default draw); 86.7% and 100% with seed 7 | the same RTL and bench; none at 0.909 ns, a listed miss (run 12) |
+| Power at the workload (TT) | | 70.7 mW | 76.8 mW, the workload run at 0.909 ns (run 12) |
 
 ## Status
 
 Release 1.2. `make signoff` in a clean checkout of commit f2566c8 built both
 grades in 113 minutes (run 11): the rebuilt Release 1.0 base equals the
-released layout, the Release 1.1 ECO gives its released DEF again, and the
-1.1 GHz grade is built from synthesis. Both whole sign-off runs inside it
-passed (31 checks each, the recorded figures compared), and in the same build
+released layout, the Release 1.1 ECO gives its released DEF again, and the 1.1
+GHz grade is built from synthesis. Both whole sign-off runs inside it passed
+(31 checks each, the recorded figures compared), and in the same build
 `signoff run signoff/chem.toml --release` and `signoff run
 signoff/chem_1100.toml --release` give `SIGNOFF PASS` in func, shift and
 capture at SS, TT and FF, with `release` true. No later commit changed the
-committed views or the recorded figures. `make signoff` itself ended with a
-failure for two items: the views check of each grade fails on its six
-ring_in_frame arcs (Open, below), and the grade's views check fault run,
-which make ran beside the views check so that both built the same files at
-once, lost one of them; run alone on the same build it found every fault, and
-commit 010d3fd runs both in one make. By the project's own bar the views
-check keeps both grades from being fully signed off.
+committed views, and of the recorded figures only the grade's power changed
+(run 12). `make signoff` itself ended with a failure for two items: the views
+check of each grade fails on its six ring_in_frame arcs (Open, below), and the
+grade's views check fault run, which make ran beside the views check so that
+both built the same files at once, lost one of them; run alone on the same
+build it found every fault, and commit 010d3fd runs both in one make. By the
+project's own bar the views check keeps both grades from being fully signed
+off.
+
+Since Release 1.2 the grade's sign-off runs the bench at the grade's own
+0.909 ns, from a design description of its own (`make grade-design`), so that
+its power takes the workload's activity at that period: 76.8 mW (run 12).
+Two runs of the unchanged bench fail at that period, and with them the
+grade's coverage and mutants checks cannot run. These are listed misses
+(Open, below), so the grade's whole run now ends `SIGNOFF OPEN` and its
+release run cannot pass until the bench is fixed. Release 1.1 is not
+affected.
 
 The 1.1 GHz grade `chem_1100` (run 10) is Release 1.1's RTL and bench,
 synthesized and laid out anew at 0.909 ns in the same outline, pins, pin order
@@ -102,10 +112,10 @@ Closed:
   them equal to the built ones.
 - The own checks on both final layouts: SLVT share, utilization over the L,
   insertion with and without derate and skew at every corner and mode, scan
-  flush through every chain, a four-state reset check, the link reset's order
-  of stop and clear, and the OCC pulse count on the netlist at each grade's
-  core period (`make own-checks`, `make grade-own-checks`; each fails on its
-  kept fault).
+  flush through every chain, a four-state reset check, and the link reset's
+  order of stop and clear and the OCC pulse count on the netlist, both at
+  each grade's core period (`make own-checks`, `make grade-own-checks`; each
+  fails on its kept fault).
 - DRC on every window: sign-off's draws, and `make drc-windows` and
   `make grade-drc-windows` on the windows they did not reach (run 10).
 
@@ -126,10 +136,19 @@ Open:
 - Setup and hold margins are small in both grades (about +23 ps and +13 ps).
   clk_test's insertion in shift is 337.7 ps with the derate in the grade, 12
   ps under its target.
-- The grade's power uses the bench's activity at 1 ns, so its switching
-  power may be up to about 10% low. The synchronizers' MTBF is not computed
-  for either grade, and the skew between the clock trees in shift has no
-  target (design review cases 31 and 34).
+- The grade's power now takes the workload's activity at 0.909 ns: 76.8 mW
+  at TT, against 74.2 mW with the activity of the 1 ns run (run 12). For
+  that the grade's sign-off runs every run of the bench at 0.909 ns, and two
+  of them fail there, because the released bench sets their converter clocks
+  for a 1 ns core. The capacity run's converter at 2.000 ns offers one vector
+  per 8.8 core cycles, so it reads 8.801 cycles per vector against 8.0, and
+  the overflow run's first drop falls at vector 20 against 13 to 15. With
+  them the grade's coverage and mutants checks cannot run, and the capacity
+  goal has no figure. These are listed misses (signoff/pending) until the
+  bench takes those converter clocks from the core period.
+- The synchronizers' MTBF is not computed for either grade, and the skew
+  between the clock trees in shift has no target (design review cases 31
+  and 34).
 - With seed 7 the mutation check catches 86.7% of all mutants; one survivor
   has no test (a pending bank within 11 ns of a BANK write), and two change
   no port. The control mutant 104 of the default draw is equivalent, which
@@ -149,20 +168,20 @@ The test command of every landing is
 
     make ci
 
-which runs the model tests, the OCC pulse count, the link reset's unit test,
-the workload with LANES = 2, the mutant proof, sign-off's lock, design, bench,
-coverage and mutants checks on the Release 1.1 sources, synthesis and the
-base flow through global placement with its checks, equivalence of that
-netlist, sign-off's early run on the placed base and the floorplan check's own
-fault test, then the base to GDS, the Release 1.1 ECO on it, the ECO netlist's
-equivalence and sign-off's early run on the ECO layout, then the grade's
-synthesis, its flow through global placement with its checks, its placed
-netlist's equivalence and sign-off's early run on it, and prints the steps
-that passed. `make signoff` rebuilds everything from a clean checkout: the
-Release 1.0 base with its own repair stage and the check that it equals the
-released layout, the ECO and its repair stage, the views, the whole sign-off,
-the views check, the own checks and the undrawn DRC windows, then the same for
-the 1.1 GHz grade. `make help` lists the other targets.
+which runs the model tests, the OCC pulse count, the link reset's unit test at
+both core periods, the workload with LANES = 2, the mutant proof, sign-off's
+lock, design, bench, coverage and mutants checks on the Release 1.1 sources,
+synthesis and the base flow through global placement with its checks,
+equivalence of that netlist, sign-off's early run on the placed base and the
+floorplan check's own fault test, then the base to GDS, the Release 1.1 ECO on
+it, the ECO netlist's equivalence and sign-off's early run on the ECO layout,
+then the grade's synthesis, its flow through global placement with its checks,
+its placed netlist's equivalence and sign-off's early run on it, and prints
+the steps that passed. `make signoff` rebuilds everything from a clean
+checkout: the Release 1.0 base with its own repair stage and the check that it
+equals the released layout, the ECO and its repair stage, the views, the whole
+sign-off, the views check, the own checks and the undrawn DRC windows, then
+the same for the 1.1 GHz grade. `make help` lists the other targets.
 
 ## Contents
 
