@@ -60,6 +60,7 @@ help:
 	@echo "drc-windows-list  the list of undrawn windows, rewritten from the run record"
 	@echo "grade-drc-windows  the same check on the windows that the grade's own sign-off run did not draw"
 	@echo "grade-layout-picture  picture of the grade's routed L for the integration notes"
+	@echo "grade-design     the grade's design description for sign-off, clk_core at 909 ps"
 	@echo "clean-layout     remove the layout build"
 	@echo "ci               checks of every landing"
 
