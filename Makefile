@@ -45,7 +45,8 @@ help:
 	@echo "views            GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC and pin order"
 	@echo "views-check      the views against the routed layout and its timing"
 	@echo "lanes2-sim       the workload and the model case with LANES = 2"
-	@echo "link-reset       order of stop, clear and release in the link resets"
+	@echo "link-reset       order of stop, clear and release in the link resets (link-reset-fault: on two faults)"
+	@echo "grade-link-reset  the same with clk_core at the grade's 909 ps (grade-link-reset-fault)"
 	@echo "mutant-proof     proof that the surviving pilot address mutant is equivalent"
 	@echo "eco-source       the Release 1.1 RTL, bench and constraints, patched from eco/ into a copy"
 	@echo "eco-synth        the Release 1.1 RTL synthesized whole, the equivalence reference"
@@ -111,9 +112,10 @@ eco-source:
 # synthesis in a flow variant of its own with the 1.0 GHz part's outline, pins
 # and macro places. grade-TARGET runs a target of the flow with the grade's
 # settings, grade-synth among them.
-GRADE       := chem_1100
-GRADE_BUILD := $(BUILD)/$(GRADE)
-GRADE_SDC   := $(ECO_SOURCE)/constraints/$(GRADE)_flow.sdc
+GRADE         := chem_1100
+GRADE_BUILD   := $(BUILD)/$(GRADE)
+GRADE_SDC     := $(ECO_SOURCE)/constraints/$(GRADE)_flow.sdc
+GRADE_CORE_PS := 909
 
 # Synthesis with 100 ps over the core's 27.3 ps of uncertainty, as for the
 # 1.0 GHz part, and SLVT priced at 10% more area in place of 40%
@@ -131,10 +133,21 @@ GRADE_VARS = PART=$(GRADE) FLOW_VARIANT=$(GRADE) SYNTH_DIR=$(GRADE_BUILD)/synth 
   RTL_FILES="$$(ls $(ECO_SOURCE)/rtl/*.sv | sort | tr '\n' ' ')" \
   SYNTH_SETTINGS='$(GRADE_SYNTH)' FLOW_SETTINGS='$(GRADE_FLOW)' \
   FINAL_DIR=$(GRADE_OUT) VIEWS_DIR=$(GRADE_BUILD)/views CHECK_BUILD=$(GRADE_BUILD)/checks \
-  CORE_PERIOD_PS=909
+  CORE_PERIOD_PS=$(GRADE_CORE_PS)
 
 grade-%: eco-source
 	$(MAKE) $* $(GRADE_VARS)
+
+# The grade's design description for sign-off: Release 1.1's with clk_core at
+# the grade's period. Sign-off runs every bench run at the first clock's
+# period, so the workload whose activity gives the power runs at 909 ps too.
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+
+.PHONY: grade-design
+grade-design: eco-source
+	mkdir -p $(GRADE_BUILD)
+	$(PYTHON) signoff/grade_design.py --design $(ECO_SOURCE)/design.json --clock clk_core \
+	  --period-ps $(GRADE_CORE_PS) --out $(GRADE_DESIGN)
 
 # A netlist of the grade's layout, spare cells left out, against the 1.1 RTL
 # with the hints of the grade's synthesis: the placed one (STAGE=3_3_place_gp)
@@ -254,10 +267,11 @@ h512-equiv-layout:
 # ECO layout, the hand-off views, the whole sign-off run, the own checks,
 # which read sign-off's parasitics, and the undrawn DRC windows; then the 1.1
 # GHz grade from synthesis to GDS, a timing run whose parasitics its views
-# read, its whole run, views check, own checks, the routed netlist against the
-# 1.1 RTL and the DRC windows that its whole run did not draw; last the
-# 512-vector history derivative from synthesis to GDS, a timing run, its
-# whole run, own checks and the routed netlist against its RTL. A timing run
+# read, its whole run, views check, own checks (the OCC and link reset
+# benches with clk_core at 909 ps), the routed netlist against the 1.1 RTL and
+# the DRC windows that its whole run did not draw; last the 512-vector history
+# derivative from synthesis to GDS, a timing run, its whole run, own checks and
+# the routed netlist against its RTL. A timing run
 # ahead of a repair stage only feeds it, so its verdict does not stop the
 # build; the whole run after the last repair is the judgement. The whole runs
 # and the checks after them all run even if one of them fails, and make fails
@@ -282,7 +296,7 @@ signoff:
 	$(MAKE) eco-repair ECO_PARASITICS=$(ECO_TIMING)/parasitics
 	signoff run signoff/$(TOP).toml --only slack --out $(BUILD)/layout/so_final || true
 	$(MAKE) -j4 views VIEWS_SPEF=$(FINAL_PARASITICS)
-	$(MAKE) grade-synth grade-finish
+	$(MAKE) grade-synth grade-finish grade-design
 	signoff run signoff/$(GRADE).toml --only slack,electrical --out $(GRADE_TIMING) || true
 	$(MAKE) -j4 grade-views VIEWS_SPEF=$(GRADE_TIMING)/parasitics
 	status=0; \
@@ -407,18 +421,19 @@ mutant-proof-fault:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The model, the OCC pulse count, the link reset's unit test, the workload with
-# LANES = 2, the mutant proof, sign-off's function groups on the Release 1.1
-# RTL and bench, the base flow through global placement with its checks, the
-# netlist of that flow against the 1.0 RTL, sign-off's early run on the placed
-# base with the 1.0 constraints, and the floorplan check's own test; then the
-# base to GDS, the Release 1.1 ECO on it, the ECO netlist against the 1.1 RTL
-# and sign-off's early run on the ECO layout with the 1.1 constraints; then
-# the 1.1 GHz grade's synthesis and flow through global placement with its
-# checks, its placed netlist against the 1.1 RTL and sign-off's early run on
-# it; last the same four steps for the 512-vector history derivative against
-# its own RTL. Each step is written to a list once it has passed, and the
-# summary counts that list. The first step that fails stops the run.
+# The model, the OCC pulse count, the link reset's unit test at both grades'
+# core periods, the workload with LANES = 2, the mutant proof, sign-off's
+# function groups on the Release 1.1 RTL and bench, the base flow through
+# global placement with its checks, the netlist of that flow against the 1.0
+# RTL, sign-off's early run on the placed base with the 1.0 constraints, and
+# the floorplan check's own test; then the base to GDS, the Release 1.1 ECO on
+# it, the ECO netlist against the 1.1 RTL and sign-off's early run on the ECO
+# layout with the 1.1 constraints; then the 1.1 GHz grade's synthesis and flow
+# through global placement with its checks, its placed netlist against the 1.1
+# RTL and sign-off's early run on it; last the same four steps for the
+# 512-vector history derivative against its own RTL. Each step is written to a
+# list once it has passed, and the summary counts that list. The first step
+# that fails stops the run.
 CI_BUILD  := $(BUILD)/ci
 CI_PASSED := $(CI_BUILD)/passed.txt
 
@@ -434,6 +449,8 @@ ci:
 	echo occ-fault >> $(CI_PASSED)
 	$(MAKE) link-reset link-reset-fault
 	echo link-reset >> $(CI_PASSED)
+	$(MAKE) grade-link-reset grade-link-reset-fault
+	echo grade-link-reset >> $(CI_PASSED)
 	$(MAKE) lanes2-sim
 	echo lanes2-sim >> $(CI_PASSED)
 	$(MAKE) mutant-proof mutant-proof-fault
@@ -465,6 +482,7 @@ ci:
 	echo grade-ci-place >> $(CI_PASSED)
 	$(MAKE) grade-equiv-layout GRADE_STAGE=3_3_place_gp
 	echo grade-equiv >> $(CI_PASSED)
+	$(MAKE) grade-design
 	signoff run signoff/$(GRADE).toml --early $(FLOW_WORK)/$(TOP)_$(GRADE)_3_3_place_gp.def --out $(CI_BUILD)/early_grade
 	echo signoff-early-grade >> $(CI_PASSED)
 	$(MAKE) h512-synth

@@ -385,9 +385,10 @@ The findings are listed below in the order they were raised.
      - moderate
      - The drop is measured on the grade with its macro power, and the
        activity's source is stated (Specification, section 11.8).
-     - sign-off's whole run of chem_1100 (run 10): 1.81% (12.7 mV) against 3%.
-       The activity comes from the workload bench run with clk_core at 1 ns,
-       as sign-off notes.
+     - sign-off's power and drop on the grade's final layout, with the
+       workload bench run at 0.909 ns (run 12): 76.78 mW and 1.90% (13.3 mV)
+       against 3%. With the activity of the 1 ns run, run 10 gave 74.20 mW
+       and 1.81%.
    * - 34
      - Synchronizer MTBF was not recomputed. Each two-flop synchronizer into
        clk_core loses 91 ps of resolution time and samples 1.1 times as
@@ -405,10 +406,11 @@ The findings are listed below in the order they were raised.
        utilization.
      - moderate
      - Final layout against final layout, with the first placement beside
-       them (Specification, section 11.8). The grade ends with 45,175 placed
-       cells, 2% more than Release 1.1.
-     - sign-off's whole run of chem_1100 (run 10). The utilization check of
-       the final layout (about 50.5% of the L) is pending.
+       them (Specification, section 11.8). The grade ends with 45,202 placed
+       cells, 2% more than Release 1.1, and 52.1% of the L.
+     - sign-off's whole run of chem_1100 (run 10), and the utilization check
+       of the own checks on the grade's final layout (run 10), 52.1% of the L
+       against 52.0% for Release 1.1
    * - 36
      - The 48 ps of skew headroom was measured at midway arrivals without
        saying so. On derated arrivals the spread is about 58 ps and the
@@ -471,8 +473,12 @@ The findings are listed below in the order they were raised.
        sees it fall.
      - ``make grade-occ-netlist`` (the OCC netlist run with
        CORE_PERIOD_PS=909) and ``make occ-sim`` (the RTL at 909 ps among its
-       periods) for the pulse count. The SETTLE figures rest on the
-       derivation alone.
+       periods) for the pulse count. ``make grade-link-reset`` for SETTLE:
+       the link reset's unit test at 909 ps, with a stale acknowledge held
+       to its latest, passes with at most 33 of the bridge link's 48 cycles
+       and 7 of the FIFO link's 16 counted. The synchronizer miss and the
+       crossing delay, which simulation does not show, rest on the
+       derivation.
    * - 42
      - The drop margin does not follow from the plan. Scaling Release 1.1's
        1.74% with the macro power (57 against 33 mW) gives 3.01%, and two 12
