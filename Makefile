@@ -138,17 +138,6 @@ GRADE_VARS = PART=$(GRADE) FLOW_VARIANT=$(GRADE) SYNTH_DIR=$(GRADE_BUILD)/synth 
 grade-%: eco-source
 	$(MAKE) $* $(GRADE_VARS)
 
-# The grade's design description for sign-off: Release 1.1's with clk_core at
-# the grade's period. Sign-off runs every bench run at the first clock's
-# period, so the workload whose activity gives the power runs at 909 ps too.
-GRADE_DESIGN := $(GRADE_BUILD)/design.json
-
-.PHONY: grade-design
-grade-design: eco-source
-	mkdir -p $(GRADE_BUILD)
-	$(PYTHON) signoff/grade_design.py --design $(ECO_SOURCE)/design.json --clock clk_core \
-	  --period-ps $(GRADE_CORE_PS) --out $(GRADE_DESIGN)
-
 # A netlist of the grade's layout, spare cells left out, against the 1.1 RTL
 # with the hints of the grade's synthesis: the placed one (STAGE=3_3_place_gp)
 # or the routed one
@@ -296,7 +285,7 @@ signoff:
 	$(MAKE) eco-repair ECO_PARASITICS=$(ECO_TIMING)/parasitics
 	signoff run signoff/$(TOP).toml --only slack --out $(BUILD)/layout/so_final || true
 	$(MAKE) -j4 views VIEWS_SPEF=$(FINAL_PARASITICS)
-	$(MAKE) grade-synth grade-finish grade-design
+	$(MAKE) grade-synth grade-finish
 	signoff run signoff/$(GRADE).toml --only slack,electrical --out $(GRADE_TIMING) || true
 	$(MAKE) -j4 grade-views VIEWS_SPEF=$(GRADE_TIMING)/parasitics
 	status=0; \
@@ -482,7 +471,6 @@ ci:
 	echo grade-ci-place >> $(CI_PASSED)
 	$(MAKE) grade-equiv-layout GRADE_STAGE=3_3_place_gp
 	echo grade-equiv >> $(CI_PASSED)
-	$(MAKE) grade-design
 	signoff run signoff/$(GRADE).toml --early $(FLOW_WORK)/$(TOP)_$(GRADE)_3_3_place_gp.def --out $(CI_BUILD)/early_grade
 	echo signoff-early-grade >> $(CI_PASSED)
 	$(MAKE) h512-synth

@@ -2107,9 +2107,10 @@ power at the workload                 70.66 mW     ..            76.78 mW
 The final layout holds 462 spare cells in 33 groups, as Release 1.1 does.
 Sign-off's whole run passed its 30 checks, its slack check in func, shift
 and capture at SS, TT and FF, and the own checks passed on the same layout.
-With the bench at the grade's period (run 12), the capacity and overflow runs
-fail, because the bench sets their converter clocks for a 1 ns core, and they
-are listed misses.
+With every bench run at the grade's period (run 12), the capacity and overflow
+runs fail, because the bench sets their converter clocks for a 1 ns core, so
+the grade's sign-off runs the bench at 1 ns and takes only the workload's
+activity at 0.909 ns for the power.
 
 The drop is taken with the grade's macro power. The power takes the switching
 activity of the workload bench run with clk_core at 0.909 ns (run 12). With

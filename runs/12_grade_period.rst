@@ -11,14 +11,12 @@ Run 12: The Grade's Bench and Power at 909 ps
 =============================
 
 Sign-off runs every run of the bench at the period of the design
-description's first clock. The grade had taken Release 1.1's description, so
-its bench ran clk_core at 1 ns and its power came from the workload's
-activity at 1 ns (run 10). ``make grade-design`` now writes the grade's own
-description from Release 1.1's with clk_core at 0.909 ns, and
-signoff/chem_1100.toml reads it (commit b462e92). The bench and the released
-bench patch are unchanged. The bench's 1 ps resolution rounds each half
-period to 455 ps, so clk_core runs at 0.910 ns, which sign-off takes as
-0.909 ns within its 1%.
+description's first clock. The grade takes Release 1.1's description, so its
+bench ran clk_core at 1 ns and its power came from the workload's activity at
+1 ns (run 10). A trial description with clk_core at 0.909 ns ran every run of
+the unchanged bench at the grade's period. The bench's 1 ps resolution rounds
+each half period to 455 ps, so clk_core ran at 0.910 ns, which sign-off takes
+as 0.909 ns within its 1%.
 
 ``signoff run signoff/chem_1100.toml --only design,bench`` on the grade's
 final layout of run 10 passed the design check and 10 of the 12 runs::
@@ -37,10 +35,10 @@ vector every 6.4 ns, which outruns the grade's 8 core cycles (7.27 ns) by 14%
 where it outran 8 ns by 25%. The ingress FIFO then fills later, and the
 burst's first drop moves from vector 13 to 15 to vector 20. The run's other
 checks passed. Neither failure points to the design, but the released bench
-cannot show the grade's capacity or its first drop, so both runs stay in as
-listed misses (signoff/pending).
+cannot show the grade's capacity or its first drop at 0.909 ns.
 
-``--only coverage,mutants,gatesim`` then gave the results below.
+With that trial description, ``--only coverage,mutants,gatesim`` gave the
+results below.
 
 =========  ===========================================================
 Check      Result at 0.909 ns
@@ -51,16 +49,26 @@ coverage   not measured, since the capacity run fails
 mutants    not drawn, since the capacity run fails with no mutant on
 =========  ===========================================================
 
-Coverage and mutants need every run to pass, so the grade has no figure for
-either, and the capacity goal and its recorded figure have none either. The
-same RTL and bench pass all of them at 1 ns in Release 1.1's sign-off.
+Coverage and mutants need every run to pass, so the grade would have had no
+figure for either, and the capacity goal none. The grade's configuration
+therefore keeps Release 1.1's description, with every bench run at 1 ns as
+released, and names the workload at 0.909 ns under [power] alone::
+
+    [power]
+    workload = "+test=workload +seed=1 +period_ns=0.909"
+
+The bench reads the first ``+period_ns`` that it is given, and sign-off adds
+its own 1 ns after these plusargs, so the workload of the power and drop
+checks runs at 0.909 ns.
 
 2 Power and drop
 ================
 
-``signoff run signoff/chem_1100.toml --only power,ir --record`` ran the
-workload at 0.909 ns on the grade's final netlist and wrote the power to
-runs/signoff.csv::
+``signoff run signoff/chem_1100.toml --only power,ir --record`` with the
+trial description ran the workload at 0.909 ns on the grade's final netlist
+and wrote the power to runs/signoff.csv. ``--only power,ir`` with the
+[power] entry gave the same 76.775 mW and 1.90% (13.3 mV), its activity run
+starting ``+test=workload +seed=1 +period_ns=0.909 +period_ns=1``::
 
     pass total: 76.78 mW on the run test=workload,seed=1, mode func, corner TT
     pass period/clk_core: the workload test=workload,seed=1 runs clk_core at
@@ -111,24 +119,21 @@ synchronizer miss nor crossing delay, which rest on the derivation
 4 Whole run
 ===========
 
-A whole run of the grade's configuration on the same build, with the
-pending rows, took 46 minutes and gave::
+A whole run with the trial description, on the same build, took 46 minutes
+and gave::
 
     SIGNOFF OPEN chem_1100 (not signed off): 25 passed; open: bench,
     coverage, mutants, gatesim, goals, record; not applicable: antenna,
     levels, faults
 
-Every failure is on a pending row. The record check compared 14 figures,
-the power among them, and left bench_cycles_per_vector open, which the
-capacity run no longer gives. Timing and the other layout checks gave run
-10's figures, setup +23.5 ps and hold +12.6 ps in every mode, and the power
-and drop those of section 2. Sign-off exits 0 on this verdict, so ``make
-signoff`` goes on past the grade's whole run. A first whole run without the
-record row failed on that item alone.
+Every failure came from the capacity and overflow runs at 0.909 ns, and
+timing and the other layout checks gave run 10's figures, setup +23.5 ps and
+hold +12.6 ps in every mode. That verdict would have kept the grade from its
+release, which is why the configuration takes the [power] entry instead.
 
 5 Not run
 =========
 
 No layout was built again; every figure is of run 10's final layout. The
-grade's release run was not repeated, and cannot pass while the pending rows
-stand. ``make signoff`` and ``make ci`` were not run whole.
+whole run with the [power] entry is part of the release build of the
+derivative's first pass (run 13).

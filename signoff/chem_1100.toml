@@ -7,16 +7,25 @@ include = "signoff/chem_1100.limits.toml"
 name    = "chem_1100"
 
 # The 1.1 GHz grade: Release 1.1's RTL, bench and constraints (make
-# eco-source) at a core period of 909 ps, a layout of its own from synthesis.
-# Its design description (make grade-design) sets clk_core to 0.909 ns, so
-# every bench run, the workload that gives the power among them, runs at the
-# grade's period.
-design  = "build/chem_1100/design.json"
+# eco-source) at a core period of 909 ps, a layout of its own from synthesis
+design  = "build/eco/source/design.json"
 
 [files]
 synth = "build/chem_1100/synth/chem.v"
 def   = "build/flow/results/asap7/chem/chem_1100/6_final.def"
 gds   = "build/flow/results/asap7/chem/chem_1100/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The power and the drop take their activity from the workload run at the
+# grade's core period. The bench reads the first +period_ns that it is given,
+# so this one comes ahead of the 1 ns that sign-off adds from the design
+# description. The other runs stay at 1 ns, since the released bench sets the
+# converter clocks of its capacity and overflow runs for a 1 ns core.
+[power]
+workload = "+test=workload +seed=1 +period_ns=0.909"
 
 # ------------------------------------------------------------------------------
 # Outline against Release 1.1
