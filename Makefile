@@ -77,6 +77,7 @@ model:
 	PYTHONDONTWRITEBYTECODE=1 python3 model/test_model.py
 	PYTHONDONTWRITEBYTECODE=1 python3 model/sweep.py
 	PYTHONDONTWRITEBYTECODE=1 python3 model/make_cases.py --check
+	PYTHONDONTWRITEBYTECODE=1 python3 model/make_h512_cases.py --check
 
 # ------------------------------------------------------------------------------
 # Release 1.1 sources

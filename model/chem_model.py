@@ -64,19 +64,28 @@ def pack_output(probe, real, imaginary):
 # Tap words
 # =============================================================================
 
+# Bits [91:89] are reserved with a history of 256 vectors. With 512, bit 89 is
+# delay bit 8, which pack_tap sets for a delay of 256 or more.
+def delay_bits(history_depth):
+    return (history_depth - 1).bit_length()
+
+
 def pack_tap(coefficients, delay, probe, reserved=0):
+    assert 0 <= delay < 512, f"delay {delay} out of range"
     word = 0
     for port, (real, imaginary) in enumerate(coefficients):
         word |= pack_pair(real, imaginary, 10) << (20 * port)
     word |= (delay & 0xFF) << 80
     word |= (probe & 1) << 88
+    word |= (delay >> 8) << 89
     word |= (reserved & 7) << 89
     return word
 
 
-def unpack_tap(word):
+def unpack_tap(word, history_depth=HISTORY_DEPTH):
     coefficients = [unpack_pair(word >> (20 * port), 10) for port in range(4)]
-    delay = (word >> 80) & 0xFF
+    high_bits = delay_bits(history_depth) - 8
+    delay = ((word >> 80) & 0xFF) | (((word >> 89) & ((1 << high_bits) - 1)) << 8)
     probe = (word >> 88) & 1
     return coefficients, delay, probe
 
@@ -191,14 +200,16 @@ def taps_per_slot(lanes):
 # =============================================================================
 
 class ChemModel:
-    def __init__(self, lanes=4, pilot_words=None, references=None, history_seed=1):
+    def __init__(self, lanes=4, pilot_words=None, references=None, history_seed=1, history_depth=HISTORY_DEPTH):
+        assert history_depth in (256, 512), f"history of {history_depth} vectors"
         self.lanes = lanes
+        self.history_depth = history_depth
         self.pilot_words = list(pilot_words) if pilot_words else [0] * 16
         self.references = list(references) if references else [(0, 0)] * 4
 
         # memories are not reset
         generator = np.random.default_rng(history_seed)
-        self.history = [int.from_bytes(generator.bytes(12), "little") for _ in range(HISTORY_DEPTH)]
+        self.history = [int.from_bytes(generator.bytes(12), "little") for _ in range(history_depth)]
         self.tap_words = [[[int.from_bytes(generator.bytes(12), "little") & ((1 << 92) - 1)
                             for _ in range(8)] for _ in range(4)] for _ in range(2)]
         self.reset()
@@ -312,9 +323,9 @@ class ChemModel:
     def engine_slot(self, engine):
         accumulators = self.accumulators[engine]
         for tap in range(taps_per_slot(self.lanes)):
-            coefficients, delay, probe = unpack_tap(self.tap_words[engine][self.active_bank][tap])
+            coefficients, delay, probe = unpack_tap(self.tap_words[engine][self.active_bank][tap], self.history_depth)
             if delay < self.fill_count:
-                address = (self.write_pointer - delay) % HISTORY_DEPTH
+                address = (self.write_pointer - delay) % self.history_depth
                 contribution = lane_sum(unpack_vector(self.history[address]), coefficients)
             else:
                 contribution = (0, 0)
@@ -336,7 +347,7 @@ class ChemModel:
 
         # history write
         self.history[self.write_pointer] = pack_vector(corrected_samples)
-        self.fill_count = min(self.fill_count + 1, HISTORY_DEPTH)
+        self.fill_count = min(self.fill_count + 1, self.history_depth)
 
         # engines and egress
         engine_sums = [self.engine_slot(engine) for engine in range(2)]
@@ -349,7 +360,7 @@ class ChemModel:
                 real, imaginary = 0, 0
             outputs.append((probe, real, imaginary))
 
-        self.write_pointer = (self.write_pointer + 1) % HISTORY_DEPTH
+        self.write_pointer = (self.write_pointer + 1) % self.history_depth
         self.vector_index += 1
         return outputs
 

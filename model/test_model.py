@@ -6,7 +6,7 @@
 import unittest
 
 from chem_model import (ChemModel, correct_sample, egress_round, pack_pair, pack_tap, pack_vector,
-                        pilot_words_from_chips, update_coefficient)
+                        pilot_words_from_chips, unpack_tap, update_coefficient)
 from chem_model import FRAME, published_cycles, transmit_cycles, transmit_run
 
 HALF = (256, 0)
@@ -24,8 +24,8 @@ def vector(port0_sample):
     return pack_vector([port0_sample, (-2048, 2047), (1234, -777), (5, -6)])
 
 
-def model_with_taps(taps_engine0, taps_engine1=(), lanes=4):
-    model = ChemModel(lanes=lanes)
+def model_with_taps(taps_engine0, taps_engine1=(), lanes=4, history_depth=256):
+    model = ChemModel(lanes=lanes, history_depth=history_depth)
     for engine, taps in enumerate((taps_engine0, taps_engine1)):
         for tap in range(8):
             word = taps[tap] if tap < len(taps) else tap_word(ZERO, 0, tap % 2)
@@ -116,6 +116,86 @@ class TapEngine(unittest.TestCase):
         model = model_with_taps([tap_word((511, 0), 0, 0)])
         model.write_coefficient(0, pack_pair(-4096, 0, 16))
         self.assertEqual(model.process(vector((512, -512)))[0], (0, -511, 511))
+
+
+# =============================================================================
+# 512-vector history
+# =============================================================================
+
+def ramp_sample(index):
+    # a tap of coefficient HALF on port 0 gives back index % 1000 + 1 in I
+    return (2 * (index % 1000 + 1), 0)
+
+
+def ramp_outputs(model, count, probe=0):
+    return [model.process(vector(ramp_sample(index)))[probe][1] for index in range(count)]
+
+
+def ramp_expected(delay, count):
+    return [(index - delay) % 1000 + 1 if index >= delay else 0 for index in range(count)]
+
+
+class History512(unittest.TestCase):
+    def test_delay_bit_eight_in_bit_89(self):
+        word = pack_tap([HALF, ZERO, ZERO, ZERO], 0x1A5, 1)
+        self.assertEqual((word >> 80) & 0xFF, 0xA5)
+        self.assertEqual((word >> 88) & 0xF, 0x3)
+        self.assertEqual(unpack_tap(word, 512)[1:], (0x1A5, 1))
+        self.assertEqual(unpack_tap(word, 256)[1:], (0xA5, 1))
+
+        # bits 91:90 stay reserved, and a Release 1.1 word without reserved bits keeps its delay
+        self.assertEqual(unpack_tap(pack_tap([ZERO] * 4, 0x37, 0, reserved=6), 512)[1], 0x37)
+        self.assertEqual(unpack_tap(pack_tap([ZERO] * 4, 0xFF, 1), 512)[1], 0xFF)
+
+    def test_delays_at_the_halves(self):
+        for delay in (0, 255, 256, 511):
+            model = model_with_taps([tap_word(HALF, delay, 0)], history_depth=512)
+            self.assertEqual(ramp_outputs(model, 1100), ramp_expected(delay, 1100), f"delay {delay}")
+
+    def test_depth_256_keeps_bit_89_reserved(self):
+        model = model_with_taps([pack_tap([HALF, ZERO, ZERO, ZERO], 0x110, 0)], history_depth=256)
+        self.assertEqual(ramp_outputs(model, 600), ramp_expected(0x10, 600))
+
+    def test_fill_count_through_256_and_512(self):
+        for depth in (256, 512):
+            model = model_with_taps([], history_depth=depth)
+            counts = {}
+            for index in range(600):
+                model.process(vector((index, 0)))
+                counts[index + 1] = model.fill_count
+            for written in (1, 255, 256, 257, 511, 512, 513, 600):
+                self.assertEqual(counts[written], min(written, depth), f"depth {depth}, {written} vectors")
+
+    def test_write_pointer_wraps_at_512(self):
+        model = model_with_taps([tap_word(HALF, 1, 0)], history_depth=512)
+        outputs = ramp_outputs(model, 512)
+        self.assertEqual(model.write_pointer, 0)
+        self.assertEqual(model.history[511] & 0xFFFFFF, pack_pair(*ramp_sample(511), 12))
+        self.assertEqual(outputs[-1], 511)
+
+        # vector 512 goes to address 0, and delay 1 reads address 511 in the high half
+        self.assertEqual(model.process(vector(ramp_sample(512)))[0][1], 512)
+        self.assertEqual(model.history[0] & 0xFFFFFF, pack_pair(*ramp_sample(512), 12))
+        self.assertEqual(model.write_pointer, 1)
+
+    def test_core_reset_with_full_history_masks_delay_511(self):
+        model = model_with_taps([tap_word(HALF, 511, 0)], history_depth=512)
+        before = ramp_outputs(model, 700)
+        self.assertEqual(before[600], 90)
+        old_history = list(model.history)
+        model.reset()
+        model.swap_bank(1)
+
+        # the tap's address still holds a vector from before the reset, yet the tap stays masked
+        after = []
+        for index in range(520):
+            address = (model.write_pointer - 511) % 512
+            if index < 511:
+                self.assertEqual(model.history[address], old_history[address])
+                self.assertNotEqual(model.history[address] & 0xFFF000, 0)
+            after.append(model.process(vector(ramp_sample(2000 + index)))[0][1])
+        self.assertEqual(after[:511], [0] * 511)
+        self.assertEqual(after[511:], [(2000 + index - 511) % 1000 + 1 for index in range(511, 520)])
 
 
 # =============================================================================
