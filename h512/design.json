@@ -82,11 +82,11 @@
       "tb"
     ],
     "data": [
-      "tests/cases/workload_input.hex",
-      "tests/cases/workload_coefficients.hex",
-      "tests/cases/workload_taps.hex",
-      "tests/cases/workload_expected_lanes4.hex",
-      "tests/cases/workload_expected_lanes2.hex"
+      "tests/cases/h512_input.hex",
+      "tests/cases/h512_coefficients.hex",
+      "tests/cases/h512_taps.hex",
+      "tests/cases/h512_expected_lanes4.hex",
+      "tests/cases/h512_expected_lanes2.hex"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [

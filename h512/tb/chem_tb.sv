@@ -254,10 +254,10 @@ module chem_tb;
     return value[7:0];
   endfunction
 
-  function automatic logic [2:0] random_bits3();
+  function automatic logic [1:0] random_bits2();
     logic [31:0] value;
     value = random32();
-    return value[2:0];
+    return value[1:0];
   endfunction
 
   function automatic logic [9:0] random_bits10();
@@ -1158,8 +1158,8 @@ module chem_tb;
   task automatic read_id();
     logic [31:0] data;
     ring_read(REG_ID, data);
-    if (data[31:8] !== 24'h4348_00)
-      fail($sformatf("ID reads %h, expected 434800 in bits 31:8", data));
+    if (data[31:8] !== 24'h4348_01)
+      fail($sformatf("ID reads %h, expected 434801 in bits 31:8 (a history of 512 vectors)", data));
     if (data[7:0] == 8'd4 || data[7:0] == 8'd2) begin
       if (lanes != int'(data[7:0]))
         note($sformatf("ID gives LANES = %0d", data[7:0]));
@@ -1205,15 +1205,16 @@ module chem_tb;
     post_tap_write(engine, bank, tap, expected);
   endtask
 
-  // Seven taps of distinct delays per engine, both probes, random coefficients and reserved bits
+  // Seven taps of distinct delays per engine, both probes, random coefficients and reserved bits. Any three
+  // taps in a row, as LANES = 2 reads them, hold a delay of 255 or more.
   task automatic write_bank_random(int bank);
     int delays[2][7];
-    delays = '{'{0, 1, 7, 33, 100, 201, 255}, '{2, 3, 16, 64, 128, 180, 254}};
+    delays = '{'{0, 255, 256, 511, 1, 300, 33}, '{2, 510, 254, 257, 128, 3, 400}};
     for (int engine = 0; engine < 2; engine++)
       for (int tap = 0; tap < sb.ntaps; tap++)
         post_tap(engine, bank, tap,
                  tap_word(random_coefs(), delays[engine][(tap + bank) % 7], (tap + engine + bank) % 2 == 1,
-                          random_bits3()));
+                          random_bits2()));
     ring_flush();
   endtask
 

@@ -38,7 +38,7 @@ package chem_tb_pkg;
   // Data path sizes
   // ===========================================================================
 
-  localparam int HISTORY_DEPTH = 256;
+  localparam int HISTORY_DEPTH = 512;
   localparam int WINDOW_LENGTH = 512;
   localparam int PILOT_WORDS   = 16;
   localparam int REF_WORD      = 16;
@@ -135,14 +135,15 @@ package chem_tb_pkg;
   // Tap words, lanes and egress
   // ===========================================================================
 
-  function automatic logic [91:0] tap_word(logic [79:0] coefs, int delay, bit probe, logic [2:0] reserved);
-    logic [7:0] delay_bits;
-    delay_bits = delay[7:0];
-    return {reserved, probe, delay_bits, coefs};
+  // Delay bit 8 is tap word bit 89, between the probe and the two reserved bits
+  function automatic logic [91:0] tap_word(logic [79:0] coefs, int delay, bit probe, logic [1:0] reserved);
+    logic [8:0] delay_bits;
+    delay_bits = delay[8:0];
+    return {reserved, delay_bits[8], probe, delay_bits[7:0], coefs};
   endfunction
 
   function automatic int tap_delay(logic [91:0] word);
-    return int'(word[87:80]);
+    return int'({word[89], word[87:80]});
   endfunction
 
   function automatic bit tap_probe(logic [91:0] word);

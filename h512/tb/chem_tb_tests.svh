@@ -24,8 +24,8 @@
     ports01 = {40'h0, 10'd256, 10'd0, 10'd256, 10'd0};
     ports23 = {10'd256, 10'd0, 10'd256, 10'd0, 40'h0};
     for (int tap = 0; tap < sb.ntaps; tap++) begin
-      post_tap(0, bank, tap, tap_word(tap < 2 ? ports01 : 80'h0, tap < 2 ? 0 : 10 * tap, 1'b0, 3'h0));
-      post_tap(1, bank, tap, tap_word(tap < 2 ? ports23 : 80'h0, tap < 2 ? 0 : 10 * tap + 1, 1'b1, 3'h0));
+      post_tap(0, bank, tap, tap_word(tap < 2 ? ports01 : 80'h0, tap < 2 ? 0 : 10 * tap, 1'b0, 2'h0));
+      post_tap(1, bank, tap, tap_word(tap < 2 ? ports23 : 80'h0, tap < 2 ? 0 : 10 * tap + 1, 1'b1, 2'h0));
     end
     ring_flush();
   endtask
@@ -34,8 +34,8 @@
   // probe 1 about 7 times, so a sweep of the port sum crosses both ends of the 16-bit output range
   task automatic write_bank_saturating(int bank);
     for (int tap = 0; tap < sb.ntaps; tap++) begin
-      post_tap(0, bank, tap, tap_word({4{10'h200, 10'h000}}, 0, 1'b0, 3'h0));
-      post_tap(1, bank, tap, tap_word({4{10'h1ff, 10'h000}}, 0, 1'b1, 3'h0));
+      post_tap(0, bank, tap, tap_word({4{10'h200, 10'h000}}, 0, 1'b0, 2'h0));
+      post_tap(1, bank, tap, tap_word({4{10'h1ff, 10'h000}}, 0, 1'b1, 2'h0));
     end
     ring_flush();
   endtask
@@ -68,14 +68,14 @@
   // Taps 0 and 1 of both engines carry COEFS_HALF at delay 0, tap 0 on probe 0 and tap 1 on tap1_probe. The
   // other taps have zero coefficients on probe 0.
   task automatic write_bank_two_taps(int bank, bit tap1_probe);
-    stage_tap(tap_word(COEFS_HALF, 0, 1'b0, 3'h0));
+    stage_tap(tap_word(COEFS_HALF, 0, 1'b0, 2'h0));
     post_tap_write(0, bank, 0);
     post_tap_write(1, bank, 0);
     if (tap1_probe)
-      stage_tap(tap_word(COEFS_HALF, 0, 1'b1, 3'h0));
+      stage_tap(tap_word(COEFS_HALF, 0, 1'b1, 2'h0));
     post_tap_write(0, bank, 1);
     post_tap_write(1, bank, 1);
-    stage_tap(tap_word(80'h0, 0, 1'b0, 3'h0));
+    stage_tap(tap_word(80'h0, 0, 1'b0, 2'h0));
     for (int engine = 0; engine < 2; engine++)
       for (int tap = 2; tap < sb.ntaps; tap++)
         post_tap_write(engine, bank, tap);
@@ -671,7 +671,7 @@
     outputs_before = sb.outputs;
     post_tap_write(0, 2, 3, STATUS_REFUSED);
     ring_flush();
-    stage_tap(tap_word(random_coefs(), 5, 1'b1, 3'h0));
+    stage_tap(tap_word(random_coefs(), 5, 1'b1, 2'h0));
     post_tap_write(1, 2, 0, STATUS_REFUSED);
     ring_flush();
     ring_read(REG_NODE_STATUS, data);
@@ -775,15 +775,15 @@
     // refused: tap writes to the active bank, a swap to the active bank
     read_bank(active, pending, pending_bank, valid, swaps);
     refused = 0;
-    post_tap(0, active, 3, tap_word(random_coefs(), 9, 1'b0, 3'h0), STATUS_REFUSED);
-    post_tap(1, active, 0, tap_word(random_coefs(), 9, 1'b1, 3'h0), STATUS_REFUSED);
+    post_tap(0, active, 3, tap_word(random_coefs(), 9, 1'b0, 2'h0), STATUS_REFUSED);
+    post_tap(1, active, 0, tap_word(random_coefs(), 9, 1'b1, 2'h0), STATUS_REFUSED);
     ring_flush();
     ring_write(REG_BANK, active, STATUS_REFUSED);
     refused += 3;
 
     // refused: a tap write to the bank that the node last saw pending
     ring_write(REG_BANK, target);
-    post_tap(0, target, 2, tap_word(random_coefs(), 9, 1'b0, 3'h0), STATUS_REFUSED);
+    post_tap(0, target, 2, tap_word(random_coefs(), 9, 1'b0, 2'h0), STATUS_REFUSED);
     ring_flush();
     refused++;
     ring_read(REG_NODE_STATUS, data);
@@ -920,11 +920,11 @@
     // after a ring reset the node refuses tap writes until a core access has told it the banks
     reset_pulse(1'b0, 1'b0, 1'b1);
     after_release_ring();
-    post_tap(0, (active + 1) % 4, 1, tap_word(random_coefs(), 9, 1'b0, 3'h0), STATUS_REFUSED);
+    post_tap(0, (active + 1) % 4, 1, tap_word(random_coefs(), 9, 1'b0, 2'h0), STATUS_REFUSED);
     ring_flush();
     wait_bridge_ready();
     read_bank(active, pending, pending_bank, valid, swaps);
-    post_tap(0, (active + 1) % 4, 1, tap_word(random_coefs(), 9, 1'b0, 3'h0));
+    post_tap(0, (active + 1) % 4, 1, tap_word(random_coefs(), 9, 1'b0, 2'h0));
     ring_flush();
 
     traffic_stop();
@@ -1140,7 +1140,7 @@
         ring_access(CMD_READ, CAL_SRAM_BASE + 2, 32'h0, data, status);
         if (status !== STATUS_RESET)
           fail($sformatf("cal SRAM read during a core reset: status %h, expected 03", status));
-        post_tap(0, 3, 0, tap_word(random_coefs(), 9, 1'b0, 3'h0), STATUS_REFUSED);
+        post_tap(0, 3, 0, tap_word(random_coefs(), 9, 1'b0, 2'h0), STATUS_REFUSED);
         ring_flush();
         ring_expect_read(REG_TAP_DATA0, 32'hffff_ffff, tap_stage[31:0], "TAP_DATA0 during a core reset");
       end
@@ -1292,7 +1292,7 @@
     if (bank == active || pending)
       fail($sformatf("tap write sweep: bank %0d active and pending %0d before a write to bank %0d", active, pending,
                      bank));
-    word = tap_word(random_coefs(), random_below(256), random_bit(), random_bits3());
+    word = tap_word(random_coefs(), random_below(HISTORY_DEPTH), random_bit(), random_bits2());
     stage_tap(word);
     ring_flush();
     where = $sformatf("%s in cycle p+%0d + %0.1f ns of a tap write to bank %0d", reset_port(kind), offset, phase_ns,
@@ -1318,7 +1318,7 @@
       fail($sformatf("%s: status %h", where, cut ? 8'hff : response[8]));
     if (cut) begin
       read_bank(active, pending, pending_bank, valid, swaps);
-      post_tap(engine, bank, tap, tap_word(random_coefs(), random_below(256), random_bit(), 3'h0));
+      post_tap(engine, bank, tap, tap_word(random_coefs(), random_below(HISTORY_DEPTH), random_bit(), 2'h0));
       ring_flush();
     end else if (response[8] == STATUS_DONE) begin
       sb.write_tap(engine, bank, tap, word);
@@ -1452,7 +1452,7 @@
       scan_en = 1'b0;
       traffic_on = 1'b1;
       wait_vectors(30);
-      ring_expect_read(REG_ID, 32'hffff_ff00, 32'h4348_0000, "ID after a capture");
+      ring_expect_read(REG_ID, 32'hffff_ff00, 32'h4348_0100, "ID after a capture");
     end
 
     traffic_stop();
@@ -1464,16 +1464,20 @@
   // Reference model case from tests/cases
   // ---------------------------------------------------------------------------
 
-  logic [23:0]  case_input[0:1199];
+  // 1,100 vectors, so that the write pointer wraps twice and delays up to 511 reach the outputs
+  localparam int CASE_VECTORS = 1100;
+  localparam int CASE_OUTPUTS = 2 * CASE_VECTORS;
+
+  logic [23:0]  case_input[0:4*CASE_VECTORS-1];
   logic [31:0]  case_coefs[0:3];
   logic [103:0] case_taps[0:27];
-  logic [32:0]  case_expected[0:599];
+  logic [32:0]  case_expected[0:CASE_OUTPUTS-1];
   int           case_checked = 0;
   bit           case_active  = 1'b0;
 
   // The case's own expected outputs, beside the scoreboard
   always @(negedge clk_cnv)
-    if (case_active && tx_checking && cnv_tx_valid === 1'b1 && case_checked < 600) begin
+    if (case_active && tx_checking && cnv_tx_valid === 1'b1 && case_checked < CASE_OUTPUTS) begin
       if ({cnv_tx_probe, cnv_tx_iq} !== case_expected[case_checked])
         fail($sformatf("case output %0d: %h, the model case gives %h", case_checked, {cnv_tx_probe, cnv_tx_iq},
                        case_expected[case_checked]));
@@ -1482,19 +1486,20 @@
 
   task automatic test_model_case();
     logic [95:0] raw;
-    watchdog_ns = 30_000.0;
-    for (int index = 0; index < 600; index++)
+    watchdog_ns = 40_000.0;
+    for (int index = 0; index < CASE_OUTPUTS; index++)
       case_expected[index] = 'x;
-    $readmemh("tests/cases/workload_input.hex", case_input);
-    $readmemh("tests/cases/workload_coefficients.hex", case_coefs);
-    $readmemh("tests/cases/workload_taps.hex", case_taps);
+    $readmemh("tests/cases/h512_input.hex", case_input);
+    $readmemh("tests/cases/h512_coefficients.hex", case_coefs);
+    $readmemh("tests/cases/h512_taps.hex", case_taps);
     power_up();
     read_id();
     if (lanes == 4)
-      $readmemh("tests/cases/workload_expected_lanes4.hex", case_expected);
+      $readmemh("tests/cases/h512_expected_lanes4.hex", case_expected);
     else
-      $readmemh("tests/cases/workload_expected_lanes2.hex", case_expected);
-    if ($isunknown(case_expected[599]) || $isunknown(case_input[1199]) || $isunknown(case_taps[27]))
+      $readmemh("tests/cases/h512_expected_lanes2.hex", case_expected);
+    if ($isunknown(case_expected[CASE_OUTPUTS-1]) || $isunknown(case_input[4*CASE_VECTORS-1])
+        || $isunknown(case_taps[27]))
       fail("the model case files are missing or short");
 
     // taps, coefficients and the swap, all landed before the first vector
@@ -1507,14 +1512,14 @@
     swap_bank(1);
 
     case_active = 1'b1;
-    for (int index = 0; index < 300; index++) begin
+    for (int index = 0; index < CASE_VECTORS; index++) begin
       for (int port = 0; port < 4; port++)
         raw[24*port +: 24] = case_input[4 * index + port];
       send_vector(raw, 1'b0, random_below(3));
     end
     drain_outputs();
-    if (case_checked != 600)
-      fail($sformatf("%0d of the case's 600 outputs seen", case_checked));
+    if (case_checked != CASE_OUTPUTS)
+      fail($sformatf("%0d of the case's %0d outputs seen", case_checked, CASE_OUTPUTS));
   endtask
 
   // ---------------------------------------------------------------------------
