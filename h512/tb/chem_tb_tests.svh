@@ -333,12 +333,229 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // History halves
+  // ---------------------------------------------------------------------------
+
+  // Patterns of the halves that the taps of one engine read in one slot
+  localparam int HALVES_ONE         = 0;
+  localparam int HALVES_SPLIT       = 1;
+  localparam int HALVES_ALTERNATING = 2;
+
+  function automatic string halves_name(int pattern);
+    return pattern == HALVES_ONE ? "in one half" : (pattern == HALVES_SPLIT ? "split" : "alternating");
+  endfunction
+
+  // Bit 8 of the history address that a tap of this delay reads in the slot of write pointer pointer
+  function automatic int tap_half(int pointer, int delay);
+    return ((pointer - delay + HISTORY_DEPTH) % HISTORY_DEPTH) / (HISTORY_DEPTH / 2);
+  endfunction
+
+  function automatic int slot_halves(int engine, int bank, int pointer, output int first_half);
+    int changes;
+    int half;
+    int last;
+    changes = 0;
+    for (int tap = 0; tap < sb.ntaps; tap++) begin
+      half = tap_half(pointer, tap_delay(sb.tap_mem[engine][bank][tap]));
+      if (tap == 0)
+        first_half = half;
+      else if (half != last)
+        changes++;
+      last = half;
+    end
+    if (changes == 0)
+      return HALVES_ONE;
+    return changes == sb.ntaps - 1 ? HALVES_ALTERNATING : HALVES_SPLIT;
+  endfunction
+
+  // Write pointer of the next slot, from the vectors written since the core reset. Every hypothesis must agree.
+  function automatic int next_pointer();
+    foreach (sb.worlds[index])
+      if (sb.worlds[index].processed != sb.worlds[0].processed)
+        fail($sformatf("hypotheses differ in the vectors written since the core reset: %0d and %0d",
+                       sb.worlds[0].processed, sb.worlds[index].processed));
+    return sb.worlds[0].processed % HISTORY_DEPTH;
+  endfunction
+
+  // After MOST_REPORTS mismatches the scoreboard only counts outputs, so a check that rests on it cannot judge
+  function automatic bit outputs_judged(string what);
+    if (sb.mismatches < MOST_REPORTS)
+      return 1'b1;
+    fail($sformatf("%s cannot be judged: the scoreboard stopped checking outputs after %0d mismatches", what,
+                   MOST_REPORTS));
+    return 1'b0;
+  endfunction
+
+  // count vectors from a drained block, every pair logged
+  task automatic send_logged(int count, string where);
+    tx_log_probe0.delete();
+    tx_log_probe1.delete();
+    tx_log_on = 1'b1;
+    send_vectors(count);
+    drain_outputs();
+    tx_log_on = 1'b0;
+    if (tx_log_probe0.size() < count)
+      fail($sformatf("%s: %0d output pairs for %0d vectors", where, tx_log_probe0.size(), count));
+  endtask
+
+  // A bank of 1 to 3 that is neither active nor pending, nor the one given
+  function automatic int free_bank(int taken = -1);
+    for (int bank = 1; bank < 4; bank++)
+      if (bank != sb.worlds[0].bank && bank != sb.worlds[0].bank_next && bank != taken)
+        return bank;
+    return -1;
+  endfunction
+
+  // Three banks, each through every write pointer: all taps of a slot in one half, then split over both, then
+  // alternating from tap to tap. Each pattern must show with either half first in both engines, and the
+  // scoreboard checks every output.
+  task automatic check_history_halves();
+    int delays[3][2][7];
+    int seen[2][3][2];
+    int bank;
+    int pointer;
+    int first_half;
+    int mismatches;
+    int count;
+    delays = '{'{'{0, 1, 2, 3, 4, 5, 6}, '{10, 11, 12, 13, 14, 15, 16}},
+               '{'{0, 1, 256, 257, 258, 259, 260}, '{5, 6, 261, 262, 263, 264, 265}},
+               '{'{0, 256, 1, 257, 2, 258, 3}, '{300, 44, 301, 45, 302, 46, 303}}};
+    count = HISTORY_DEPTH + 8;
+    traffic_stop();
+    drain_outputs();
+    if (!outputs_judged("history halves"))
+      return;
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      bank = free_bank();
+      for (int engine = 0; engine < 2; engine++)
+        for (int tap = 0; tap < sb.ntaps; tap++)
+          post_tap(engine, bank, tap, tap_word(random_coefs(), delays[pattern][engine][tap], random_bit(),
+                                               random_bits2()));
+      ring_flush();
+      swap_bank(bank);
+      drain_outputs();
+
+      pointer    = next_pointer();
+      mismatches = sb.mismatches;
+      foreach (seen[engine, kind, half])
+        seen[engine][kind][half] = 0;
+      send_logged(count, $sformatf("taps %s", halves_name(pattern)));
+      for (int vec = 0; vec < count; vec++)
+        for (int engine = 0; engine < 2; engine++)
+          seen[engine][slot_halves(engine, bank, (pointer + vec) % HISTORY_DEPTH, first_half)][first_half]++;
+      for (int engine = 0; engine < 2; engine++)
+        for (int half = 0; half < 2; half++)
+          if (seen[engine][pattern][half] < 200)
+            fail($sformatf("engine %0d: %0d slots with its taps %s and the %s half first, expected 200 or more",
+                           engine, seen[engine][pattern][half], halves_name(pattern), half == 0 ? "low" : "high"));
+      if (sb.mismatches != mismatches)
+        fail($sformatf("%0d outputs wrong with the taps %s", sb.mismatches - mismatches, halves_name(pattern)));
+      note($sformatf("history halves: taps %s from write pointer %0d, engine 0 %0d and %0d slots, engine 1 %0d and %0d",
+                     halves_name(pattern), pointer, seen[0][pattern][0], seen[0][pattern][1], seen[1][pattern][0],
+                     seen[1][pattern][1]));
+    end
+  endtask
+
+  // Two banks of taps at delays 0 to ntaps - 1 in both engines, so that a slot whose write pointer lies in
+  // 256 to 254 + ntaps reads addresses 255 and 256. Bank A puts every tap on probe 0 and bank B on probe 1, so
+  // each pair shows the bank of its slot. The BANK write is timed so that the last slot of the old bank and the
+  // first of the new one both read across the halves' edge. The ring latency is learnt from each try.
+  localparam int EDGE_TRIES = 4;
+
+  task automatic check_swap_at_halves_edge();
+    int banks[2];
+    int pointer;
+    int target;
+    int ahead;
+    int lead;
+    int first_new;
+    int last_old;
+    int wrong;
+    int index;
+    int mismatches;
+    bit landed;
+    bit from_probe0;
+    lead   = 10;
+    landed = 1'b0;
+    traffic_stop();
+    drain_outputs();
+    if (!outputs_judged("bank swap at the halves' edge"))
+      return;
+    banks[0] = free_bank();
+    banks[1] = free_bank(banks[0]);
+    for (int side = 0; side < 2; side++)
+      for (int engine = 0; engine < 2; engine++)
+        for (int tap = 0; tap < sb.ntaps; tap++)
+          post_tap(engine, banks[side], tap, tap_word(random_coefs(), tap, side == 1, random_bits2()));
+    ring_flush();
+    swap_bank(banks[0]);
+    drain_outputs();
+
+    target = HISTORY_DEPTH / 2 + (sb.ntaps - 2) / 2;
+    for (int attempt = 0; attempt < EDGE_TRIES && !landed; attempt++) begin
+      pointer    = next_pointer();
+      ahead      = (target - pointer + 2 * HISTORY_DEPTH) % HISTORY_DEPTH;
+      if (ahead < 40)
+        ahead += HISTORY_DEPTH;
+      mismatches = sb.mismatches;
+      from_probe0 = attempt % 2 == 0;
+      index      = sb.sent_x.size();
+      tx_log_probe0.delete();
+      tx_log_probe1.delete();
+      tx_log_on = 1'b1;
+      fork
+        send_vectors(ahead + 30);
+        begin
+          while (sb.sent_x.size() < index + ahead - lead)
+            @(negedge clk_cnv);
+          ring_write(REG_BANK, banks[from_probe0 ? 1 : 0]);
+        end
+      join
+      drain_outputs();
+      tx_log_on = 1'b0;
+
+      // pairs of the old bank, then of the new one
+      first_new = -1;
+      wrong     = 0;
+      for (int vec = 0; vec < tx_log_probe0.size(); vec++) begin
+        bit on_old;
+        bit on_new;
+        on_old = tx_log_probe1[vec] === 32'h0 && tx_log_probe0[vec] !== 32'h0;
+        on_new = tx_log_probe0[vec] === 32'h0 && tx_log_probe1[vec] !== 32'h0;
+        if (!from_probe0) begin
+          bit swapped;
+          swapped = on_old;
+          on_old  = on_new;
+          on_new  = swapped;
+        end
+        if (first_new < 0 && on_new)
+          first_new = vec;
+        if (first_new < 0 ? !on_old : !on_new)
+          wrong++;
+      end
+      if (wrong > 0 || first_new <= 0 || sb.mismatches != mismatches) begin
+        fail($sformatf("bank swap at the halves' edge: %0d pairs of neither bank in turn, first pair of the new bank %0d, %0d outputs wrong",
+                       wrong, first_new, sb.mismatches - mismatches));
+        return;
+      end
+      last_old = (pointer + first_new - 1) % HISTORY_DEPTH;
+      note($sformatf("bank swap at the halves' edge, try %0d: write sent %0d vectors ahead, last slot of the old bank at write pointer %0d, aimed at %0d",
+                     attempt, lead, last_old, target));
+      landed = last_old >= HISTORY_DEPTH / 2 && last_old <= HISTORY_DEPTH / 2 + sb.ntaps - 2;
+      lead += last_old - target;
+    end
+    if (!landed)
+      fail($sformatf("bank swap at the halves' edge: no swap in %0d tries landed between two slots that read addresses 255 and 256",
+                     EDGE_TRIES));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sustained workload at line rate
   // ---------------------------------------------------------------------------
 
   task automatic test_workload();
     chem_world world;
-    watchdog_ns = 60_000.0;
+    watchdog_ns = 120_000.0;
     power_up();
     read_id();
     cadence_on = 1'b1;
@@ -366,6 +583,10 @@
     drain_outputs();
     check_accumulator_restart(2, 3);
     check_priming();
+
+    // the history halves, and a swap at their edge
+    check_history_halves();
+    check_swap_at_halves_edge();
 
     world = sb.settled();
     if (world.windows_done != 1)
@@ -1077,6 +1298,80 @@
     #(20 * ring_period);
     ring_expect_read(REG_CONTROL, 32'h0000_00f1, 32'h0000_0050, $sformatf("CONTROL after a fresh write, %s", where));
   endtask
+
+  // rst_core_n in traffic with the history full, then the fill count through 256 and 512 and the write
+  // pointer's wrap at vector 512. Tap 0 of each engine, at delay 511, is alone on probe 1, so probe 1 must stay 0
+  // up to vector 510 after the reset, while the address it reads still holds a vector from before the reset.
+  // The other taps read delays about 0, 1, 255, 256 and 510 into probe 0, which the scoreboard checks.
+  task automatic check_fill_after_core_reset();
+    int delays[2][7];
+    int bank;
+    int active;
+    bit pending;
+    int pending_bank;
+    bit valid;
+    int swaps;
+    int first;
+    int mismatches;
+    int live;
+    int vec;
+    int seen;
+    delays = '{'{511, 255, 256, 0, 257, 1, 510}, '{511, 256, 255, 1, 254, 0, 257}};
+    if (!outputs_judged("fill count after a core reset"))
+      return;
+    traffic_on = 1'b1;
+    bank = free_bank();
+    for (int engine = 0; engine < 2; engine++)
+      for (int tap = 0; tap < sb.ntaps; tap++)
+        post_tap(engine, bank, tap, tap_word(random_coefs(), delays[engine][tap], tap == 0, random_bits2()));
+    ring_flush();
+    wait_vectors(HISTORY_DEPTH + 16);
+    if (sb.worlds[0].processed < HISTORY_DEPTH)
+      fail($sformatf("fill count: %0d vectors written before the core reset, the history is not full",
+                     sb.worlds[0].processed));
+    #(random_below(80) / 10.0);
+    reset_in_traffic(1'b1, 1'b0, 1'b0);
+    traffic_stop();
+    wait_bridge_ready();
+    read_bank(active, pending, pending_bank, valid, swaps);
+    if (pending || valid || swaps != 0)
+      fail($sformatf("BANK after a core reset: pending %0d valid %0d swaps %0d", pending, valid, swaps));
+    swap_bank(bank);
+    drain_outputs();
+
+    first      = next_pointer();
+    mismatches = sb.mismatches;
+    if (sb.worlds[0].processed >= HISTORY_DEPTH / 2 - 8)
+      fail($sformatf("fill count: %0d vectors written after the core reset before the check", first));
+    send_logged(HISTORY_DEPTH + 8 - first, "fill count after a core reset");
+
+    // probe 1 is the delay-511 taps alone
+    live = -1;
+    seen = 0;
+    for (int index = 0; index < tx_log_probe1.size(); index++) begin
+      vec = first + index;
+      if (vec < HISTORY_DEPTH - 1 && tx_log_probe1[index] !== 32'h0) begin
+        if (live < 0)
+          fail($sformatf("delay-511 taps live at vector %0d after the core reset, probe 1 %s, while address %0d still holds a vector from before the reset",
+                         vec, complex16(tx_log_probe1[index]), (vec + 1) % HISTORY_DEPTH));
+        live = vec;
+      end
+      if (vec == HISTORY_DEPTH - 1 && tx_log_probe1[index] === 32'h0)
+        fail("delay-511 taps still masked at vector 511 after the core reset");
+      if (vec inside {[HISTORY_DEPTH / 2 - 2 : HISTORY_DEPTH / 2 + 1], [HISTORY_DEPTH - 2 : HISTORY_DEPTH + 1]})
+        seen++;
+    end
+    if (seen != 8)
+      fail($sformatf("fill count: %0d of the outputs of vectors 254 to 257 and 510 to 513 after the core reset seen",
+                     seen));
+    if (sb.mismatches != mismatches)
+      fail($sformatf("fill count: %0d outputs wrong from vector %0d after the core reset on", sb.mismatches - mismatches,
+                     first));
+    note($sformatf("fill count: vectors %0d to %0d after a core reset with the history full checked, through the wrap at %0d",
+                   first, first + tx_log_probe1.size() - 1, HISTORY_DEPTH));
+    traffic_on = 1'b1;
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [7:0]  status;
@@ -1084,7 +1379,7 @@
     int          second;
     packet_t     response;
     bit          cut;
-    watchdog_ns = 100_000.0;
+    watchdog_ns = 120_000.0;
     power_up();
     read_id();
     traffic_on = 1'b1;
@@ -1197,6 +1492,10 @@
       restart_banks();
       wait_vectors(30);
     end
+
+    // the fill count and the write pointer after a core reset with the history full
+    check_fill_after_core_reset();
+    wait_vectors(20);
 
     traffic_stop();
     drain_outputs();
