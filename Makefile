@@ -45,6 +45,7 @@ help:
 	@echo "views            GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC and pin order"
 	@echo "views-check      the views against the routed layout and its timing"
 	@echo "lanes2-sim       the workload and the model case with LANES = 2"
+	@echo "h512-lanes2-sim  the same on the 512-vector history derivative"
 	@echo "link-reset       order of stop, clear and release in the link resets"
 	@echo "mutant-proof     proof that the surviving pilot address mutant is equivalent"
 	@echo "eco-source       the Release 1.1 RTL, bench and constraints, patched from eco/ into a copy"

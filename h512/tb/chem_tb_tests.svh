@@ -386,7 +386,7 @@
     return 1'b0;
   endfunction
 
-  // count vectors from a drained block, every pair logged
+  // count vectors from a drained block, every output pair logged
   task automatic send_logged(int count, string where);
     tx_log_probe0.delete();
     tx_log_probe1.delete();
@@ -457,9 +457,10 @@
   endtask
 
   // Two banks of taps at delays 0 to ntaps - 1 in both engines, so that a slot whose write pointer lies in
-  // 256 to 254 + ntaps reads addresses 255 and 256. Bank A puts every tap on probe 0 and bank B on probe 1, so
-  // each pair shows the bank of its slot. The BANK write is timed so that the last slot of the old bank and the
-  // first of the new one both read across the halves' edge. The ring latency is learnt from each try.
+  // 256 to 254 + ntaps reads addresses 255 and 256. The first bank puts every tap on probe 0 and the second on
+  // probe 1, so each pair shows the bank of its slot. The BANK write is timed so that the last slot of the old
+  // bank and the first of the new one both read across the halves' edge, and each try learns the ring's latency
+  // for the next.
   localparam int EDGE_TRIES = 4;
 
   task automatic check_swap_at_halves_edge();
@@ -493,13 +494,13 @@
 
     target = HISTORY_DEPTH / 2 + (sb.ntaps - 2) / 2;
     for (int attempt = 0; attempt < EDGE_TRIES && !landed; attempt++) begin
-      pointer    = next_pointer();
-      ahead      = (target - pointer + 2 * HISTORY_DEPTH) % HISTORY_DEPTH;
+      pointer     = next_pointer();
+      ahead       = (target - pointer + 2 * HISTORY_DEPTH) % HISTORY_DEPTH;
       if (ahead < 40)
         ahead += HISTORY_DEPTH;
-      mismatches = sb.mismatches;
+      mismatches  = sb.mismatches;
       from_probe0 = attempt % 2 == 0;
-      index      = sb.sent_x.size();
+      index       = sb.sent_x.size();
       tx_log_probe0.delete();
       tx_log_probe1.delete();
       tx_log_on = 1'b1;
