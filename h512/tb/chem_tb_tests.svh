@@ -468,7 +468,7 @@
     int pointer;
     int target;
     int ahead;
-    int lead;
+    int advance;
     int first_new;
     int last_old;
     int wrong;
@@ -476,8 +476,8 @@
     int mismatches;
     bit landed;
     bit from_probe0;
-    lead   = 10;
-    landed = 1'b0;
+    advance = 10;
+    landed  = 1'b0;
     traffic_stop();
     drain_outputs();
     if (!outputs_judged("bank swap at the halves' edge"))
@@ -507,7 +507,7 @@
       fork
         send_vectors(ahead + 30);
         begin
-          while (sb.sent_x.size() < index + ahead - lead)
+          while (sb.sent_x.size() < index + ahead - advance)
             @(negedge clk_cnv);
           ring_write(REG_BANK, banks[from_probe0 ? 1 : 0]);
         end
@@ -541,9 +541,9 @@
       end
       last_old = (pointer + first_new - 1) % HISTORY_DEPTH;
       note($sformatf("bank swap at the halves' edge, try %0d: write sent %0d vectors ahead, last slot of the old bank at write pointer %0d, aimed at %0d",
-                     attempt, lead, last_old, target));
+                     attempt, advance, last_old, target));
       landed = last_old >= HISTORY_DEPTH / 2 && last_old <= HISTORY_DEPTH / 2 + sb.ntaps - 2;
-      lead += last_old - target;
+      advance += last_old - target;
     end
     if (!landed)
       fail($sformatf("bank swap at the halves' edge: no swap in %0d tries landed between two slots that read addresses 255 and 256",
