@@ -45,6 +45,7 @@ help:
 	@echo "views            GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC and pin order"
 	@echo "views-check      the views against the routed layout and its timing"
 	@echo "lanes2-sim       the workload and the model case with LANES = 2"
+	@echo "h512-lanes2-sim  the same on the 512-vector history derivative"
 	@echo "link-reset       order of stop, clear and release in the link resets (link-reset-fault: on two faults)"
 	@echo "grade-link-reset  the same with clk_core at the grade's 909 ps (grade-link-reset-fault)"
 	@echo "mutant-proof     proof that the surviving pilot address mutant is equivalent"
@@ -82,6 +83,7 @@ model:
 	PYTHONDONTWRITEBYTECODE=1 python3 model/test_model.py
 	PYTHONDONTWRITEBYTECODE=1 python3 model/sweep.py
 	PYTHONDONTWRITEBYTECODE=1 python3 model/make_cases.py --check
+	PYTHONDONTWRITEBYTECODE=1 python3 model/make_h512_cases.py --check
 
 # ------------------------------------------------------------------------------
 # Release 1.1 sources
