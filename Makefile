@@ -71,6 +71,10 @@ help:
 # Release 1.1 sources, patched from eco/ into a copy (below)
 ECO_SOURCE := $(BUILD)/eco/source
 
+# Source copies are built in a folder named after this make's process, so that
+# two makes that run side by side never share one
+MAKE_ID := $(shell echo $$PPID)
+
 # Tool-specific rules: synthesis, equivalence, simulation and layout
 include $(sort $(wildcard tools/*.mk))
 
@@ -97,14 +101,14 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-source
 eco-source:
-	rm -rf $(ECO_SOURCE).new && mkdir -p $(ECO_SOURCE).new
-	cp -r rtl tb constraints design.json $(ECO_SOURCE).new/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE).new < $$patch || exit 1; done
+	rm -rf $(ECO_SOURCE).new.$(MAKE_ID) && mkdir -p $(ECO_SOURCE).new.$(MAKE_ID)
+	cp -r rtl tb constraints design.json $(ECO_SOURCE).new.$(MAKE_ID)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE).new.$(MAKE_ID) < $$patch || exit 1; done
 	sed -i -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO_SOURCE)/tb/#' -e 's#"tb"#"$(ECO_SOURCE)/tb"#' \
-	  -e 's#"constraints/#"$(ECO_SOURCE)/constraints/#' $(ECO_SOURCE).new/design.json
+	  -e 's#"constraints/#"$(ECO_SOURCE)/constraints/#' $(ECO_SOURCE).new.$(MAKE_ID)/design.json
 	mkdir -p $(ECO_SOURCE)
-	rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/
-	rm -rf $(ECO_SOURCE).new
+	rsync -rc --delete $(ECO_SOURCE).new.$(MAKE_ID)/ $(ECO_SOURCE)/
+	rm -rf $(ECO_SOURCE).new.$(MAKE_ID)
 
 # ------------------------------------------------------------------------------
 # 1.1 GHz grade
@@ -172,15 +176,15 @@ H512_SDC    := $(H512_SOURCE)/constraints/$(TOP)_flow.sdc
 
 .PHONY: h512-source
 h512-source: eco-source
-	rm -rf $(H512_SOURCE).new && mkdir -p $(H512_SOURCE).new
-	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/constraints $(H512_SOURCE).new/
-	cp $(H512_DIR)/rtl/*.sv $(H512_SOURCE).new/rtl/
-	if [ -d $(H512_DIR)/tb ]; then cp -r $(H512_DIR)/tb/. $(H512_SOURCE).new/tb/; fi
+	rm -rf $(H512_SOURCE).new.$(MAKE_ID) && mkdir -p $(H512_SOURCE).new.$(MAKE_ID)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/constraints $(H512_SOURCE).new.$(MAKE_ID)/
+	cp $(H512_DIR)/rtl/*.sv $(H512_SOURCE).new.$(MAKE_ID)/rtl/
+	if [ -d $(H512_DIR)/tb ]; then cp -r $(H512_DIR)/tb/. $(H512_SOURCE).new.$(MAKE_ID)/tb/; fi
 	sed -e 's#"rtl/#"$(H512_SOURCE)/rtl/#' -e 's#"tb/#"$(H512_SOURCE)/tb/#' -e 's#"tb"#"$(H512_SOURCE)/tb"#' \
-	  -e 's#"constraints/#"$(H512_SOURCE)/constraints/#' $(H512_DIR)/design.json > $(H512_SOURCE).new/design.json
+	  -e 's#"constraints/#"$(H512_SOURCE)/constraints/#' $(H512_DIR)/design.json > $(H512_SOURCE).new.$(MAKE_ID)/design.json
 	mkdir -p $(H512_SOURCE)
-	rsync -rc --delete $(H512_SOURCE).new/ $(H512_SOURCE)/
-	rm -rf $(H512_SOURCE).new
+	rsync -rc --delete $(H512_SOURCE).new.$(MAKE_ID)/ $(H512_SOURCE)/
+	rm -rf $(H512_SOURCE).new.$(MAKE_ID)
 
 # Synthesis as for Release 1.1 at 1.0 GHz, against the copy's constraints
 H512_SYNTH := SYNTH_SDC=$(abspath $(H512_SDC))
@@ -412,26 +416,35 @@ mutant-proof-fault:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The model, the OCC pulse count, the link reset's unit test at both grades'
-# core periods, the workload with LANES = 2, the mutant proof, sign-off's
-# function groups on the Release 1.1 RTL and bench, the base flow through
-# global placement with its checks, the netlist of that flow against the 1.0
-# RTL, sign-off's early run on the placed base with the 1.0 constraints, and
-# the floorplan check's own test; then the base to GDS, the Release 1.1 ECO on
-# it, the ECO netlist against the 1.1 RTL and sign-off's early run on the ECO
-# layout with the 1.1 constraints; then the 1.1 GHz grade's synthesis and flow
-# through global placement with its checks, its placed netlist against the 1.1
-# RTL and sign-off's early run on it; last the same four steps for the
-# 512-vector history derivative against its own RTL. Each step is written to a
-# list once it has passed, and the summary counts that list. The first step
-# that fails stops the run.
+# Two groups run side by side once the source copies are built. The first
+# runs the model, the OCC pulse count, the link reset's unit test at both
+# grades' core periods, the workload with LANES = 2 on Release 1.1 and on the
+# 512-vector history derivative, the mutant proof, and sign-off's function
+# groups on the Release 1.1 RTL and bench and on the derivative's. The second
+# runs the base flow through global placement with its checks, the netlist of
+# that flow against the 1.0 RTL, sign-off's early run on the placed base with
+# the 1.0 constraints, and the floorplan check's own test; then the base to
+# GDS, the Release 1.1 ECO on it, the ECO netlist against the 1.1 RTL and
+# sign-off's early run on the ECO layout with the 1.1 constraints; then the
+# 1.1 GHz grade's synthesis and flow through global placement with its
+# checks, its placed netlist against the 1.1 RTL and sign-off's early run on
+# it; last the same four steps for the derivative against its own RTL. Each
+# step is written to a list once it has passed, and the summary counts that
+# list. The first step that fails stops its group, and make fails once the
+# other group has ended.
 CI_BUILD  := $(BUILD)/ci
 CI_PASSED := $(CI_BUILD)/passed.txt
 
-.PHONY: ci
+.PHONY: ci ci-function ci-layout
 ci:
 	mkdir -p $(CI_BUILD)
 	rm -f $(CI_PASSED)
+	$(MAKE) eco-source h512-source
+	$(MAKE) -j2 ci-function ci-layout
+	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed ($$(paste -sd ' ' $(CI_PASSED)))"
+
+# Simulation, the model and sign-off's function groups
+ci-function:
 	$(MAKE) model
 	echo model >> $(CI_PASSED)
 	$(MAKE) occ-sim
@@ -446,9 +459,15 @@ ci:
 	echo lanes2-sim >> $(CI_PASSED)
 	$(MAKE) mutant-proof mutant-proof-fault
 	echo mutant-proof >> $(CI_PASSED)
-	$(MAKE) eco-source
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
 	echo signoff-function >> $(CI_PASSED)
+	$(MAKE) h512-lanes2-sim
+	echo h512-lanes2-sim >> $(CI_PASSED)
+	signoff run signoff/$(H512).toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function_h512
+	echo signoff-function-h512 >> $(CI_PASSED)
+
+# Synthesis, layout, equivalence and the early runs
+ci-layout:
 	$(MAKE) synth
 	echo synth >> $(CI_PASSED)
 	$(MAKE) ci-place
@@ -483,4 +502,3 @@ ci:
 	echo h512-equiv >> $(CI_PASSED)
 	signoff run signoff/$(H512).toml --early $(FLOW_WORK)/$(TOP)_$(H512)_3_3_place_gp.def --out $(CI_BUILD)/early_h512
 	echo signoff-early-h512 >> $(CI_PASSED)
-	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed ($$(paste -sd ' ' $(CI_PASSED)))"
