@@ -148,8 +148,8 @@ for hold, in ps, on the worst clock. Area is the standard-cell area in um2.
      - 7,153, 7,170
      - 11_release_1_2.rst
    * - 12
-     - b462e92
-     - grade chem_1100, bench and power at 0.909 ns, whole sign-off
+     - 4ef9e1e
+     - grade chem_1100, power at 0.909 ns
      - +23.5
      - 0
      - +12.6
@@ -158,3 +158,14 @@ for hold, in ps, on the worst clock. Area is the standard-cell area in um2.
      - 45,202
      - 7,170
      - 12_grade_period.rst
+   * - 13
+     - 35d5716
+     - derivative chem_h512, whole sign-off
+     - +39.2
+     - 0
+     - +10.6
+     - 1 track at global route
+     - 0
+     - 45,046
+     - 7,224
+     - 13_h512_first_pass.rst
