@@ -588,3 +588,80 @@ its 33 spare groups marked.
 
 .. image:: chem_1100_layout.png
    :alt: Routed layout of chem_1100
+
+14 The 512-vector history derivative
+====================================
+
+chem_h512 is the slice for emulator chips whose channel models have longer
+delay spreads: a delay span of 4.17 us (512 vectors) per engine in place of
+2.08 us (Llanes-CHEM Specification, section 13). Its ports, pin order,
+protocols, clocks, modes, constraints and timing at the ports are those of
+Release 1.1, and its registers differ only in ID [15:8] and the delay bit in
+TAP_DATA2 (Llanes-CHEM Interface Specification, section 9). It is a block of
+its own on the chip: a larger L around the same notch, so that the PHY keeps
+its place in the inner corner.
+
+The figures of its first full pass (run 13), which is not yet a release, are
+listed below against Release 1.1.
+
+====================================  ===============  ===============
+Figure                                Release 1.1      chem_h512
+====================================  ===============  ===============
+die, bounding box                     157.518 x        174.960 x
+                                      157.680 um       174.960 um
+die area, bounding box                24,837 um2       30,611 um2
+notch                                 54.378 x         54.432 x
+                                      62.100 um        62.100 um
+macros                                7                9
+cells, placed                         44,295           45,046
+power at the workload (TT)            70.7 mW          97.9 mW
+static IR drop                        1.74%            1.69%
+clk_core insertion at SS, derated     269.8 ps         280.4 ps
+clk_test in shift at SS, derated      302.4 ps         323.3 ps
+====================================  ===============  ===============
+
+Eight slices of the derivative take 46,189 um2 more of the chip's area as
+bounding boxes than eight of Release 1.1. The macro power in the drop
+analysis is 57 mW against 33 mW. The supply pins are the M8 straps over the
+whole L, as in Release 1.1, with ten shapes per rail.
+
+The pins stand on the sides of Release 1.1, in its order, at the places
+listed below (die coordinates of the pin centres, um). Pins on the south edge
+lie west of engine 1's tap macros, whose pin channels start at x 86.3 um.
+
+=================  =====  ======================  =====  ======================
+Port               Pins   Edge                    Layer  Places (um)
+=================  =====  ======================  =====  ======================
+scan_out           16     south                   M5     x 3.516 to 20.988
+clk_test           1      south                   M5     x 24.492
+test_mode          1      south                   M5     x 26.844
+scan_en            1      south                   M5     x 29.148
+test_double_pulse  1      south                   M5     x 31.500
+rst_ring_n         1      south                   M5     x 36.732
+clk_ring           1      south                   M5     x 38.220
+ring_in_frame      1      south                   M5     x 39.708
+ring_in_data       8      south                   M5     x 41.148 to 51.468
+ring_out_data      8      south                   M5     x 52.956 to 63.276
+ring_out_frame     1      south                   M5     x 64.716
+rst_core_n         1      south                   M5     x 71.724
+clk_core           1      south                   M5     x 79.980
+scan_in            16     west                    M4     y 1.740 to 22.764
+clk_cnv            1      notch, south-facing     M5     x 121.548
+cnv_rx_valid       1      notch, south-facing     M5     x 123.804
+cnv_rx_pilot       1      notch, south-facing     M5     x 124.572
+cnv_rx_port        2      notch, south-facing     M5     x 125.388 to 126.156
+cnv_rx_iq          24     notch, south-facing     M5     x 126.924 to 145.020
+rst_cnv_n          1      notch, west-facing      M4     y 113.868
+cnv_tx_valid       1      notch, west-facing      M4     y 116.604
+cnv_tx_probe       1      notch, west-facing      M4     y 117.612
+cnv_tx_iq          32     notch, west-facing      M4     y 118.620 to 150.108
+=================  =====  ======================  =====  ======================
+
+The routed L of the derivative is drawn below, cells and clock nets shown,
+with its 30 spare groups marked: engine 0's history halves in the north-west
+corner facing each other across their channel, with the tap macros beside
+them on the north edge, engine 1's halves in the south-east corner with its
+tap macros on the south edge, and the calibration SRAM on the west edge.
+
+.. image:: chem_h512_layout.png
+   :alt: Routed layout of chem_h512

@@ -149,6 +149,10 @@ planned 48,000 cells, mostly because each engine takes about 7,850 cells
 against 12,000 planned. cal_update is above its plan of 2,500 cells because of
 the eight 16 x 8 products of its first multiplier stage and their registers.
 
+The 512-vector history derivative (section 13) synthesized whole at its
+first run to 38,926 cells, 8,220 and 8,199 of them in the engines and 117 in
+each of its two history wrappers with their half selects.
+
 1.3 LANES parameter
 -------------------
 
@@ -2538,4 +2542,83 @@ throughput. The runs with LANES = 2 are repeated on the derivative.
 13.11 First pass
 ----------------
 
-To be entered from the derivative's first synthesis and layout.
+The first synthesis of the whole derivative, at 1.0 GHz with Release 1.1's
+settings, gave 38,926 cells, with 8,220 and 8,199 in the engines and 117 in
+each history wrapper, 400 cells more in the engines and wrappers than Release
+1.1's engines. Sign-off counts 38,917 cells in that netlist (38,856 of logic),
+about 250 fewer than the plan's estimate of section 13.9.
+
+The first layout was sized from the netlist as in section 13.6, a box of
+173.394 x 173.610 um, and met timing at global placement (+6.0 ps on clk_core
+at SS with ideal clocks and no failing endpoint) and after routing. Its
+utilization over the L was 51.5%. The outline was then frozen at a box of
+172.800 x 172.800 um with the notch of 54.432 x 62.100 um, which measures
+51.8%. A box of 172.530 um measured 52.1% but left 0.1 ps of hold slack. The
+frozen outline is listed below.
+
+====================================  ===================================
+Item                                  Frozen outline
+====================================  ===================================
+box (core)                            172.800 x 172.800 um
+notch (core and die)                  54.432 x 62.100 um
+notch's inner corner, die             (120.528, 112.860)
+die                                   174.960 x 174.960 um
+die bounding box                      30,611.0 um2
+die L                                 27,230.8 um2
+L core area                           26,479.6 um2
+====================================  ===================================
+
+The die polygon is (0, 0), (174.960, 0), (174.960, 112.860), (120.528,
+112.860), (120.528, 174.960), (0, 174.960). The macros stand as planned in
+section 13.5, their lower left corners (die coordinates, um) listed below.
+
+=============  ===========  ====================
+Macro          Orientation  Lower left (um)
+=============  ===========  ====================
+u_hist0 low    MY           1.080, 89.856
+u_hist0 high   R0           37.800, 89.856
+u_tap0a        MY           56.520, 157.056
+u_tap0b        MY           72.600, 157.056
+u_hist1 low    MX           157.160, 1.080
+u_hist1 high   R180         120.440, 1.080
+u_tap1a        R0           112.360, 1.104
+u_tap1b        R0           96.280, 1.104
+u_cal          MY           1.080, 34.704
+=============  ===========  ====================
+
+The sign-off figures of the frozen layout (run 13) are listed below, against
+Release 1.1 and the plan.
+
+====================================  ===========  ===========  ==============
+Figure                                Release 1.1  Plan         chem_h512
+====================================  ===========  ===========  ==============
+cells, synthesized                    38,947       39,250       38,917
+cells, placed                         44,295       45,200       45,046
+spare cells                           462          about 1%     420 in 30
+                                                                groups
+SLVT share                            6.19%        ..           8.07%
+utilization of the L                  52.0%        52%          51.8%
+worst setup at SS, every mode         +23.4 ps     ..           +39.2 ps
+worst hold at FF, every mode          +13.0 ps     ..           +10.6 ps
+clk_core insertion at SS, derated     269.8 ps     about 295    280.4 ps
+clk_cnv insertion at SS, derated      153.9 ps     about 165    169.7 ps
+clk_test in shift at SS, derated      302.4 ps     about 330    323.3 ps
+clk_core skew at SS                   38.5 ps      80 ps        44.9 ps
+static IR drop                        1.74%        2.5%         1.69% (11.8
+                                                                mV)
+power at the workload (TT)            70.66 mW     ..           97.94 mW
+====================================  ===========  ===========  ==============
+
+The drop stays under Release 1.1's, since the M7 straps at half pitch over
+both history pairs (section 13.7) carry the halves' 48 mW. A trial layout of
+the same floorplan without them dropped 1.76% and with them 1.73%, and the
+history macros' own share fell from 5.2 to 3.3 mV, so the worst point is a
+tap macro near the die's edge and not a history pair. The power rises by 27
+mW, 24 mW of it the locked power of the two more history macros, and the
+rest from the macros' Liberty power and the cells on the derivative's own
+workload run (74.5 us against 25.7 us).
+Insertion stays inside the plan's budget except for clk_cnv, 4.7 ps over the
+plan's estimate and 180 ps under its target. The read path through the half
+select keeps +531 to +590 ps at placement, as section 13.2 budgets.
+
+The derivative's RTL is frozen at this pass, with the outline above.

@@ -9,7 +9,9 @@ per 8 core cycles. Configuration arrives over a byte-wide register ring. The
 block is hardened flat in ASAP7 as the single level `chem`, at 1.0 GHz, with
 seven SRAM macros, and is closed in functional, scan shift and at-speed
 capture modes. A second grade, `chem_1100`, is the same block at 1.1 GHz in
-the same outline and pins, with a layout of its own.
+the same outline and pins, with a layout of its own. A derivative,
+`chem_h512`, keeps 512 vectors of history per engine (4.17 us) in four
+history macros, nine macros in all, on a larger L around the same notch.
 
 ![Routed layout of chem](doc/chem_layout.png)
 
@@ -27,28 +29,31 @@ Figures of Release 1.2 come from `make signoff` in a clean checkout of commit
 f2566c8, which builds both grades (run 11 in runs/), from the release runs of
 sign-off on that build, and from the own checks of the same build, except
 where a row names another source. Release 1.1 (`chem`) is the 1.0 GHz part
-and is unchanged; the 1.1 GHz grade is `chem_1100` (run 10).
+and is unchanged; the 1.1 GHz grade is `chem_1100` (run 10). The figures of
+the derivative `chem_h512` come from its first full pass at commit 35d5716,
+sign-off's whole run with `--record` and the own checks on that layout (run
+13), and are not yet a release.
 
-| Target | Limit | chem (Release 1.1) | chem_1100 |
-|---|---|---|---|
-| Core clock | 1.0 GHz, 1.1 GHz | 1.000 ns | 0.909 ns |
-| Setup slack at SS, every mode | >= 0 | +23.4 ps | +23.5 ps |
-| Hold slack at FF, every mode | >= 0 | +13.0 ps | +12.6 ps |
-| Core cycles per vector (capacity run) | <= 8.0 | 8.000 | 8.000 |
-| Calibration swap after the window closes | <= 16 cycles | 9 to 12 (bench, calibration run) | the same RTL and bench |
-| Insertion delay, pin to registers, OCC included, with the 5% late derate (own check, SS) | <= 350 ps | 269.8 ps clk_core, 153.9 ps clk_cnv, 302.4 ps clk_test in shift | 268.3, 151.8 and 337.7 ps |
-| Skew within clk_core and within clk_cnv (own check, SS) | <= 80 ps | 38.5 ps, 10.6 ps | 38.5 ps, 6.6 ps |
-| SLVT share of cells (own check) | <= 25% | 6.19% | 6.47% |
-| Utilization over the L (own check) | 52% | 52.0% | 52.1% |
-| Die area of the frozen outline | <= 24,840 um2 | 24,837 um2 | 24,837 um2 |
-| Static IR drop per rail | <= 3% | 1.74% (12.2 mV) | 1.90% (13.3 mV), run 12 |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
-| Cells (ceiling 96,000), synthesized and placed | about 48,000 | 38,947 and 44,295 | 39,367 and 45,202 |
-| Spare cells | about 1% | 462 in 33 groups | 462 in 33 groups |
-| Scan chains, longest against the mean | <= 1.1 | 1.087 (586) | 1.085 (585) |
-| Coverage, lines and branches | >= 90% | 99.5% and 98.8% | the same bench |
-| Mutants caught, all and control | >= 85% and 70% | 100% and 95% (default draw); 86.7% and 100% with seed 7 | the same RTL and bench |
-| Power at the workload (TT) | | 70.7 mW | 76.8 mW, the workload run at 0.909 ns (run 12) |
+| Target | Limit | chem (Release 1.1) | chem_1100 | chem_h512 (run 13) |
+|---|---|---|---|---|
+| Core clock | 1.0 GHz, 1.1 GHz | 1.000 ns | 0.909 ns | 1.000 ns |
+| Setup slack at SS, every mode | >= 0 | +23.4 ps | +23.5 ps | +39.2 ps |
+| Hold slack at FF, every mode | >= 0 | +13.0 ps | +12.6 ps | +10.6 ps |
+| Core cycles per vector (capacity run) | <= 8.0 | 8.000 | 8.000 | 8.000 |
+| Calibration swap after the window closes | <= 16 cycles | 9 to 12 (bench, calibration run) | the same RTL and bench | at most 16 (its bench, calibration run) |
+| Insertion delay, pin to registers, OCC included, with the 5% late derate (own check, SS) | <= 350 ps | 269.8 ps clk_core, 153.9 ps clk_cnv, 302.4 ps clk_test in shift | 268.3, 151.8 and 337.7 ps | 280.4, 169.7 and 323.3 ps |
+| Skew within clk_core and within clk_cnv (own check, SS) | <= 80 ps | 38.5 ps, 10.6 ps | 38.5 ps, 6.6 ps | 44.9 ps, 8.3 ps |
+| SLVT share of cells (own check) | <= 25% | 6.19% | 6.47% | 8.07% |
+| Utilization over the L (own check) | 52% | 52.0% | 52.1% | 51.8% |
+| Die area of the frozen outline | <= 24,840 um2 | 24,837 um2 | 24,837 um2 | 30,611 um2 (174.96 um square box; not yet locked) |
+| Static IR drop per rail | <= 3% | 1.74% (12.2 mV) | 1.90% (13.3 mV), run 12 | 1.69% (11.8 mV) |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| Cells (ceiling 96,000), synthesized and placed | about 48,000 | 38,947 and 44,295 | 39,367 and 45,202 | 38,917 and 45,046 |
+| Spare cells | about 1% | 462 in 33 groups | 462 in 33 groups | 420 in 30 groups |
+| Scan chains, longest against the mean | <= 1.1 | 1.087 (586) | 1.085 (585) | 1.085 (586) |
+| Coverage, lines and branches | >= 90% | 99.5% and 98.8% | the same bench | 99.5% and 98.8% |
+| Mutants caught, all and control | >= 85% and 70% | 100% and 95% (default draw); 86.7% and 100% with seed 7 | the same RTL and bench | 100% and 95% (default draw); 93.3% and 100% with seed 7 |
+| Power at the workload (TT) | | 70.7 mW | 76.8 mW, the workload run at 0.909 ns (run 12) | 97.9 mW |
 
 ## Status
 
@@ -73,6 +78,17 @@ Since Release 1.2 the grade's power and drop take their activity from the
 workload run with clk_core at the grade's 0.909 ns, which its sign-off
 configuration names under [power] (run 12): 76.8 mW and 1.90%. Its other
 bench runs stay at 1 ns as released.
+
+Release 1.3 is under way with its first part: the 512-vector history
+derivative `chem_h512` (specification, section 13) has been planned,
+reviewed, written, verified and laid out to GDS on its designed floorplan,
+and its whole sign-off run gives `SIGNOFF PASS` in func, shift and capture
+at SS, TT and FF, with its own checks passing on the same layout (run 13).
+Its RTL is frozen at commit 35d5716, together with its outline: a box of
+172.800 x 172.800 um with the notch of 54.432 x 62.100 um at the north-east,
+a die of 174.960 x 174.960 um (30,611 um2 as a bounding box, 27,230.8 um2 as
+an L; L core area 26,479.6 um2), given for the locked limits. The derivative
+has no views, ECO or release run yet.
 
 The 1.1 GHz grade `chem_1100` (run 10) is Release 1.1's RTL and bench,
 synthesized and laid out anew at 0.909 ns in the same outline, pins, pin order
@@ -114,6 +130,15 @@ Closed:
   fails on its kept fault).
 - DRC on every window: sign-off's draws, and `make drc-windows` and
   `make grade-drc-windows` on the windows they did not reach (run 10).
+- The derivative `chem_h512`: its plan and review (specification, section
+  13; interface specification, section 9; design review cases 42 to 55), its
+  changed and new modules in h512/rtl and its bench in h512/tb, both laid over
+  a copy of Release 1.1's sources (`make h512-source`), the reference model
+  with the history depth as its parameter and the derivative's case files,
+  the LANES = 2 runs (`make h512-lanes2-sim`), the flow with its own macro
+  script and settings (`make h512-TARGET`), its sign-off configuration
+  (signoff/chem_h512.toml with its locked limits), equivalence of its placed
+  and routed netlists to its RTL, and its first full pass (run 13).
 
 Open:
 
@@ -146,6 +171,13 @@ Open:
   has no test (a pending bank within 11 ns of a BANK write), and two change
   no port. The control mutant 104 of the default draw is equivalent, which
   an own induction proves (`make mutant-proof`).
+- The derivative's layout was checked by sign-off's drc on 65 of its 324
+  windows; the others were not run through `make drc-windows` (run 13). It
+  has no views, no [frozen] table and no release run, and its outline is not
+  yet among the locked limits.
+- In a mutant draw with seed 7 on the derivative, sign-off set aside the half
+  select of engine 1 stuck at 0 as proved equivalent, although the bench fails
+  on it; its proof cuts out the memories behind which the select acts (run 13).
 - The ECO moved 79 routed 1.0 nets beside new cells by a track or so; every
   other 1.0 wire is unchanged (runs/08).
 
@@ -169,12 +201,16 @@ equivalence of that netlist, sign-off's early run on the placed base and the
 floorplan check's own fault test, then the base to GDS, the Release 1.1 ECO on
 it, the ECO netlist's equivalence and sign-off's early run on the ECO layout,
 then the grade's synthesis, its flow through global placement with its checks,
-its placed netlist's equivalence and sign-off's early run on it, and prints
-the steps that passed. `make signoff` rebuilds everything from a clean
+its placed netlist's equivalence and sign-off's early run on it, and the same
+four steps for the derivative, and prints the steps that passed. The
+derivative's function groups and LANES = 2 runs join the simulation steps,
+which run beside the layout steps. `make signoff` rebuilds everything from a clean
 checkout: the Release 1.0 base with its own repair stage and the check that it
 equals the released layout, the ECO and its repair stage, the views, the whole
 sign-off, the views check, the own checks and the undrawn DRC windows, then
-the same for the 1.1 GHz grade. `make help` lists the other targets.
+the same for the 1.1 GHz grade, and last the derivative from synthesis to its
+whole sign-off run, own checks and routed equivalence. `make help` lists the
+other targets.
 
 ## Contents
 
@@ -185,6 +221,7 @@ the same for the 1.1 GHz grade. `make help` lists the other targets.
 | model/ | reference model, its tests and the convergence sweep |
 | tests/ | OCC, scan flush and reset benches, cases and deliberate faults |
 | constraints/ | SDC of each mode and of the flow (Release 1.0; 1.1 patches them), and the 1.1 GHz grade's files |
+| h512/ | the derivative's changed and new modules (rtl/), its bench (tb/) and its design description |
 | eco/ | Release 1.1 patches of the RTL, bench and constraints, and the logic patch of the ECO with its constraints |
 | flow/ | floorplan, pins, macros, power grid, scan, clock tree, routing and ECO scripts |
 | signoff/ | sign-off configuration, locked limits and the own check scripts |
