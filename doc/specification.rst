@@ -2536,8 +2536,13 @@ alternating between the halves from tap to tap; the fill count through 256
 and 512 after a core reset, among them a core reset in mid-traffic with a full
 history, after which a tap of delay 511 must stay masked while its address
 holds an old vector; the write pointer's wrap at vector 512; and a tap bank
-swap while taps read across the halves' edge. The workload run measures the
-throughput. The runs with LANES = 2 are repeated on the derivative.
+swap while taps read across the halves' edge. As in Release 1.1 the
+capacity run measures the throughput and the workload run gives the activity
+for power. The new checks sit in the existing runs, which stay twelve: the
+halves and the swap at their edge in the workload run, delays 255, 256 and 511
+in every run with random tap banks and in the model case, the fill count,
+the wrap and the reset with a full history in both resets runs, and the ID
+in every run. The runs with LANES = 2 are repeated on the derivative.
 
 13.11 First pass
 ----------------
