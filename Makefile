@@ -416,7 +416,8 @@ mutant-proof-fault:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Two groups run side by side once the source copies are built. The first
+# Two groups run side by side once the source copies are built, each in a
+# make of its own, since the flow's stages must not run in parallel. The first
 # runs the model, the OCC pulse count, the link reset's unit test at both
 # grades' core periods, the workload with LANES = 2 on Release 1.1 and on the
 # 512-vector history derivative, the mutant proof, and sign-off's function
@@ -431,7 +432,7 @@ mutant-proof-fault:
 # it; last the same four steps for the derivative against its own RTL. Each
 # step is written to a list once it has passed, and the summary counts that
 # list. The first step that fails stops its group, and make fails once the
-# other group has ended.
+# other group has ended. The first group's output follows the second's.
 CI_BUILD  := $(BUILD)/ci
 CI_PASSED := $(CI_BUILD)/passed.txt
 
@@ -440,7 +441,11 @@ ci:
 	mkdir -p $(CI_BUILD)
 	rm -f $(CI_PASSED)
 	$(MAKE) eco-source h512-source
-	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) ci-function > $(CI_BUILD)/function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-layout; layout=$$?; \
+	wait $$function; status=$$?; \
+	cat $(CI_BUILD)/function.log; \
+	test $$layout -eq 0 && test $$status -eq 0
 	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed ($$(paste -sd ' ' $(CI_PASSED)))"
 
 # Simulation, the model and sign-off's function groups
