@@ -220,13 +220,14 @@ reset-x-netlist: scan-chains
 	tail -n 1 $(RESET_BUILD)/netlist.log | grep -q '^RESET X PASS'
 
 RESET_FAULT = tests/faults/reset_read_pointer.patch
+RESET_FIFO  = $(filter %/rtl/async_fifo.sv,$(RESET_RTL_FILES))
 
 reset-x-fault: eco-source
 	rm -rf $(RESET_BUILD)/fault
 	mkdir -p $(RESET_BUILD)/fault/rtl
-	cp $(ECO_SOURCE)/rtl/async_fifo.sv $(RESET_BUILD)/fault/rtl/async_fifo.sv
+	cp $(RESET_FIFO) $(RESET_BUILD)/fault/rtl/async_fifo.sv
 	cd $(RESET_BUILD)/fault && patch -p1 < $(CURDIR)/$(RESET_FAULT)
-	printf '%s\n' $(patsubst $(ECO_SOURCE)/rtl/async_fifo.sv,$(RESET_BUILD)/fault/rtl/async_fifo.sv,$(RESET_RTL_FILES)) \
+	printf '%s\n' $(patsubst $(RESET_FIFO),$(RESET_BUILD)/fault/rtl/async_fifo.sv,$(RESET_RTL_FILES)) \
 	  > $(RESET_BUILD)/fault/rtl.f
 	grep -q '^$(RESET_BUILD)/fault/rtl/async_fifo.sv$$' $(RESET_BUILD)/fault/rtl.f
 	$(POPPY_RTL) --top reset_tb -f $(RESET_BUILD)/fault/rtl.f tests/reset/reset_tb.sv > $(RESET_BUILD)/fault/rtl.log 2>&1 || true
