@@ -65,6 +65,7 @@ help:
 	@echo "h512-TARGET      any target with the derivative's settings (h512-synth, h512-finish, h512-own-checks, ...)"
 	@echo "h512-equiv-layout  the derivative's routed netlist (H512_STAGE=3_3_place_gp: placed) against its RTL"
 	@echo "h512-floorplan-fault  the floorplan check on the derivative's placed DEF with a turned and a moved bank"
+	@echo "h512-drc-windows  the DRC window check on the windows that the derivative's own sign-off run did not draw"
 	@echo "clean-layout     remove the layout build"
 	@echo "ci               checks of every landing"
 
@@ -305,7 +306,7 @@ signoff:
 	$(MAKE) h512-synth h512-finish || status=1; \
 	signoff run signoff/$(H512).toml --only slack,electrical --out $(H512_TIMING) || status=1; \
 	signoff run signoff/$(H512).toml || status=1; \
-	$(MAKE) -k h512-own-checks h512-equiv-layout || status=1; \
+	$(MAKE) -k h512-own-checks h512-own-checks-faults h512-equiv-layout h512-lanes2-sim h512-drc-windows || status=1; \
 	exit $$status
 
 # Sign-off's drc draws 52 of the die's 256 windows a run, weighted by the
@@ -352,6 +353,12 @@ drc-windows-fault:
 grade-drc-windows:
 	$(MAKE) drc-windows DRC_WINDOWS=$(GRADE_BUILD)/checks/drc_windows DRC_WINDOWS_GDS=$(GRADE_OUT)/6_final.gds \
 	  DRC_WINDOWS_DEF=$(GRADE_OUT)/6_final.def DRC_WINDOWS_LIST='--undrawn-from $(BUILD)/signoff/$(GRADE)'
+
+# The derivative's windows that its own whole sign-off run did not draw
+.PHONY: h512-drc-windows
+h512-drc-windows:
+	$(MAKE) drc-windows DRC_WINDOWS=$(H512_BUILD)/checks/drc_windows DRC_WINDOWS_GDS=$(H512_OUT)/6_final.gds \
+	  DRC_WINDOWS_DEF=$(H512_OUT)/6_final.def DRC_WINDOWS_LIST='--undrawn-from $(BUILD)/signoff/$(H512)'
 
 # The grade's routed L for the integration notes, spare groups marked
 .PHONY: grade-layout-picture
