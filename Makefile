@@ -423,36 +423,39 @@ mutant-proof-fault:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Two groups run side by side once the source copies are built, each in a
+# Three groups run side by side once the source copies are built, each in a
 # make of its own, since the flow's stages must not run in parallel. The first
 # runs the model, the OCC pulse count, the link reset's unit test at both
-# grades' core periods, the workload with LANES = 2 on Release 1.1 and on the
-# 512-vector history derivative, the mutant proof, and sign-off's function
-# groups on the Release 1.1 RTL and bench and on the derivative's. The second
-# runs the base flow through global placement with its checks, the netlist of
-# that flow against the 1.0 RTL, sign-off's early run on the placed base with
-# the 1.0 constraints, and the floorplan check's own test; then the base to
-# GDS, the Release 1.1 ECO on it, the ECO netlist against the 1.1 RTL and
-# sign-off's early run on the ECO layout with the 1.1 constraints; then the
-# 1.1 GHz grade's synthesis and flow through global placement with its
-# checks, its placed netlist against the 1.1 RTL and sign-off's early run on
-# it; last the same four steps for the derivative against its own RTL. Each
-# step is written to a list once it has passed, and the summary counts that
-# list. The first step that fails stops its group, and make fails once the
-# other group has ended. The first group's output follows the second's.
+# grades' core periods, the workload with LANES = 2, the mutant proof, and
+# sign-off's function groups on the Release 1.1 RTL and bench. The second runs
+# the same workload with LANES = 2 and sign-off's function groups on the
+# 512-vector history derivative. The third runs the base flow through global
+# placement with its checks, the netlist of that flow against the 1.0 RTL,
+# sign-off's early run on the placed base with the 1.0 constraints, and the
+# floorplan check's own test; then the base to GDS, the Release 1.1 ECO on it,
+# the ECO netlist against the 1.1 RTL and sign-off's early run on the ECO
+# layout with the 1.1 constraints; then the 1.1 GHz grade's synthesis and flow
+# through global placement with its checks, its placed netlist against the 1.1
+# RTL and sign-off's early run on it; last the same four steps for the
+# derivative against its own RTL. Each step is written to a list once it has
+# passed, and the summary counts that list. The first step that fails stops
+# its group, and make fails once the others have ended. The output of the
+# first two groups follows the third's.
 CI_BUILD  := $(BUILD)/ci
 CI_PASSED := $(CI_BUILD)/passed.txt
 
-.PHONY: ci ci-function ci-layout
+.PHONY: ci ci-function ci-derivative ci-layout
 ci:
 	mkdir -p $(CI_BUILD)
 	rm -f $(CI_PASSED)
 	$(MAKE) eco-source h512-source
 	$(MAKE) ci-function > $(CI_BUILD)/function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-derivative > $(CI_BUILD)/derivative.log 2>&1 & derivative=$$!; \
 	$(MAKE) ci-layout; layout=$$?; \
-	wait $$function; status=$$?; \
-	cat $(CI_BUILD)/function.log; \
-	test $$layout -eq 0 && test $$status -eq 0
+	wait $$function; function_status=$$?; \
+	wait $$derivative; derivative_status=$$?; \
+	cat $(CI_BUILD)/function.log $(CI_BUILD)/derivative.log; \
+	test $$layout -eq 0 && test $$function_status -eq 0 && test $$derivative_status -eq 0
 	@echo "ci: $$(wc -l < $(CI_PASSED)) steps passed ($$(paste -sd ' ' $(CI_PASSED)))"
 
 # Simulation, the model and sign-off's function groups
@@ -473,6 +476,9 @@ ci-function:
 	echo mutant-proof >> $(CI_PASSED)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
 	echo signoff-function >> $(CI_PASSED)
+
+# The derivative's LANES = 2 runs and sign-off's function groups on it
+ci-derivative:
 	$(MAKE) h512-lanes2-sim
 	echo h512-lanes2-sim >> $(CI_PASSED)
 	signoff run signoff/$(H512).toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function_h512

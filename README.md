@@ -202,9 +202,10 @@ floorplan check's own fault test, then the base to GDS, the Release 1.1 ECO on
 it, the ECO netlist's equivalence and sign-off's early run on the ECO layout,
 then the grade's synthesis, its flow through global placement with its checks,
 its placed netlist's equivalence and sign-off's early run on it, and the same
-four steps for the derivative, and prints the steps that passed. The
-derivative's function groups and LANES = 2 runs join the simulation steps,
-which run beside the layout steps. `make signoff` rebuilds everything from a clean
+four steps for the derivative, and the derivative's LANES = 2 runs and
+sign-off's function groups on it, and prints the steps that passed. The
+simulation steps, the derivative's and the layout steps run side by side in
+three makes. `make signoff` rebuilds everything from a clean
 checkout: the Release 1.0 base with its own repair stage and the check that it
 equals the released layout, the ECO and its repair stage, the views, the whole
 sign-off, the views check, the own checks and the undrawn DRC windows, then
