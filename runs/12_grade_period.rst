@@ -134,6 +134,11 @@ release, which is why the configuration takes the [power] entry instead.
 5 Not run
 =========
 
-No layout was built again; every figure is of run 10's final layout. The
-whole run with the [power] entry is part of the release build of the
-derivative's first pass (run 13).
+No layout was built again; every figure is of run 10's final layout. A whole
+run of the grade's configuration with the [power] entry (commit 4ef9e1e), on
+run 10's layout, gave::
+
+    SIGNOFF PASS chem_1100: 31 passed; not applicable: antenna, levels, faults
+
+with the recorded figures, the power among them, compared. The grade's release
+run was not repeated.
