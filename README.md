@@ -77,7 +77,8 @@ off.
 Since Release 1.2 the grade's power and drop take their activity from the
 workload run with clk_core at the grade's 0.909 ns, which its sign-off
 configuration names under [power] (run 12): 76.8 mW and 1.90%. Its other
-bench runs stay at 1 ns as released.
+bench runs stay at 1 ns as released, and its whole run with that entry gives
+`SIGNOFF PASS` (31 checks, run 12).
 
 Release 1.3 is under way with its first part: the 512-vector history
 derivative `chem_h512` (specification, section 13) has been planned,
