@@ -324,11 +324,12 @@ DRC_WINDOWS_FAULT := $(BUILD)/checks/drc_windows_fault
 DRC_WINDOWS_GDS   ?= $(BUILD)/flow/results/asap7/$(TOP)/eco/6_final.gds
 DRC_WINDOWS_DEF   ?= $(BUILD)/flow/results/asap7/$(TOP)/eco/6_final.def
 DRC_WINDOWS_LIST  ?= --windows signoff/drc_undrawn_windows.txt
+DRC_GRID          ?= 16x16
 DRC_FAULT_WINDOW  := 112
 DRC_MACRO_LEFS    := $(foreach macro,fakeram_256x128 fakeregfile_32x46 fakeram7_128x64,\
                        --lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 DRC_WINDOWS_CHECK  = $(PYTHON_EXE) signoff/drc_windows.py --def $(DRC_WINDOWS_DEF) $(DRC_MACRO_LEFS) \
-                       --grid 16x16 $(DRC_WINDOWS_LIST) \
+                       --grid $(DRC_GRID) $(DRC_WINDOWS_LIST) \
                        --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
                        --stock signoff/drc_stock_rules.txt --jobs 4 --timeout 1800
 
@@ -354,11 +355,12 @@ grade-drc-windows:
 	$(MAKE) drc-windows DRC_WINDOWS=$(GRADE_BUILD)/checks/drc_windows DRC_WINDOWS_GDS=$(GRADE_OUT)/6_final.gds \
 	  DRC_WINDOWS_DEF=$(GRADE_OUT)/6_final.def DRC_WINDOWS_LIST='--undrawn-from $(BUILD)/signoff/$(GRADE)'
 
-# The derivative's windows that its own whole sign-off run did not draw
+# The derivative's windows that its own whole sign-off run did not draw.
+# Sign-off cuts the larger die into 18 x 18 windows, 324 in all.
 .PHONY: h512-drc-windows
 h512-drc-windows:
 	$(MAKE) drc-windows DRC_WINDOWS=$(H512_BUILD)/checks/drc_windows DRC_WINDOWS_GDS=$(H512_OUT)/6_final.gds \
-	  DRC_WINDOWS_DEF=$(H512_OUT)/6_final.def DRC_WINDOWS_LIST='--undrawn-from $(BUILD)/signoff/$(H512)'
+	  DRC_WINDOWS_DEF=$(H512_OUT)/6_final.def DRC_WINDOWS_LIST='--undrawn-from $(BUILD)/signoff/$(H512)' DRC_GRID=18x18
 
 # The grade's routed L for the integration notes, spare groups marked
 .PHONY: grade-layout-picture

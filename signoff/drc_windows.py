@@ -307,6 +307,7 @@ def match_clips(die, run_folder, quiet=False):
         raise ValueError("%s: no window clips in drc/" % run_folder)
     matched = 0
     windows = set()
+    exact = set()
     for path in paths:
         theirs = db.Layout()
         theirs.read(path)
@@ -331,11 +332,13 @@ def match_clips(die, run_folder, quiet=False):
                                                          "same" if best[1] == 0 else "%d differ" % best[1]))
         matched += best[1] == 0
         windows.add(best[0])
-    return windows, len(paths) - matched
+        if best[1] == 0:
+            exact.add(best[0])
+    return windows, len(paths) - matched, exact
 
 
 def compare_clips(die, run_folder):
-    windows, differing = match_clips(die, run_folder)
+    windows, differing, _ = match_clips(die, run_folder)
     count = len(windows) + differing
     print("%d of %d of sign-off's clips equal this script's clip of their window" % (count - differing, count))
     return 0 if not differing else 1
@@ -371,13 +374,13 @@ def main():
         if not ((args.windows or args.undrawn_from) and args.deck and args.stock and args.out):
             raise ValueError("--windows or --undrawn-from, --deck, --stock and --out are needed")
         if args.undrawn_from:
-            # Every clip must be matched exactly, or a window could be taken
-            # for drawn that was not
-            drawn, differing = match_clips(die, args.undrawn_from, quiet=True)
-            if differing:
-                raise ValueError("%d clips of %s match no window of this layout exactly" % (differing, args.undrawn_from))
+            # Only a window whose clip sign-off drew exactly as this script
+            # cuts it counts as drawn; the window of a clip that differs is
+            # checked here too, so that none is taken for drawn that was not
+            _, differing, drawn = match_clips(die, args.undrawn_from, quiet=True)
             windows = sorted(set(range(columns * rows)) - drawn)
-            print("%s drew %d windows; the other %d are checked" % (args.undrawn_from, len(drawn), len(windows)))
+            print("%s drew %d windows exactly as cut here and %d clips that differ; the other %d windows are checked"
+                  % (args.undrawn_from, len(drawn), differing, len(windows)))
         else:
             windows = read_window_list(args.windows)
         if args.select:
