@@ -2229,7 +2229,8 @@ macros in the drop analysis.
 -------------------
 
 Each engine keeps its 512 history vectors in two fakeram_256x128 macros, the
-low half for history addresses 0 to 255 and the high half for 256 to 511. Bit
+low half for history addresses 0 to 255 and the high half for 256 to 511,
+held with the half select in one wrapper module (hist_bank). Bit
 8 of a 9-bit history address selects the half and bits [7:0] are the macro
 address, so a half holds 256 consecutive vectors of the circular history. The
 history write pointer and the slot pointer are 9 bits wide and wrap at 512. As
