@@ -107,9 +107,19 @@ write). In that draw sign-off set aside mutant 16, the half select of engine
 model case, resets and capture runs fail on a copy with the select stuck at
 0. Its proof cuts out the memories, behind which the select acts.
 
-5 Not run
+5 Released layouts and CI
+=========================
+
+A clean clone of commit 11dd4fb passed ``make ci`` (27 steps, three makes
+side by side) in 895 s on 10 cores. In the same clone the steps of ``make
+signoff`` that build the released layouts gave them again::
+
+    base-check: ... gives ca8b6cdeeae4b196, Release 1.0 ca8b6cdeeae4b196
+    ECO DEF 3cb92b90b0c65b92
+    grade DEF 0f7c20540bb1f425
+
+6 Not run
 =========
 
-The windows that sign-off's drc did not draw (259 of 324) were not run
-through ``make drc-windows`` for this layout. No views were built for the
-derivative, and no ECO or repair stage was needed.
+No views were built for the derivative, and no ECO or repair stage was
+needed. ``make signoff`` was not run whole from a clean checkout.
