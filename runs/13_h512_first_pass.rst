@@ -118,7 +118,27 @@ signoff`` that build the released layouts gave them again::
     ECO DEF 3cb92b90b0c65b92
     grade DEF 0f7c20540bb1f425
 
-6 Not run
+6 Undrawn DRC windows
+=====================
+
+Sign-off cuts the derivative's die into 18 x 18 windows. ``make
+h512-drc-windows`` matched 62 of the whole run's 65 clips exactly; the other
+three (windows 147, 152 and 176) differ from this script's clips by 18 shapes
+each, so they are checked again with the 259 undrawn windows::
+
+    262 windows ... in 1898 s (clips 265 s, 4 deck runs at a time); 174798
+    markers kept, 2 of them judged
+    judged  window 152  ACTIVE.LUP.1  at (76.9420, 77.3820; 88.5680, 87.8580)
+    judged  window 299  ACTIVE.LUP.1  at (105.8320, 155.1420; 117.6740, 165.6180)
+
+Each marker covers its whole clip. ACTIVE.LUP.1 wants a tap within 30 um of
+every device, and neither 9.72 um clip holds one: the tap column next to
+window 299 stands at x 105.678 um, just outside it. Over the whole DEF every
+cell lies within 12.5 um of a tap in its row or the next, so the layout meets
+the rule, and the check, which gives this rule no context beyond the clip,
+fails on it. The miss is listed in signoff/pending.
+
+7 Not run
 =========
 
 No views were built for the derivative, and no ECO or repair stage was

@@ -176,9 +176,13 @@ Open:
   no port. The control mutant 104 of the default draw is equivalent, which
   an own induction proves (`make mutant-proof`).
 - The derivative's layout was checked by sign-off's drc on 65 of its 324
-  windows; the others were not run through `make drc-windows` (run 13). It
-  has no views, no [frozen] table and no release run, and its outline is not
-  yet among the locked limits.
+  windows, and `make h512-drc-windows` ran the kit's deck on the other 262
+  (with three whose clips differ from sign-off's). It fails on two
+  ACTIVE.LUP.1 markers that each cover a whole clip without a tap; the rule
+  needs 30 um of context that the clips lack, and every cell of the DEF lies
+  within 12.5 um of a tap (signoff/pending, run 13). The derivative has no
+  views, no [frozen] table and no release run, and its outline is not yet
+  among the locked limits.
 - In a mutant draw with seed 7 on the derivative, sign-off set aside the half
   select of engine 1 stuck at 0 as proved equivalent, although the bench fails
   on it; its proof cuts out the memories behind which the select acts (run 13).
