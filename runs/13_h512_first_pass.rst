@@ -111,12 +111,19 @@ model case, resets and capture runs fail on a copy with the select stuck at
 =========================
 
 A clean clone of commit 11dd4fb passed ``make ci`` (27 steps, three makes
-side by side) in 895 s on 10 cores. In the same clone the steps of ``make
+side by side) in 895 s on 10 cores, and one of commit 98ce459 in 857 s on the
+whole machine. In the same clone the steps of ``make
 signoff`` that build the released layouts gave them again::
 
     base-check: ... gives ca8b6cdeeae4b196, Release 1.0 ca8b6cdeeae4b196
     ECO DEF 3cb92b90b0c65b92
     grade DEF 0f7c20540bb1f425
+
+A whole run of Release 1.1's configuration on the working build's released
+layout passed 30 checks and failed ``rebuilt``: that build's views had been
+written from an older extraction. Written again from the run's own
+parasitics (``make views``), they equal the committed views (``--only
+rebuilt``: 7 of 7).
 
 6 Undrawn DRC windows
 =====================
