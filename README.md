@@ -183,6 +183,8 @@ Open:
   within 12.5 um of a tap (signoff/pending, run 13). The derivative has no
   views, no [frozen] table and no release run, and its outline is not yet
   among the locked limits.
+- `make signoff` has not been run whole from a clean checkout since the
+  derivative joined it; its parts were run one by one (run 13).
 - In a mutant draw with seed 7 on the derivative, sign-off set aside the half
   select of engine 1 stuck at 0 as proved equivalent, although the bench fails
   on it; its proof cuts out the memories behind which the select acts (run 13).
