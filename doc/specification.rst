@@ -2625,6 +2625,9 @@ rest from the macros' Liberty power and the cells on the derivative's own
 workload run (74.5 us against 25.7 us).
 Insertion stays inside the plan's budget except for clk_cnv, 4.7 ps over the
 plan's estimate and 180 ps under its target. The read path through the half
-select keeps +531 to +590 ps at placement, as section 13.2 budgets.
+select keeps +531 to +590 ps at placement, as section 13.2 budgets. The
+selects were placed at the channels' open ends as planned, but the placer put
+each select register away from its select, near the engine's address logic,
+where its path to the H2 registers still keeps +288 ps, so it was left there.
 
 The derivative's RTL is frozen at this pass, with the outline above.
