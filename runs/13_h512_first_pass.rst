@@ -123,7 +123,11 @@ A whole run of Release 1.1's configuration on the working build's released
 layout passed 30 checks and failed ``rebuilt``: that build's views had been
 written from an older extraction. Written again from the run's own
 parasitics (``make views``), they equal the committed views (``--only
-rebuilt``: 7 of 7).
+rebuilt``: 7 of 7), and a second whole run gave::
+
+    SIGNOFF PASS chem: 31 passed; not applicable: antenna, levels, faults
+
+The grade's whole run with its [power] entry passed too (run 12).
 
 6 Undrawn DRC windows
 =====================

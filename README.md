@@ -92,7 +92,9 @@ an L; L core area 26,479.6 um2), given for the locked limits. The derivative
 has no views, ECO or release run yet. A clean clone of commit 11dd4fb passed
 `make ci` (27 steps) in 15 minutes, and in it the steps of `make signoff`
 gave the Release 1.0 base (ca8b6cdeeae4b196), the Release 1.1 ECO DEF
-(3cb92b90b0c65b92) and the grade's DEF (0f7c20540bb1f425) again (run 13).
+(3cb92b90b0c65b92) and the grade's DEF (0f7c20540bb1f425) again, and the
+whole sign-off runs of `chem` and `chem_1100` on the released layouts give
+`SIGNOFF PASS` with 31 checks each (runs 12 and 13).
 
 The 1.1 GHz grade `chem_1100` (run 10) is Release 1.1's RTL and bench,
 synthesized and laid out anew at 0.909 ns in the same outline, pins, pin order
