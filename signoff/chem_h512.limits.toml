@@ -113,3 +113,9 @@ max    = 8.0
 [[goal]]
 figure = "macro_area_um2"
 min    = 6387.6
+
+# Die of the L outline that 52% utilization gives, frozen with the RTL
+# (174.960 x 174.960 um bounding box around the 54.432 x 62.100 um notch)
+[[goal]]
+figure = "die_area_um2"
+max    = 30615.0
