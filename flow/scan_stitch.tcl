@@ -115,20 +115,82 @@ for {set given [dict size $share]} {$given < $chains} {incr given} {
 # Order by location
 # ------------------------------------------------------------------------------
 
-# Each domain's flops are cut into as many vertical stripes as it has chains.
-# A chain runs up the west half of its stripe and down the east half, so that
-# both of its ends lie at the south, near the scan ports.
+# Stripe order: each domain's flops are cut into as many vertical stripes as
+# it has chains, and a chain runs up the west half of its stripe and down the
+# east half, so that both of its ends lie at the south. Sector order: the
+# stripes are sectors fanning out from the scan ports, and a chain runs out
+# along the sector's upper half and back along its lower half, so that it
+# starts and ends beside the ports however far its sector reaches.
+set scan_order [expr {[info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "stripe"}]
+if {$scan_order ni {stripe sector}} {
+  utl::error FLW 914 "Unknown scan order $scan_order."
+}
+
+if {$scan_order eq "sector"} {
+  set port_x {}
+  set port_y {}
+  for {set i 0} {$i < $chains} {incr i} {
+    foreach name [list "scan_in\[$i\]" "scan_out\[$i\]"] {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        utl::error FLW 915 "Scan port $name has no place for the sector order."
+      }
+      set box [$bterm getBBox]
+      lappend port_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend port_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+  }
+  set origin_x [expr {[tcl::mathop::+ {*}$port_x] / [llength $port_x]}]
+  set origin_y [expr {[tcl::mathop::+ {*}$port_y] / [llength $port_y]}]
+  puts [format "Scan ports centred at (%.1f, %.1f) um" [expr {$origin_x / $dbu}] [expr {$origin_y / $dbu}]]
+}
+
+# Within half a sector the flops go band by band, 3 um of distance from the
+# ports a band, across the band in turn one way and the other, so that no link
+# crosses the sector's width
+proc serpentine {members inward} {
+  set band [expr {3.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set bands {}
+  foreach member $members {
+    dict lappend bands [expr {int([lindex $member 1] / $band)}] $member
+  }
+  set order {}
+  set turn 0
+  foreach key [lsort -integer [expr {$inward ? "-decreasing" : "-increasing"}] [dict keys $bands]] {
+    lappend order {*}[lsort -real [expr {$turn % 2 ? "-decreasing" : "-increasing"}] -index 0 [dict get $bands $key]]
+    incr turn
+  }
+  return $order
+}
+
 set stripes {}
 dict for {domain members} $flops {
   set count [dict get $share $domain]
-  set members [lsort -integer -index 0 $members]
+  if {$scan_order eq "sector"} {
+    set polar {}
+    foreach member $members {
+      lassign $member x y inst
+      set dx [expr {$x - $origin_x}]
+      set dy [expr {$y - $origin_y}]
+      lappend polar [list [expr {atan2($dy, $dx)}] [expr {hypot($dx, $dy)}] $inst]
+    }
+    set members [lsort -real -index 0 $polar]
+  } else {
+    set members [lsort -integer -index 0 $members]
+  }
   set size [expr {int(ceil(double([llength $members]) / $count))}]
   for {set i 0} {$i < $count} {incr i} {
     set stripe [lrange $members [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
     set half [expr {[llength $stripe] / 2}]
-    set up   [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
-    set order [lmap member [concat $up $down] {lindex $member 2}]
+    if {$scan_order eq "sector"} {
+      set out  [serpentine [lrange $stripe $half end] 0]
+      set back [serpentine [lrange $stripe 0 [expr {$half - 1}]] 1]
+      set order [lmap member [concat $out $back] {lindex $member 2}]
+    } else {
+      set up   [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
+      set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
+      set order [lmap member [concat $up $down] {lindex $member 2}]
+    }
 
     # A chain must not end on a synchronizer's first stage: those of the
     # reset generators and link resets, and of every two-flop synchronizer
@@ -144,8 +206,10 @@ dict for {domain members} $flops {
       utl::error FLW 913 "Scan chain of $domain ends on synchronizer stage [[lindex $order $last] getName]."
     }
 
-    set mean_x [expr {[tcl::mathop::+ {*}[lmap member $stripe {lindex $member 0}]] / double([llength $stripe])}]
-    lappend stripes [list $mean_x $domain $order]
+    # Chains take the ports in the order of their stripes from west to east,
+    # or of their sectors from the south edge round to the west edge
+    set key [expr {[tcl::mathop::+ {*}[lmap member $stripe {lindex $member 0}]] / double([llength $stripe])}]
+    lappend stripes [list $key $domain $order]
   }
 }
 set stripes [lsort -real -index 0 $stripes]
@@ -156,7 +220,7 @@ set stripes [lsort -real -index 0 $stripes]
 
 set index 0
 foreach stripe $stripes {
-  lassign $stripe mean_x domain order
+  lassign $stripe key domain order
   set scan_in  [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
 
@@ -185,6 +249,11 @@ foreach stripe $stripes {
   remove_dead_drivers $old
   $scan_out connect $net
 
-  puts [format "Scan chain %2d: %-4s %5d flops, stripe at x %.1f um" $index $domain [llength $order] [expr {$mean_x / $dbu}]]
+  if {$scan_order eq "sector"} {
+    puts [format "Scan chain %2d: %-4s %5d flops, sector at %.1f degrees" $index $domain [llength $order] \
+      [expr {$key * 180.0 / acos(-1)}]]
+  } else {
+    puts [format "Scan chain %2d: %-4s %5d flops, stripe at x %.1f um" $index $domain [llength $order] [expr {$key / $dbu}]]
+  }
   incr index
 }
