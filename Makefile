@@ -173,13 +173,14 @@ H512        := chem_h512
 H512_DIR    ?= h512
 H512_BUILD  := $(BUILD)/$(H512)
 H512_SOURCE := $(H512_BUILD)/source
-H512_SDC    := $(H512_SOURCE)/constraints/$(TOP)_flow.sdc
+H512_SDC    := $(H512_SOURCE)/constraints/$(H512)_flow.sdc
 
 .PHONY: h512-source
 h512-source: eco-source
 	rm -rf $(H512_SOURCE).new.$(MAKE_ID) && mkdir -p $(H512_SOURCE).new.$(MAKE_ID)
 	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/constraints $(H512_SOURCE).new.$(MAKE_ID)/
 	cp $(H512_DIR)/rtl/*.sv $(H512_SOURCE).new.$(MAKE_ID)/rtl/
+	cp $(H512_DIR)/constraints/*.sdc $(H512_SOURCE).new.$(MAKE_ID)/constraints/
 	if [ -d $(H512_DIR)/tb ]; then cp -r $(H512_DIR)/tb/. $(H512_SOURCE).new.$(MAKE_ID)/tb/; fi
 	sed -e 's#"rtl/#"$(H512_SOURCE)/rtl/#' -e 's#"tb/#"$(H512_SOURCE)/tb/#' -e 's#"tb"#"$(H512_SOURCE)/tb"#' \
 	  -e 's#"constraints/#"$(H512_SOURCE)/constraints/#' $(H512_DIR)/design.json > $(H512_SOURCE).new.$(MAKE_ID)/design.json
@@ -187,19 +188,24 @@ h512-source: eco-source
 	rsync -rc --delete $(H512_SOURCE).new.$(MAKE_ID)/ $(H512_SOURCE)/
 	rm -rf $(H512_SOURCE).new.$(MAKE_ID)
 
-# Synthesis as for Release 1.1 at 1.0 GHz, against the copy's constraints
-H512_SYNTH := SYNTH_SDC=$(abspath $(H512_SDC))
+# Synthesis as for Release 1.1 at 1.0 GHz, against the copy's constraints.
+# The derivative's own files add a clock path transition limit, which
+# synthesis has no clock tree to apply to.
+H512_SYNTH := SYNTH_SDC=$(abspath $(H512_SOURCE)/constraints/$(TOP)_flow.sdc)
 
 # The notch keeps the size of Release 1.1's, since it holds the same PHY, and
 # the box grows around it. The first layout, sized from the netlist, measured
 # 51.5% over an L of 26,722.7 um2 (box 173.394 x 173.610 um). The outline is
 # frozen at a box of 172.800 um (width, height, notch width, notch height),
 # which measures 51.8%; a box of 172.530 um measured 52.1% but left the hold
-# slack at +0.1 ps, against +10.6 ps here. Spare groups and held port buffers as in
+# slack at +0.1 ps, against +10.6 ps at 172.800 um in the first full pass. Spare groups and held port buffers as in
 # the grade, and M7 at half pitch over the history pairs for their 48 mW
-# (HISTORY_STRAPS).
-H512_FLOW := SPARE_CELLS=1 HOLD_PORT_BUFFERS=1 HISTORY_STRAPS=1 OUTLINE_NOTCH_WIDTH_UM=54.432 \
-  OUTLINE_NOTCH_HEIGHT_UM=62.100 OUTLINE_FROZEN="172.800 172.800 54.432 62.100"
+# (HISTORY_STRAPS). The scan chains fan out from their ports in sectors
+# (SCAN_ORDER), since all 32 ports sit at the south-west corner and stripes far
+# east of them ended on engine 1's pair. An SRAM clock feed over 90 um gets a
+# repeater (MACRO_CLOCK_REPEAT_UM), for the clock path transition limit.
+H512_FLOW := SPARE_CELLS=1 HOLD_PORT_BUFFERS=1 HISTORY_STRAPS=1 SCAN_ORDER=sector MACRO_CLOCK_REPEAT_UM=90 \
+  OUTLINE_NOTCH_WIDTH_UM=54.432 OUTLINE_NOTCH_HEIGHT_UM=62.100 OUTLINE_FROZEN="172.800 172.800 54.432 62.100"
 
 # Each engine's two history banks, the tap macros and the calibration SRAM as
 # the floorplan check expects them
@@ -218,7 +224,8 @@ H512_VARS = PART=$(H512) FLOW_VARIANT=$(H512) SYNTH_DIR=$(H512_BUILD)/synth NETL
   SYNTH_SETTINGS='$(H512_SYNTH)' FLOW_SETTINGS='$(H512_FLOW)' MACRO_SCRIPT=flow/macros_h512.tcl \
   FLOORPLAN_MACROS='$(H512_MACROS)' \
   FINAL_DIR=$(H512_OUT) VIEWS_DIR=$(H512_BUILD)/views CHECK_BUILD=$(H512_BUILD)/checks \
-  CHECK_SDC_PREFIX=$(H512_SOURCE)/constraints/$(TOP) CHECK_DESIGN=$(H512_SOURCE)/design.json \
+  CHECK_SDC_PREFIX=$(H512_SOURCE)/constraints/$(H512) CHECK_DESIGN=$(H512_SOURCE)/design.json \
+  VIEWS_SDC_DIR=$(H512_SOURCE)/constraints \
   CORE_PERIOD_PS=1000
 
 h512-%: h512-source

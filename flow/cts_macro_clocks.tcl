@@ -96,6 +96,8 @@ foreach entry $::macro_clock_pins {
     if {$distance < $best_distance && $parent ne "NULL"} {
       set best_distance $distance
       set best $parent
+      set best_x $x
+      set best_y $y
     }
   }
   if {$best eq ""} {
@@ -110,11 +112,27 @@ foreach entry $::macro_clock_pins {
     set bx [expr {[$macro xMin] - 2 * $dbu - [$buffer_master getWidth]}]
   }
 
+  # A feed longer than MACRO_CLOCK_REPEAT_UM gets a repeater halfway: on the
+  # derivative the tap macros' write clocks came 101 and 114 um from the ring
+  # tree's root, with 90 ps of transition at the buffer even at TT.
+  set feed $best
+  if {[info exists ::env(MACRO_CLOCK_REPEAT_UM)] && $best_distance > $::env(MACRO_CLOCK_REPEAT_UM) * $dbu} {
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] "macro_clock_repeater_$index"]
+    set feed [odb::dbNet_create $block "macro_clock_feed_$index"]
+    $feed setSigType CLOCK
+    [$repeater findITerm A] connect $best
+    [$repeater findITerm Y] connect $feed
+    $repeater setLocation [expr {($best_x + $bx) / 2}] [expr {($best_y + $py) / 2}]
+    $repeater setPlacementStatus PLACED
+    puts [format "Repeater macro_clock_repeater_%d halfway along a feed of %.1f um" $index \
+      [expr {$best_distance / double($dbu)}]]
+  }
+
   set name "macro_clock_buffer_$index"
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set leaf_net [odb::dbNet_create $block "macro_clock_net_$index"]
   $leaf_net setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $leaf_net
   $iterm connect $leaf_net
   $buffer setLocation $bx $py

@@ -115,7 +115,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/chem_flow.sdc"
+      "constraints/chem_h512_flow.sdc"
     ]
   },
   "goal": null,

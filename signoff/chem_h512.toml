@@ -21,15 +21,15 @@ gds   = "build/flow/results/asap7/chem/chem_h512/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["build/chem_h512/source/constraints/chem_func.sdc"]
+sdc  = ["build/chem_h512/source/constraints/chem_h512_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["build/chem_h512/source/constraints/chem_shift.sdc"]
+sdc  = ["build/chem_h512/source/constraints/chem_h512_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["build/chem_h512/source/constraints/chem_capture.sdc"]
+sdc  = ["build/chem_h512/source/constraints/chem_h512_capture.sdc"]
 
 # ------------------------------------------------------------------------------
 # Memories
