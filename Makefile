@@ -41,7 +41,7 @@ help:
 	@echo "own-checks       SLVT, utilization, clocks, scan flush, reset X, OCC netlist"
 	@echo "own-checks-faults  each own check on its bad input"
 	@echo "model            reference model tests, convergence sweep, case files"
-	@echo "signoff          every result from a clean checkout, the views, the sign-off run and own checks"
+	@echo "signoff          every layout from a clean checkout, their views, release runs and own checks"
 	@echo "views            GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC and pin order"
 	@echo "views-check      the views against the routed layout and its timing"
 	@echo "lanes2-sim       the workload and the model case with LANES = 2"
@@ -66,6 +66,9 @@ help:
 	@echo "h512-equiv-layout  the derivative's routed netlist (H512_STAGE=3_3_place_gp: placed) against its RTL"
 	@echo "h512-floorplan-fault  the floorplan check on the derivative's placed DEF with a turned and a moved bank"
 	@echo "h512-drc-windows  the DRC window check on the windows that the derivative's own sign-off run did not draw"
+	@echo "h512-views-checks  the views check and its fault run on the derivative's views"
+	@echo "h512-layout-picture  picture of the derivative's routed L for the integration notes"
+	@echo "released-transition  the derivative's clock path transition limit on the released layouts"
 	@echo "clean-layout     remove the layout build"
 	@echo "ci               checks of every landing"
 
@@ -231,6 +234,34 @@ H512_VARS = PART=$(H512) FLOW_VARIANT=$(H512) SYNTH_DIR=$(H512_BUILD)/synth NETL
 h512-%: h512-source
 	$(MAKE) $* $(H512_VARS)
 
+# The views check and its fault run in one make, since two would build the
+# same port timing files at once
+.PHONY: h512-views-checks
+h512-views-checks: h512-source
+	$(MAKE) -k -j4 views-check views-check-faults $(H512_VARS)
+
+# The derivative's clock path transition limit applied to the released
+# layouts by the same clock check, their own constraints unchanged: each mode
+# file is read, then the limit
+TRANSITION_BUILD := $(BUILD)/checks/transition
+
+.PHONY: released-transition
+released-transition: eco-source
+	for part in $(TOP) $(GRADE); do \
+	  mkdir -p $(TRANSITION_BUILD)/$$part; \
+	  for mode in func shift capture; do \
+	    printf 'source %s\nsource %s\n' $(abspath $(ECO_SOURCE))/constraints/$${part}_$$mode.sdc \
+	      $(abspath $(H512_DIR))/constraints/$(H512)_transition.sdc > $(TRANSITION_BUILD)/$$part/$${part}_$$mode.sdc; \
+	  done; \
+	done
+	status=0; \
+	$(MAKE) clock-check PART=$(TOP) CHECK_SDC_PREFIX=$(TRANSITION_BUILD)/$(TOP)/$(TOP) \
+	  CHECK_BUILD=$(TRANSITION_BUILD)/$(TOP) > $(TRANSITION_BUILD)/$(TOP).log 2>&1 || status=1; \
+	$(MAKE) clock-check $(GRADE_VARS) CHECK_SDC_PREFIX=$(TRANSITION_BUILD)/$(GRADE)/$(GRADE) \
+	  CHECK_BUILD=$(TRANSITION_BUILD)/$(GRADE) > $(TRANSITION_BUILD)/$(GRADE).log 2>&1 || status=1; \
+	grep -h -e '^corner' -e '^clk_' -e '^FAIL' $(TRANSITION_BUILD)/$(TOP).log $(TRANSITION_BUILD)/$(GRADE).log; \
+	exit $$status
+
 # The floorplan check must fail on a copy of the derivative's placed DEF with
 # engine 0's low bank turned to R0, its pins against the core's west edge, and
 # engine 1's high bank moved 12 um east into the low bank's pin channel
@@ -264,56 +295,89 @@ h512-equiv-layout:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# From a clean checkout: the Release 1.0 base layout as it was built (its
-# timing run and repair stage included, and its DEF held to the released
-# one), then the Release 1.1 ECO on it, a timing run and repair stage on the
-# ECO layout, the hand-off views, the whole sign-off run, the own checks,
-# which read sign-off's parasitics, and the undrawn DRC windows; then the 1.1
-# GHz grade from synthesis to GDS, a timing run whose parasitics its views
-# read, its whole run, views check, own checks (the OCC and link reset
-# benches with clk_core at 909 ps), the routed netlist against the 1.1 RTL and
-# the DRC windows that its whole run did not draw; last the 512-vector history
-# derivative from synthesis to GDS, a timing run, its whole run, own checks and
-# the routed netlist against its RTL. A timing run
-# ahead of a repair stage only feeds it, so its verdict does not stop the
-# build; the whole run after the last repair is the judgement. The whole runs
-# and the checks after them all run even if one of them fails, and make fails
-# at the end. The views' sessions, one a mode and corner, run four at a time,
-# and the grade's views check and its fault run share one make, since two
+# From a clean checkout, in three parts. First the layouts, one flow stage at
+# a time: the Release 1.0 base as it was built (its timing run and repair
+# stage included, and its DEF held to the released one), the Release 1.1 ECO
+# on it with a timing run and repair stage, the 1.1 GHz grade and the
+# 512-vector history derivative from synthesis to GDS, each with a timing run
+# whose extraction its hand-off views read. A timing run ahead of a repair
+# stage only feeds it, so its verdict does not stop the build. Then two lanes
+# side by side: the whole sign-off runs with the release bars, one after
+# another at eight cores (derivative, grade, Release 1.1), and the own checks,
+# which read the timing runs' extraction of the same layouts. The DRC window
+# checks of the grade and the derivative read the draws of their whole runs,
+# so each waits for its run. Once the layouts are built, everything runs even
+# if a part fails, and make fails at the end. The views' sessions, one a mode and corner, run four at a
+# time, and each views check shares one make with its fault run, since two
 # would build the same port timing files at once.
 BASE_PARASITICS  := $(BUILD)/layout/so_base_timing/parasitics
 H512_TIMING      := $(BUILD)/layout/so_h512_timing
 GRADE_TIMING     := $(BUILD)/layout/so_grade_timing
 ECO_TIMING       := $(BUILD)/layout/so_eco_timing
 FINAL_PARASITICS := $(BUILD)/layout/so_final/parasitics
+SIGNOFF_LOGS     := $(BUILD)/signoff_lanes
+SIGNOFF_CORES    := 8
 
-.PHONY: signoff
+.PHONY: signoff signoff-layouts signoff-runs signoff-checks signoff-drc
 signoff:
+	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) signoff-layouts
+	status=0; \
+	$(MAKE) signoff-runs > $(SIGNOFF_LOGS)/runs.log 2>&1 & runs=$$!; \
+	$(MAKE) signoff-drc > $(SIGNOFF_LOGS)/drc.log 2>&1 & drc=$$!; \
+	$(MAKE) signoff-checks || status=1; \
+	wait $$runs || status=1; \
+	touch $(SIGNOFF_LOGS)/$(H512).ended $(SIGNOFF_LOGS)/$(GRADE).ended; \
+	wait $$drc || status=1; \
+	cat $(SIGNOFF_LOGS)/runs.log $(SIGNOFF_LOGS)/drc.log; \
+	exit $$status
+
+signoff-layouts:
 	$(MAKE) synth
 	$(MAKE) finish
-	signoff run signoff/$(TOP)_base.toml --only slack,electrical --out $(BUILD)/layout/so_base_timing || true
+	signoff run signoff/$(TOP)_base.toml --only slack,electrical -j $(SIGNOFF_CORES) --out $(BUILD)/layout/so_base_timing || true
 	$(MAKE) eco ECO_PARASITICS=$(BASE_PARASITICS)
 	$(MAKE) base-check
 	$(MAKE) eco-synth eco-function eco-equiv
-	signoff run signoff/$(TOP).toml --only slack,electrical --out $(ECO_TIMING) || true
+	signoff run signoff/$(TOP).toml --only slack,electrical -j $(SIGNOFF_CORES) --out $(ECO_TIMING) || true
 	$(MAKE) eco-repair ECO_PARASITICS=$(ECO_TIMING)/parasitics
-	signoff run signoff/$(TOP).toml --only slack --out $(BUILD)/layout/so_final || true
+	signoff run signoff/$(TOP).toml --only slack -j $(SIGNOFF_CORES) --out $(BUILD)/layout/so_final || true
 	$(MAKE) -j4 views VIEWS_SPEF=$(FINAL_PARASITICS)
 	$(MAKE) grade-synth grade-finish
-	signoff run signoff/$(GRADE).toml --only slack,electrical --out $(GRADE_TIMING) || true
+	signoff run signoff/$(GRADE).toml --only slack,electrical -j $(SIGNOFF_CORES) --out $(GRADE_TIMING) || true
 	$(MAKE) -j4 grade-views VIEWS_SPEF=$(GRADE_TIMING)/parasitics
+	$(MAKE) h512-synth h512-finish
+	signoff run signoff/$(H512).toml --only slack,electrical -j $(SIGNOFF_CORES) --out $(H512_TIMING) || true
+	$(MAKE) -j4 h512-views VIEWS_SPEF=$(H512_TIMING)/parasitics
+
+# Each run leaves a mark when it ends, passed or not, for the DRC lane
+signoff-runs:
 	status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	for part in $(H512) $(GRADE) $(TOP); do \
+	  signoff run signoff/$$part.toml --release -j $(SIGNOFF_CORES) || status=1; \
+	  touch $(SIGNOFF_LOGS)/$$part.ended; \
+	done; \
+	exit $$status
+
+signoff-checks:
+	status=0; \
 	$(MAKE) -k -j4 views-check views-check-faults VIEWS_SPEF=$(FINAL_PARASITICS) || status=1; \
-	$(MAKE) -k own-checks own-checks-faults occ-sim occ-fault lanes2-sim mutant-proof mutant-proof-fault \
-	  base-check-fault eco-equiv-fault drc-windows drc-windows-fault || status=1; \
-	signoff run signoff/$(GRADE).toml || status=1; \
+	$(MAKE) -k own-checks own-checks-faults SIGNOFF_SPEF=$(FINAL_PARASITICS) || status=1; \
+	$(MAKE) -k occ-sim occ-fault lanes2-sim mutant-proof mutant-proof-fault base-check-fault eco-equiv-fault || status=1; \
 	$(MAKE) -k -j4 views-check views-check-faults $(GRADE_VARS) VIEWS_SPEF=$(GRADE_TIMING)/parasitics || status=1; \
-	$(MAKE) -k grade-own-checks grade-own-checks-faults grade-equiv-layout grade-drc-windows || status=1; \
-	$(MAKE) h512-synth h512-finish || status=1; \
-	signoff run signoff/$(H512).toml --only slack,electrical --out $(H512_TIMING) || status=1; \
-	signoff run signoff/$(H512).toml || status=1; \
-	$(MAKE) -k h512-own-checks h512-own-checks-faults h512-equiv-layout h512-lanes2-sim h512-drc-windows || status=1; \
+	$(MAKE) -k grade-own-checks grade-own-checks-faults grade-equiv-layout SIGNOFF_SPEF=$(GRADE_TIMING)/parasitics || status=1; \
+	$(MAKE) h512-views-checks VIEWS_SPEF=$(H512_TIMING)/parasitics || status=1; \
+	$(MAKE) -k h512-own-checks h512-own-checks-faults h512-equiv-layout h512-lanes2-sim \
+	  SIGNOFF_SPEF=$(H512_TIMING)/parasitics || status=1; \
+	exit $$status
+
+signoff-drc:
+	status=0; \
+	$(MAKE) -k drc-windows drc-windows-fault || status=1; \
+	while [ ! -f $(SIGNOFF_LOGS)/$(H512).ended ]; do sleep 30; done; \
+	$(MAKE) -k h512-drc-windows h512-drc-windows-fault || status=1; \
+	while [ ! -f $(SIGNOFF_LOGS)/$(GRADE).ended ]; do sleep 30; done; \
+	$(MAKE) grade-drc-windows || status=1; \
 	exit $$status
 
 # Sign-off's drc draws 52 of the die's 256 windows a run, weighted by the
@@ -374,6 +438,13 @@ h512-drc-windows:
 grade-layout-picture:
 	$(MAKE) layout-picture LAYOUT_DEF=$(GRADE_OUT)/6_final.def LAYOUT_PICTURE=doc/$(GRADE)_layout.png \
 	  LAYOUT_MARKED='{eco_spare_*}'
+
+# The derivative's routed L for the integration notes, spare groups and the
+# SRAM clock feed repeaters marked
+.PHONY: h512-layout-picture
+h512-layout-picture:
+	$(MAKE) layout-picture LAYOUT_DEF=$(H512_OUT)/6_final.def LAYOUT_PICTURE=doc/$(H512)_layout.png \
+	  LAYOUT_MARKED='{eco_spare_*} {macro_clock_repeater_*}'
 
 # The list is committed; this rewrites it from the run record
 drc-windows-list:
