@@ -150,3 +150,38 @@ reason = "the tester sets the pulse count during shift and holds it through capt
 scheme = "static"
 from   = ["scan_en"]
 reason = "every sign-off mode holds scan_en, and its fall reaches each clock controller only through a two-flop synchronizer on the PLL clock"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The committed abstract and timing models must equal the ones that make
+# h512-views builds from the routed layout
+
+[[rebuilt]]
+committed = "views/chem_h512.lef"
+built     = "build/chem_h512/views/chem_h512.lef"
+
+[[rebuilt]]
+committed = "views/chem_h512_func_SS.lib"
+built     = "build/chem_h512/views/chem_h512_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/chem_h512_func_FF.lib"
+built     = "build/chem_h512/views/chem_h512_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/chem_h512_shift_SS.lib"
+built     = "build/chem_h512/views/chem_h512_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/chem_h512_shift_FF.lib"
+built     = "build/chem_h512/views/chem_h512_shift_FF.lib"
+
+[[rebuilt]]
+committed = "views/chem_h512_capture_SS.lib"
+built     = "build/chem_h512/views/chem_h512_capture_SS.lib"
+
+[[rebuilt]]
+committed = "views/chem_h512_capture_FF.lib"
+built     = "build/chem_h512/views/chem_h512_capture_FF.lib"
