@@ -2514,6 +2514,45 @@ no insertion target, since the ring's neighbours are far and its ports carry
 5 ns budgets. If the first tree exceeds 335 ps for clk_test, its pin moves
 toward the centroid along the south edge and its top levels are routed on M7.
 
+The trees are built for 60 ps of transition at SS, and sign-off holds the
+register and macro clock pins to 60 ps at TT. The derivative's constraints add
+a clock path transition limit of 80 ps, which the clock check judges on every
+pin of every clock net, in each mode and at each corner. It is sign-off's
+60 ps at TT scaled to SS by the output transition ratio of the SLVT tree
+buffers between the two corners, 1.31 for BUFx16f to 1.41 for BUFx4 at 20 to
+40 ps of input transition and 23 to 92 fF, and rounded down. One limit serves
+every corner, so SS binds. No data path limit is derived, since the library's
+own limits and sign-off's electrical check already cover the data paths.
+
+The same check was run on the released layouts with their own constraints
+and the limit read after them. Their worst clock path transitions, the worst
+of the three modes, are listed below against the derivative's release layout
+(section 13.12). The clk_ring column also holds clk_test in shift and capture,
+which reaches the same pins.
+
+=========  ======  ==========  =========  ==========
+Layout     Corner  clk_core    clk_cnv    clk_ring
+=========  ======  ==========  =========  ==========
+chem       SS      74.9 ps     60.2 ps    75.9 ps
+chem       TT      51.8 ps     47.3 ps    63.8 ps
+chem       FF      39.5 ps     41.5 ps    61.1 ps
+chem_1100  SS      75.1 ps     59.2 ps    99.5 ps
+chem_1100  TT      52.0 ps     50.8 ps    92.5 ps
+chem_1100  FF      44.9 ps     48.7 ps    90.2 ps
+chem_h512  SS      74.7 ps     38.8 ps    75.5 ps
+chem_h512  TT      51.7 ps     31.0 ps    64.2 ps
+chem_h512  FF      39.8 ps     27.9 ps    62.8 ps
+=========  ======  ==========  =========  ==========
+
+Release 1.1 meets the limit everywhere. The 1.1 GHz grade exceeds it at two
+pins, the inputs of the buffers in front of two tap macros' write clocks
+(macro_clock_buffer_3 and _5), whose feeds from the ring tree are long. Its
+register and macro clock pins stay within the limit, and the grade is
+released with its own constraints, which set none. In the derivative's first
+pass the same two feeds, 101 and 115 um from the ring tree, read 97.4 ps at
+SS, so the derivative's flow puts a repeater halfway along any SRAM clock feed
+over 90 um (section 13.12).
+
 13.9 Cells and timing
 ---------------------
 
@@ -2631,3 +2670,47 @@ each select register away from its select, near the engine's address logic,
 where its path to the H2 registers still keeps +288 ps, so it was left there.
 
 The derivative's RTL is frozen at this pass, with the outline above.
+
+13.12 Release layout
+--------------------
+
+The release layout keeps the frozen RTL, outline, macro places, pins and grid
+of section 13.11 and changes three things in the flow. The constraints add the
+clock path transition limit of section 13.8. An SRAM clock feed longer than
+90 um gets a BUFx12f repeater halfway, which takes the tap macros' write clock
+feeds (101 and 115 um from the ring tree) from 97.4 to 75.5 ps at SS. The scan
+chains are ordered from their ports, as described below.
+
+All 32 scan ports sit in the south-west corner: ``scan_in`` on the west edge
+below the calibration SRAM and ``scan_out`` at the west end of the south
+edge. The first pass cut each clock domain's flops into vertical stripes, and
+each chain ran up one half of its stripe and down the other, so both ends of
+an eastern chain lay at its stripe's foot, up to 150 um from the ports and, for
+the stripes over engine 1's pair, above the pair. The release layout cuts
+each domain's flops into sectors that fan out from the centre of the ports. A
+chain runs out along the upper half of its sector and back along the lower
+half, band by band at 3 um of distance from the ports, so it starts and ends
+beside the ports however far its sector reaches. The chains keep their
+lengths (twelve core chains of 586 flops and one of 582, two clk_cnv chains
+of 311 and one clk_ring chain of 404), so the longest is 1.085 times the
+mean. The figures of both orders, from the routed DEFs (signoff/scan_links.py)
+and sign-off's slack, are listed below.
+
+==========================================  ==============  ==============
+Figure                                      Stripes         Sectors
+                                            (run 13)        (run 14)
+==========================================  ==============  ==============
+scan links, pin to pin                      24,570 um       17,584 um
+wire on nets that serve a link alone        34,393 um       21,304 um
+longest link                                206.0 um        140.7 um
+hold buffers on scan links                  1,987           1,837
+other repair buffers on scan links          47              4
+hold buffers in the block                   3,512           3,512
+worst hold in shift (FF)                    +10.6 ps        +12.2 ps
+==========================================  ==============  ==============
+
+The longest link is now that of a clk_cnv chain, whose flops all lie near the
+notch's inner corner and so must reach the ports across the die. In the first
+pass the worst hold in shift was a scan link from ``scan_in[5]``; in the
+release layout it is a scan link inside engine 1.
+
