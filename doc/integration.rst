@@ -592,38 +592,74 @@ its 33 spare groups marked.
 14 The 512-vector history derivative
 ====================================
 
+14.1 Block
+----------
+
 chem_h512 is the slice for emulator chips whose channel models have longer
 delay spreads: a delay span of 4.17 us (512 vectors) per engine in place of
 2.08 us (Llanes-CHEM Specification, section 13). Its ports, pin order,
-protocols, clocks, modes, constraints and timing at the ports are those of
-Release 1.1, and its registers differ only in ID [15:8] and the delay bit in
-TAP_DATA2 (Llanes-CHEM Interface Specification, section 9). It is a block of
-its own on the chip: a larger L around the same notch, so that the PHY keeps
-its place in the inner corner.
+protocols, clocks, modes and port budgets are those of Release 1.1, and its
+registers differ only in ID [15:8] and the delay bit in TAP_DATA2 (section
+14.7). It is a block of its own on the chip, a larger L around the same
+notch, so that the PHY keeps its place in the inner corner. Every figure of
+this section is of Release 1.3, the release layout of run 14 that passed
+sign-off in func, shift and capture at SS, TT and FF.
 
-The figures of its first full pass (run 13), which is not yet a release, are
-listed below against Release 1.1.
+14.2 Outline
+------------
 
-====================================  ===============  ===============
-Figure                                Release 1.1      chem_h512
-====================================  ===============  ===============
-die, bounding box                     157.518 x        174.960 x
-                                      157.680 um       174.960 um
-die area, bounding box                24,837 um2       30,611 um2
-notch                                 54.378 x         54.432 x
-                                      62.100 um        62.100 um
-macros                                7                9
-cells, placed                         44,295           45,046
-power at the workload (TT)            70.7 mW          97.9 mW
-static IR drop                        1.74%            1.69%
-clk_core insertion at SS, derated     269.8 ps         280.4 ps
-clk_test in shift at SS, derated      302.4 ps         323.3 ps
-====================================  ===============  ===============
+The outline is listed below, in um from the block's origin at its south-west
+corner. The chip reserves the bounding box for each copy. The notch is left
+free on every layer for the converter PHY, which abuts the block at the
+notch's two inner edges as in Release 1.1 (section 1.2).
 
-Eight slices of the derivative take 46,189 um2 more of the chip's area as
-bounding boxes than eight of Release 1.1. The macro power in the drop
-analysis is 57 mW against 33 mW. The supply pins are the M8 straps over the
-whole L, as in Release 1.1, with ten shapes per rail.
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+box (LEF SIZE)              174.960 x 174.960
+bounding box area           30,611.0 um2, reserved by the chip
+notch                       54.432 x 62.100, inner corner at (120.528, 112.860)
+L area                      27,230.8 um2
+core inside the die         1.080 margin on every edge
+signal layers               M2 to M7 used, M1 to M7 obstructed
+supply pins                 M8, ten straps per rail over the whole L
+free for the chip           M9 over the whole box, every layer in the notch
+standard cells              45,245 placed, without fill, decap and tap
+                            cells, 420 of them spare cells in 30 groups
+SRAM macros                 9
+==========================  ==================================================
+
+The die polygon is (0, 0), (174.960, 0), (174.960, 112.860), (120.528,
+112.860), (120.528, 174.960), (0, 174.960). As for Release 1.1, the LEF
+abstract gives the bounding box as SIZE and conveys the notch by the
+obstructions, which stay out of it. Eight slices of the derivative take
+46,189 um2 more of the chip's area as bounding boxes than eight of Release
+1.1.
+
+14.3 Macros
+-----------
+
+The macros stand at the places listed below (lower left corners, um). Each
+engine's two history halves face each other across a 20 um channel: engine 0's
+in the north-west with its tap macros on the north edge, engine 1's in the
+south-east with its tap macros on the south edge.
+
+=============  ================  ===========  ====================
+Instance       Macro             Orientation  Lower left (um)
+=============  ================  ===========  ====================
+u_hist0 low    fakeram_256x128   MY           1.080, 89.856
+u_hist0 high   fakeram_256x128   R0           37.800, 89.856
+u_tap0a        fakeregfile_32x46 MY           56.520, 157.056
+u_tap0b        fakeregfile_32x46 MY           72.600, 157.056
+u_hist1 low    fakeram_256x128   MX           157.160, 1.080
+u_hist1 high   fakeram_256x128   R180         120.440, 1.080
+u_tap1a        fakeregfile_32x46 R0           112.360, 1.104
+u_tap1b        fakeregfile_32x46 R0           96.280, 1.104
+u_cal          fakeram7_128x64   MY           1.080, 34.704
+=============  ================  ===========  ====================
+
+14.4 Pins
+---------
 
 The pins stand on the sides of Release 1.1, in its order, at the places
 listed below (die coordinates of the pin centres, um). Pins on the south edge
@@ -656,6 +692,90 @@ cnv_tx_valid       1      notch, west-facing      M4     y 116.604
 cnv_tx_probe       1      notch, west-facing      M4     y 117.612
 cnv_tx_iq          32     notch, west-facing      M4     y 118.620 to 150.108
 =================  =====  ======================  =====  ======================
+
+14.5 Views
+----------
+
+The derivative's views carry its name, as listed below. The module is still
+``chem``.
+
+==========================================  ==================================
+View                                        File
+==========================================  ==================================
+abstract                                    views/chem_h512.lef
+timing models, per mode at SS and FF        views/chem_h512_MODE_CORNER.lib
+netlists, SPEF, standalone SDC, GDS, pins   ``make h512-views``
+==========================================  ==================================
+
+The standalone SDC holds Release 1.1's constraints and a clock path
+transition limit of 80 ps on every clock (Llanes-CHEM Specification, section
+13.8). Of the 2,176 port arcs of the timing models, six differ from the
+routed timing by more than 1%: ring_in_frame setup on clk_test in shift and
+capture at SS, and cnv_rx_valid hold on clk_cnv in capture at SS and FF. The
+models are optimistic there by at most 0.91 ps, so the chip adds 1 ps of
+margin to these arcs.
+
+14.6 Clocks, power and drop
+---------------------------
+
+The insertion delays from each clock pin to the registers and macro clock
+pins, OCC included, are listed below (own clock check, run 14). SS gives the
+latest arrival with the 5% late derate, FF the earliest without it. The skew
+is within the clock at SS.
+
+==========  =======  =================  ===============  ==========
+Clock       Mode     SS, latest (ps)    FF, earliest     Skew at SS
+                                        (ps)             (ps)
+==========  =======  =================  ===============  ==========
+clk_core    func     287.5              145.1            43.6
+clk_core    capture  287.5              145.1            43.6
+clk_cnv     func     163.8              90.3             5.2
+clk_cnv     capture  163.8              90.3             5.2
+clk_ring    func     209.9              87.3             61.4
+clk_test    shift    332.3              151.0            75.5
+clk_test    capture  332.3              157.9            61.4
+==========  =======  =================  ===============  ==========
+
+In shift, clk_core and clk_cnv reach only their OCCs' own registers (263.8
+and 163.8 ps at SS). The worst clock path transition is 75.5 ps at SS, at the
+tap macros' write clocks.
+
+The power at the workload is 98.05 mW at TT in func, 83.51 mW of it in the
+nine macros, 5.26 mW in the clock network and 1.25 mW of leakage. The activity is
+that of the derivative's own workload run (test=workload, seed 1, 74.45 us at
+a core period of 1 ns), which adds the history-halves checks to Release 1.1's
+run of 25.7 us and spends most of its time in traffic through both halves.
+The static drop at that power is 1.69% (11.8 mV) per rail, with the chip's M9
+grid feeding the M8 straps.
+
+14.7 Software
+-------------
+
+Software tells the derivative apart by ID [15:8], which reads 0x01 (0x00 in
+Release 1.1). The tap word's delay gains bit 8 in TAP_DATA2 [25], so a tap
+word written for Release 1.1, with that bit at 0, has the same delay in the
+derivative. Every other register and the ring protocol are unchanged
+(Llanes-CHEM Interface Specification, section 9).
+
+14.8 Cost against Release 1.1
+-----------------------------
+
+The derivative's cost against Release 1.1 is listed below, from the whole
+sign-off runs and the own checks (run 14 for the derivative).
+
+====================================  ===============  ===============
+Figure                                Release 1.1      chem_h512
+====================================  ===============  ===============
+die area, bounding box                24,837 um2       30,611 um2
+macros                                7                9
+cells, placed                         44,295           45,245
+setup slack at SS, every mode         +23.4 ps         +36.5 ps
+hold slack at FF, every mode          +13.0 ps         +12.2 ps
+power at the workload (TT)            70.66 mW         98.05 mW
+static IR drop                        1.74%            1.69%
+clk_core insertion at SS, derated     269.8 ps         287.5 ps
+clk_test in shift at SS, derated      302.4 ps         332.3 ps
+====================================  ===============  ===============
 
 The routed L of the derivative is drawn below, cells and clock nets shown,
 with its 30 spare groups marked: engine 0's history halves in the north-west
