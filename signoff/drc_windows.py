@@ -159,6 +159,7 @@ class Die:
         self.taps = [instance for instance in self.top.each_inst() if instance.cell.name.startswith(TAP_PREFIX)]
         if not self.taps:
             raise ValueError("%s has no %s cells" % (gds, TAP_PREFIX))
+        self.tap_cells = {}
 
     def window(self, index):
         column, row = index % self.columns, index // self.columns
@@ -169,9 +170,25 @@ class Die:
         area = db.Region(self.outline.to_itype(self.dbu)) & db.Region(self.window(index).to_itype(self.dbu))
         return not area.is_empty()
 
+    def tap_shapes(self, tap):
+        """Flat shapes of a tap instance: {gds layer: [Polygon]}."""
+        if tap.cell_index not in self.tap_cells:
+            shapes = {}
+            for index_in in self.drawing:
+                layer = self.layout.get_info(index_in).layer
+                found = db.RecursiveShapeIterator(self.layout, tap.cell, index_in)
+                while not found.at_end():
+                    if not found.shape().is_text():
+                        shapes.setdefault(layer, []).append(found.shape().polygon.transformed(found.trans()))
+                    found.next()
+            self.tap_cells[tap.cell_index] = shapes
+        return {layer: [polygon.transformed(tap.cplx_trans) for polygon in polygons]
+                for layer, polygons in self.tap_cells[tap.cell_index].items()}
+
     def clip(self, index, with_layout=True):
         """Every shape that touches the window grown by the margin, whole and
-        flat. Without layout, the clip holds the macros' LEF pins alone."""
+        flat, with the nearest tap, as sign-off cuts it. Without layout, the
+        clip holds the macros' LEF pins alone."""
         box = self.window(index).enlarged(MARGIN_UM, MARGIN_UM).to_itype(self.dbu)
         clip = db.Layout()
         clip.dbu = self.dbu
@@ -189,19 +206,16 @@ class Die:
                         shapes.insert(found.shape(), found.trans())
                     found.next()
 
-            # A clip without a tap breaks ACTIVE.LUP.1 on every n-channel
-            # device, so the tap nearest to the window is added, as sign-off's
-            # clips have it. Tap distance itself is the placement check's.
-            if not any(tap.bbox().touches(box) for tap in self.taps):
-                centre = box.center()
-                nearest = min(self.taps, key=lambda tap: db.Point(tap.trans.disp).sq_distance(centre))
-                for index_in in self.drawing:
-                    shapes = target(self.layout.get_info(index_in).layer)
-                    found = db.RecursiveShapeIterator(self.layout, nearest.cell, index_in)
-                    while not found.at_end():
-                        if not found.shape().is_text():
-                            shapes.insert(found.shape(), nearest.cplx_trans * found.trans())
-                        found.next()
+            # Sign-off adds to every clip, whole, the tap whose origin lies
+            # nearest to the clip's centre, even when another tap touches the
+            # clip already. A touching tap can bring its substrate half alone,
+            # without the well contact.
+            centre = box.center()
+            nearest = min(self.taps, key=lambda tap: db.Point(tap.trans.disp).sq_distance(centre))
+            for layer, polygons in self.tap_shapes(nearest).items():
+                for polygon in polygons:
+                    if not polygon.bbox().touches(box):
+                        target(layer).insert(polygon)
 
             for layer, polygons in self.pins.items():
                 for polygon in polygons:
