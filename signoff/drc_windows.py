@@ -27,6 +27,11 @@ METAL_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7"
 DEF_ORIENTATIONS = {"N": db.DTrans.R0, "W": db.DTrans.R90, "S": db.DTrans.R180, "E": db.DTrans.R270,
                     "FN": db.DTrans.M90, "FS": db.DTrans.M0, "FE": db.DTrans.M45, "FW": db.DTrans.M135}
 
+# Rules that look past the margin
+LATCH_UP_UM = 30.0
+LATCH_UP_LAYERS = (1, 11, 12, 13)
+WIDE_SPACING_UM = {80: 1.0, 90: 1.0}
+
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -185,10 +190,11 @@ class Die:
         return {layer: [polygon.transformed(tap.cplx_trans) for polygon in polygons]
                 for layer, polygons in self.tap_cells[tap.cell_index].items()}
 
-    def clip(self, index, with_layout=True):
+    def clip(self, index, with_layout=True, context=True):
         """Every shape that touches the window grown by the margin, whole and
-        flat, with the nearest tap, as sign-off cuts it. Without layout, the
-        clip holds the macros' LEF pins alone."""
+        flat, with the nearest tap, as sign-off cuts it; then the context that
+        the rules looking past the margin need. Without layout, the clip holds
+        the macros' LEF pins alone."""
         box = self.window(index).enlarged(MARGIN_UM, MARGIN_UM).to_itype(self.dbu)
         clip = db.Layout()
         clip.dbu = self.dbu
@@ -222,6 +228,9 @@ class Die:
                     if polygon.bbox().touches(box):
                         target(layer).insert(polygon)
 
+            if context:
+                self.add_context(box, nearest, target)
+
         pins = 0
         for layer, polygons in self.macro_pins.items():
             for polygon in polygons:
@@ -229,6 +238,38 @@ class Die:
                     target(layer).insert(polygon)
                     pins += 1
         return clip, pins
+
+    # ACTIVE.LUP.1 passes a device only if a well or substrate contact lies
+    # within 30 um of it, and M8.S.8 and M9.S.8 measure 1 um, so a clip cut at
+    # the margin can neither pass nor fail them fairly. Every tap within 30 um
+    # of the clip is added on the layers the latch-up rule reads (WELL, ACTIVE,
+    # NSELECT, PSELECT), and M8 and M9 within 1 um of the window.
+    def add_context(self, box, nearest, target):
+        reach = box.enlarged(int(round(LATCH_UP_UM / self.dbu)), int(round(LATCH_UP_UM / self.dbu)))
+        for tap in self.taps:
+            if tap is nearest or not tap.bbox().touches(reach):
+                continue
+            for layer, polygons in self.tap_shapes(tap).items():
+                if layer in LATCH_UP_LAYERS:
+                    for polygon in polygons:
+                        if not polygon.bbox().touches(box):
+                            target(layer).insert(polygon)
+
+        for index_in in self.drawing:
+            layer = self.layout.get_info(index_in).layer
+            if layer not in WIDE_SPACING_UM:
+                continue
+            grow = int(round((WIDE_SPACING_UM[layer] - MARGIN_UM) / self.dbu))
+            wide = box.enlarged(grow, grow)
+            found = db.RecursiveShapeIterator(self.layout, self.top, index_in, wide, False)
+            while not found.at_end():
+                shape = found.shape()
+                if not shape.is_text() and not shape.bbox().transformed(found.trans()).touches(box):
+                    target(layer).insert(shape, found.trans())
+                found.next()
+            for polygon in self.pins.get(layer, []):
+                if polygon.bbox().touches(wide) and not polygon.bbox().touches(box):
+                    target(layer).insert(polygon)
 
 
 # ------------------------------------------------------------------------------
@@ -333,7 +374,7 @@ def match_clips(die, run_folder, quiet=False):
                       if 0 <= column + dx < die.columns and 0 <= row + dy < die.rows]
         best = None
         for index in candidates:
-            mine = shape_sets(die.clip(index)[0])
+            mine = shape_sets(die.clip(index, context=False)[0])
             differences = sum(len(their_sets.get(key, set()) ^ mine.get(key, set()))
                               for key in set(their_sets) | set(mine))
             if best is None or differences < best[1]:
