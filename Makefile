@@ -58,6 +58,7 @@ help:
 	@echo "base-check       the rebuilt base DEF against Release 1.0 (base-check-fault: on a changed DEF)"
 	@echo "drc-windows      the kit's DRC deck on the windows that sign-off's drc never drew"
 	@echo "drc-windows-fault  the window check on a GDS with an M2 spacing error"
+	@echo "drc-windows-latchup-fault  the window check on a GDS without the taps around one window"
 	@echo "drc-windows-list  the list of undrawn windows, rewritten from the run record"
 	@echo "grade-drc-windows  the same check on the windows that the grade's own sign-off run did not draw"
 	@echo "grade-layout-picture  picture of the grade's routed L for the integration notes"
@@ -66,6 +67,7 @@ help:
 	@echo "h512-equiv-layout  the derivative's routed netlist (H512_STAGE=3_3_place_gp: placed) against its RTL"
 	@echo "h512-floorplan-fault  the floorplan check on the derivative's placed DEF with a turned and a moved bank"
 	@echo "h512-drc-windows  the DRC window check on the windows that the derivative's own sign-off run did not draw"
+	@echo "h512-drc-windows-fault  the latch-up fault case on the derivative's GDS, in window 299"
 	@echo "clean-layout     remove the layout build"
 	@echo "ci               checks of every landing"
 
@@ -266,14 +268,15 @@ h512-equiv-layout:
 # read, its whole run, views check, own checks (the OCC and link reset
 # benches with clk_core at 909 ps), the routed netlist against the 1.1 RTL and
 # the DRC windows that its whole run did not draw; last the 512-vector history
-# derivative from synthesis to GDS, a timing run, its whole run, own checks and
-# the routed netlist against its RTL. A timing run
-# ahead of a repair stage only feeds it, so its verdict does not stop the
-# build; the whole run after the last repair is the judgement. The whole runs
-# and the checks after them all run even if one of them fails, and make fails
-# at the end. The views' sessions, one a mode and corner, run four at a time,
-# and the grade's views check and its fault run share one make, since two
-# would build the same port timing files at once.
+# derivative from synthesis to GDS, a timing run, its whole run, own checks,
+# the routed netlist against its RTL, and its undrawn DRC windows with the
+# latch-up fault case. A timing run ahead of a repair stage only feeds it, so
+# its verdict does not stop the build; the whole run after the last repair is
+# the judgement. The whole runs and the checks after them all run even if one
+# of them fails, and make fails at the end. The views' sessions, one a mode
+# and corner, run four at a time, and the grade's views check and its fault
+# run share one make, since two would build the same port timing files at
+# once.
 BASE_PARASITICS  := $(BUILD)/layout/so_base_timing/parasitics
 H512_TIMING      := $(BUILD)/layout/so_h512_timing
 GRADE_TIMING     := $(BUILD)/layout/so_grade_timing
@@ -306,19 +309,28 @@ signoff:
 	$(MAKE) h512-synth h512-finish || status=1; \
 	signoff run signoff/$(H512).toml --only slack,electrical --out $(H512_TIMING) || status=1; \
 	signoff run signoff/$(H512).toml || status=1; \
-	$(MAKE) -k h512-own-checks h512-own-checks-faults h512-equiv-layout h512-lanes2-sim h512-drc-windows || status=1; \
+	$(MAKE) -k h512-own-checks h512-own-checks-faults h512-equiv-layout h512-lanes2-sim h512-drc-windows \
+	  h512-drc-windows-fault || status=1; \
 	exit $$status
 
 # Sign-off's drc draws 52 of the die's 256 windows a run, weighted by the
 # layout they hold, so seeded draws leave the windows over the macros and the
 # bare edges undrawn. drc_undrawn.py lists them from the draws recorded for
 # Release 1.1 (drc_undrawn_windows.txt). drc_windows.py clips each window as
-# sign-off does and runs the kit's deck on it, up to four at a time. Every
-# marker that reaches into a window must be of a rule that sign-off counted as
-# stock in its draws on this design (drc_stock_rules.txt). The deck asks for
-# eight threads, but on a flat clip its hierarchical mode has one cell to work
-# on, so each run takes one core. The fault case draws two M2 bars 12 nm apart
-# into a copy of the GDS, over u_hist0 in window 112.
+# sign-off does (the window grown by 0.6 um, with the tap nearest to its
+# centre) and runs the kit's deck on it, up to four at a time. Two judged
+# rules look past that margin, so each clip also gets context: every tap
+# within 30 um on the layers ACTIVE.LUP.1 reads (WELL, ACTIVE, NSELECT,
+# PSELECT), and M8 and M9 within 1 um for M8.S.8 and M9.S.8. The context is
+# left out when the clips are compared with sign-off's. Every marker that
+# reaches into a window must be of a rule that sign-off counted as stock in
+# its draws on this design (drc_stock_rules.txt). The deck asks for eight
+# threads, but on a flat clip its hierarchical mode has one cell to work on,
+# so each run takes one core. One fault case draws two M2 bars 12 nm apart
+# into a copy of the GDS, over u_hist0 in window 112. The other removes every
+# tap within 31.6 um of a window from a copy of the GDS (the check reads taps
+# from the GDS only, so the DEF is used as it is); the tap columns stand about
+# 25 um apart, so this takes several neighbouring columns.
 DRC_WINDOWS       := $(BUILD)/checks/drc_windows
 DRC_WINDOWS_FAULT := $(BUILD)/checks/drc_windows_fault
 DRC_WINDOWS_GDS   ?= $(BUILD)/flow/results/asap7/$(TOP)/eco/6_final.gds
@@ -328,12 +340,14 @@ DRC_GRID          ?= 16x16
 DRC_FAULT_WINDOW  := 112
 DRC_MACRO_LEFS    := $(foreach macro,fakeram_256x128 fakeregfile_32x46 fakeram7_128x64,\
                        --lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
-DRC_WINDOWS_CHECK  = $(PYTHON_EXE) signoff/drc_windows.py --def $(DRC_WINDOWS_DEF) $(DRC_MACRO_LEFS) \
-                       --grid $(DRC_GRID) $(DRC_WINDOWS_LIST) \
-                       --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+DRC_LATCHUP_FAULT  := $(BUILD)/checks/drc_windows_latchup_fault
+DRC_LATCHUP_WINDOW ?= 112
+DRC_WINDOWS_RUN    = $(PYTHON_EXE) signoff/drc_windows.py --def $(DRC_WINDOWS_DEF) $(DRC_MACRO_LEFS) \
+                       --grid $(DRC_GRID) --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
                        --stock signoff/drc_stock_rules.txt --jobs 4 --timeout 1800
+DRC_WINDOWS_CHECK  = $(DRC_WINDOWS_RUN) $(DRC_WINDOWS_LIST)
 
-.PHONY: drc-windows drc-windows-fault drc-windows-list
+.PHONY: drc-windows drc-windows-fault drc-windows-latchup-fault drc-windows-list
 drc-windows:
 	rm -rf $(DRC_WINDOWS) && mkdir -p $(DRC_WINDOWS)
 	$(DRC_WINDOWS_CHECK) --gds $(DRC_WINDOWS_GDS) --out $(DRC_WINDOWS)
@@ -349,6 +363,18 @@ drc-windows-fault:
 	grep -q '^FAIL  windows $(DRC_FAULT_WINDOW):' $(DRC_WINDOWS_FAULT)/check.txt
 	@echo "drc-windows-fault: the check failed on M2.S.1 in window $(DRC_FAULT_WINDOW)"
 
+drc-windows-latchup-fault:
+	rm -rf $(DRC_LATCHUP_FAULT) && mkdir -p $(DRC_LATCHUP_FAULT)
+	$(PYTHON_EXE) tests/cases/drc_latchup_taps.py --gds $(DRC_WINDOWS_GDS) --def $(DRC_WINDOWS_DEF) \
+	  --grid $(DRC_GRID) --window $(DRC_LATCHUP_WINDOW) --out $(DRC_LATCHUP_FAULT)/$(TOP).gds
+	echo $(DRC_LATCHUP_WINDOW) > $(DRC_LATCHUP_FAULT)/windows.txt
+	! $(DRC_WINDOWS_RUN) --windows $(DRC_LATCHUP_FAULT)/windows.txt --gds $(DRC_LATCHUP_FAULT)/$(TOP).gds \
+	  --out $(DRC_LATCHUP_FAULT) > $(DRC_LATCHUP_FAULT)/check.txt
+	cat $(DRC_LATCHUP_FAULT)/check.txt
+	grep -q '^judged  window $(DRC_LATCHUP_WINDOW)  ACTIVE.LUP.1 ' $(DRC_LATCHUP_FAULT)/check.txt
+	grep -q '^FAIL  windows $(DRC_LATCHUP_WINDOW):' $(DRC_LATCHUP_FAULT)/check.txt
+	@echo "drc-windows-latchup-fault: the check failed on ACTIVE.LUP.1 in window $(DRC_LATCHUP_WINDOW)"
+
 # The 1.1 GHz grade's windows that its own whole sign-off run did not draw
 .PHONY: grade-drc-windows
 grade-drc-windows:
@@ -361,6 +387,13 @@ grade-drc-windows:
 h512-drc-windows:
 	$(MAKE) drc-windows DRC_WINDOWS=$(H512_BUILD)/checks/drc_windows DRC_WINDOWS_GDS=$(H512_OUT)/6_final.gds \
 	  DRC_WINDOWS_DEF=$(H512_OUT)/6_final.def DRC_WINDOWS_LIST='--undrawn-from $(BUILD)/signoff/$(H512)' DRC_GRID=18x18
+
+# The latch-up fault case on the derivative, in window 299 by a tap column
+.PHONY: h512-drc-windows-fault
+h512-drc-windows-fault:
+	$(MAKE) drc-windows-latchup-fault DRC_LATCHUP_FAULT=$(H512_BUILD)/checks/drc_windows_latchup_fault \
+	  DRC_WINDOWS_GDS=$(H512_OUT)/6_final.gds DRC_WINDOWS_DEF=$(H512_OUT)/6_final.def DRC_GRID=18x18 \
+	  DRC_LATCHUP_WINDOW=299
 
 # The grade's routed L for the integration notes, spare groups marked
 .PHONY: grade-layout-picture
