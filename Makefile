@@ -58,6 +58,7 @@ help:
 	@echo "base-check       the rebuilt base DEF against Release 1.0 (base-check-fault: on a changed DEF)"
 	@echo "drc-windows      the kit's DRC deck on the windows that sign-off's drc never drew"
 	@echo "drc-windows-fault  the window check on a GDS with an M2 spacing error"
+	@echo "drc-windows-latchup-fault  the window check on a GDS without the taps around one window"
 	@echo "drc-windows-list  the list of undrawn windows, rewritten from the run record"
 	@echo "grade-drc-windows  the same check on the windows that the grade's own sign-off run did not draw"
 	@echo "grade-layout-picture  picture of the grade's routed L for the integration notes"
@@ -69,6 +70,7 @@ help:
 	@echo "h512-views-checks  the views check and its fault run on the derivative's views"
 	@echo "h512-layout-picture  picture of the derivative's routed L for the integration notes"
 	@echo "released-transition  the derivative's clock path transition limit on the released layouts"
+	@echo "h512-drc-windows-fault  the latch-up fault case on the derivative's GDS, in window 299"
 	@echo "clean-layout     remove the layout build"
 	@echo "ci               checks of every landing"
 
@@ -307,9 +309,10 @@ h512-equiv-layout:
 # which read the timing runs' extraction of the same layouts. The DRC window
 # checks of the grade and the derivative read the draws of their whole runs,
 # so each waits for its run. Once the layouts are built, everything runs even
-# if a part fails, and make fails at the end. The views' sessions, one a mode and corner, run four at a
-# time, and each views check shares one make with its fault run, since two
-# would build the same port timing files at once.
+# if a part fails, and make fails at the end. The views' sessions, one a
+# mode and corner, run four at a time, and each views check shares one make
+# with its fault run, since two would build the same port timing files at
+# once. The derivative's DRC lane adds the latch-up fault case.
 BASE_PARASITICS  := $(BUILD)/layout/so_base_timing/parasitics
 H512_TIMING      := $(BUILD)/layout/so_h512_timing
 GRADE_TIMING     := $(BUILD)/layout/so_grade_timing
@@ -384,12 +387,20 @@ signoff-drc:
 # layout they hold, so seeded draws leave the windows over the macros and the
 # bare edges undrawn. drc_undrawn.py lists them from the draws recorded for
 # Release 1.1 (drc_undrawn_windows.txt). drc_windows.py clips each window as
-# sign-off does and runs the kit's deck on it, up to four at a time. Every
-# marker that reaches into a window must be of a rule that sign-off counted as
-# stock in its draws on this design (drc_stock_rules.txt). The deck asks for
-# eight threads, but on a flat clip its hierarchical mode has one cell to work
-# on, so each run takes one core. The fault case draws two M2 bars 12 nm apart
-# into a copy of the GDS, over u_hist0 in window 112.
+# sign-off does (the window grown by 0.6 um, with the tap nearest to its
+# centre) and runs the kit's deck on it, up to four at a time. Two judged
+# rules look past that margin, so each clip also gets context: every tap
+# within 30 um on the layers ACTIVE.LUP.1 reads (WELL, ACTIVE, NSELECT,
+# PSELECT), and M8 and M9 within 1 um for M8.S.8 and M9.S.8. The context is
+# left out when the clips are compared with sign-off's. Every marker that
+# reaches into a window must be of a rule that sign-off counted as stock in
+# its draws on this design (drc_stock_rules.txt). The deck asks for eight
+# threads, but on a flat clip its hierarchical mode has one cell to work on,
+# so each run takes one core. One fault case draws two M2 bars 12 nm apart
+# into a copy of the GDS, over u_hist0 in window 112. The other removes every
+# tap within 31.6 um of a window from a copy of the GDS (the check reads taps
+# from the GDS only, so the DEF is used as it is); the tap columns stand about
+# 25 um apart, so this takes several neighbouring columns.
 DRC_WINDOWS       := $(BUILD)/checks/drc_windows
 DRC_WINDOWS_FAULT := $(BUILD)/checks/drc_windows_fault
 DRC_WINDOWS_GDS   ?= $(BUILD)/flow/results/asap7/$(TOP)/eco/6_final.gds
@@ -399,12 +410,14 @@ DRC_GRID          ?= 16x16
 DRC_FAULT_WINDOW  := 112
 DRC_MACRO_LEFS    := $(foreach macro,fakeram_256x128 fakeregfile_32x46 fakeram7_128x64,\
                        --lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
-DRC_WINDOWS_CHECK  = $(PYTHON_EXE) signoff/drc_windows.py --def $(DRC_WINDOWS_DEF) $(DRC_MACRO_LEFS) \
-                       --grid $(DRC_GRID) $(DRC_WINDOWS_LIST) \
-                       --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+DRC_LATCHUP_FAULT  := $(BUILD)/checks/drc_windows_latchup_fault
+DRC_LATCHUP_WINDOW ?= 112
+DRC_WINDOWS_RUN    = $(PYTHON_EXE) signoff/drc_windows.py --def $(DRC_WINDOWS_DEF) $(DRC_MACRO_LEFS) \
+                       --grid $(DRC_GRID) --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
                        --stock signoff/drc_stock_rules.txt --jobs 4 --timeout 1800
+DRC_WINDOWS_CHECK  = $(DRC_WINDOWS_RUN) $(DRC_WINDOWS_LIST)
 
-.PHONY: drc-windows drc-windows-fault drc-windows-list
+.PHONY: drc-windows drc-windows-fault drc-windows-latchup-fault drc-windows-list
 drc-windows:
 	rm -rf $(DRC_WINDOWS) && mkdir -p $(DRC_WINDOWS)
 	$(DRC_WINDOWS_CHECK) --gds $(DRC_WINDOWS_GDS) --out $(DRC_WINDOWS)
@@ -420,6 +433,18 @@ drc-windows-fault:
 	grep -q '^FAIL  windows $(DRC_FAULT_WINDOW):' $(DRC_WINDOWS_FAULT)/check.txt
 	@echo "drc-windows-fault: the check failed on M2.S.1 in window $(DRC_FAULT_WINDOW)"
 
+drc-windows-latchup-fault:
+	rm -rf $(DRC_LATCHUP_FAULT) && mkdir -p $(DRC_LATCHUP_FAULT)
+	$(PYTHON_EXE) tests/cases/drc_latchup_taps.py --gds $(DRC_WINDOWS_GDS) --def $(DRC_WINDOWS_DEF) \
+	  --grid $(DRC_GRID) --window $(DRC_LATCHUP_WINDOW) --out $(DRC_LATCHUP_FAULT)/$(TOP).gds
+	echo $(DRC_LATCHUP_WINDOW) > $(DRC_LATCHUP_FAULT)/windows.txt
+	! $(DRC_WINDOWS_RUN) --windows $(DRC_LATCHUP_FAULT)/windows.txt --gds $(DRC_LATCHUP_FAULT)/$(TOP).gds \
+	  --out $(DRC_LATCHUP_FAULT) > $(DRC_LATCHUP_FAULT)/check.txt
+	cat $(DRC_LATCHUP_FAULT)/check.txt
+	grep -q '^judged  window $(DRC_LATCHUP_WINDOW)  ACTIVE.LUP.1 ' $(DRC_LATCHUP_FAULT)/check.txt
+	grep -q '^FAIL  windows $(DRC_LATCHUP_WINDOW):' $(DRC_LATCHUP_FAULT)/check.txt
+	@echo "drc-windows-latchup-fault: the check failed on ACTIVE.LUP.1 in window $(DRC_LATCHUP_WINDOW)"
+
 # The 1.1 GHz grade's windows that its own whole sign-off run did not draw
 .PHONY: grade-drc-windows
 grade-drc-windows:
@@ -432,6 +457,13 @@ grade-drc-windows:
 h512-drc-windows:
 	$(MAKE) drc-windows DRC_WINDOWS=$(H512_BUILD)/checks/drc_windows DRC_WINDOWS_GDS=$(H512_OUT)/6_final.gds \
 	  DRC_WINDOWS_DEF=$(H512_OUT)/6_final.def DRC_WINDOWS_LIST='--undrawn-from $(BUILD)/signoff/$(H512)' DRC_GRID=18x18
+
+# The latch-up fault case on the derivative, in window 299 by a tap column
+.PHONY: h512-drc-windows-fault
+h512-drc-windows-fault:
+	$(MAKE) drc-windows-latchup-fault DRC_LATCHUP_FAULT=$(H512_BUILD)/checks/drc_windows_latchup_fault \
+	  DRC_WINDOWS_GDS=$(H512_OUT)/6_final.gds DRC_WINDOWS_DEF=$(H512_OUT)/6_final.def DRC_GRID=18x18 \
+	  DRC_LATCHUP_WINDOW=299
 
 # The grade's routed L for the integration notes, spare groups marked
 .PHONY: grade-layout-picture
