@@ -169,3 +169,14 @@ for hold, in ps, on the worst clock. Area is the standard-cell area in um2.
      - 45,046
      - 7,224
      - 13_h512_first_pass.rst
+   * - 14
+     - c1864c0
+     - Release 1.3: derivative's release layout, make signoff of four layouts
+     - +36.5
+     - 0
+     - +12.2
+     - 8 tracks at global route
+     - 0
+     - 45,245
+     - 7,238
+     - 14_release_1_3.rst
