@@ -71,8 +71,8 @@ checks), the derivative's with its die area goal. The own checks passed on
 all three layouts and failed on their kept faults, and the DRC window checks
 found no judged marker on any of them. `make signoff` itself ends with a
 failure, from the views check of each part on six timing model arcs (Open,
-below). A clean clone of commit 4841767 passed `make ci` (27 steps) in 13
-minutes.
+below). Clean clones of commits 4841767 and 5c73c8d passed `make ci` (27
+steps) in 13 minutes each; later commits only touch documents.
 
 The derivative `chem_h512` (specification, section 13) keeps 512 vectors of
 history per engine in four history macros, nine macros in all, on a larger L
