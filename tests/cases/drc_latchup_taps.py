@@ -7,35 +7,19 @@
 # A deliberate bad input: the copy breaks ACTIVE.LUP.1, and the DRC window
 # check must fail on it.
 
-import argparse
-import os
 import sys
 
 import klayout.db as db
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "signoff"))
-import drc_windows  # noqa: E402
+from drc_fault_window import arguments, drc_windows, window_box
 
 # Devices of the clip may stick out of it by a cell height
 CLEARANCE_UM = 1.0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="a GDS copy without the taps within latch-up distance of a window")
-    parser.add_argument("--gds", required=True)
-    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the layout, for its outline")
-    parser.add_argument("--grid", default="16x16")
-    parser.add_argument("--window", type=int, required=True)
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
-
-    columns, rows = (int(word) for word in args.grid.split("x"))
-    outline, _ = drc_windows.read_def(args.def_file)
-    die = outline.bbox()
-    pitch_x, pitch_y = die.width() / columns, die.height() / rows
-    column, row = args.window % columns, args.window // columns
-    window = db.DBox(die.left + column * pitch_x, die.bottom + row * pitch_y,
-                     die.left + (column + 1) * pitch_x, die.bottom + (row + 1) * pitch_y)
+    args = arguments("a GDS copy without the taps within latch-up distance of a window")
+    window = window_box(args)
 
     layout = db.Layout()
     layout.read(args.gds)

@@ -4,14 +4,11 @@
 # Two M2 bars too close, drawn into a GDS copy
 # ==============================================================================
 
-import argparse
-import os
 import sys
 
 import klayout.db as db
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "signoff"))
-import drc_windows  # noqa: E402
+from drc_fault_window import arguments, window_place
 
 M2 = (20, 0)
 GAP_UM = 0.012
@@ -24,18 +21,8 @@ WIDTH_UM = 0.072
 
 
 def main():
-    parser = argparse.ArgumentParser(description="two M2 bars 12 nm apart at a window's centre")
-    parser.add_argument("--gds", required=True)
-    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the layout, for its outline")
-    parser.add_argument("--grid", default="16x16")
-    parser.add_argument("--window", type=int, required=True)
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
-
-    columns, rows = (int(word) for word in args.grid.split("x"))
-    outline, _ = drc_windows.read_def(args.def_file)
-    die = outline.bbox()
-    column, row = args.window % columns, args.window // columns
+    args = arguments("two M2 bars 12 nm apart at a window's centre")
+    die, columns, rows, column, row = window_place(args)
     x = round(die.left + (column + 0.5) * die.width() / columns, 3)
     y = round(die.bottom + (row + 0.5) * die.height() / rows, 3)
 
