@@ -2516,12 +2516,13 @@ toward the centroid along the south edge and its top levels are routed on M7.
 
 The trees are built for 60 ps of transition at SS, and sign-off holds the
 register and macro clock pins to 60 ps at TT. The derivative's constraints add
-a clock path transition limit of 80 ps, which the clock check judges on every
-pin of every clock net, in each mode and at each corner. It is sign-off's
-60 ps at TT scaled to SS by the output transition ratio of the SLVT tree
-buffers between the two corners, 1.31 for BUFx16f to 1.41 for BUFx4 at 20 to
-40 ps of input transition and 23 to 92 fF, and rounded down. One limit serves
-every corner, so SS binds. No data path limit is derived, since the library's
+a clock path transition limit of 78 ps, which the clock check judges on every
+pin of every clock net, in each mode and at each corner. The output
+transition ratio of the SLVT tree buffers between SS and TT is 1.31 for
+BUFx16f to 1.41 for BUFx4, at 20 to 40 ps of input transition and 23 to 92 fF.
+Sign-off's 60 ps at TT times the lowest ratio is 78.6 ps, rounded down to 78
+ps, so a pin that meets the limit at SS stays within 60 ps at TT behind any of
+the tree buffers. One limit serves every corner, so SS binds. No data path limit is derived, since the library's
 own limits and sign-off's electrical check already cover the data paths.
 
 The same check was run on the released layouts with their own constraints
