@@ -180,6 +180,9 @@ def main():
     print("total links %.1f um from pin to pin, %.1f um routed on nets of their own" % (total_manhattan, total_routed))
     print("buffers on links: %s" % ", ".join("%s %d" % item for item in sorted(buffers_by_kind.items())))
     print("longest link %.1f um (%s)" % longest)
+    placed = [name for name, (master, x, y) in cells.items() if x is not None]
+    hold_buffers = [name for name in placed if re.match(r"^hold[0-9]+$", name)]
+    print("hold buffers in the block %d" % len(hold_buffers))
     return 1 if failures else 0
 
 
