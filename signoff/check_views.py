@@ -312,6 +312,7 @@ def check_liberty(mode, corner, lib, reference, sdc, ports):
             fail(f"{tag}: {clock} is not a clock")
 
     compared = 0
+    closest = (-1.0, 0.0, 0.0, "")
     seen, skipped, constant = set(), set(), set()
     for line in open(reference):
         words = line.split()
@@ -345,6 +346,9 @@ def check_liberty(mode, corner, lib, reference, sdc, ports):
             fail(f"{tag}: {label} has no arc in the model, the layout gives {value:.2f} ps")
             continue
         compared += 1
+        bound = max(RELATIVE * abs(value), ABSOLUTE_PS)
+        if abs(model * scale - value) / bound > closest[0]:
+            closest = (abs(model * scale - value) / bound, abs(model * scale - value), bound, label)
         if not within(model * scale, value):
             fail(f"{tag}: {label} is {model * scale:.2f} ps in the model, {value:.2f} ps on the layout")
     for name, pin in sorted(pins.items()):
@@ -364,6 +368,8 @@ def check_liberty(mode, corner, lib, reference, sdc, ports):
         print(f"{tag}: bounded by a maximum delay, not compared: {' '.join(sorted(skipped))}")
     if constant:
         print(f"{tag}: arcs of {len(constant)} outputs held constant by case analysis, not compared")
+    if compared:
+        print(f"{tag}: nearest the bound {closest[3]}, {closest[1]:.2f} ps of {closest[2]:.2f} ps")
     return compared
 
 
