@@ -28,16 +28,16 @@ chem_1100,synth_cells,39367
 chem_1100,timed_endpoints,55861
 chem_1100,wire_length_um,251987
 chem_h512,bench_cycles_per_vector,8
-chem_h512,cell_area_um2,7237.73
+chem_h512,cell_area_um2,7221.74
 chem_h512,core_area_um2,29859.8
 chem_h512,die_area_um2,30611
 chem_h512,excepted_endpoints,1388
 chem_h512,exceptions,54
-chem_h512,hold_slack_ns,0.012248
+chem_h512,hold_slack_ns,0.011605
 chem_h512,max_delays_ns,3.0345
 chem_h512,period_ns,1
-chem_h512,power_mw,98.0533
-chem_h512,setup_slack_ns,0.036474
+chem_h512,power_mw,97.9195
+chem_h512,setup_slack_ns,0.016543
 chem_h512,synth_cells,38917
 chem_h512,timed_endpoints,56581
-chem_h512,wire_length_um,271310
+chem_h512,wire_length_um,266795
