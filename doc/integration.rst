@@ -115,32 +115,21 @@ chem_pins.txt            pin order, layers and centres from the routed DEF
 Each timing model is written in a session with one corner loaded, from its
 mode's constraints without set_driving_cell, so no arc carries the block's
 assumed drivers. The inputs of a gate are timed as switching one at a time, as
-sign-off times them. Clock uncertainty is left to the chip. Delay arcs carry no
-derate, so the chip's own 5% derates apply to them, while setup and hold arcs
-already include the block's derates. Each arc to an output comes in two groups,
-the early times in the group with an sdf_cond.
+sign-off times them, and a net that the mode holds constant keeps the slew
+that sign-off's timer gives it, so a gate with a held input has the same
+output slew in the model as in sign-off. Clock uncertainty is left to the
+chip. Delay arcs carry no derate, so the chip's own 5% derates apply to them,
+while setup and hold arcs already include the block's derates. Each arc to an
+output comes in two groups, the early times in the group with an sdf_cond.
 
 Every signal port has a buffer placed 1.5 um from its pin, and every clock mux
 select is buffered, so the arcs hold the whole path from pin to register. The
 views check compared the 2,176 port arcs of the six models with the routed
-timing of run 08, and all agree within sign-off's bound of 1% (0.5 ps on small
-values) except the six setup arcs listed below. They are the arcs of
-``ring_in_frame`` on clk_test in shift and capture, where the model and the
-routed timing merge the input slews of one AOI21 behind the port buffer
-differently. The ECO added no cell on that path.
-
-=====================  ======  ======  ==================  ==================
-Mode                   Corner  Edge    Model               Routed, run 08
-=====================  ======  ======  ==================  ==================
-shift and capture      SS      fall    -13.21 ps           -11.76 ps
-shift and capture      SS      rise    -25.10 ps           -24.56 ps
-shift and capture      FF      fall    -31.78 ps           -30.91 ps
-=====================  ======  ======  ==================  ==================
-
-The model asks up to 1.45 ps less setup than the routed layout, so the chip
-must add that margin to ``ring_in_frame`` in shift and capture. The difference
-stands as an open item of the views check. The models have further limits that
-the chip must allow for:
+timing of the released layout, and all agree within sign-off's bound of 1%
+(0.5 ps on small values). The arc nearest its bound, an early arc of
+cnv_tx_iq[27] in func at SS, differs by 0.88 ps of the 2.34 ps allowed (run
+15). No margin is needed on any arc. The models have further limits that the chip
+must allow for:
 
 * The reset ports and ``test_double_pulse`` are bounded inside the block to
   1000 ps by a maximum delay that ignores clock latency. The model cannot state
@@ -602,8 +591,10 @@ protocols, clocks, modes and port budgets are those of Release 1.1, and its
 registers differ only in ID [15:8] and the delay bit in TAP_DATA2 (section
 14.7). It is a block of its own on the chip, a larger L around the same
 notch, so that the PHY keeps its place in the inner corner. Every figure of
-this section is of Release 1.3, the release layout of run 14 that passed
-sign-off in func, shift and capture at SS, TT and FF.
+this section is of Release 1.4, the release layout of run 15 that passed
+sign-off in func, shift and capture at SS, TT and FF. It is Release 1.3's
+design and flow with the clock path transition limit at 78 ps in place of
+80 ps, so the layout is new, and its outline, macros and pins are unchanged.
 
 14.2 Outline
 ------------
@@ -624,7 +615,7 @@ core inside the die         1.080 margin on every edge
 signal layers               M2 to M7 used, M1 to M7 obstructed
 supply pins                 M8, ten straps per rail over the whole L
 free for the chip           M9 over the whole box, every layer in the notch
-standard cells              45,245 placed, without fill, decap and tap
+standard cells              45,017 placed, without fill, decap and tap
                             cells, 420 of them spare cells in 30 groups
 SRAM macros                 9
 ==========================  ==================================================
@@ -708,18 +699,17 @@ netlists, SPEF, standalone SDC, GDS, pins   ``make h512-views``
 ==========================================  ==================================
 
 The standalone SDC holds Release 1.1's constraints and a clock path
-transition limit of 80 ps on every clock (Llanes-CHEM Specification, section
-13.8). Of the 2,176 port arcs of the timing models, six differ from the
-routed timing by more than 1%: ring_in_frame setup on clk_test in shift and
-capture at SS, and cnv_rx_valid hold on clk_cnv in capture at SS and FF. The
-models are optimistic there by at most 0.91 ps, so the chip adds 1 ps of
-margin to these arcs.
+transition limit of 78 ps on every clock (Llanes-CHEM Specification, section
+13.8). All 2,176 port arcs of the timing models agree with the routed
+timing within the views check's bound, the nearest being ``scan_in[8]``'s
+setup in shift at SS, 0.14 ps of the 0.50 ps allowed (run 15), so no arc
+needs a margin.
 
 14.6 Clocks, power and drop
 ---------------------------
 
 The insertion delays from each clock pin to the registers and macro clock
-pins, OCC included, are listed below (own clock check, run 14). SS gives the
+pins, OCC included, are listed below (own clock check, run 15). SS gives the
 latest arrival with the 5% late derate, FF the earliest without it. The skew
 is within the clock at SS.
 
@@ -727,21 +717,21 @@ is within the clock at SS.
 Clock       Mode     SS, latest (ps)    FF, earliest     Skew at SS
                                         (ps)             (ps)
 ==========  =======  =================  ===============  ==========
-clk_core    func     287.5              145.1            43.6
-clk_core    capture  287.5              145.1            43.6
-clk_cnv     func     163.8              90.3             5.2
-clk_cnv     capture  163.8              90.3             5.2
-clk_ring    func     209.9              87.3             61.4
-clk_test    shift    332.3              151.0            75.5
-clk_test    capture  332.3              157.9            61.4
+clk_core    func     294.9              145.3            45.7
+clk_core    capture  294.9              145.3            45.7
+clk_cnv     func     174.4              97.3             5.4
+clk_cnv     capture  174.4              97.3             5.4
+clk_ring    func     206.3              85.3             60.7
+clk_test    shift    343.6              151.1            81.5
+clk_test    capture  343.6              166.1            60.7
 ==========  =======  =================  ===============  ==========
 
-In shift, clk_core and clk_cnv reach only their OCCs' own registers (263.8
-and 163.8 ps at SS). The worst clock path transition is 75.5 ps at SS, at the
-tap macros' write clocks.
+In shift, clk_core and clk_cnv reach only their OCCs' own registers (271.3
+and 174.4 ps at SS). The worst clock path transition is 75.6 ps at SS, at the
+tap macros' write clocks, against the limit of 78 ps.
 
-The power at the workload is 98.05 mW at TT in func, 83.51 mW of it in the
-nine macros, 5.26 mW in the clock network and 1.25 mW of leakage. The activity is
+The power at the workload is 97.92 mW at TT in func, 83.51 mW of it in the
+nine macros, 5.17 mW in the clock network and 1.23 mW of leakage. The activity is
 that of the derivative's own workload run (test=workload, seed 1, 74.45 us at
 a core period of 1 ns), which adds the history-halves checks to Release 1.1's
 run of 25.7 us and spends most of its time in traffic through both halves.
@@ -761,20 +751,20 @@ derivative. Every other register and the ring protocol are unchanged
 -----------------------------
 
 The derivative's cost against Release 1.1 is listed below, from the whole
-sign-off runs and the own checks (run 14 for the derivative).
+sign-off runs and the own checks (run 15 for the derivative).
 
 ====================================  ===============  ===============
 Figure                                Release 1.1      chem_h512
 ====================================  ===============  ===============
 die area, bounding box                24,837 um2       30,611 um2
 macros                                7                9
-cells, placed                         44,295           45,245
-setup slack at SS, every mode         +23.4 ps         +36.5 ps
-hold slack at FF, every mode          +13.0 ps         +12.2 ps
-power at the workload (TT)            70.66 mW         98.05 mW
+cells, placed                         44,295           45,017
+setup slack at SS, every mode         +23.4 ps         +16.5 ps
+hold slack at FF, every mode          +13.0 ps         +11.6 ps
+power at the workload (TT)            70.66 mW         97.92 mW
 static IR drop                        1.74%            1.69%
-clk_core insertion at SS, derated     269.8 ps         287.5 ps
-clk_test in shift at SS, derated      302.4 ps         332.3 ps
+clk_core insertion at SS, derated     269.8 ps         294.9 ps
+clk_test in shift at SS, derated      302.4 ps         343.6 ps
 ====================================  ===============  ===============
 
 The routed L of the derivative is drawn below, cells and clock nets shown,

@@ -601,7 +601,10 @@ pending swap is then unchanged, and the response of an accepted write already
 shows the swap pending. The swap takes effect at the next point at which a slot
 can be decided, in the cycle after the request when no vectors flow, and each
 slot decided from then on uses the new bank in both engines. Swap completion is
-polled in BANK [8] or [31:16]. After a core reset the active bank is 0 and no
+polled in BANK [8] or [31:16]. In the core cycle in which the swap takes
+effect, [1:0] already gives the new bank while [8] still reads 1 and [31:16]
+the old count, so software must take [1:0] as the active bank only once [8]
+reads 0. After a core reset the active bank is 0 and no
 bank is valid, and both probe outputs are 0 until the first completed swap, so
 taps must first be written to bank 1, 2 or 3.
 
@@ -870,7 +873,9 @@ below with their outcome.
        cycles apart.
    * - Ring read of a register that is changing
      - Returns the value before or after the change (COEF during a swap,
-       BANK during a swap, counters). The order is free.
+       BANK during a swap, counters). The order is free. BANK read in the
+       core cycle in which a swap takes effect also returns the new bank in
+       [1:0] with [8] and [31:16] as before the change (section 6.2).
    * - History write against an engine read
      - Cannot occur. The write has a slot cycle of its own.
    * - FIFO read side reset during a vector read

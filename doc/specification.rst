@@ -658,8 +658,14 @@ in which the scheduler could decide a slot (slot cycle 4 of a running slot, or
 any cycle while idle). In that cycle the old bank's last tap address is on the
 tap macro pins and the next slot's first tap address is chosen from the new
 bank, so no slot mixes two banks. Without traffic a swap completes in the cycle
-after the request. The active bank, the pending flag and the completed swap
-count change together at that edge and are read in the BANK register.
+after the request. The active bank changes at that edge, and the pending flag
+and the completed swap count one core cycle later, since core_regs clears its
+own pending state and counts the swap on the scheduler's swap_done. A read of
+the BANK register in that cycle therefore gives the new bank with the swap
+still pending and the old count. The design was meant to change the three
+together; the one-cycle lag was found by the testbench in Release 1.4 and is
+kept in the released RTL, since [8] and [31:16] still agree with each other and
+a poll of either sees the swap pending until both have changed.
 
 6 Calibration
 =============
@@ -2540,9 +2546,9 @@ chem       FF      39.5 ps     41.5 ps    61.1 ps
 chem_1100  SS      75.1 ps     59.2 ps    99.5 ps
 chem_1100  TT      52.0 ps     50.8 ps    92.5 ps
 chem_1100  FF      44.9 ps     48.7 ps    90.2 ps
-chem_h512  SS      74.7 ps     38.8 ps    75.5 ps
-chem_h512  TT      51.7 ps     31.0 ps    64.2 ps
-chem_h512  FF      39.8 ps     27.9 ps    62.8 ps
+chem_h512  SS      75.0 ps     50.3 ps    75.6 ps
+chem_h512  TT      51.9 ps     36.4 ps    61.5 ps
+chem_h512  FF      43.0 ps     30.6 ps    60.4 ps
 =========  ======  ==========  =========  ==========
 
 Release 1.1 meets the limit everywhere. The 1.1 GHz grade exceeds it at two
@@ -2679,8 +2685,10 @@ The release layout keeps the frozen RTL, outline, macro places, pins and grid
 of section 13.11 and changes three things in the flow. The constraints add the
 clock path transition limit of section 13.8. An SRAM clock feed longer than
 90 um gets a BUFx12f repeater halfway, which takes the tap macros' write clock
-feeds (101 and 115 um from the ring tree) from 97.4 to 75.5 ps at SS. The scan
-chains are ordered from their ports, as described below.
+feeds (101 and 115 um from the ring tree) from 97.4 to 75.6 ps at SS. The scan
+chains are ordered from their ports, as described below. Release 1.3 was laid
+out with a limit of 80 ps; the release layout of Release 1.4 is the same flow
+with the limit of 78 ps, and its figures stand in the last column below.
 
 All 32 scan ports sit in the south-west corner: ``scan_in`` on the west edge
 below the calibration SRAM and ``scan_out`` at the west end of the south
@@ -2697,21 +2705,24 @@ of 311 and one clk_ring chain of 404), so the longest is 1.085 times the
 mean. The figures of both orders, from the routed DEFs (signoff/scan_links.py)
 and sign-off's slack, are listed below.
 
-==========================================  ==============  ==============
-Figure                                      Stripes         Sectors
-                                            (run 13)        (run 14)
-==========================================  ==============  ==============
-scan links, pin to pin                      24,570 um       17,584 um
-wire on nets that serve a link alone        34,393 um       21,304 um
-longest link                                206.0 um        140.7 um
-hold buffers on scan links                  1,987           1,837
-other repair buffers on scan links          47              4
-hold buffers in the block                   3,512           3,512
-worst hold in shift (FF)                    +10.6 ps        +12.2 ps
-==========================================  ==============  ==============
+==========================================  ==============  ==============  ==============
+Figure                                      Stripes, 80 ps  Sectors, 80 ps  Sectors, 78 ps
+                                            (run 13)        (run 14)        (run 15)
+==========================================  ==============  ==============  ==============
+scan links, pin to pin                      24,570 um       17,584 um       17,453 um
+wire on nets that serve a link alone        34,393 um       21,304 um       25,863 um
+longest link                                206.0 um        140.7 um        140.4 um
+hold buffers on scan links                  1,987           1,837           1,834
+other repair buffers on scan links          47              4               21
+hold buffers in the block                   3,512           3,512           3,451
+worst hold in shift (FF)                    +10.6 ps        +12.2 ps        +11.6 ps
+==========================================  ==============  ==============  ==============
 
 The longest link is now that of a clk_cnv chain, whose flops all lie near the
 notch's inner corner and so must reach the ports across the die. In the first
-pass the worst hold in shift was a scan link from ``scan_in[5]``; in the
-release layout it is a scan link inside engine 1.
+pass the worst hold in shift was a scan link from ``scan_in[5]``; in Release
+1.3's layout it is a scan link inside engine 1, and in Release 1.4's one
+inside the pilot correlator. The block's hold buffers of the first two
+layouts are equal by chance: the clock tree stage's repair inserted 2,645 and
+2,622, and the global route stage's 867 and 890.
 

@@ -180,3 +180,14 @@ for hold, in ps, on the worst clock. Area is the standard-cell area in um2.
      - 45,245
      - 7,238
      - 14_release_1_3.rst
+   * - 15
+     - 09b205b
+     - Release 1.4: timing models rewritten, derivative at 78 ps, make signoff of four layouts
+     - +16.5
+     - 0
+     - +11.6
+     - 1 track at global route
+     - 0
+     - 45,017
+     - 7,222
+     - 15_release_1_4.rst

@@ -25,61 +25,84 @@ light green outlines near the core registers and the transmit logic, and the
 
 ## Targets and results
 
-Figures of Release 1.3 come from `make signoff` in a clean checkout of commit
-c1864c0, which builds all four layouts (run 14 in runs/), from the release
+Figures of Release 1.4 come from `make signoff` in a clean checkout of commit
+09b205b, which builds all four layouts (run 15 in runs/), from the release
 runs of sign-off inside that build, and from the own checks of the same
 build, except where a row names another source. Release 1.1 (`chem`) is the
 1.0 GHz part and the 1.1 GHz grade is `chem_1100` (runs 10 and 12); both are
-unchanged and rebuilt exactly. The derivative `chem_h512` is new in Release
-1.3.
+unchanged and rebuilt exactly. The derivative `chem_h512` has a new layout in
+Release 1.4, with its clock path transition limit at 78 ps.
 
-| Target | Limit | chem (Release 1.1) | chem_1100 | chem_h512 (Release 1.3) |
+| Target | Limit | chem (Release 1.1) | chem_1100 | chem_h512 (Release 1.4) |
 |---|---|---|---|---|
 | Core clock | 1.0 GHz, 1.1 GHz | 1.000 ns | 0.909 ns | 1.000 ns |
-| Setup slack at SS, every mode | >= 0 | +23.4 ps | +23.5 ps | +36.5 ps |
-| Hold slack at FF, every mode | >= 0 | +13.0 ps | +12.6 ps | +12.2 ps |
+| Setup slack at SS, every mode | >= 0 | +23.4 ps | +23.5 ps | +16.5 ps |
+| Hold slack at FF, every mode | >= 0 | +13.0 ps | +12.6 ps | +11.6 ps |
 | Core cycles per vector (capacity run) | <= 8.0 | 8.000 | 8.000 | 8.000 |
 | Calibration swap after the window closes | <= 16 cycles | 9 to 12 (bench, calibration run) | the same RTL and bench | at most 16 (its bench, calibration run) |
-| Insertion delay, pin to registers, OCC included, with the 5% late derate (own check, SS) | <= 350 ps | 269.8 ps clk_core, 153.9 ps clk_cnv, 302.4 ps clk_test in shift | 268.3, 151.8 and 337.7 ps | 287.5, 163.8 and 332.3 ps |
-| Skew within clk_core and within clk_cnv (own check, SS) | <= 80 ps | 38.5 ps, 10.6 ps | 38.5 ps, 6.6 ps | 43.6 ps, 5.2 ps |
-| Clock path transition, worst pin (own check, SS) | <= 80 ps in the derivative's constraints | 75.9 ps (measured, no limit of its own) | 99.5 ps at two feed buffers (measured, no limit of its own) | 75.5 ps |
-| SLVT share of cells (own check) | <= 25% | 6.19% | 6.47% | 9.88% |
-| Utilization over the L (own check) | 52% | 52.0% | 52.1% | 51.9% |
+| Insertion delay, pin to registers, OCC included, with the 5% late derate (own check, SS) | <= 350 ps | 269.8 ps clk_core, 153.9 ps clk_cnv, 302.4 ps clk_test in shift | 268.3, 151.8 and 337.7 ps | 294.9, 174.4 and 343.6 ps |
+| Skew within clk_core and within clk_cnv (own check, SS) | <= 80 ps | 38.5 ps, 10.6 ps | 38.5 ps, 6.6 ps | 45.7 ps, 5.4 ps |
+| Clock path transition, worst pin (own check, SS) | <= 78 ps in the derivative's constraints | 75.9 ps (measured, no limit of its own) | 99.5 ps at two feed buffers (measured, no limit of its own) | 75.6 ps |
+| SLVT share of cells (own check) | <= 25% | 6.19% | 6.47% | 6.99% |
+| Utilization over the L (own check) | 52% | 52.0% | 52.1% | 51.8% |
 | Die area of the frozen outline | <= 24,840 um2; <= 30,615 um2 for chem_h512 | 24,837 um2 | 24,837 um2 | 30,611 um2 (174.96 um square box) |
 | Static IR drop per rail | <= 3% | 1.74% (12.2 mV) | 1.90% (13.3 mV), run 12 | 1.69% (11.8 mV) |
+| Port arcs of the timing models within 1% or 0.5 ps of the routed timing (own views check) | every arc | 2,176 of 2,176 | 2,176 of 2,176 | 2,176 of 2,176 |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Cells (ceiling 96,000), synthesized and placed | about 48,000 | 38,947 and 44,295 | 39,367 and 45,202 | 38,917 and 45,245 |
+| Cells (ceiling 96,000), synthesized and placed | about 48,000 | 38,947 and 44,295 | 39,367 and 45,202 | 38,917 and 45,017 |
 | Spare cells | about 1% | 462 in 33 groups | 462 in 33 groups | 420 in 30 groups |
 | Scan chains, longest against the mean | <= 1.1 | 1.087 (586) | 1.085 (585) | 1.085 (586) |
 | Coverage, lines and branches | >= 90% | 99.5% and 98.8% | the same bench | 99.5% and 98.8% |
-| Mutants caught, all and control | >= 85% and 70% | 100% and 95% (default draw); 86.7% and 100% with seed 7 | the same RTL and bench | 100% and 95% (default draw); 93.3% and 100% with seed 7 (run 13) |
-| Power at the workload (TT) | | 70.7 mW | 76.8 mW, the workload run at 0.909 ns (run 12) | 98.1 mW, its own 74.45 us workload run |
+| Mutants caught, all and control | >= 85% and 70% | 100% and 95% (default draw); 93.3% and 100% with seed 7 (run 15) | the same RTL and bench | 100% and 95% (default draw); 96.7% and 100% with seed 7 (run 15) |
+| Power at the workload (TT) | | 70.7 mW | 76.8 mW, the workload run at 0.909 ns (run 12) | 97.9 mW, its own 74.45 us workload run |
 
 ## Status
 
-Release 1.3. `make signoff` in a clean checkout of commit c1864c0 built all
-four layouts in 129 minutes (run 14): the rebuilt Release 1.0 base
-equals the released layout (ca8b6cdeeae4b196), the Release 1.1 ECO and the
-1.1 GHz grade give their released DEFs again (3cb92b90b0c65b92 and
-0f7c20540bb1f425), and the 512-vector history derivative `chem_h512` is built
-from synthesis to the DEF whose sha256 without its header lines begins
-90b3b06d59751cde. In that build `signoff run signoff/chem_h512.toml
---release`, `signoff/chem_1100.toml --release` and `signoff/chem.toml
---release` each give `SIGNOFF PASS` in func, shift and capture at SS, TT and
-FF, with `release` true and the recorded figures compared (30, 31 and 31
-checks), the derivative's with its die area goal. The own checks passed on
-all three layouts and failed on their kept faults, and the DRC window checks
-found no judged marker on any of them. `make signoff` itself ends with a
-failure, from the views check of each part on six timing model arcs (Open,
-below). Clean clones of commits 4841767 and 5c73c8d passed `make ci` (27
-steps) in 13 minutes each; later commits only touch documents.
+Release 1.4. `make signoff` in a clean checkout of commit 09b205b built all
+four layouts and ran every release run and own check in 117 minutes (run
+15), and ended with exit status 0. The rebuilt Release 1.0 base equals the
+released layout (ca8b6cdeeae4b196), the Release 1.1 ECO and the 1.1 GHz
+grade give their released DEFs again (3cb92b90b0c65b92 and
+0f7c20540bb1f425), and the derivative `chem_h512`, built from synthesis with
+its clock path transition limit now at 78 ps, gives the DEF whose sha256
+without its header lines begins 7368085cae2f5afe, equal to the working
+build's. In that build `signoff run signoff/chem_h512.toml --release`,
+`signoff/chem_1100.toml --release` and `signoff/chem.toml --release` each
+give `SIGNOFF PASS` in func, shift and capture at SS, TT and FF, with
+`release` true and the recorded figures compared (30, 31 and 31 checks). The
+views checks pass on all three parts: the timing models are now written with
+the slews that sign-off's timer gives the nets a mode holds constant, and
+every one of each part's 2,176 port arcs lies within the check's bound. The
+own checks passed on all three layouts and failed on their kept faults, and
+the DRC window checks found no judged marker. A clean clone of commit
+09b205b passed `make ci` (27 steps) in 16 minutes; later commits only touch
+documents.
+
+Release 1.4 changes, against Release 1.3:
+
+- The timing models of all three parts are written again from their
+  released databases, with the slews of held nets as sign-off computes them
+  (tools/README.rst), and the 1 ps margin of the integration notes is gone.
+- The derivative's clock path transition limit is 78 ps, derived from the
+  lowest SS/TT ratio of the tree buffers (specification, section 13.8), and
+  its layout was rebuilt with it: setup +16.5 ps (was +36.5 ps), hold +11.6
+  ps, 75.6 ps worst clock path transition at SS.
+- The testbenches of Release 1.1 and the derivative read BANK right behind an
+  accepted BANK write, which catches the pending bank mutant of the seed 7
+  draw on both parts. The read showed that for one core cycle after a swap
+  takes effect BANK gives the new bank with the swap still pending and the
+  old count; both specifications now state that lag (specification, section
+  5.6; interface specification, sections 6.2 and 8).
+- The scan link report counts the block's hold buffers from the DEF (3,512
+  on both Release 1.3 layouts, equal by chance), and the DRC fault cases share
+  their argument and window code.
 
 The derivative `chem_h512` (specification, section 13) keeps 512 vectors of
 history per engine in four history macros, nine macros in all, on a larger L
 around Release 1.1's notch, with Release 1.1's ports, pin order, clocks,
 modes and port budgets. Its RTL is that frozen at commit 35d5716. Since its
-first pass (run 13) its constraints add a clock path transition limit of 80
-ps, its flow puts a repeater on SRAM clock feeds over 90 um and orders the
+first pass (run 13) its constraints add a clock path transition limit (78 ps
+since Release 1.4), its flow puts a repeater on SRAM clock feeds over 90 um and orders the
 scan chains in sectors from their ports (specification, sections 13.8 and
 13.12), and its hand-off views are committed. Its outline is among the locked
 limits (a die area of at most 30,615 um2), and its whole run checks it. The
@@ -109,7 +132,9 @@ Closed:
   refutes.
 - The hand-off views of all three layouts (`make views`, `make grade-views`,
   `make h512-views`); the LEFs and the timing models are committed in views/,
-  and sign-off holds them equal to the built ones.
+  and sign-off holds them equal to the built ones. Every port arc of the
+  models agrees with the routed timing within the views check's bound, so
+  the chip needs no margin on any of them.
 - The own checks on the three final layouts: SLVT share, utilization over the
   L, insertion with and without derate, skew and clock path transition at
   every corner and mode, scan flush through every chain, a four-state reset
@@ -123,26 +148,20 @@ Closed:
 
 Open:
 
-- The views check finds 6 of 2,176 port arcs of each part's timing models
-  more than 1% from the routed timing: the ring_in_frame setup arcs on
-  clk_test in shift and capture, and on the derivative cnv_rx_valid hold on
-  clk_cnv in capture in place of two of them (signoff/pending). The models
-  are optimistic by at most 1.45 ps (Release 1.1), 2.08 ps (the grade) and
-  0.91 ps (the derivative), and the integration notes add that margin.
 - Sign-off's drc draws 52 of the 256 windows of Release 1.1 and the grade and
   65 of the derivative's 324 a run and cannot be made to draw the rest; the
   project's own window check stands in for the others (signoff/pending,
   'tool:' rows).
 - The 1.1 GHz grade exceeds the derivative's clock path transition limit at
-  two buffer inputs in front of tap write clocks (99.5 ps at SS against 80),
+  two buffer inputs in front of tap write clocks (99.5 ps at SS against 78),
   whose feeds from the ring tree are long; its own constraints set no such
   limit, and its clock pins stay within it (specification, section 13.8).
 - The SRAM models are abstract and typical-only, so timing, power and IR drop
   through the macros are estimates, and DRC and LVS take them as their LEF
   pins.
 - Setup and hold margins are small (about +23 ps and +13 ps in Release 1.1
-  and the grade, +36.5 ps and +12.2 ps in the derivative). clk_test's
-  insertion in shift is 337.7 ps with the derate in the grade and 332.3 ps in
+  and the grade, +16.5 ps and +11.6 ps in the derivative). clk_test's
+  insertion in shift is 337.7 ps with the derate in the grade and 343.6 ps in
   the derivative, against 350 ps.
 - The released bench sets the converter clocks of its capacity and overflow
   runs for a 1 ns core, so the grade's capacity at 0.909 ns is shown by
@@ -150,11 +169,16 @@ Open:
   workload's activity at 0.909 ns (run 12).
 - The synchronizers' MTBF is not computed, and the skew between the clock
   trees in shift has no target (design review cases 31 and 34).
-- With seed 7 the mutation check catches 86.7% of all mutants on Release 1.1;
-  one survivor has no test (a pending bank within 11 ns of a BANK write), and
-  two change no port. On the derivative, sign-off set aside the half select
-  of engine 1 stuck at 0 as proved equivalent although the bench fails on it
-  (run 13).
+- With seed 7 the mutation check catches 93.3% of all mutants on Release 1.1
+  and 96.7% on the derivative; the survivors (the calibration SRAM enable,
+  and on Release 1.1 u_hist0's enable, held at 1) change no port. On the
+  derivative, sign-off set aside the half select of engine 1 stuck at 0 as
+  proved equivalent although the bench fails on it (run 13).
+- BANK reads, for one core cycle after a swap takes effect, the new bank
+  with the swap still pending and the old count. The design meant the three
+  fields to change at one edge; the released RTL keeps the lag, which the
+  specifications now state and the bench holds to (run 15). The pending bank
+  case is reached only with clk_core at 8 ns in the bench.
 - The ECO moved 79 routed 1.0 nets beside new cells by a track or so; every
   other 1.0 wire is unchanged (runs/08).
 
