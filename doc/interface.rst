@@ -280,8 +280,11 @@ The block applies the rules below.
    count.
 4. A vector is accepted only whole. If fewer than 4 entries of the ingress
    FIFO are free when its port-0 sample arrives, or the FIFO is held in reset
-   by rst_core_n, the vector is dropped and counted once. While rst_cnv_n is
-   asserted, samples are ignored and not counted (section 7).
+   by rst_core_n, the vector is dropped and counted once. A vector whose writes
+   meet a stop of the write side is dropped and counted once too. A dropped
+   vector is still checked for its tags, so a tag error in it is counted as
+   well. While rst_cnv_n is asserted, samples are ignored and not counted
+   (section 7).
 
 The counts are read in the DROPS register (section 6.2). At the nominal rate
 the block takes every vector, and the PHY needs no flow control.
@@ -526,8 +529,9 @@ A run of frame-high bytes that is not exactly 9 long is dropped whole, not
 forwarded and not executed, and counted in NODE_STATUS. A node forwards every
 packet of the right length, whatever its hop, and drives ``ring_out_data`` to 0
 outside a packet. A read of a run that turns out 6 to 8 bytes long has already
-been sent to the core, but reads have no side effects and its result is
-discarded. Writes are launched only after the length check.
+been sent to the core, but reads have no side effects: its data and status are
+discarded, and its bank state updates the node's view (section 6.3). Writes are
+launched only after the length check.
 
 5.4 Reset
 ---------
@@ -548,7 +552,8 @@ slice reset can cut a packet but never create one.
 ---------------
 
 Addresses are word addresses of 32 bits. The map is listed below. Any other
-address gives status 0x04.
+address gives status 0x04. In every register, bits not listed read 0 and are
+ignored on write.
 
 ===============  ===========================================================
 Address          Target
@@ -563,8 +568,9 @@ Address          Target
 ------------------
 
 The core registers are listed below. Unlisted addresses in 0x00 to 0xFF give
-status 0x04, as does a write of a read-only register. Bits not listed read 0
-and are ignored on write. A reset value marked cnv is set by rst_cnv_n alone.
+status 0x04 from the core, as does a write of a read-only register, and 0x03
+like every core address while the core or the bridge is in reset. A reset
+value marked cnv is set by rst_cnv_n alone.
 
 =====  ==========  ======  =======  ===========  ===============================
 Addr   Name        Access  Bits     Reset        Field
@@ -577,7 +583,10 @@ Addr   Name        Access  Bits     Reset        Field
                                                  at least 3 for convergence
 0x02   BANK        RW      [1:0]    0            active bank on read, bank to
                                                  swap to on write
-..     ..          R       [5:4]    0            pending bank
+..     ..          R       [5:4]    0            pending bank while [8] is 1,
+                                                 otherwise the bank of the last
+                                                 accepted write (0 after a core
+                                                 reset)
 ..     ..          R       [8]      0            swap pending
 ..     ..          R       [9]      0            banks valid, a swap has
                                                  completed since the core reset
@@ -646,6 +655,9 @@ Addr    Name         Access  Bits     Reset  Field
 ..      ..           ..      [8]      ..     engine
 0x0204  NODE_STATUS  R       [1:0]    0      active bank in the node view
 ..      ..           ..      [5:4]    0      pending bank in the node view
+                                             while [8] is 1, otherwise the bank
+                                             of the last accepted write in the
+                                             view (0 after the view is cleared)
 ..      ..           ..      [8]      0      swap pending in the node view
 ..      ..           ..      [9]      0      view valid
 ..      ..           ..      [23:16]  0      dropped packets, wraps

@@ -383,7 +383,10 @@ The receive logic applies the rules below.
    silently.
 4. A vector is written to the ingress FIFO only whole. If fewer than 4 entries
    are free when its port-0 sample arrives, or the FIFO's write side is
-   stopped or in reset, the whole vector is dropped and counted once.
+   stopped or in reset, the whole vector is dropped and counted once. A vector
+   whose writes meet a stop of the write side is dropped and counted once too.
+   A dropped vector is still checked for its tags, so a tag error in it is
+   counted as well.
 
 An accepted sample is written at once into the FIFO under a private write
 pointer, and the fourth sample commits the vector. A tag error aborts the
@@ -697,17 +700,17 @@ ignore    flag 1 after a close, until the flag falls       nothing
 cal_enable is looked at only when a window opens. A window that has opened
 runs to its close or its abort even if cal_enable falls. Enabling while the
 flag is already high opens no window until the flag has fallen and risen
-again. A vector whose flag 0 aborts a window belongs to no window. After a core
-reset the previous flag counts as 0. Pilot word 0 is read right after reset, a
-few cycles before any vector can arrive.
+again. A vector whose flag 0 aborts a window belongs to no window. Pilot word 0
+is read right after reset, a few cycles before any vector can arrive.
 
 The ingress link stops on a converter or a core reset (section 9.2). The
 correlator sees the stop one cycle later and aborts an open window, with the
-abort pulse of any other abort. While the link is stopped no window opens, and
-after it runs again the previous flag counts as 1, so a window opens only after
-a vector with flag 0. A release inside a window therefore never joins the
-vectors after it to the window that was open before the stop. On a core reset
-the abort count is cleared with the other core registers a few edges later.
+abort pulse of any other abort. While the link is stopped no window opens.
+After a stop that begins while the core runs the previous flag counts as 1, so
+a window opens only after a vector with flag 0, and after a core reset it
+counts as 0. A release inside a window therefore never joins the vectors after
+it to the window that was open before the stop. On a core reset the abort
+count is cleared with the other core registers a few edges later.
 
 6.2 Correlation
 ---------------
