@@ -38,7 +38,7 @@ help:
 	@echo "finish           fill, final report per corner, DEF and GDS"
 	@echo "eco              scripted repair on the routed layout"
 	@echo "layout-picture   picture of the routed L for the documents"
-	@echo "own-checks       SLVT, utilization, clocks, scan flush, reset X, OCC netlist"
+	@echo "own-checks       SLVT, utilization, clocks, scan flush, reset X, OCC netlist, capture enable"
 	@echo "own-checks-faults  each own check on its bad input"
 	@echo "model            reference model tests, convergence sweep, case files"
 	@echo "signoff          every layout from a clean checkout, their views, release runs and own checks"
@@ -69,6 +69,7 @@ help:
 	@echo "h512-drc-windows  the DRC window check on the windows that the derivative's own sign-off run did not draw"
 	@echo "h512-views-checks  the views check and its fault run on the derivative's views"
 	@echo "h512-layout-picture  picture of the derivative's routed L for the integration notes"
+	@echo "capture-enable-check  the fall of scan_en to the scan and test enables before the first capture pulse"
 	@echo "released-transition  the derivative's clock path transition limit on the released layouts"
 	@echo "h512-drc-windows-fault  the latch-up fault case on the derivative's GDS, in window 299"
 	@echo "clean-layout     remove the layout build"
@@ -263,6 +264,46 @@ released-transition: eco-source
 	  CHECK_BUILD=$(TRANSITION_BUILD)/$(GRADE) > $(TRANSITION_BUILD)/$(GRADE).log 2>&1 || status=1; \
 	grep -h -e '^corner' -e '^clk_' -e '^FAIL' $(TRANSITION_BUILD)/$(TOP).log $(TRANSITION_BUILD)/$(GRADE).log; \
 	exit $$status
+
+# The fall of scan_en to every scan enable, clock gate test enable and clock
+# controller input before the first capture pulse, on the part's routed
+# layout and capture constraints with sign-off's extraction, at every corner
+# (signoff/check_capture_enable.tcl), or with one parasitics file for every
+# corner in CAPTURE_ENABLE_SPEF. Its fault run moves the first pulse to the
+# edge that takes the fall, which no layout can meet.
+CAPTURE_ENABLE_BUILD    = $(CHECK_BUILD)/capture_enable
+CAPTURE_ENABLE_CORNERS ?= ss tt ff
+CAPTURE_ENABLE_SPEF    ?= $(SIGNOFF_SPEF)/$$(echo $(1) | tr a-z A-Z).spef
+
+# $(1) corner, $(2) report folder, $(3) more settings
+capture_enable_run = env CHECK_DEF=$(FINAL_DEF) CHECK_SDC=$(CHECK_SDC_PREFIX)_capture.sdc CHECK_CORNER=$(1) \
+  CHECK_RC=spef CHECK_SPEF=$(CAPTURE_ENABLE_SPEF) CHECK_REPORT=$(2)/$(1).txt $(3) \
+  $(BOUNDED) openroad -no_init -exit signoff/check_capture_enable.tcl > $(2)/$(1).log 2>&1
+
+.PHONY: capture-enable-check capture-enable-check-fault
+capture-enable-check: eco-source
+	rm -rf $(CAPTURE_ENABLE_BUILD)
+	mkdir -p $(CAPTURE_ENABLE_BUILD)
+	status=0; \
+	for corner in $(CAPTURE_ENABLE_CORNERS); do \
+	  $(call capture_enable_run,$$corner,$(CAPTURE_ENABLE_BUILD)) || status=1; \
+	  if [ -f $(CAPTURE_ENABLE_BUILD)/$$corner.txt ]; then cat $(CAPTURE_ENABLE_BUILD)/$$corner.txt; \
+	  else tail -n 3 $(CAPTURE_ENABLE_BUILD)/$$corner.log; status=1; fi; \
+	  tail -n 1 $(CAPTURE_ENABLE_BUILD)/$$corner.txt 2>/dev/null | grep -qx "PASS  $$corner capture" || status=1; \
+	  echo; \
+	done; \
+	exit $$status
+
+capture-enable-check-fault: eco-source
+	rm -rf $(CAPTURE_ENABLE_BUILD)-fault
+	mkdir -p $(CAPTURE_ENABLE_BUILD)-fault
+	if $(call capture_enable_run,ss,$(CAPTURE_ENABLE_BUILD)-fault,CHECK_CAPTURE_PERIODS=0); then \
+	  echo "capture-enable-check-fault: the check passed the first pulse at the edge that takes the fall"; exit 1; \
+	fi
+	grep -h -e '^clk_' -e '^FAIL' $(CAPTURE_ENABLE_BUILD)-fault/ss.txt
+	grep -q "^FAIL  clk_core: [0-9]* enable pins late" $(CAPTURE_ENABLE_BUILD)-fault/ss.txt
+	grep -q "^FAIL  clk_cnv: [0-9]* enable pins late" $(CAPTURE_ENABLE_BUILD)-fault/ss.txt
+	@echo "capture-enable-check-fault: the check failed with the first pulse at the edge that takes the fall"
 
 # The floorplan check must fail on a copy of the derivative's placed DEF with
 # engine 0's low bank turned to R0, its pins against the core's west edge, and
@@ -616,6 +657,9 @@ ci-layout:
 	echo eco-equiv >> $(CI_PASSED)
 	signoff run signoff/$(TOP).toml --early $(ECO_OUT)/6_final.def --out $(CI_BUILD)/early_eco
 	echo signoff-early-eco >> $(CI_PASSED)
+	$(MAKE) capture-enable-check capture-enable-check-fault FINAL_DEF=$(ECO_OUT)/6_final.def \
+	  CAPTURE_ENABLE_CORNERS=ss CAPTURE_ENABLE_SPEF=$(ECO_OUT)/6_final.spef
+	echo capture-enable-eco >> $(CI_PASSED)
 	$(MAKE) grade-synth
 	echo grade-synth >> $(CI_PASSED)
 	$(MAKE) grade-ci-place
