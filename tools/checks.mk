@@ -38,10 +38,12 @@ POPPY_NETLIST = $(POPPY_RTL) -nospecify
 
 # -k runs every check, and make still fails if one of them failed
 own-checks:
-	$(MAKE) -k slvt-check utilization-check clock-check scan-flush reset-x link-reset occ-netlist
+	$(MAKE) -k slvt-check utilization-check clock-check scan-flush reset-x link-reset occ-netlist \
+	  capture-enable-check
 
 own-checks-faults:
-	$(MAKE) -k slvt-check-fault clock-check-fault scan-flush-fault reset-x-fault link-reset-fault occ-netlist-fault
+	$(MAKE) -k slvt-check-fault clock-check-fault scan-flush-fault reset-x-fault link-reset-fault occ-netlist-fault \
+	  capture-enable-check-fault
 
 # ------------------------------------------------------------------------------
 # SLVT share and utilization
