@@ -388,7 +388,12 @@ sequence is as follows:
 2. Hold clk_test low for at least 8 of its periods, then lower ``scan_en``.
 3. The first PLL pulse comes 3 to 4 PLL periods after the fall, one more if the
    synchronizer misses the first edge, and the second follows one PLL period
-   later.
+   later. Before it the fall has reached every scan enable and clock gate test
+   enable of clk_core and clk_cnv, inside the block: at SS the latest arrival
+   after the fall at the pin is 966.3 ps on chem, 1,354.8 ps on chem_1100 and
+   1,085.4 ps on chem_h512, against bounds at those pins of 2,917.7, 2,639.1
+   and 2,968.5 ps (the first pulse less setup; specification, section 2.3,
+   run 16). The window needs nothing of the chip.
 4. Keep clk_test low for at least 8 of its periods, raise ``scan_en`` and shift
    out. The OCC gates stay closed until ``scan_en`` rises and falls again.
 

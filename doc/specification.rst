@@ -259,6 +259,37 @@ one more if the first stage misses E1. The gate latch takes the enable in the
 low phase, so each pulse is a whole PLL high phase and two pulses are separated
 by one whole low phase.
 
+The fall of ``scan_en`` reaches every scan flip-flop's SE pin and every clock
+gate's test enable through the AND2 ``scan_shift_gate`` (with ``test_mode``)
+and its buffer tree, and the controller's gate enable and clock select
+directly. In capture each of them must be low and set up before the first
+pulse at its own clock pin. Counted from the fall at the ``scan_en`` pin, the
+bound of a pin is that pulse, three PLL periods after the earliest edge that
+can take the fall at the trigger's first stage, less the pin's setup time and
+the setup uncertainty. The earliest such edge comes at the earliest arrival of
+the fall at the first stage's D pin (less its hold time where that is
+positive) against the latest clock arrival there; the fall's arrival at the
+pin is its latest, and the pulse its earliest. The own capture enable check
+(``make capture-enable-check``) times every such pin of clk_core and clk_cnv
+at SS, TT and FF on each part's routed layout with sign-off's extraction. The
+ring registers take clk_test in capture, which is not at speed, and are not
+timed. The latest arrival at SS in each domain, the bound at that pin and the
+least slack of any pin are listed below (run 16).
+
+=========  ========  ==============  ==========  ===========
+Part       Clock     Latest arrival  Its bound   Least slack
+=========  ========  ==============  ==========  ===========
+chem       clk_core  966.3 ps        2,917.7 ps  +1,950.0 ps
+chem       clk_cnv   573.3 ps        6,141.7 ps  +5,543.0 ps
+chem_1100  clk_core  1,354.8 ps      2,639.1 ps  +1,274.4 ps
+chem_1100  clk_cnv   1,217.0 ps      6,124.7 ps  +4,907.7 ps
+chem_h512  clk_core  1,085.4 ps      2,968.5 ps  +1,883.0 ps
+chem_h512  clk_cnv   998.5 ps        6,124.5 ps  +5,126.0 ps
+=========  ========  ==============  ==========  ===========
+
+The controllers' gate enables and clock selects see the fall within 281 ps at
+SS on every part, 2,382 ps or more before their bounds.
+
 The tester must keep the rules below:
 
 * clk_test is held low for at least 8 of its periods before and after every

@@ -162,7 +162,7 @@ reason = "the tester sets the pulse count during shift and holds it through capt
 [[crossing]]
 scheme = "static"
 from   = ["scan_en"]
-reason = "every sign-off mode holds scan_en, and its fall reaches each clock controller only through a two-flop synchronizer on the PLL clock"
+reason = "every sign-off mode holds scan_en; its fall reaches each clock controller only through a two-flop synchronizer on the PLL clock, and its fan-out reaches every scan and test enable of the PLL domains before the first capture pulse, as the own capture enable check times at every corner"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
