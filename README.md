@@ -42,6 +42,7 @@ Release 1.4, with its clock path transition limit at 78 ps.
 | Calibration swap after the window closes | <= 16 cycles | 9 to 12 (bench, calibration run) | the same RTL and bench | at most 16 (its bench, calibration run) |
 | Insertion delay, pin to registers, OCC included, with the 5% late derate (own check, SS) | <= 350 ps | 269.8 ps clk_core, 153.9 ps clk_cnv, 302.4 ps clk_test in shift | 268.3, 151.8 and 337.7 ps | 294.9, 174.4 and 343.6 ps |
 | Skew within clk_core and within clk_cnv (own check, SS) | <= 80 ps | 38.5 ps, 10.6 ps | 38.5 ps, 6.6 ps | 45.7 ps, 5.4 ps |
+| Fall of scan_en at every scan and test enable of clk_core and clk_cnv, latest arrival against the bound at that pin (own check, SS; specification, section 2.3) | the first capture pulse less setup | 966.3 ps against 2,917.7 ps (clk_core), 573.3 ps against 6,141.7 ps (clk_cnv) | 1,354.8 ps against 2,639.1 ps, 1,217.0 ps against 6,124.7 ps | 1,085.4 ps against 2,968.5 ps, 998.5 ps against 6,124.5 ps |
 | Clock path transition, worst pin (own check, SS) | <= 78 ps in the derivative's constraints | 75.9 ps (measured, no limit of its own) | 99.5 ps at two feed buffers (measured, no limit of its own) | 75.6 ps |
 | SLVT share of cells (own check) | <= 25% | 6.19% | 6.47% | 6.99% |
 | Utilization over the L (own check) | 52% | 52.0% | 52.1% | 51.8% |
@@ -139,8 +140,9 @@ Closed:
   L, insertion with and without derate, skew and clock path transition at
   every corner and mode, scan flush through every chain, a four-state reset
   check, and the link reset's order of stop and clear and the OCC pulse count
-  on the netlist, each at its part's core period (each fails on its kept
-  fault).
+  on the netlist, each at its part's core period, and the fall of scan_en to
+  every scan and test enable before the first capture pulse at every corner
+  (each fails on its kept fault).
 - DRC on every window: sign-off's draws, and the project's window check with
   the context each judged rule needs on the windows they did not reach, on
   all three layouts (`make drc-windows`, `make grade-drc-windows`,
@@ -163,6 +165,10 @@ Open:
   and the grade, +16.5 ps and +11.6 ps in the derivative). clk_test's
   insertion in shift is 337.7 ps with the derate in the grade and 343.6 ps in
   the derivative, against 350 ps.
+- The flow's constraints time scan_en only against clk_test, so placement and
+  repair do not see the capture window of specification section 2.3; the own
+  capture enable check holds it on the routed layouts, with the least slack
+  on chem_1100's clk_core (+1,274.4 ps at SS, run 16).
 - The released bench sets the converter clocks of its capacity and overflow
   runs for a 1 ns core, so the grade's capacity at 0.909 ns is shown by
   neither run; the grade's sign-off runs the bench at 1 ns and takes only the
@@ -200,8 +206,9 @@ lock, design, bench, coverage and mutants checks on the Release 1.1 sources,
 synthesis and the base flow through global placement with its checks,
 equivalence of that netlist, sign-off's early run on the placed base and the
 floorplan check's own fault test, then the base to GDS, the Release 1.1 ECO on
-it, the ECO netlist's equivalence and sign-off's early run on the ECO layout,
-then the grade's synthesis, its flow through global placement with its checks,
+it, the ECO netlist's equivalence, sign-off's early run on the ECO layout and
+the capture enable check with its fault run on it (at SS, with the flow's
+extraction), then the grade's synthesis, its flow through global placement with its checks,
 its placed netlist's equivalence and sign-off's early run on it, and the same
 four steps for the derivative, and the derivative's LANES = 2 runs and
 sign-off's function groups on it, and prints the steps that passed. The
