@@ -191,3 +191,14 @@ for hold, in ps, on the worst clock. Area is the standard-cell area in um2.
      - 45,017
      - 7,222
      - 15_release_1_4.rst
+   * - 16
+     - ad795ff
+     - capture enable window on the Release 1.4 layouts, make signoff of four layouts
+     - +16.5
+     - 0
+     - +11.6
+     - 1 track at global route
+     - 0
+     - 45,017
+     - 7,222
+     - 16_capture_enable.rst

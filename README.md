@@ -26,9 +26,10 @@ light green outlines near the core registers and the transmit logic, and the
 ## Targets and results
 
 Figures of Release 1.4 come from `make signoff` in a clean checkout of commit
-09b205b, which builds all four layouts (run 15 in runs/), from the release
-runs of sign-off inside that build, and from the own checks of the same
-build, except where a row names another source. Release 1.1 (`chem`) is the
+ad795ff, which rebuilds all four layouts exactly (run 16 in runs/; the
+layouts are those of run 15), from the release runs of sign-off inside that
+build, and from the own checks of the same build, except where a row names
+another source. Release 1.1 (`chem`) is the
 1.0 GHz part and the 1.1 GHz grade is `chem_1100` (runs 10 and 12); both are
 unchanged and rebuilt exactly. The derivative `chem_h512` has a new layout in
 Release 1.4, with its clock path transition limit at 78 ps.
@@ -59,9 +60,9 @@ Release 1.4, with its clock path transition limit at 78 ps.
 
 ## Status
 
-Release 1.4. `make signoff` in a clean checkout of commit 09b205b built all
-four layouts and ran every release run and own check in 117 minutes (run
-15), and ended with exit status 0. The rebuilt Release 1.0 base equals the
+Release 1.4. `make signoff` in a clean checkout of commit ad795ff built all
+four layouts and ran every release run and own check in 168 minutes (run
+16), and ended with exit status 0. The rebuilt Release 1.0 base equals the
 released layout (ca8b6cdeeae4b196), the Release 1.1 ECO and the 1.1 GHz
 grade give their released DEFs again (3cb92b90b0c65b92 and
 0f7c20540bb1f425), and the derivative `chem_h512`, built from synthesis with
@@ -75,9 +76,14 @@ views checks pass on all three parts: the timing models are now written with
 the slews that sign-off's timer gives the nets a mode holds constant, and
 every one of each part's 2,176 port arcs lies within the check's bound. The
 own checks passed on all three layouts and failed on their kept faults, and
-the DRC window checks found no judged marker. A clean clone of commit
-09b205b passed `make ci` (27 steps) in 16 minutes; later commits only touch
-documents.
+the DRC window checks found no judged marker. The own checks now include the
+capture enable window (specification, section 2.3): on every part, at every
+corner, the fall of scan_en reaches each scan enable and clock gate test
+enable of clk_core and clk_cnv, and each clock controller's gate enable and
+clock select, before the first capture pulse, with 1,274.4 ps to spare at
+the least (chem_1100, clk_core, SS); no layout changed for it. A clean clone
+of commit ad795ff passed `make ci` (28 steps) in 20 minutes; later commits
+only touch documents.
 
 Release 1.4 changes, against Release 1.3:
 
